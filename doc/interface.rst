@@ -1,0 +1,257 @@
+KOLGUYEV-SIC interface
+======================
+
+This is what ``sic_top`` shows at its ports and registers, and what its
+partition ``sic_column`` shows to the top. It is meant to be complete enough to
+verify the block from. The algorithm and the stream order are in
+*KOLGUYEV-SIC specification*.
+
+Top ports
+---------
+
+All tone ports are registered next to their pins with no logic in between.
+
+=====================  ===  ======  =========  ==========================================
+port                   dir  width   clock      description
+=====================  ===  ======  =========  ==========================================
+``core_clk``           in   1                  core clock, 983.04 MHz
+``core_rst_n``         in   1       async      core reset, active low
+``hclk``               in   1                  AHB-Lite clock, 400 MHz
+``hresetn``            in   1       hclk       AHB-Lite reset, active low, released
+                                               synchronously to hclk
+``rx_valid``           in   1       core_clk   receive beat valid
+``rx_sos``             in   1       core_clk   first beat of a receive symbol
+``rx_data``            in   128     core_clk   receive beat, four tones
+``bs_valid``           in   1       core_clk   basis beat valid
+``bs_sos``             in   1       core_clk   first beat of a basis symbol
+``bs_data``            in   128     core_clk   basis beat, four tones
+``cx_valid``           out  1       core_clk   cancelled beat valid
+``cx_sos``             out  1       core_clk   first beat of a cancelled symbol
+``cx_data``            out  128     core_clk   cancelled beat, four tones
+``dl_in``              in   256     core_clk   downlink precoded tones in
+``dl_out``             out  256     core_clk   ``dl_in`` two cycles later
+``ahb_hsel``           in   1       hclk       slave select
+``ahb_haddr``          in   12      hclk       byte address
+``ahb_htrans``         in   2       hclk       transfer type
+``ahb_hwrite``         in   1       hclk       write
+``ahb_hsize``          in   3       hclk       transfer size
+``ahb_hburst``         in   3       hclk       burst type, not used
+``ahb_hprot``          in   4       hclk       protection, not used
+``ahb_hwdata``         in   32      hclk       write data
+``ahb_hready``         in   1       hclk       previous transfer done
+``ahb_hreadyout``      out  1       hclk       this slave's ready
+``ahb_hrdata``         out  32     hclk       read data
+``ahb_hresp``          out  1       hclk       error response
+``scan_en``            in   1       shift      scan enable
+``test_mode``          in   1       static     test mode
+``scan_in``            in   18      shift      chain inputs
+``scan_out``           out  18      shift      chain outputs
+=====================  ===  ======  =========  ==========================================
+
+Chains 0 to 15 are the partitions' (two each, chain 2c and 2c+1 in
+``u_column``\ c), chain 16 is the top's ``core_clk`` chain and chain 17 the
+``hclk`` chain. The chains are stitched after placement, so in the RTL
+``scan_out`` is tied low.
+
+Partition ports
+---------------
+
+``sic_column`` has one column's share of the buses. The top broadcasts every
+beat to all partitions with a valid for each column, and tags it with its tone
+and half.
+
+==================  ===  =====  ==============================================
+port                dir  width  description
+==================  ===  =====  ==============================================
+``core_clk``        in   1      core clock
+``rst_n``           in   1      synchronous reset, active low
+``rx_valid``        in   1      receive beat for this column
+``rx_sos``          in   1      the beat is beat 0 of its symbol
+``rx_half``         in   1      half h of the beat
+``rx_tone``         in   10     tone t of the beat
+``rx_data``         in   128    receive beat
+``bs_valid``        in   1      basis beat for this column
+``bs_sos``          in   1      the beat is beat 0 of its symbol
+``bs_half``         in   1      half h
+``bs_tone``         in   10     tone t
+``bs_data``         in   128    basis beat
+``cfg_mu``          in   16     snapshot of ``MU``
+``cfg_alpha``       in   4      snapshot of ``ALPHA``
+``cfg_delta``       in   32     snapshot of ``DELTA``
+``cfg_freeze``      in   1      snapshot of ``CTRL.FREEZE``
+``cfg_clear``       in   1      snapshot of ``CTRL.CLEAR``
+``cx_valid``        out  1      cancelled beat
+``cx_sos``          out  1      beat 0 of the symbol
+``cx_data``         out  128    cancelled beat
+``st_ready``        out  1      coefficients cleared after reset
+``st_late``         out  1      one-cycle pulse: a beat passed uncancelled
+``scan_en``         in   1      scan enable
+``test_mode``       in   1      test mode
+``scan_in``         in   2      chain inputs
+``scan_out``        out  2      chain outputs (tied low in the RTL)
+==================  ===  =====  ==============================================
+
+The ``cfg_`` inputs change only in the cycle in which a beat with ``bs_sos``
+is presented, and the partition takes them with that beat. They are stable for
+the rest of the symbol.
+
+Streams
+-------
+
+A beat is transferred in each ``core_clk`` cycle in which its valid is 1;
+there is no back-pressure. The beat order, the meaning of the markers and the
+pacing are given in *KOLGUYEV-SIC specification*, section Data and stream
+order. The cancelled stream carries every accepted receive beat once, in
+order, 10 cycles after it entered when the datapath is idle. ``cx_valid`` is 0
+in every other cycle, and ``cx_data`` is then 0.
+
+A symbol's basis must begin before its receive stream: ``bs_sos`` opens a
+symbol and takes the configuration snapshot, and the receive stream of that
+symbol follows. After a core reset the block accepts receive beats only from
+the first ``rx_sos`` that follows an accepted ``bs_sos``. Earlier receive
+beats are dropped without a flag, since the block was not ready for them and
+the sender kept its contract.
+
+Downlink
+~~~~~~~~
+
+``dl_out`` equals ``dl_in`` exactly two ``core_clk`` cycles earlier, in
+every cycle, also during and after a core reset. It has no reset, so for two
+cycles after power-up it is unknown.
+
+Contract violations
+-------------------
+
+Each rule of the pacing has a flag in register ``ERROR``. A flag is set in the
+cycle the violation is seen and stays set until software clears it.
+
+=============  ===========================================================  ===============================================
+flag           violation                                                    what happens to the streams
+=============  ===========================================================  ===============================================
+``RX_PACE``    two receive beats of one column less than 4T cycles apart,  beats are processed as usual; a beat whose
+               or of one column and half less than 8T apart                 estimate is not ready passes uncancelled
+``BS_PACE``    the same for basis beats                                     as above
+``BS_LATE``    a receive beat of tone t less than 32 cycles after the       as above
+               last basis beat of tone t, or before it
+``BS_AHEAD``   a basis beat more than 6 tones ahead of the receive stream   the basis beat is dropped; the receive beats
+                                                                            that need it pass uncancelled
+``GAP``        the first basis beat of a symbol less than 32 cycles after  the new symbol starts; its first applies wait
+               the previous symbol's last receive beat                      for pending updates (interlock)
+``RX_MARKER``  ``rx_sos`` before the receive symbol's last beat, or a       a marker restarts the count at beat 0; a beat
+               receive beat with no symbol open                             with no symbol open is dropped
+``BS_MARKER``  the same for the basis stream                                as above
+``LATE``       a receive beat passed uncancelled                            the beat leaves unchanged, and its update is
+                                                                            skipped
+=============  ===========================================================  ===============================================
+
+A beat passes uncancelled when its estimate is not ready as it reaches the
+partition: the cancelled beat then equals the receive beat, in its place in the
+stream, and the coefficients and the blend state of its four antennas keep
+their values. An estimate that completes after its beat has passed is
+discarded. Which beats pass uncancelled after a violation depends on the
+pipeline's timing and is not specified beat for beat; the stream order and beat
+count always hold.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every register is 32 bits and
+must be accessed as a word. Unused bits read 0.
+
+=======  ===========  ======  ===========  ==================================================
+offset   name         access  reset        fields
+=======  ===========  ======  ===========  ==================================================
+0x000    ``ID``       RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
+0x004    ``CTRL``     RW      0            [0] FREEZE: adaptation frozen;
+                                           [1] CLEAR: write 1 to clear the coefficients at
+                                           the next symbol; reads 1 until that symbol has
+                                           started; writing 0 has no effect
+0x008    ``TONES``    RW      1020         [9:0] N, the tones of a symbol
+0x00C    ``MU``       RW      0x1000       [15:0] step size, mu = MU / 2^16
+0x010    ``ALPHA``    RW      1            [3:0] blend shift a, alpha = 2^-a
+0x014    ``DELTA``    RW      0x00010000   [31:0] regularization, in units of
+                                           |B|^2 with full scale 2^30
+0x018    ``STATUS``   RO      0            [0] READY: the core is out of reset, cleared
+                                           and configured;
+                                           [1] CFG_BUSY: a configuration transfer is pending
+0x01C    ``ERROR``    W1C     0            [0] RX_PACE, [1] BS_PACE, [2] BS_LATE,
+                                           [3] BS_AHEAD, [4] GAP, [5] RX_MARKER,
+                                           [6] BS_MARKER, [7] LATE
+0x020    ``SYMBOLS``  RO      0            [31:0] receive symbols completed
+0x040+4c ``POWER``\c  RO      0            [31:0] residual power of column c (0 to 7)
+                                           over the last completed symbol: the sum of
+                                           I^2 + Q^2 over its cancelled tones, >> 12
+=======  ===========  ======  ===========  ==================================================
+
+A write of ``TONES`` with an odd value, or below 2, or above 1020 is answered
+with an ERROR response and changes nothing. An access to an unmapped offset, a
+write to a read-only register, or a transfer of any size but a word is answered
+with an ERROR response and changes nothing.
+
+``SYMBOLS`` and ``POWER``\c are set by hresetn alone, so a core reset leaves
+them as they were.
+
+AHB-Lite timing
+~~~~~~~~~~~~~~~
+
+IDLE and BUSY transfers and writes complete with zero wait states. Reads have
+one wait state. An ERROR response takes the usual two cycles. Every AHB output
+comes from a register. A read that directly follows a write to the same
+register returns the written value.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every write to ``CTRL``, ``TONES``, ``MU``, ``ALPHA`` or ``DELTA`` makes the
+register block send the whole configuration image to the core through a
+request and acknowledge handshake. The image is held while it crosses, so the
+core always holds an image that the registers held at some moment. Writes made
+while a transfer is in flight are sent by the next transfer. The core takes
+its snapshot from its copy at each accepted ``bs_sos``.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through a
+synchronizer. ``hresetn`` is taken as released synchronously to ``hclk``, as
+AHB-Lite systems provide, and the register block uses it as a synchronous
+reset.
+
+=================  ===========================  ===============================================
+reset              minimum length               effect
+=================  ===========================  ===============================================
+``core_rst_n``     16 core_clk cycles           the core stops at once; ``cx_valid`` is 0 and
+                                                receive and basis beats are ignored; after
+                                                release the coefficients are cleared (256
+                                                cycles), the core requests the whole
+                                                configuration image, and then accepts beats;
+                                                registers in hclk keep their values
+``hresetn``        4 hclk cycles                the AHB port accepts no transfer and
+                                                ``ahb_hreadyout`` is 1; registers return to
+                                                their reset values; a transfer in the first
+                                                cycle after release is accepted; the core
+                                                keeps running on its last image
+=================  ===========================  ===============================================
+
+Either reset alone returns each handshake between the clocks to idle. After a
+core reset the core requests the configuration image, so configuration written
+before or during a core reset is never lost. After an ``hresetn`` the register
+block sends its reset image, so the core takes the reset values at its next
+symbol. The two resets may overlap in any way.
+
+Requests that meet
+------------------
+
+=================================================  ============================================================
+case                                               outcome
+=================================================  ============================================================
+both tones of a pair on one coefficient entry      tone 2p updates first, tone 2p+1 applies that result and
+                                                   updates it again; the write buffer merges both write-backs
+SRAM write-back against a read on one SRAM         the read wins the port; the write-back waits in the write
+                                                   buffer, and reads of its entry are forwarded from there
+AHB write against the core's snapshot              the snapshot holds the image that had fully crossed before
+                                                   the ``bs_sos``; an image in flight goes to the next symbol
+clear or configuration change in mid-symbol        takes effect at the next accepted ``bs_sos``
+clear sweep against an apply read                  the read of an address the sweep has not reached returns 0
+next symbol's apply against pending updates        the apply waits until the entry's update is written
+=================================================  ============================================================

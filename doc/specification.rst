@@ -1,0 +1,343 @@
+KOLGUYEV-SIC specification
+==========================
+
+KOLGUYEV-SIC cancels transmit leakage on the uplink sub-band of a 64T64R
+full-duplex radio unit. For every uplink tone and receive antenna it estimates
+the leakage from the antenna's own transmit element and its neighbours,
+subtracts the estimate from the received tone and adapts the leakage
+coefficients by normalized LMS. The block is one top level, ``sic_top``, that
+holds eight copies of one hardened partition, ``sic_column``, one for each
+8-element column (instances ``u_column0`` to ``u_column7``). It is built in
+ASAP7 and runs at 983.04 MHz.
+
+Ports, registers, resets and the behaviour seen at the ports are given in
+*KOLGUYEV-SIC interface*. This document gives the algorithm bit for bit, the
+units and their schedule, the clocks, the floorplan and the budgets.
+
+Parameters
+----------
+
+=================  =======  ==================================================
+name               value    meaning
+=================  =======  ==================================================
+``NUM_TAPS`` (T)   3        coefficients per receive antenna
+SRAMs              4T = 12  ``fakeram_256x128`` per partition, 96 in all
+pairs              512      coefficient entries per antenna and tap
+tones N            2..1020  even, set by register ``TONES``
+core clock         983.04   MHz (1.01725 ns), eight times 122.88 Msps
+=================  =======  ==================================================
+
+T = 3 is the only value that gives the required 96 SRAMs. T = 2 would need a
+second lane through both datapaths (see the critical loop below) and is not
+built. T = 4 fits the single lane and is kept legal in the RTL parameter.
+
+Data and stream order
+---------------------
+
+A tone is 32 bits, I in bits 15:0 and Q in bits 31:16, both two's complement.
+A beat is 128 bits and holds four tones, tone i in bits 32i+31:32i. A receive
+or basis beat (t, c, h) holds tone t of elements 4h to 4h+3 of column c, so
+tone i of the beat belongs to element r = 4h + i of the column (array element
+8c + r).
+
+Within a symbol the sender sends 16 beats for each tone, in the order
+h = 0 then h = 1, and columns 0 to 7 within each half. Beat index j of a
+symbol (0 to 16N-1) is therefore tone ``j / 16``, half ``(j / 8) % 2`` and
+column ``j % 8``. ``rx_sos`` and ``bs_sos`` mark beat 0. The cancelled stream
+carries exactly the receive stream's beats, in its order, with ``cx_sos`` on
+beat 0.
+
+Pacing
+~~~~~~
+
+The senders pace both streams to the processing rate. With T = 3:
+
+* two beats of one column are at least 4T = 12 cycles apart;
+* two beats of one column and half are at least 8T = 24 cycles apart;
+* every basis beat of tone t arrives at least 32 cycles before the first
+  receive beat of tone t, and no basis beat is more than 6 tones ahead of the
+  receive stream;
+* the first basis beat of a symbol comes at least 32 cycles after the last
+  receive beat of the previous symbol.
+
+A 1,020-tone symbol therefore takes at least 1,020 x 8 x T = 24,480 cycles, or
+24.9 us of the 35.7 us symbol. What happens when a sender breaks a rule is given
+in *KOLGUYEV-SIC interface*, section Contract violations.
+
+Algorithm
+---------
+
+Taps
+~~~~
+
+The T taps of receive antenna r (0 to 7 within its column) are the T elements
+of the same column nearest to r, own element first (k = 0), then by distance,
+ties to the lower index. e(r, k) is the element of tap k:
+
+=====  =========  =====  =========
+r      e(r, 0..2) r      e(r, 0..2)
+=====  =========  =====  =========
+0      0, 1, 2    4      4, 3, 5
+1      1, 0, 2    5      5, 4, 6
+2      2, 1, 3    6      6, 5, 7
+3      3, 2, 4    7      7, 6, 5
+=====  =========  =====  =========
+
+Arithmetic
+~~~~~~~~~~
+
+All values are integers. ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``sat16`` clamps to -32768..32767, and complex
+values are computed per component. B is a basis tone, Y a receive tone,
+C a coefficient, all 16-bit I and Q. The registers give ``MU`` (16 bits,
+unsigned), ``ALPHA`` (alpha shift a, 0 to 15) and ``DELTA`` (32 bits,
+unsigned).
+
+Normalization, for each tone t and antenna r (unit stage):
+
+#. P = sum over k of (B_I^2 + B_Q^2) of B = B[e(r,k)][t], unsigned.
+#. D = DELTA + P, unsigned (34 bits).
+#. If D = 0, then x = 0 and q = 65535. Otherwise x = floor(log2 D) and the
+   mantissa m = D >> (x - 15) for x >= 15, or D << (15 - x) below, so that
+   2^15 <= m < 2^16, and q = min(floor(2^31 / m), 65535).
+#. w = (MU * q) >> 16, unsigned 16 bits.
+#. n = x - 14 for x >= 14, else 0 (0 to 19).
+
+Apply, for each beat (t, h) and antenna r = 4h + i (unit apply):
+
+#. A = 2^14 + sum over k of C[p][r][k] * B[e(r,k)][t], complex, with
+   p = t / 2. The real part is the sum of C_I B_I - C_Q B_Q, the imaginary
+   part the sum of C_I B_Q + C_Q B_I.
+#. E = A >>> 15 (the estimate, rounded half up).
+#. R = sat16(Y[r][t] - E). R is the cancelled tone.
+
+Update, for the same beat and antenna, unless adaptation is frozen (unit
+update):
+
+#. s = (R * w) >>> 15, per component, 17 bits signed.
+#. For each tap k, with B = B[e(r,k)][t]:
+   g_I = (s_I B_I + s_Q B_Q) >>> n and g_Q = (s_Q B_I - s_I B_Q) >>> n,
+   each then sat16. This is s times conj(B).
+#. u = v + ((g - v) >>> a), where v is u of the same antenna and tap for
+   tone t - 1 of this symbol, and 0 for tone 0.
+#. C[p][r][k] becomes sat16(C[p][r][k] + u).
+
+Together these give u = alpha g + (1 - alpha) v with alpha = 2^-a, and
+g = mu R conj(B) / (delta + P) in the coefficient's scale, where mu = MU/2^16
+and a coefficient of 2^15 is a gain of one. The reciprocal is exact to 16
+bits for D >= 2^14. Below that the shift n stops at 0 and the update is
+smaller than the exact one, which is harmless since a basis power that small
+carries no usable leakage.
+
+Both tones of a pair update the same entry, tone 2p first. So tone 2p applies
+the entry as the previous symbol left it and tone 2p+1 applies it as tone 2p's
+update left it. u stays within the range of g and v, so it needs no
+saturation.
+
+A receive beat that passes uncancelled (*KOLGUYEV-SIC interface*, section
+Contract violations) is not
+updated, and u of its four antennas keeps its value for the next tone.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration change, a clear included, takes effect at the next
+accepted ``bs_sos``. One snapshot of ``TONES``, ``MU``, ``ALPHA``, ``DELTA``,
+``CTRL.FREEZE`` and ``CTRL.CLEAR`` serves the sequencer, stage, apply and
+update for the whole symbol. A symbol whose snapshot has the clear set is
+processed as if every coefficient were zero at its start.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/sic_model.py`` implements this section bit for bit and writes the test
+vectors in ``tests/cases/``.
+
+Partition
+---------
+
+A partition serves one column. It receives the column's receive and basis
+beats from the top, already tagged with tone and half, and returns the
+cancelled beats. Its units:
+
+=======  =====================================================================
+unit     job
+=======  =====================================================================
+stage    takes the basis beats into an 8-tone buffer and computes w and n for
+         each tone and antenna
+apply    one complex multiply-accumulate per cycle, computing each beat's four
+         estimates before its receive beat arrives
+update   one coefficient update per cycle, behind a clock gate
+cbank    12 SRAMs, the write buffer, forwarding and the clear sweep
+=======  =====================================================================
+
+The receive path is a subtraction and a saturation between registers, so the
+partition adds a fixed 3 cycles (input register, residual register, output
+register).
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+SRAM (h, k, b) holds tap k of antennas 4h to 4h+3 for the pairs p with
+p[0] = b, at address p[8:1]. Its 128-bit word holds the four antennas'
+coefficients, antenna 4h+i in bits 32i+31:32i with I in the low half. Even and
+odd pairs alternate between the two banks, so the applies of pair p+1 never
+wait for the write-back of pair p.
+
+Each SRAM sees at most three accesses per pair, that is per 96 cycles at full
+rate: the read for tone 2p and up to two write-backs. Tone 2p+1 reads the
+coefficients that tone 2p has just updated, so they come from the write buffer,
+never from the SRAM. The write buffer holds an updated word until the port is
+free, merges the two tones' updates of one entry and forwards each 32-bit
+coefficient to apply. The read cycle, SRAM access then bank and forward select,
+is one cycle into a register.
+
+After reset, and at the start of a symbol whose snapshot has the clear set,
+cbank writes zeros to every address of every SRAM. After reset the sweep ends
+before any beat is accepted. At a clear the sweep runs beside the symbol, on
+free port cycles, and a read of an address that the sweep has not reached
+yet returns zero.
+
+The critical loop
+~~~~~~~~~~~~~~~~~
+
+At full rate apply and update are busy in every cycle. The only dependency
+inside a symbol is that tone 2p+1 applies what tone 2p updated, and its receive
+beat for the same half comes 8T cycles after tone 2p's. Counting from the
+cycle at which tone 2p's beat stands in the partition's input register, the
+residual takes 2 cycles, the scaling s, the 4T serial updates 4T cycles, the
+update pipeline d and the forward and apply pipeline m. All must fit before
+tone 2p+1's beat arrives, so s + d + m <= 4T - 2, which is 10 at T = 3.
+
+=====================  =======  ============================================
+step                   cycles   content
+=====================  =======  ============================================
+s (scale)              2        R times w, two pipeline stages
+d (update)             5        complex multiply in two stages, shift and
+                                saturate, blend, add and saturate
+m (forward and apply)  3        complex multiply in two stages, accumulate;
+                                the forward select shares the add stage
+total                  10       against 4T - 2 = 10
+=====================  =======  ============================================
+
+Even tones depend on nothing in the symbol, so apply computes them ahead, in
+the cycles the odd tones leave free. apply never reads an entry whose earlier
+update is still pending (an interlock by pair and half), which also protects
+the first pairs of a symbol that follows its predecessor closely.
+
+Clock gate
+~~~~~~~~~~
+
+The update datapath is behind a clock gate whose enable is: adaptation
+enabled, or the partition in reset, or the update pipeline busy. Its registers
+therefore see their reset, and the pipeline drains before the gate closes. The
+gate's test enable is ``test_mode``.
+
+Top
+---
+
+=======  =====================================================================
+unit     job
+=======  =====================================================================
+seq      counts beats after each marker to tag them with tone, column and
+         half, checks the pacing and the basis lead, and flags violations
+bcast    registered broadcast of receive and basis beats along the spine, 2
+         stages to every column, with a valid for each column
+merge    registered OR of the eight partitions' cancelled beats, 2 stages from
+         every column
+mon      residual power of each column over a symbol, latched at symbol end
+regs     AHB-Lite slave and registers (hclk), and the configuration and status
+         transfers between the clocks
+dlpipe   downlink pass-through, two flop stages, no reset
+rstgen   reset synchronizer and the registered reset of the partitions
+=======  =====================================================================
+
+Latency
+~~~~~~~
+
+A receive beat passes 10 registers from the ``rx_`` pins to the ``cx_`` pins:
+the port register, the sequencer, the broadcast (2), the partition (3), the
+merge (2) and the ``cx_`` port register. Every column has the same count, so
+beats of different columns can never meet in the merge. With the datapath idle
+and the basis staged, the cancelled beat appears 10 cycles after its receive
+beat, within the 12 allowed. The monitor takes its column tags from the
+sequencer, delayed by the same constant.
+
+Clocks
+------
+
+=========  ==========  ==========================================================
+clock      period      reaches
+=========  ==========  ==========================================================
+core_clk   1.01725 ns  every register but the AHB slave's, the SRAMs, the partitions
+hclk       2.5 ns      the register block only; asynchronous to core_clk
+shift      10 ns       every clock in mode ``shift``
+=========  ==========  ==========================================================
+
+``core_clk`` enters at the centre of the south edge, rises through the middle
+channel of the south row to the spine and is balanced there over the top's
+registers and the eight partitions' clock pins, with the partitions' insertion
+delay taken from their timing views. Inside the partition the SRAM clock pins
+get a dedicated early branch of the tree.
+
+The only crossings are in the register block: the configuration image to
+``core_clk`` and the status back to ``hclk``, each a request and acknowledge
+handshake with the data held, and the two resets.
+
+Test
+~~~~
+
+Full scan, with chains by clock domain stitched by placement. Each partition
+has 2 chains, the top one chain on ``core_clk`` and one on ``hclk``. The
+clock gates' test enable is ``test_mode``. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0, mode ``shift`` at 1. The reset synchronizer's flops have an
+asynchronous reset, which ASAP7's scan flops lack, so they stay out of the
+chains. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+``sic_column`` is a rectangle of about 1.6:1 with its long edge on the spine.
+The 12 SRAMs (16.72 x 84 um each, pins on the west edge on M4) stand in one row
+along the outer long edge, alternating MY and R0 so that pairs of pin edges face
+a shared channel, with M5 and M6 over them. These orientations put each
+SRAM's ``rd_out`` pins, on the lower 37 um of its pin edge, next to the logic
+band between the SRAM row and the spine. All signal pins are on the spine edge,
+grouped by bus in spine order, with ``core_clk`` at its centre. The partition
+routes to M6, and its supply pins are M6 straps.
+
+``sic_top`` holds the partitions in two rows of four facing a central
+east-west spine, about 40 um high, that holds the top logic and the buses. The
+north row is placed R0, the south row MX, so every partition faces the spine
+with its pin edge. Neighbouring partitions are at most 12 um apart. The top
+routes to M7, with a supply mesh on M7 to M9 over the whole die. Pins: receive
+tones, cancelled tones and ``dl_in`` on the west edge, basis tones and
+``dl_out`` on the east edge, AHB-Lite, clocks, resets and scan on the south
+edge. The 40 um of east edge just north of ``dl_out`` stays free for the ECO
+revision's pin move.
+
+The outlines are derived from measured area in the section Sizes.
+
+Budgets
+-------
+
+==================  ==========================  ================================
+item                target                      allocation
+==================  ==========================  ================================
+static IR drop      3% per rail                 sic_top 2%, sic_column 1%
+SRAM power          3 mW each                   36 mW per partition, 288 mW
+SLVT cells          at most 28%                 each level
+cells               27,000 partition, 16,000    locked ceilings twice that
+                    top
+latency             at most 12 cycles           10
+throughput          24,480 cycles a symbol      at most 24,492 from first
+                                                receive beat to last cancelled
+                                                beat
+utilization         52% in the partition        (cells + macros) / core
+channels            at most 12 um               between partitions
+==================  ==========================  ================================
+
+Sizes
+-----
+
+To be filled from the first synthesis of each level.
