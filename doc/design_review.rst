@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second set of cases was raised later
+against the plan and the requirements. Every finding has a row below with the
+failing case, its severity, the fix (or the reason for none) and the test or
+run that covers it. Runs named ``test=...`` are runs of the top-level
+testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - AHB outputs registered at the pins cannot serve both an IDLE (ready at
+       once) and a read (data not yet known); a two-flop ``hresetn``
+       synchronizer drops a write issued in the first cycle after release.
+     - blocker
+     - The address phase is decoded from the pins into registered
+       ``ahb_hreadyout`` and ``ahb_hresp``, with one wait state on reads.
+       ``hresetn`` releases the slave directly.
+     - ``test=ahb``, ``test=ahb_reset``
+   * - R2
+     - The critical loop was worked only at T = 3; at T = 2 the pipelines need
+       18 of 16 cycles.
+     - serious
+     - Loop stated for any T (s + d + m <= 4T - 2). T = 3 is built; T = 2
+       would need a second lane through update and apply and is not built.
+     - Cycle table in the specification, section The critical loop;
+       ``test=workload`` cancels every beat with no flag.
+   * - R3
+     - Broadcast and merge stage counts that differ by column let beats of two
+       columns meet in the OR merge.
+     - serious
+     - Two broadcast and two merge stages for every column, latency 10 for
+       all; monitor tags delayed by the same constant.
+     - ``test=workload`` checks every beat's order and count; an assertion in
+       the merge that at most one partition drives it in a cycle.
+   * - R4
+     - Tap offsets taken modulo 8 give antennas 0 and 7 a tap on the far end
+       of the column.
+     - serious
+     - Taps are the nearest elements inside the column, own first, ties to
+       the lower index.
+     - Case ``edge_taps`` (leakage from a neighbour of antennas 0 and 7 only).
+   * - R5
+     - A configuration change taken at ``rx_sos`` meets basis already staged
+       with the old values.
+     - serious
+     - Every change, the clear included, takes effect at the next
+       ``bs_sos``, as one snapshot for the whole symbol.
+     - ``test=config``
+   * - R6
+     - A core reset alone leaves the core on defaults while the registers
+       read back the written values; ``hresetn`` during a transfer changes
+       held data as the core captures it.
+     - serious
+     - The core requests the whole image after each core reset and ignores
+       beats until it has it. Held transfer registers have no reset.
+     - ``test=core_reset``, ``test=ahb_reset``, ``test=both_resets``
+   * - R7
+     - With N = 2 back to back, the next symbol's first apply reads an entry
+       that this symbol is still updating.
+     - serious
+     - Contract of at least 32 cycles between symbols, flagged when broken,
+       and an interlock by pair and half in apply.
+     - ``test=small_n`` at the minimum gap and below it
+   * - R8
+     - A clock-gated update datapath with freeze set during a synchronous
+       reset keeps its power-up values.
+     - serious
+     - Gate enable is adapting, or in reset, or pipeline busy.
+     - Four-state simulation with freeze set through reset; ``test=freeze``
+   * - R9
+     - At T = 4 a single row of 16 SRAMs is 268 um against a 255 um edge.
+     - serious
+     - At T = 4 four SRAMs stand rotated at the short ends of the logic
+       band. T = 3 is built, so the row holds 12.
+     - Floorplan check of SRAM orientation and fit; global route overflow
+       of the partition
+   * - R10
+     - The SRAM clock and control pins are the partition's farthest clock
+       sinks, not its earliest.
+     - minor
+     - Orientations keep ``rd_out`` facing the logic; the SRAM clock pins get
+       a dedicated early branch of the tree.
+     - Partition clock tree report (SRAM arrival against the flops' mean);
+       hold slack at the SRAM pins at the fast corner
