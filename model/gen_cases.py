@@ -121,7 +121,7 @@ def edge_taps(rng):
     for c in range(COLUMNS):
         channel[c][0] = [(1, random_gain(rng, 12000)), (2, random_gain(rng, 8000))]
         channel[c][7] = [(6, random_gain(rng, 12000)), (5, random_gain(rng, 8000))]
-    return leakage_symbols(rng, [Config(32)] * 3, channel)
+    return leakage_symbols(rng, [Config(32, mu=0x4000)] * 3, channel)
 
 
 def small_n(rng):
