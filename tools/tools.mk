@@ -1,0 +1,43 @@
+# Tools of the flow: synthesis (gatesyn), place and route (laypnr),
+# simulation (poppy) and equivalence (eqcheck)
+
+TOOL_THREADS ?= 4
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Simulation
+SIM_POPPY ?= $(SIM) sim --threads $(TOOL_THREADS)
+SIM_VERILATE ?= $(SIM) verilate
+
+# Synthesis
+# $(call synthesize,TOP,RTL FILES,SDC,OUTPUT FOLDER,KIT SCRIPT)
+# writes OUTPUT/TOP.v, OUTPUT/stages/ and the reports beside them
+SYNTH_SCRIPT := tools/synth.tcl
+SDC_HELPER_DIR ?= /opt/signoff
+define synthesize
+mkdir -p $(4)
+SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_KIT=$(5) \
+SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+$(SYNTH) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+grep -h "FLOW-040" $(4)/synth.log
+endef
+
+# Place and route
+# $(call place_and_route,SCRIPT,LOG) with the stage's settings in the environment
+PNR_FLAGS ?= -threads $(TOOL_THREADS) -no_splash -exit
+define place_and_route
+$(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 2>&1 || { grep -h "^\[ERROR\|^Error" $(2) | tail -5; exit 1; }
+endef
+
+# Equivalence of a netlist to its RTL
+# $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT)
+# Scan outputs come off both sides and scan_en is held at 0.
+EQUIV_SCRIPT := tools/equiv.tcl
+EQUIV_WALL_S ?= 1800
+define prove_equal
+tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) \
+  -threads $(TOOL_THREADS) -wall $(EQUIV_WALL_S) -ref_tool "$(SYNTH)" -tool "$(EQUIV)"
+endef
