@@ -1,0 +1,154 @@
+// Residual power of each column over a receive symbol.
+// The cancelled beats come from the merge, and their column, first and last
+// tags come from the sequencer through a delay equal to the beats' own path
+// (broadcast, partition and merge). Each beat adds I^2 + Q^2 of its four tones
+// to its column's sum, and at the symbol's last beat all eight sums are
+// latched as POWER = sum >> 12.
+module sic_mon (
+  input  wire         core_clk,
+  input  wire         rst_n,
+
+  input  wire         tag_valid,
+  input  wire         tag_start,
+  input  wire         tag_end,
+  input  wire [2:0]   tag_column,
+  input  wire [127:0] cx_data,
+
+  output wire [255:0] power,
+  output reg          power_done
+);
+
+  // Sequencer stage to merge output: broadcast 2, partition 3, merge 2
+  localparam DELAY = 7;
+
+  reg [DELAY-1:0] delay_valid;
+  reg [DELAY-1:0] delay_start;
+  reg [DELAY-1:0] delay_end;
+  reg [2:0]       delay_column [0:DELAY-1];
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      delay_valid <= {DELAY{1'b0}};
+      delay_start <= {DELAY{1'b0}};
+      delay_end <= {DELAY{1'b0}};
+    end else begin
+      delay_valid <= {delay_valid[DELAY-2:0], tag_valid};
+      delay_start <= {delay_start[DELAY-2:0], tag_start};
+      delay_end <= {delay_end[DELAY-2:0], tag_end};
+    end
+  end
+
+  integer d;
+  always @(posedge core_clk) begin
+    delay_column[0] <= tag_column;
+    for (d = 1; d < DELAY; d = d + 1) begin
+      delay_column[d] <= delay_column[d-1];
+    end
+  end
+
+  // Tone powers
+  reg [31:0] tone_power [0:3];
+  reg        tone_valid;
+  reg        tone_start;
+  reg        tone_end;
+  reg [2:0]  tone_column;
+
+  genvar t;
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : g_tone
+      wire signed [15:0] in_phase = cx_data[32*t +: 16];
+      wire signed [15:0] quadrature = cx_data[32*t+16 +: 16];
+      wire signed [31:0] in_phase_square = in_phase * in_phase;
+      wire signed [31:0] quadrature_square = quadrature * quadrature;
+
+      always @(posedge core_clk) begin
+        tone_power[t] <= {1'b0, in_phase_square[30:0]} + {1'b0, quadrature_square[30:0]};
+      end
+    end
+  endgenerate
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      tone_valid <= 1'b0;
+      tone_start <= 1'b0;
+      tone_end <= 1'b0;
+    end else begin
+      tone_valid <= delay_valid[DELAY-1];
+      tone_start <= delay_start[DELAY-1];
+      tone_end <= delay_end[DELAY-1];
+    end
+  end
+
+  always @(posedge core_clk) begin
+    tone_column <= delay_column[DELAY-1];
+  end
+
+  // Beat power
+  reg [33:0] beat_power;
+  reg        beat_valid;
+  reg        beat_start;
+  reg        beat_end;
+  reg [2:0]  beat_column;
+
+  always @(posedge core_clk) begin
+    beat_power <= ({2'b0, tone_power[0]} + {2'b0, tone_power[1]}) + ({2'b0, tone_power[2]} + {2'b0, tone_power[3]});
+    beat_column <= tone_column;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+      beat_end <= 1'b0;
+    end else begin
+      beat_valid <= tone_valid;
+      beat_start <= tone_start;
+      beat_end <= tone_end;
+    end
+  end
+
+  // Column sums. At most 2 x 1020 beats of at most 2^33 each, so 44 bits.
+  reg [43:0] column_sum [0:7];
+  wire [43:0] sum_in = beat_start ? 44'd0 : column_sum[beat_column];
+  wire [43:0] sum_out = sum_in + {10'd0, beat_power};
+
+  genvar c;
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : g_column
+      always @(posedge core_clk) begin
+        if (beat_valid & (beat_column == c)) begin
+          column_sum[c] <= sum_out;
+        end else if (beat_valid & beat_start) begin
+          column_sum[c] <= 44'd0;
+        end
+      end
+    end
+  endgenerate
+
+  // Latch at symbol end
+  reg        latch_pending;
+  reg [31:0] power_latch [0:7];
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      latch_pending <= 1'b0;
+      power_done <= 1'b0;
+    end else begin
+      latch_pending <= beat_valid & beat_end;
+      power_done <= latch_pending;
+    end
+  end
+
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : g_latch
+      always @(posedge core_clk) begin
+        if (latch_pending) begin
+          power_latch[c] <= column_sum[c][43:12];
+        end
+      end
+
+      assign power[32*c +: 32] = power_latch[c];
+    end
+  endgenerate
+
+endmodule
