@@ -1,0 +1,65 @@
+# sic_top: synthesis, floorplan, power grid and placement
+#
+# make top-place     every stage up to a placed top, each saved as .odb and .def
+#
+# A stage reruns when the content of its inputs changes (content stamps
+# under build/top/stamps), not their dates.
+
+TOP_BUILD ?= $(BUILD)/top
+TOP_SDC ?= constraints/sic_top.sdc
+
+# Partition views, written by the partition's flow
+TOP_COLUMN_VIEWS ?= $(BUILD)/column/views
+TOP_COLUMN_LEF ?= $(TOP_COLUMN_VIEWS)/sic_column.lef
+TOP_COLUMN_LIB_SLOW ?= $(TOP_COLUMN_VIEWS)/sic_column_slow.lib
+TOP_COLUMN_LIB_FAST ?= $(TOP_COLUMN_VIEWS)/sic_column_fast.lib
+export TOP_COLUMN_LEF TOP_COLUMN_LIB_SLOW TOP_COLUMN_LIB_FAST
+
+TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.v sic_regs.v \
+	sic_dlpipe.v sic_rstgen.v sic_sync.v) $(wildcard rtl/sic_cdc_*.v)
+TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-clean top-stamps-force
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+
+top-clean:
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/[0-9]_*
+
+# Content stamps
+# $(call top_stamp,NAME,FILES) makes $(TOP_STAMPS)/NAME.md5, rewritten only
+# when the files' content changes.
+define top_stamp
+$(TOP_STAMPS)/$(1).md5: $(2) top-stamps-force
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+top-stamps-force:
+
+TOP_STAGE_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(TOP_SDC) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_REPORTS=$(TOP_BUILD)/reports
+
+# Synthesis
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF)))
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
+	$(call synthesize,sic_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,flow/lib/top_kit.tcl)
+
+# Layout stages
+# $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS)
+define top_stage
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAST)))
+$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) \
+	STAGE_OUTPUT_DB=$(TOP_BUILD)/$(1).odb STAGE_OUTPUT_DEF=$(TOP_BUILD)/$(1).def \
+	$$(call place_and_route,$(2),$(TOP_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call top_stage,2_floorplan,flow/sic_top/floorplan.tcl,,$(TOP_NETLIST)))
+$(eval $(call top_stage,3_pdn,flow/sic_top/pdn.tcl,$(TOP_BUILD)/2_floorplan.odb))
+$(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb))

@@ -1,0 +1,190 @@
+# Outline, partitions, rows, pins and placement regions of sic_top
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+# Settings
+set channel_limit 12.0
+set spine_target 40.0
+set margin_x_target 7.0
+set margin_y_target 5.0
+set row_halo 1.08
+set tap_distance 25
+set pin_fill 0.75
+set region_density 0.5
+set eco_pin_gap 40.0
+
+# Grids
+# Partitions stand on a step that every vertical routing pitch and the site
+# divide (1.728 um), so their pins lie on the top's tracks.
+set row_height 0.27
+set x_step 1.728
+
+# Partitions
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend columns [$inst getName] }
+}
+set columns [lsort -dictionary $columns]
+if {[llength $columns] != 8} {
+    error "floorplan: expected 8 partitions, found [llength $columns]: $columns"
+}
+set column_master [[$block findInst [lindex $columns 0]] getMaster]
+set column_width [ord::dbu_to_microns [$column_master getWidth]]
+set column_height [ord::dbu_to_microns [$column_master getHeight]]
+
+# Outline
+# Columns repeat at the largest step that keeps the channel within its
+# limit; margins and spine are whole steps and rows.
+set column_pitch [expr {floor(($column_width + $channel_limit) / $x_step) * $x_step}]
+set channel [expr {$column_pitch - $column_width}]
+set margin_x [expr {round($margin_x_target / $x_step) * $x_step}]
+set margin_y [expr {round($margin_y_target / $row_height) * $row_height}]
+set spine [expr {round($spine_target / $row_height) * $row_height}]
+set die_width [expr {2 * $margin_x + 3 * $column_pitch + $column_width}]
+set die_height [expr {2 * $margin_y + 2 * $column_height + $spine}]
+set spine_bottom [expr {$margin_y + $column_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+    $die_width $die_height $column_width $column_height $channel $spine]
+
+initialize_floorplan -site $kit(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $kit(tracks_script)
+
+# Partition rows
+# Columns 0 to 3 stand west to east in the north row, R0 with their pin edge
+# down; columns 4 to 7 in the south row, mirrored (MX) with the pin edge up.
+foreach name $columns {
+    set index [scan [string range $name [string length [string trimright $name 0123456789]] end] %d]
+    set x [expr {$margin_x + ($index % 4) * $column_pitch}]
+    if {$index < 4} {
+        place_macro -macro_name $name -location [list $x $spine_top] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $name -location [list $x $margin_y] -orientation MX -exact
+    }
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Spine rows
+# Row pieces in the channels are too short for a tap and are dropped, so
+# standard cells can only go into the spine.
+tapcell -distance $tap_distance -tapcell_master $kit(tap) -endcap_master $kit(tap) \
+    -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 14
+
+# Pins
+# Horizontal pins use M4 and M6 at two tracks apart; a bus takes the edge
+# length that fills those places to pin_fill.
+set pins_per_um [expr {1.0 / (2 * 0.048) + 1.0 / (2 * 0.064)}]
+proc pin_span {ports} {
+    upvar pins_per_um pins_per_um pin_fill pin_fill
+    expr {[llength $ports] / ($pins_per_um * $pin_fill)}
+}
+
+# West edge, from the spine's south side: cancelled tones, downlink in,
+# receive tones. The downlink keeps the same height at both edges.
+set rx_ports [get_ports rx_*]
+set cx_ports [get_ports cx_*]
+set dl_in_ports [get_ports dl_in*]
+set bs_ports [get_ports bs_*]
+set dl_out_ports [get_ports dl_out*]
+set low [expr {$spine_bottom + $row_halo}]
+set cx_top [expr {$low + [pin_span $cx_ports]}]
+set dl_top [expr {$cx_top + [pin_span $dl_in_ports]}]
+set rx_top [expr {$dl_top + [pin_span $rx_ports]}]
+if {$rx_top > $spine_top - $row_halo} {
+    error "floorplan: west pins need [format %.1f [expr {$rx_top - $low}]] um, more than the spine"
+}
+set_io_pin_constraint -pin_names $cx_ports -region left:$low-$cx_top
+set_io_pin_constraint -pin_names $dl_in_ports -region left:$cx_top-$dl_top
+set_io_pin_constraint -pin_names $rx_ports -region left:$dl_top-$rx_top
+
+# East edge: basis tones low, then the downlink out level with dl_in. The
+# stretch just north of dl_out is left free for the revision that moves it
+# 40 um north.
+set dl_out_bottom [expr {$dl_top - [pin_span $dl_out_ports]}]
+set bs_bottom [expr {$dl_out_bottom - [pin_span $bs_ports]}]
+if {$bs_bottom < $low} {
+    error "floorplan: east pins need [format %.1f [expr {$dl_top - $bs_bottom}]] um, more than the spine"
+}
+set_io_pin_constraint -pin_names $bs_ports -region right:$bs_bottom-$dl_out_bottom
+set_io_pin_constraint -pin_names $dl_out_ports -region right:$dl_out_bottom-$dl_top
+set eco_top [expr {$dl_top + $eco_pin_gap}]
+
+# South edge: core_clk at the centre, below the middle channel of the south
+# row; AHB-Lite, hclk, resets and scan beside it within the channel.
+set centre [expr {$die_width / 2}]
+set south_ports [get_ports {ahb_* hclk core_rst_n hresetn scan_* test_mode}]
+set south_half [expr {max([pin_span $south_ports], $channel) / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names $south_ports \
+    -region bottom:[expr {$centre - $south_half}]-[expr {$centre + $south_half}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:$dl_top-$eco_top
+
+# Placement regions
+# Each region spans the spine rows and is wide enough for its registers at
+# region_density; the cells named stay inside, others may join them.
+proc spine_region {name insts x_centre} {
+    upvar block block spine_bottom spine_bottom spine_top spine_top row_halo row_halo
+    upvar region_density region_density margin_x margin_x die_width die_width
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set low [expr {$spine_bottom + $row_halo}]
+    set high [expr {$spine_top - $row_halo}]
+    set width [expr {$area / $region_density / ($high - $low)}]
+    set left [expr {max($margin_x, min($x_centre - $width / 2, $die_width - $margin_x - $width))}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $low] \
+        [ord::microns_to_dbu [expr {$left + $width}]] [ord::microns_to_dbu $high]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts [format "floorplan: region %s, %d registers, x %.1f to %.1f um" $name [llength $insts] $left [expr {$left + $width}]]
+}
+
+# Port registers
+# The registers that a port's net reaches through buffers and inverters only.
+# The log gives each region's count, which shows a port that reached none.
+proc port_registers {ports} {
+    upvar block block
+    set found {}
+    foreach port $ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set side [$bterm getIoType]
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne $side} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential]} {
+                    lappend found $inst
+                    continue
+                }
+                set signals [lmap pin [$inst getITerms] { expr {[$pin getSigType] eq "SIGNAL" ? $pin : [continue]} }]
+                if {[$master isBlock] || [llength $signals] != 2} continue
+                foreach pin $signals {
+                    if {$pin ne $iterm && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Downlink stages at one and two thirds of the spine
+spine_region dl_stage1 [port_registers $dl_in_ports] [expr {$die_width / 3}]
+spine_region dl_stage2 [port_registers $dl_out_ports] [expr {2 * $die_width / 3}]
+
+# Tone port registers next to their pins
+spine_region west_ports [concat [port_registers $rx_ports] [port_registers $cx_ports]] 0
+spine_region east_ports [port_registers $bs_ports] $die_width
+
+write_db $::env(STAGE_OUTPUT_DB)
+write_def $::env(STAGE_OUTPUT_DEF)
