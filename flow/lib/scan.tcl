@@ -1,0 +1,105 @@
+# Scan insertion by database edits: flop swap and chains by location
+
+# Replace every flop that has a scan twin by the twin, on the same nets,
+# with its scan enable on the given net. Returns the number swapped.
+proc scan_swap {twins enable_net} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [$block findNet $enable_net]
+    if {$enable eq "NULL"} { flow_fail "no net $enable_net" }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} $master -> base flavour]} continue
+        if {![dict exists $twins $base]} continue
+        set twin [$db findMaster [dict get $twins $base]$flavour]
+        if {$twin eq "NULL"} { flow_fail "no scan twin for $master" }
+
+        # Same name, same nets, twin master
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+        [$inst findITerm SE] connect $enable
+        incr swapped
+    }
+    return $swapped
+}
+
+# Scan flops of the block, but those whose names match an exclusion.
+proc scan_flops {exclude} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+        set name [$inst getName]
+        if {[llength [lmap pattern $exclude { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        lappend flops $inst
+    }
+    return $flops
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Order flops in columns of the given width, up one column and down the
+# next, starting from the column nearest x_start.
+proc scan_serpentine {flops column_width x_start} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [inst_centre $inst] x y
+        set column [expr {int(abs($x - $x_start) / $column_width)}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height [$inst getName] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+# Chain the flops in the given order from a scan input port to a scan
+# output port. The output port is driven through a buffer so that the
+# chain's last flop keeps its own load; whatever tied the port before is
+# removed. Returns the order as a list of names.
+proc scan_chain {order in_port out_port buffer_master} {
+    set block [ord::get_db_block]
+    set in_net [[$block findBTerm $in_port] getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block $in_port]
+        [$block findBTerm $in_port] connect $in_net
+    }
+    set previous $in_net
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set out_net [[$block findBTerm $out_port] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            if {![llength [lmap other [$driver getITerms] { if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} { set other } else continue }]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+    }
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffer [odb::dbInst_create $block $master scan_out_buffer_[regsub -all {\W} $out_port _]]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    lassign [inst_centre [lindex $order end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lmap inst $order { $inst getName }
+}

@@ -1,0 +1,107 @@
+# sic_column: synthesis to detailed placement
+#
+# Each stage writes a database (.odb) and a DEF. A stage runs again only
+# when the content of its inputs changes: its stamp (.sha) holds their
+# hashes and is rewritten only when they differ, so a new date alone
+# redoes nothing.
+
+COLUMN := $(BUILD)/sic_column
+COLUMN_FLOW := flow/sic_column
+COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sic_column.json"))["files"]))')
+COLUMN_SDC := constraints/sic_column.sdc
+COLUMN_KIT := flow/lib/asap7.tcl
+COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
+
+.PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
+        column-equiv column-early check-floorplan-column column-picture column-ci FORCE
+FORCE:
+
+column-synth: $(COLUMN)/synth/sic_column.v
+column-floorplan: $(COLUMN)/1_floorplan.odb
+column-scan: $(COLUMN)/2_scan.odb
+column-place: $(COLUMN)/3_place.odb
+column-stitch: $(COLUMN)/4_stitch.odb
+column-placed: $(COLUMN)/5_placed.odb
+
+# Content stamps
+# $(call content_stamp,FILES)
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# $(call column_stage,SCRIPT,INPUT,OUTPUT STEM)
+define column_stage
+@mkdir -p $(COLUMN)/logs $(COLUMN)/reports
+rm -f $(3).odb
+FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(COLUMN)/reports FLOW_CHAINS=$(COLUMN)/scan_chains.txt \
+$(call place_and_route,$(COLUMN_FLOW)/$(1).tcl,$(COLUMN)/logs/$(1).log)
+endef
+
+# Synthesis
+$(COLUMN)/stamps/synth.sha: FORCE
+	$(call content_stamp,$(COLUMN_RTL) $(COLUMN_SDC) $(COLUMN_KIT) $(SYNTH_SCRIPT))
+
+$(COLUMN)/synth/sic_column.v: export SDC_SCAN_FREE = 1
+$(COLUMN)/synth/sic_column.v: $(COLUMN)/stamps/synth.sha
+	rm -rf $(COLUMN)/synth
+	$(call synthesize,sic_column,$(COLUMN_RTL),$(COLUMN_SDC),$(COLUMN)/synth,$(COLUMN_KIT))
+
+# Floorplan: outline, SRAM row, pins, taps, power grid
+$(COLUMN)/stamps/floorplan.sha: $(COLUMN)/synth/sic_column.v FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(addprefix $(COLUMN_FLOW)/,floorplan.tcl pins.tcl pdn.tcl))
+
+$(COLUMN)/1_floorplan.odb: $(COLUMN)/stamps/floorplan.sha
+	$(call column_stage,floorplan,$(COLUMN)/synth/sic_column.v,$(COLUMN)/1_floorplan)
+
+# Scan swap
+$(COLUMN)/stamps/scan.sha: $(COLUMN)/1_floorplan.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) flow/lib/scan.tcl $(COLUMN_FLOW)/scan_swap.tcl)
+
+$(COLUMN)/2_scan.odb: $(COLUMN)/stamps/scan.sha
+	$(call column_stage,scan_swap,$(COLUMN)/1_floorplan.odb,$(COLUMN)/2_scan)
+
+# Global placement
+$(COLUMN)/stamps/place.sha: $(COLUMN)/2_scan.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/place.tcl)
+
+$(COLUMN)/3_place.odb: $(COLUMN)/stamps/place.sha
+	$(call column_stage,place,$(COLUMN)/2_scan.odb,$(COLUMN)/3_place)
+
+# Scan chains by location
+$(COLUMN)/stamps/stitch.sha: $(COLUMN)/3_place.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) flow/lib/scan.tcl $(COLUMN_FLOW)/scan_stitch.tcl)
+
+$(COLUMN)/4_stitch.odb: $(COLUMN)/stamps/stitch.sha
+	$(call column_stage,scan_stitch,$(COLUMN)/3_place.odb,$(COLUMN)/4_stitch)
+
+# Repair, detailed placement and timing with ideal clocks
+$(COLUMN)/stamps/placed.sha: $(COLUMN)/4_stitch.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/detail.tcl)
+
+$(COLUMN)/5_placed.odb: $(COLUMN)/stamps/placed.sha
+	$(call column_stage,detail,$(COLUMN)/4_stitch.odb,$(COLUMN)/5_placed)
+	@cat $(COLUMN)/reports/placed_wns.txt $(COLUMN)/reports/placed_tns.txt $(COLUMN)/reports/placed_hold.txt
+
+# Equivalence of the placed netlist to the RTL, scan held off
+column-equiv: $(COLUMN)/5_placed.odb
+	$(call prove_equal,sic_column,$(COLUMN_RTL),$(COLUMN)/5_placed.v,$(COLUMN)/synth/stages,$(COLUMN)/equiv,$(COLUMN_KIT)) \
+	  > $(COLUMN)/logs/equiv.log 2>&1 || { tail -3 $(COLUMN)/logs/equiv.log; exit 1; }
+	@tail -1 $(COLUMN)/logs/equiv.log | cut -c1-160
+
+# Floorplan and scan targets on the placed DEF
+check-floorplan-column: $(COLUMN)/5_placed.odb
+	python3 scripts/check_floorplan.py --def $(COLUMN)/5_placed.def --chains $(COLUMN)/scan_chains.txt \
+	  --flow $(COLUMN_FLOW) --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# Constraints and taps before routing
+column-early: $(COLUMN)/5_placed.odb
+	signoff run signoff/sic_column.toml --early $(COLUMN)/5_placed.def
+
+# Picture of the placed partition
+column-picture: $(COLUMN)/5_placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/5_placed.def PICTURE_PNG=doc/images/sic_column_placed.png \
+	  openroad -no_splash -exit $(COLUMN_FLOW)/picture.tcl > $(COLUMN)/logs/picture.log 2>&1
+
+column-ci: column-placed column-equiv check-floorplan-column column-early

@@ -1,0 +1,31 @@
+# sic_column repair and detailed placement, then timing with ideal clocks
+#   env: FLOW_INPUT (stitched database), FLOW_OUTPUT, FLOW_REPORTS
+
+source flow/sic_column/setup.tcl
+set reports $::env(FLOW_REPORTS)
+
+# Repair
+# scan_en and the chain wires are buffered here, with the rest of the
+# nets, since stitching comes after global placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+detailed_placement
+check_placement -verbose
+check_macros {R0 MY}
+check_supplies
+check_constraints
+
+# Timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_wns > [file join $reports placed_wns.txt]
+report_tns > [file join $reports placed_tns.txt]
+report_worst_slack -min > [file join $reports placed_hold.txt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [file join $reports placed_setup.txt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports placed_min.txt]
+report_design_area > [file join $reports placed_area.txt]
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

@@ -1,0 +1,107 @@
+# sic_column floorplan: outline, SRAM row, pins, taps and power grid
+#   env: FLOW_INPUT (synthesized netlist), FLOW_OUTPUT (database stem), FLOW_REPORTS
+
+source flow/sic_column/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+
+# Measured area
+# Standard cells are counted as they will be after the scan swap, plus an
+# allowance for the taps, buffers and resizing that placement adds.
+set utilization 0.52
+set growth_allowance 0.12
+set cell_area 0.0
+set swap_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} [$master getName] -> base flavour] && [dict exists $kit(scan_twin) $base]} {
+        set twin [[ord::get_db] findMaster [dict get $kit(scan_twin) $base]$flavour]
+        set swap_growth [expr {$swap_growth + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+    }
+}
+set placed_cells [expr {($cell_area + $swap_growth) * (1 + $growth_allowance)}]
+set core_area [expr {($placed_cells + $macro_area) / $utilization}]
+
+# Outline at 1.6:1, long edge on the spine
+# Height steps of 2.16 um keep rows (0.27) and the SRAM pins' M4 tracks
+# (0.048) in step at the flush north edge.
+set aspect_ratio 1.6
+set outline_step_x 0.432
+set outline_step_y 2.16
+set height [expr {ceil(sqrt($core_area / $aspect_ratio) / $outline_step_y) * $outline_step_y}]
+set width [expr {ceil($core_area / $height / $outline_step_x) * $outline_step_x}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $kit(site)
+source $kit(tracks_script)
+column_routing_layers
+
+set outline [open [file join $reports outline.txt] w]
+puts $outline [format "standard cells        %10.1f um2" $cell_area]
+puts $outline [format "scan swap growth      %10.1f um2" $swap_growth]
+puts $outline [format "growth allowance      %10.1f %%" [expr {100 * $growth_allowance}]]
+puts $outline [format "placed cells, planned %10.1f um2" $placed_cells]
+puts $outline [format "macros                %10.1f um2" $macro_area]
+puts $outline [format "core at %.0f%%          %10.1f um2" [expr {100 * $utilization}] $core_area]
+puts $outline [format "outline               %10.3f x %.3f um" $width $height]
+close $outline
+
+# SRAM row
+# One row along the north edge, flush with it. Pairs stand MY then R0 so
+# that their pin edges face a shared channel; the backs of neighbouring
+# pairs touch. Instances are taken in name order.
+set sram_master fakeram_256x128
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    $inst getName
+}]]
+if {[llength $srams] % 2} { flow_fail "odd number of SRAMs: [llength $srams]" }
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set pairs [expr {[llength $srams] / 2}]
+set channel [expr {($width - 2 * $pairs * $sram_width) / $pairs}]
+if {$channel < 2.0} { flow_fail "SRAM channels of [format %.2f $channel] um" }
+set sram_y [expr {$height - $sram_height}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [expr {$pair * (2 * $sram_width + $channel)}]
+    place_macro -macro_name [lindex $srams [expr {2 * $pair}]] -location [list [format %.3f $x] $sram_y] -orientation MY -exact
+    set x [expr {$x + $sram_width + $channel}]
+    place_macro -macro_name [lindex $srams [expr {2 * $pair + 1}]] -location [list [format %.3f $x] $sram_y] -orientation R0 -exact
+}
+foreach name $srams { [$block findInst $name] setPlacementStatus FIRM }
+check_macros {R0 MY}
+
+# Rows, taps and halos
+# The halo across each channel is wider than half of it, so the channels
+# keep no rows: rows under 14 um beside a macro would get no taps.
+set sram_halo_south 2.16
+set tap_distance 25
+set halo_x [expr {$channel / 2 + 0.1}]
+tapcell -tapcell_master $kit(tap) -endcap_master $kit(tap) -distance $tap_distance \
+    -halo_width_x $halo_x -halo_width_y $sram_halo_south -row_min_width 14
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    create_blockage -region [list \
+        [expr {max(0.0, double([$box xMin]) / $dbu - $halo_x)}] [expr {double([$box yMin]) / $dbu - $sram_halo_south}] \
+        [expr {min($width, double([$box xMax]) / $dbu + $halo_x)}] $height]
+}
+
+# Pins on the spine edge
+set pin_layer M5
+set pin_edge_margin 3.0
+source flow/sic_column/pins.tcl
+
+# Power grid
+source flow/sic_column/pdn.tcl
+check_supplies 0
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

@@ -1,0 +1,17 @@
+# sic_column global placement
+#   env: FLOW_INPUT (scan-swapped database), FLOW_OUTPUT, FLOW_REPORTS
+
+source flow/sic_column/setup.tcl
+check_constraints 1
+
+set placement_density 0.55
+set placement_seed 1
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+estimate_parasitics -placement
+
+check_macros {R0 MY}
+check_supplies 0
+report_design_area
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

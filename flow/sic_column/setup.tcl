@@ -1,0 +1,40 @@
+# sic_column session: views, design and constraints
+#   env: FLOW_INPUT (netlist .v or database .odb)
+
+source flow/lib/asap7.tcl
+source flow/lib/checks.tcl
+set_thread_count 4
+
+read_lef $kit(tech_lef)
+foreach lef [kit_cell_lefs] { read_lef $lef }
+read_lef $kit(sram_lef)
+foreach library [kit_liberty SS] { read_liberty $library }
+read_liberty $kit(sram_lib)
+
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_verilog $::env(FLOW_INPUT)
+    link_design sic_column
+}
+
+set ::sdc_scan_free 1
+strict_queries
+read_sdc constraints/sic_column.sdc
+
+# Wire values
+# Clock nets are routed on M5 and above, so they are estimated with M5's
+# values, not the platform's clock average.
+source $kit(rc_script)
+set_wire_rc -clock -layer M5
+
+set_dont_use $kit(dont_use)
+unset_dont_use SDF*
+
+# Routing layers
+# The partition routes up to M6; the top owns M7 and above. A netlist has
+# no tracks until the floorplan, which sets the layers itself.
+proc column_routing_layers {} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+}
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} { column_routing_layers }
