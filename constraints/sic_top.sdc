@@ -77,7 +77,8 @@ set_output_delay {*}$core_outside -max [expr {ceil(0.40 * $core_period)}] [get_p
 set_output_delay {*}$core_outside -min 0 [get_ports dl_out*]
 
 # core_clk: scan
-# Chains 0 to 16 are on core_clk, chain 17 on hclk. scan_en and test_mode reach both clocks.
+# Chains 0 to 16 are on core_clk, chain 17 on hclk. scan_en and test_mode count from core_clk
+# alone; their paths into hclk registers are bounded as a crossing.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 17} {incr chain} {
@@ -107,8 +108,6 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 # hclk: scan
 set_input_delay {*}$hclk_outside -max [expr {ceil(0.40 * $hclk_period)}] [get_ports {scan_in[17]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[17]}]
-set_input_delay {*}$hclk_outside -max [expr {ceil(0.40 * $hclk_period)}] -add_delay $test_controls
-set_input_delay {*}$hclk_outside -min 0 -add_delay $test_controls
 set_output_delay {*}$hclk_outside -max [expr {ceil(0.40 * $hclk_period)}] [get_ports {scan_out[17]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[17]}]
 
