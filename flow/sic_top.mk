@@ -15,7 +15,7 @@ TOP_COLUMN_LIB_SLOW ?= $(TOP_COLUMN_VIEWS)/sic_column_slow.lib
 TOP_COLUMN_LIB_FAST ?= $(TOP_COLUMN_VIEWS)/sic_column_fast.lib
 export TOP_COLUMN_LEF TOP_COLUMN_LIB_SLOW TOP_COLUMN_LIB_FAST
 
-TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.v sic_regs.v \
+TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.v sic_regs.v sic_regs_core.v \
 	sic_dlpipe.v sic_rstgen.v sic_sync.v) $(wildcard rtl/sic_cdc_*.v)
 TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps

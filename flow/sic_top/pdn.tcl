@@ -1,0 +1,46 @@
+# Supply grid of sic_top: rails and straps in the spine, a mesh on M7 to M9
+# over the whole die, joined to the partitions' M6 straps
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine rails and straps
+# M5 and M6 straps only reach the spine rails up to the mesh; M6 is sparse
+# because the spine's buses need its tracks.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+# Mesh over the whole die
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 4.32 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16 -extend_to_boundary
+
+# Connections
+# The cut pitches on V6 and V8 keep pdngen's via arrays within the kit's
+# spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are M6 straps; the mesh's M7 straps cross them.
+define_pdn_grid -name columns -voltage_domains CORE -macro -cells sic_column -grid_over_boundary
+add_pdn_connect -grid columns -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_OUTPUT_DB)
+write_def $::env(STAGE_OUTPUT_DEF)
