@@ -131,8 +131,10 @@ module sic_seq (
 
   // Basis tone slots, one for each tone[2:0], for the basis lead check.
   // A slot is ready for tone t once all 16 beats of t are in and the last one
-  // is 32 cycles old. Slots are emptied at each new symbol on either stream.
+  // is 32 cycles old. A dropped beat spoils its tone, and slots are emptied at
+  // each new symbol on either stream.
   reg [9:0] slot_tone [0:7];
+  reg [7:0] slot_intact;
   reg [7:0] slot_complete;
   reg [5:0] slot_age [0:7];
   wire      slots_empty = bs_new | rx_end;
@@ -140,20 +142,26 @@ module sic_seq (
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
-      wire written = bs_forward & (bs_index[6:4] == s);
+      wire hit = bs_tagged & (bs_index[6:4] == s);
+      wire written = hit & !bs_ahead;
+      wire intact = written & ((bs_index[3:0] == 4'h0) | (slot_intact[s] & (slot_tone[s] == bs_index_tone)));
 
       always @(posedge core_clk) begin
         if (!rst_n) begin
+          slot_intact[s] <= 1'b0;
           slot_complete[s] <= 1'b0;
           slot_age[s] <= 6'd32;
-        end else if (written) begin
-          slot_complete[s] <= bs_index[3:0] == 4'hf;
-          slot_age[s] <= 6'd1;
         end else begin
-          if (slots_empty) begin
+          if (hit) begin
+            slot_intact[s] <= intact;
+            slot_complete[s] <= intact & (bs_index[3:0] == 4'hf);
+          end else if (slots_empty) begin
             slot_complete[s] <= 1'b0;
           end
-          if (!slot_age[s][5]) begin
+
+          if (written) begin
+            slot_age[s] <= 6'd1;
+          end else if (!slot_age[s][5]) begin
             slot_age[s] <= slot_age[s] + 6'd1;
           end
         end

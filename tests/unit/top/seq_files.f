@@ -1,0 +1,2 @@
+rtl/sic_seq.v
+tests/unit/top/sic_seq_tb.sv
