@@ -237,15 +237,13 @@ module sic_apply #(parameter NUM_TAPS = 3) (
 
   assign push = estimate_write && product_antenna == 2'd3;
 
-  genvar i;
-  generate
-    for (i = 0; i < 4; i = i + 1) begin : g_estimate
-      always @(posedge clk) begin
-        if (estimate_write && product_antenna == i)
-          entry_estimate[write_pointer][38*i+37:38*i] <= {total_q[33:15], total_i[33:15]};
-      end
+  integer antenna_index;
+  always @(posedge clk) begin
+    for (antenna_index = 0; antenna_index < 4; antenna_index = antenna_index + 1) begin
+      if (estimate_write && product_antenna == antenna_index)
+        entry_estimate[write_pointer][38*antenna_index +: 38] <= {total_q[33:15], total_i[33:15]};
     end
-  endgenerate
+  end
 
   always @(posedge clk) begin
     if (push)

@@ -5,6 +5,8 @@
 // then on (the forwarding), and is written back once when the receive stream has passed
 // the pair's odd tone and its last update is in. A clear writes zeros to every address
 // on free port cycles, and reads of addresses the sweep has not reached load zeros.
+// Port accesses are decided a cycle ahead and leave from registers, because the SRAM
+// pins are far from this logic.
 module sic_cbank #(parameter NUM_TAPS = 3) (
   input  wire        clk,
   input  wire        rst_n,
@@ -46,6 +48,7 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
   reg  [3:0]  slot_valid;
   reg  [3:0]  slot_old;
   reg  [3:0]  slot_discard;
+  reg  [3:0]  slot_request;
   reg  [3:0]  slot_fill;
   reg  [3:0]  slot_zero;
   reg  [3:0]  slot_busy;
@@ -59,6 +62,12 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
   reg  [7:0] sweep_address;
   reg  [3:0] sweep_done;
   reg        ready_q;
+
+  // registered SRAM ports, one set per slot
+  reg  [3:0]   port_enable;
+  reg  [3:0]   port_write;
+  reg  [3:0]   port_sweep;
+  reg  [7:0]   port_address [0:3];
 
   wire [3:0]   read_issue;
   wire [3:0]   writeback;
@@ -85,14 +94,14 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
       assign wanted_pair[s] = (apply_pair[0] == BANK) ? apply_pair : next_pair;
 
       // release once no update can come, after the write-back if one is due
-      assign release_now[s] = slot_valid[s] && !slot_fill[s] && !slot_busy[s]
+      assign release_now[s] = slot_valid[s] && !slot_request[s] && !slot_fill[s] && !slot_busy[s]
                               && (slot_old[s] || passed)
                               && (!slot_dirty[s] || slot_discard[s] || swept);
       assign writeback[s] = release_now[s] && slot_dirty[s] && !slot_discard[s];
       assign read_issue[s] = !slot_valid[s] && !wanted_passed;
       assign sweep_write[s] = sweep_active && !sweep_done[s] && !read_issue[s] && !writeback[s];
 
-      assign slot_ready[s] = slot_valid[s] && !slot_old[s] && !slot_fill[s]
+      assign slot_ready[s] = slot_valid[s] && !slot_old[s] && !slot_request[s] && !slot_fill[s]
                              && slot_pair[s] == wanted_pair[s];
       assign slot_wait[s] = slot_pending[s];
 
@@ -101,12 +110,14 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
           slot_valid[s] <= 1'b0;
           slot_old[s] <= 1'b0;
           slot_discard[s] <= 1'b0;
+          slot_request[s] <= 1'b0;
           slot_fill[s] <= 1'b0;
           slot_busy[s] <= 1'b0;
           slot_pending[s] <= 1'b0;
           slot_dirty[s] <= 1'b0;
         end else begin
-          slot_fill[s] <= read_issue[s];
+          slot_request[s] <= read_issue[s];
+          slot_fill[s] <= slot_request[s];
 
           if (read_issue[s])
             slot_valid[s] <= 1'b1;
@@ -146,18 +157,34 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
         end
       end
 
-      // SRAMs of this slot, one per tap
-      for (k = 0; k < NUM_TAPS; k = k + 1) begin : g_tap
-        wire [7:0] address = read_issue[s] ? wanted_pair[s][8:1]
-                           : writeback[s]  ? slot_pair[s][8:1]
-                           : sweep_address;
+      // next cycle's access: a read, a write-back or a sweep write
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          port_enable[s] <= 1'b0;
+          port_write[s] <= 1'b0;
+          port_sweep[s] <= 1'b0;
+        end else begin
+          port_enable[s] <= read_issue[s] || writeback[s] || sweep_write[s];
+          port_write[s] <= writeback[s] || sweep_write[s];
+          port_sweep[s] <= sweep_write[s];
+        end
+      end
 
+      always @(posedge clk) begin
+        port_address[s] <= read_issue[s] ? wanted_pair[s][8:1]
+                         : writeback[s]  ? slot_pair[s][8:1]
+                         : sweep_address;
+      end
+
+      // SRAMs of this slot, one per tap; a write-back sends the slot as it was
+      // released, since the slot is not refilled before the access is done
+      for (k = 0; k < NUM_TAPS; k = k + 1) begin : g_tap
         sic_sram u_sram (
           .clk        (clk),
-          .enable     (read_issue[s] || writeback[s] || sweep_write[s]),
-          .write      (writeback[s] || sweep_write[s]),
-          .address    (address),
-          .write_data (slot_data[s*NUM_TAPS+k] & {128{!sweep_write[s]}}),
+          .enable     (port_enable[s]),
+          .write      (port_write[s]),
+          .address    (port_address[s]),
+          .write_data (slot_data[s*NUM_TAPS+k] & {128{!port_sweep[s]}}),
           .read_data  (read_data[s*NUM_TAPS+k])
         );
       end
@@ -185,8 +212,20 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
   endgenerate
 
   // coefficient reads
-  wire [127:0] apply_word = slot_data[apply_slot * NUM_TAPS + apply_tap];
-  wire [127:0] update_word = slot_data[update_read_slot * NUM_TAPS + update_read_tap];
+  reg [127:0] apply_word;
+  reg [127:0] update_word;
+  integer     word_index;
+
+  always @(*) begin
+    apply_word = 128'd0;
+    update_word = 128'd0;
+    for (word_index = 0; word_index < WORDS; word_index = word_index + 1) begin
+      if (apply_slot == word_index / NUM_TAPS && apply_tap == word_index % NUM_TAPS)
+        apply_word = slot_data[word_index];
+      if (update_read_slot == word_index / NUM_TAPS && update_read_tap == word_index % NUM_TAPS)
+        update_word = slot_data[word_index];
+    end
+  end
 
   assign apply_coefficient = apply_word[32*apply_antenna +: 32];
   assign update_coefficient = update_word[32*update_read_antenna +: 32];

@@ -354,6 +354,21 @@ module sic_update #(parameter NUM_TAPS = 3) (
   wire [4:0]  shift_state = {shift_half, shift_antenna} * NUM_TAPS + shift_tap;
   wire [4:0]  blend_state = {blend_half, blend_antenna} * NUM_TAPS + blend_tap;
 
+  reg [31:0] state_read;
+  reg        state_read_fresh;
+  integer    state_index;
+
+  always @(*) begin
+    state_read = 32'd0;
+    state_read_fresh = 1'b1;
+    for (state_index = 0; state_index < STATES; state_index = state_index + 1) begin
+      if (shift_state == state_index) begin
+        state_read = state[state_index];
+        state_read_fresh = state_fresh[state_index];
+      end
+    end
+  end
+
   reg signed [15:0] g_i;
   reg signed [15:0] g_q;
   reg signed [15:0] v_i;
@@ -363,8 +378,8 @@ module sic_update #(parameter NUM_TAPS = 3) (
   always @(posedge clk) begin
     g_i <= saturate(shifted_i);
     g_q <= saturate(shifted_q);
-    v_i <= state_fresh[shift_state] ? 16'sd0 : state[shift_state][15:0];
-    v_q <= state_fresh[shift_state] ? 16'sd0 : state[shift_state][31:16];
+    v_i <= state_read_fresh ? 16'sd0 : state_read[15:0];
+    v_q <= state_read_fresh ? 16'sd0 : state_read[31:16];
     blend_alpha <= shift_alpha;
   end
 
@@ -380,8 +395,10 @@ module sic_update #(parameter NUM_TAPS = 3) (
 
   integer index;
   always @(posedge clk) begin
-    if (blend_valid)
-      state[blend_state] <= {u_q[15:0], u_i[15:0]};
+    for (index = 0; index < STATES; index = index + 1) begin
+      if (blend_valid && blend_state == index)
+        state[index] <= {u_q[15:0], u_i[15:0]};
+    end
   end
 
   always @(posedge clk) begin
