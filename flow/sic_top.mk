@@ -42,7 +42,7 @@ endef
 top-stamps-force:
 
 TOP_STAGE_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(TOP_SDC) \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_REPORTS=$(TOP_BUILD)/reports
+	TOP_NETLIST=$(TOP_NETLIST) TOP_REPORTS=$(TOP_BUILD)/reports TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt
 
 # Synthesis
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF)))
@@ -52,7 +52,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS)
 define top_stage
-$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAST)))
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAST)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) \

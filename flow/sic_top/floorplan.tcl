@@ -1,6 +1,7 @@
 # Outline, partitions, rows, pins and placement regions of sic_top
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] scan.tcl]
 set block [ord::get_db_block]
 
 # Settings
@@ -52,6 +53,7 @@ initialize_floorplan -site $kit(site) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $kit(tracks_script)
+top_routing_layers
 
 # Partition rows
 # Columns 0 to 3 stand west to east in the north row, R0 with their pin edge
@@ -66,6 +68,7 @@ foreach name $columns {
     }
     [$block findInst $name] setPlacementStatus FIRM
 }
+check_macros {R0 MX}
 
 # Spine rows
 # Row pieces in the channels are too short for a tap and are dropped, so
@@ -122,6 +125,19 @@ set_io_pin_constraint -pin_names $south_ports \
     -region bottom:[expr {$centre - $south_half}]-[expr {$centre + $south_half}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:$dl_top-$eco_top
+
+# Scan flops
+# Every flop but the reset synchronizer's, which has an asynchronous clear
+# and no scan twin, becomes its scan twin. This comes before the regions
+# are filled, since a swapped flop is a new instance.
+set swapped [scan_swap $kit(scan_twin) scan_en]
+puts "floorplan: $swapped flops swapped to scan flops"
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+        flow_fail "[$inst getName] ($master) has no scan twin"
+    }
+}
 
 # Placement regions
 # Each region spans the spine rows and is wide enough for its registers at

@@ -39,8 +39,7 @@ define_pdn_grid -name columns -voltage_domains CORE -macro -cells sic_column -gr
 add_pdn_connect -grid columns -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies 0
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)

@@ -1,6 +1,11 @@
-# Placement of sic_top's spine logic, timed at the slow corner with ideal clocks
+# Placement of sic_top's spine logic with its scan chains, timed at the slow
+# corner with ideal clocks
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] scan.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Settings
 # The spine holds few cells for its area, since its height is set by the
@@ -8,13 +13,65 @@ source [file join [file dirname [info script]] setup.tcl]
 set place_density 0.35
 set seed 1
 set max_wire_length 200
+set chain_column 10
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
+
+# Scan chains by location
+# Chain 16 takes the core_clk flops in a loop from its pins at the south
+# centre: west along the spine's lower half, back along the upper half, on
+# east and back along the lower half, so that no link is long and both ends
+# lie near the pins. Chain 17 takes the hclk flops outward from its pins. No
+# chain may end on a synchronizer's first stage, so such a flop is moved
+# off the end.
+set core_flops {}
+set hclk_flops {}
+foreach inst [scan_flops {}] {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    switch -- $clock {
+        core_clk { lappend core_flops $inst }
+        hclk { lappend hclk_flops $inst }
+        default { flow_fail "[$inst getName] is clocked by $clock" }
+    }
+}
+set column [expr {$chain_column * $dbu}]
+set core_start [[[$block findBTerm {scan_in[16]}] getBBox] xMin]
+set hclk_start [[[$block findBTerm {scan_in[17]}] getBBox] xMin]
+set west [[$block getCoreArea] xMin]
+set east [[$block getCoreArea] xMax]
+set heights [lsort -integer [lmap inst $core_flops { lindex [inst_centre $inst] 1 }]]
+set middle [expr {([lindex $heights 0] + [lindex $heights end]) / 2}]
+set quarters {}
+foreach inst $core_flops {
+    lassign [inst_centre $inst] x y
+    dict lappend quarters [expr {$x < $core_start ? "west" : "east"}][expr {$y < $middle ? "_lower" : "_upper"}] $inst
+}
+set core_order {}
+foreach {quarter start} [list west_lower $core_start west_upper $west east_upper $core_start east_lower $east] {
+    if {[dict exists $quarters $quarter]} {
+        lappend core_order {*}[scan_serpentine [dict get $quarters $quarter] $column $start]
+    }
+}
+set hclk_order [scan_serpentine $hclk_flops $column $hclk_start]
+
+set chains [open $::env(TOP_CHAINS) w]
+foreach chain {16 17} order [list $core_order $hclk_order] {
+    if {[string match *_sync.stage1* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    set names [scan_chain $order scan_in\[$chain\] scan_out\[$chain\] $scan_out_buffer]
+    puts $chains "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
+    foreach name $names { puts $chains "  $name" }
+}
+close $chains
+global_connect
+puts "place: scan chains of [llength $core_order] and [llength $hclk_order] flops"
 
 # Port buffers
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
 
 # Electrical repair and setup timing
 estimate_parasitics -placement
@@ -25,17 +82,25 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros {R0 MX}
+check_supplies
+check_constraints
 
-# Reports
+# Reports in mode func as signed off, scan_en and test_mode held at 0
+unset ::sdc_scan_free
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set reports $::env(TOP_REPORTS)
 file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format end > $reports/4_place_endpoints.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 > $reports/4_place_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.txt
+report_path_table $reports/4_place_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
 with_output_to_variable summary {
     report_worst_slack -max -digits 1
     report_tns -digits 1
+    report_worst_slack -min -digits 1
     report_design_area
 }
 puts $summary
@@ -45,3 +110,4 @@ close $channel
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)
+write_verilog [file rootname $::env(STAGE_OUTPUT_DB)].v
