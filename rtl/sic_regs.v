@@ -50,7 +50,8 @@ module sic_regs (
   wire       mapped = (ahb_haddr[1:0] == 2'd0) & ((word <= 10'd8) | is_power);
   wire       writable = (select == REG_CTRL) | (select == REG_TONES) | (select == REG_MU) | (select == REG_ALPHA) | (select == REG_DELTA) | (select == REG_ERROR);
   wire       refused = !mapped | (ahb_hsize != 3'b010) | (ahb_hwrite & !writable);
-  wire       accept = ahb_hsel & ahb_hready & ahb_htrans[1] & hresetn;
+  // An address phase sampled with hresetn low is dropped by the reset branch below
+  wire       accept = ahb_hsel & ahb_hready & ahb_htrans[1];
 
   // Data phase
   reg       ready_q;

@@ -357,6 +357,26 @@ module sic_regs_tb;
     check(done[0].resp == 0 && done[0].waits == 0, "first write after hresetn");
     check(done[1].rdata == 32'h1234 && done[1].waits == 1, $sformatf("read after first write %h", done[1].rdata));
 
+    // No transfer is taken while hresetn is low, and hreadyout stays 1
+    @(negedge hclk);
+    hresetn = 1'b0;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'd2;
+    hwrite = 1'b1;
+    haddr = MU;
+    hwdata = 32'h4321;
+    repeat (4) begin
+      @(negedge hclk);
+      check(hreadyout === 1'b1 && hresp === 1'b0, "outputs in hresetn");
+    end
+    hsel = 1'b0;
+    htrans = 2'd0;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    check(hreadyout === 1'b1 && hresp === 1'b0, "outputs after hresetn");
+    expect_reg(MU, 32'h1000);
+
     // Reset values and ID
     bus_reset(4);
     expect_reg(ID, 32'h51C00003);
