@@ -183,10 +183,16 @@ offset   name         access  reset        fields
                                            I^2 + Q^2 over its cancelled tones, >> 12
 =======  ===========  ======  ===========  ==================================================
 
-A write of ``TONES`` with an odd value, or below 2, or above 1020 is answered
-with an ERROR response and changes nothing. An access to an unmapped offset, a
-write to a read-only register, or a transfer of any size but a word is answered
-with an ERROR response and changes nothing.
+A write of ``TONES`` is checked on the whole word, which must be an even value
+from 2 to 1020. Any other value is answered with an ERROR response and changes
+nothing. An access to an unmapped offset or to an address that is not a
+multiple of 4, a write to a read-only register, and a transfer of any size but
+a word are answered with an ERROR response and change nothing.
+
+Writing 1 to ``CTRL.CLEAR`` while it still reads 1 has no further effect.
+``ERROR``, ``SYMBOLS`` and ``POWER``\c are updated by the status transfers
+from the core (see Status transfer). ``POWER``\c changes only with a status
+that reports a completed symbol, so it always belongs to one whole symbol.
 
 ``SYMBOLS`` and ``POWER``\c are set by hresetn alone, so a core reset leaves
 them as they were.
@@ -194,50 +200,150 @@ them as they were.
 AHB-Lite timing
 ~~~~~~~~~~~~~~~
 
-IDLE and BUSY transfers and writes complete with zero wait states. Reads have
-one wait state. An ERROR response takes the usual two cycles. Every AHB output
-comes from a register. A read that directly follows a write to the same
-register returns the written value.
+The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and
+``hresetn`` are 1 and ``ahb_htrans`` is NONSEQ or SEQ. It decodes the address
+phase from the pins into the registers that drive ``ahb_hreadyout`` and
+``ahb_hresp``, so every AHB output comes from a register. ``ahb_hburst`` and
+``ahb_hprot`` are not used.
+
+=====================================  ===========  ==========================================
+transfer                               wait states  response
+=====================================  ===========  ==========================================
+IDLE or BUSY                           0            OKAY
+write to CTRL, MU, ALPHA, DELTA, ERROR 0            OKAY
+write to TONES, value accepted         1            OKAY
+write to TONES, value refused          1            ERROR
+read                                   1            OKAY
+refused address, size or direction    0            ERROR
+=====================================  ===========  ==========================================
+
+An ERROR response takes the usual two cycles (``ahb_hreadyout`` 0 then 1,
+with ``ahb_hresp`` 1 in both), after the wait state where there is one.
+``TONES`` needs its wait state because the value arrives with the data phase
+and must be checked before the response. A register takes its written value at
+the end of the data phase, and read data is registered in the read's wait
+state, so a read that directly follows a write to the same register returns
+the written value.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every write to ``CTRL``, ``TONES``, ``MU``, ``ALPHA`` or ``DELTA`` makes the
-register block send the whole configuration image to the core through a
-request and acknowledge handshake. The image is held while it crosses, so the
-core always holds an image that the registers held at some moment. Writes made
-while a transfer is in flight are sent by the next transfer. The core takes
-its snapshot from its copy at each accepted ``bs_sos``.
+Every write to ``CTRL``, ``TONES``, ``MU``, ``ALPHA`` or ``DELTA`` marks the
+configuration image for sending. When no transfer is in flight, the register
+block loads the whole image into a held register and raises a request. The
+core sees the request through a two-flop synchronizer, copies the image whole
+and acknowledges, and the request and acknowledge then return to 0 in turn
+(a four-phase handshake). Only the request and the acknowledge cross through
+synchronizers. The image is held unchanged from the request until the
+acknowledge has returned to 0, so the core always holds an image that the
+registers held at some moment. Writes made while a transfer is in flight are
+sent by the next transfer. The core takes its snapshot from its copy at each
+accepted ``bs_sos``.
+
+========  ===========================================================
+bits      image field
+========  ===========================================================
+31:0      ``DELTA``
+47:32     ``MU``
+51:48     ``ALPHA``
+61:52     ``TONES``
+62        ``CTRL.FREEZE``
+63        clear request
+========  ===========================================================
+
+A clear is sent once. A write of 1 to ``CTRL.CLEAR`` sets the clear request
+of the next image, and the core keeps it until its next snapshot, which then
+has the clear set. The core reports that snapshot in its next status, and
+``CTRL.CLEAR`` reads 0 from then on. If the core asks for the image after a
+core reset before it has reported the clear, the register block sends the
+clear again. A clear written during a core reset therefore takes effect at the
+first symbol after the reset, where it changes nothing because the reset has
+cleared the coefficients, and then reads 0.
+
+``STATUS.CFG_BUSY`` is 1 from the end of a configuration write's data phase
+until the core has acknowledged the image that holds it. With the register
+block idle, a written value is in the core's copy at most 1 hclk cycle plus 4
+core_clk cycles (6.6 ns) after the hclk edge that ends the write's data phase.
+With a transfer in flight it is there at most 8 hclk cycles plus 12 core_clk
+cycles (32.2 ns) after that edge. Both bounds allow each synchronizer one
+extra cycle to resolve.
+
+Status transfer
+~~~~~~~~~~~~~~~
+
+The core sends its status to the register block the same way, with the core
+as the requester. A status holds the POWER values of the last completed
+symbol, the number of symbols completed since the last status (saturating at
+15), the error events seen since the last status, whether a snapshot has
+taken a clear, and, after a core reset, a request for the image. The core
+sends a status whenever any of these is new and no status is in flight. The
+register block ORs the events into ``ERROR``, adds the count to ``SYMBOLS``,
+takes the POWER values when the count is not zero, and starts a
+configuration transfer when the image is requested.
+
+A symbol ends with its last receive beat. ``SYMBOLS`` and ``POWER``\c show it
+at most 15 core_clk cycles plus 4 hclk cycles (25.3 ns) after the core_clk
+edge that takes that beat at the pins, or at most 23 core_clk cycles plus 12
+hclk cycles (53.4 ns) after it when a status is already in flight. A contract
+flag reaches ``ERROR`` at most 4 core_clk cycles plus 4 hclk cycles after the
+beat that broke the rule is taken at the pins, or 8 core_clk cycles plus 8
+hclk cycles later when a status is in flight.
+
+``STATUS.READY`` is not part of the status. It is a core_clk register,
+synchronized to hclk by two flops, that is 1 once every partition reports
+``st_ready`` and the core has received an image since its last reset. It
+falls within 3 core_clk and 3 hclk cycles of ``core_rst_n`` falling.
 
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through a
-synchronizer. ``hresetn`` is taken as released synchronously to ``hclk``, as
-AHB-Lite systems provide, and the register block uses it as a synchronous
-reset.
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. The synchronized reset drives a register for each partition and
+one for the top's own core_clk logic, and every core_clk register that has a
+reset uses it synchronously. In test mode the pin drives these registers
+directly, so scan controls the reset. ``hresetn`` is taken as released
+synchronously to ``hclk``, as AHB-Lite systems provide, and the register block
+uses it as a synchronous reset without a synchronizer.
 
 =================  ===========================  ===============================================
 reset              minimum length               effect
 =================  ===========================  ===============================================
-``core_rst_n``     16 core_clk cycles           the core stops at once; ``cx_valid`` is 0 and
-                                                receive and basis beats are ignored; after
-                                                release the coefficients are cleared (256
-                                                cycles), the core requests the whole
-                                                configuration image, and then accepts beats;
-                                                registers in hclk keep their values
-``hresetn``        4 hclk cycles                the AHB port accepts no transfer and
+``core_rst_n``     16 core_clk cycles           the core stops at once: from the second
+                                                core_clk edge after ``core_rst_n`` falls
+                                                ``cx_valid`` is 0 and receive and basis beats
+                                                are ignored; after release the coefficients
+                                                are cleared (256 cycles), the core requests
+                                                the whole configuration image, and then
+                                                accepts beats; registers in hclk keep their
+                                                values
+``hresetn``        4 hclk cycles                from the first hclk edge with ``hresetn``
+                                                low, the AHB port accepts no transfer and
                                                 ``ahb_hreadyout`` is 1; registers return to
                                                 their reset values; a transfer in the first
                                                 cycle after release is accepted; the core
                                                 keeps running on its last image
 =================  ===========================  ===============================================
 
-Either reset alone returns each handshake between the clocks to idle. After a
-core reset the core requests the configuration image, so configuration written
-before or during a core reset is never lost. After an ``hresetn`` the register
-block sends its reset image, so the core takes the reset values at its next
-symbol. The two resets may overlap in any way.
+A reset of one side returns its end of each handshake to idle: its request or
+acknowledge and its synchronizers go to 0, while the held data keep their
+values. When the requester is reset, the other side may still see the
+request, copy the held data (which do not change) and acknowledge, and the
+acknowledge then falls again. The minimum lengths cover this. A request that
+was high when ``core_rst_n`` fell is seen, acknowledged and released by the
+register block within 4 hclk cycles plus 3 core_clk cycles, so the core,
+whose synchronizers are held at 0 for at least 16 core_clk cycles, never
+mistakes an old acknowledge for a new one. The same holds for ``hresetn``:
+the core answers an old request within 8 core_clk cycles, less than the 4
+hclk cycles of the reset. When the responder is reset, the request stays high
+and the responder takes it after its release.
+
+After a core reset the core requests the configuration image, so
+configuration written before or during a core reset is never lost. After an
+``hresetn`` the register block sends its reset image, so the core takes the
+reset values at its next symbol. A status that waits through an ``hresetn`` is
+taken after the release, so ``SYMBOLS`` and ``ERROR`` can then count symbols
+and events from before the release (at most 15 symbols). The two resets may
+overlap in any way.
 
 Requests that meet
 ------------------
