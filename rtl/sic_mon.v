@@ -46,8 +46,9 @@ module sic_mon (
     end
   end
 
-  // Tone powers
-  reg [31:0] tone_power [0:3];
+  // Squares. The I and Q squares are registered apart, since a square and an
+  // add in one cycle miss the clock.
+  reg [30:0] square [0:7];
   reg        tone_valid;
   reg        tone_start;
   reg        tone_end;
@@ -55,14 +56,12 @@ module sic_mon (
 
   genvar t;
   generate
-    for (t = 0; t < 4; t = t + 1) begin : g_tone
-      wire signed [15:0] in_phase = cx_data[32*t +: 16];
-      wire signed [15:0] quadrature = cx_data[32*t+16 +: 16];
-      wire signed [31:0] in_phase_square = in_phase * in_phase;
-      wire signed [31:0] quadrature_square = quadrature * quadrature;
+    for (t = 0; t < 8; t = t + 1) begin : g_square
+      wire signed [15:0] component = cx_data[16*t +: 16];
+      wire signed [31:0] product = component * component;
 
       always @(posedge core_clk) begin
-        tone_power[t] <= {1'b0, in_phase_square[30:0]} + {1'b0, quadrature_square[30:0]};
+        square[t] <= product[30:0];
       end
     end
   endgenerate
@@ -83,7 +82,7 @@ module sic_mon (
     tone_column <= delay_column[DELAY-1];
   end
 
-  // Beat power
+  // Beat power, the sum of I^2 + Q^2 of its four tones
   reg [33:0] beat_power;
   reg        beat_valid;
   reg        beat_start;
@@ -91,7 +90,7 @@ module sic_mon (
   reg [2:0]  beat_column;
 
   always @(posedge core_clk) begin
-    beat_power <= ({2'b0, tone_power[0]} + {2'b0, tone_power[1]}) + ({2'b0, tone_power[2]} + {2'b0, tone_power[3]});
+    beat_power <= (({3'b0, square[0]} + {3'b0, square[1]}) + ({3'b0, square[2]} + {3'b0, square[3]})) + (({3'b0, square[4]} + {3'b0, square[5]}) + ({3'b0, square[6]} + {3'b0, square[7]}));
     beat_column <= tone_column;
   end
 
