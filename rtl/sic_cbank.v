@@ -103,7 +103,10 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
 
       assign slot_ready[s] = slot_valid[s] && !slot_old[s] && !slot_request[s] && !slot_fill[s]
                              && slot_pair[s] == wanted_pair[s];
-      assign slot_wait[s] = slot_pending[s];
+      // apply may start in the cycle the first coefficient is written, since it
+      // reads that coefficient a cycle later
+      assign slot_wait[s] = slot_pending[s]
+                            && !(update_write && update_write_first && update_write_slot == s);
 
       always @(posedge clk) begin
         if (!rst_n) begin
