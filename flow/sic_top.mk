@@ -1,6 +1,8 @@
 # sic_top: synthesis, floorplan, power grid and placement
 #
 # make top-place     every stage up to a placed top, each saved as .odb and .def
+# make top-picture   doc/images/sic_top_placed.png from the placed top
+# make top-early     signoff's early checks on the placed top
 #
 # A stage reruns when the content of its inputs changes (content stamps
 # under build/top/stamps), not their dates.
@@ -8,8 +10,9 @@
 TOP_BUILD ?= $(BUILD)/top
 TOP_SDC ?= constraints/sic_top.sdc
 
-# Partition views, written by the partition's flow
-TOP_COLUMN_VIEWS ?= $(BUILD)/column/views
+# Partition views, written by the partition's flow: its abstract (LEF) and
+# its timing views, each corner's written in a session of its own
+TOP_COLUMN_VIEWS ?= $(BUILD)/sic_column/views
 TOP_COLUMN_LEF ?= $(TOP_COLUMN_VIEWS)/sic_column.lef
 TOP_COLUMN_LIB_SLOW ?= $(TOP_COLUMN_VIEWS)/sic_column_slow.lib
 TOP_COLUMN_LIB_FAST ?= $(TOP_COLUMN_VIEWS)/sic_column_fast.lib
@@ -20,7 +23,7 @@ TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.
 TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-clean top-stamps-force
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-early top-clean top-stamps-force
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -52,7 +55,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS)
 define top_stage
-$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAST)))
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) \
@@ -63,3 +66,13 @@ endef
 $(eval $(call top_stage,2_floorplan,flow/sic_top/floorplan.tcl,,$(TOP_NETLIST)))
 $(eval $(call top_stage,3_pdn,flow/sic_top/pdn.tcl,$(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb))
+
+# Picture of the placed top
+top-picture: $(TOP_BUILD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(TOP_BUILD)/4_place.def \
+	PICTURE_PNG=doc/images/sic_top_placed.png \
+	openroad -no_splash -exit flow/sic_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# Constraints and taps before routing
+top-early: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/sic_top.toml --early $(TOP_BUILD)/4_place.def

@@ -13,6 +13,7 @@ set row_halo 1.08
 set tap_distance 25
 set pin_fill 0.75
 set region_density 0.5
+set downlink_stage 0.3
 set eco_pin_gap 40.0
 
 # Grids
@@ -194,9 +195,11 @@ proc port_registers {ports} {
     lsort -unique $found
 }
 
-# Downlink stages at one and two thirds of the spine
-spine_region dl_stage1 [port_registers $dl_in_ports] [expr {$die_width / 3}]
-spine_region dl_stage2 [port_registers $dl_out_ports] [expr {2 * $die_width / 3}]
+# Downlink stages
+# They stand at 30% and 70% of the width rather than at exact thirds, since
+# the two port segments keep only 60% of the period after the port budgets.
+spine_region dl_stage1 [port_registers $dl_in_ports] [expr {$die_width * $downlink_stage}]
+spine_region dl_stage2 [port_registers $dl_out_ports] [expr {$die_width * (1 - $downlink_stage)}]
 
 # Tone port registers next to their pins
 spine_region west_ports [concat [port_registers $rx_ports] [port_registers $cx_ports]] 0

@@ -78,7 +78,10 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
-# Legal placement
+# Legal placement, then a second repair from legal places
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

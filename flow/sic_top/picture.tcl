@@ -1,0 +1,23 @@
+# Picture of the placed top, drawn by OpenROAD offscreen from the stage's DEF
+#   env: FLOW_KIT, TOP_COLUMN_LEF, PICTURE_DEF, PICTURE_PNG
+
+source $::env(FLOW_KIT)
+read_lef $kit(tech_lef)
+foreach lef [kit_cell_lefs] { read_lef $lef }
+read_lef $::env(TOP_COLUMN_LEF)
+read_def $::env(PICTURE_DEF)
+
+# Partitions, cells, pins and the placement regions, without wires or grid
+# The display controls exist only inside the GUI, which draws offscreen.
+proc draw_picture {} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Regions" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    save_image -resolution 0.6 $::env(PICTURE_PNG)
+}
+gui::show draw_picture false
