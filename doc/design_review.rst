@@ -95,3 +95,82 @@ Plan review
        a dedicated early branch of the tree.
      - Partition clock tree report (SRAM arrival against the flops' mean);
        hold slack at the SRAM pins at the fast corner
+
+Second review
+-------------
+
+These cases were raised later, by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The top's static IR check could load its M7 to M9 mesh with the spine
+       cells alone, leaving out the partitions' 288 mW of SRAM and their cell
+       power, so the 2% check would pass on a mesh that never carried its
+       main current.
+     - serious
+     - The top's sign-off configuration gives ``sic_column`` no power figure
+       of its own, so each of the eight copies counts with the power of the
+       partition's own sign-off run (its 12 SRAMs at 3 mW and its cells on the
+       workload).
+     - The top's whole sign-off run, whose power report must list every
+       ``u_column`` copy. Not run yet: the top is not routed.
+   * - S2
+     - In the ECO revision's mode ``func_eco`` the basis-tone ports match only
+       the general 40% port budget, so a basis path could pass sign-off at
+       407 ps and fail at the agreed 458 ps.
+     - serious
+     - The ECO revision's configuration and constraints state every port
+       budget of mode ``func_eco``: ``rx_`` 50%, ``bs_`` 45%, ``cx_`` 55%,
+       ``dl_in``, ``dl_out`` and ``ahb_`` 40%.
+     - The ECO revision's early and whole sign-off runs. Not built yet.
+   * - S3
+     - ``hresetn`` releases the AHB slave directly, yet a false path on it as
+       an asynchronous reset would remove the check of its release, and a
+       release near an ``hclk`` edge could free the slave's flops in
+       different cycles.
+     - serious
+     - ``hresetn`` is an ``hclk`` input used only as a synchronous reset, so
+       it has the 40% input budget and is timed like data, setup and hold,
+       with no exception.
+     - The top's constraints; sign-off checks sdc, constrained and slack on
+       ``hresetn``. ``test=ahb_reset`` writes in the first cycle after
+       release.
+   * - S4
+     - A core reset that ends between ``bs_sos`` and ``rx_sos`` leaves a
+       receive symbol without its basis, and the sequencer, model and
+       beamformer could each treat it differently.
+     - serious
+     - After a core reset receive beats are accepted only from the first
+       ``rx_sos`` that follows an accepted ``bs_sos``. Earlier receive beats
+       are dropped without a flag.
+     - ``test=core_reset`` with the release between the two markers.
+
+Findings from the design work
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A blend with a general alpha puts a multiply into the update pipeline
+       (d = 6) and a separate mu multiply into the scaling (s = 4), so the
+       loop needs 13 of the 10 cycles that T = 3 allows.
+     - serious
+     - alpha is a power of two (``ALPHA`` holds the shift), and mu is folded
+       into the stage's reciprocal (w = mu q), so s is one multiply.
+     - Cycle table in the specification, section The critical loop;
+       ``test=workload``
