@@ -172,66 +172,153 @@ cbank    12 SRAMs, the write buffer, forwarding and the clear sweep
 =======  =====================================================================
 
 The receive path is a subtraction and a saturation between registers, so the
-partition adds a fixed 3 cycles (input register, residual register, output
-register).
+partition adds a fixed 3 cycles:
+
+==================  ==========================================================
+register            content
+==================  ==========================================================
+input               the receive beat with its tone and half
+residual            R = sat16(Y - E) of the four antennas, or Y if the beat
+                    passes uncancelled; update keeps its own copy of R
+output              the cancelled beat, zero between beats
+==================  ==========================================================
+
+apply works through the beats of the basis symbol in stream order, beat index
+2t + h, and puts the four estimates of each into a two-entry queue tagged
+with that index. While a receive beat stands in the input register we compare
+its index with the head of the queue. The beat is cancelled when the tags
+match, the normalization of its tone is done and update can take the beat
+(or the symbol is frozen). In every other case it passes unchanged and
+``st_late`` pulses, its update is skipped and the queue drops every estimate
+up to its index. update takes a beat at most every 4T cycles, so a receive
+beat that follows the last updated one more closely than that (``RX_PACE``)
+passes uncancelled.
+
+apply starts a beat once its basis is staged, its write-buffer slot holds the
+pair, the queue has room for it and, for an odd tone, the interlock allows it
+(see below). A beat that the receive stream has already passed is skipped. The
+queue and the interlock keep apply at most two beats ahead of the receive
+stream, well inside the stage's 8 tones. A new basis symbol (``bs_sos``)
+empties the queue and restarts apply at beat 0. The snapshot taken with it
+gives the clear to cbank, and ``ALPHA`` and ``FREEZE`` to the receive symbol
+that follows.
 
 Coefficient banks
 ~~~~~~~~~~~~~~~~~
 
 SRAM (h, k, b) holds tap k of antennas 4h to 4h+3 for the pairs p with
 p[0] = b, at address p[8:1]. Its 128-bit word holds the four antennas'
-coefficients, antenna 4h+i in bits 32i+31:32i with I in the low half. Even and
-odd pairs alternate between the two banks, so the applies of pair p+1 never
-wait for the write-back of pair p.
+coefficients, antenna 4h+i in bits 32i+31:32i with I in the low half.
 
-Each SRAM sees at most three accesses per pair, that is per 96 cycles at full
-rate: the read for tone 2p and up to two write-backs. Tone 2p+1 reads the
-coefficients that tone 2p has just updated, so they come from the write buffer,
-never from the SRAM. The write buffer holds an updated word until the port is
-free, merges the two tones' updates of one entry and forwards each 32-bit
-coefficient to apply. The read cycle, SRAM access then bank and forward select,
-is one cycle into a register.
+The write buffer has four slots, one for each bank b and half h. Slot (b, h)
+holds the T words of one pair, so it is only ever filled from and written back
+to the T SRAMs (h, 0..T-1, b), and no bank select is needed. A slot is read
+when apply first needs its pair. apply keeps the slots of its current pair
+and the next one loaded, which are in different banks, so the reads run well
+ahead of the applies. From then on the slot serves every access to the pair:
+the applies of both tones, the updates of both tones (which read the
+coefficient and write the new value back), and the odd tone's applies of the
+coefficients that the even tone has just updated. That is the forwarding.
+
+A slot is written back and released once the receive stream has passed the
+pair's odd tone and its last update is in. The two tones' updates are
+therefore merged into one write-back, and each SRAM sees one read and at most
+one write per pair. A port access is decided one cycle ahead and leaves from
+registers, because the SRAMs stand up to about 230 um from cbank. The read
+data (218 ps after the SRAM clock) goes straight into its slot in the next
+cycle, through one AND for the clear.
+
+==============  ======================================================
+cycle           read of slot (b, h)
+==============  ======================================================
+c               slot free: read decided, slot reserved
+c + 1           SRAM access from the port registers
+c + 2           ``rd_out`` into the slot registers
+c + 3           slot usable by apply and update
+==============  ======================================================
 
 After reset, and at the start of a symbol whose snapshot has the clear set,
-cbank writes zeros to every address of every SRAM. After reset the sweep ends
-before any beat is accepted. At a clear the sweep runs beside the symbol, on
-free port cycles, and a read of an address that the sweep has not reached
-yet returns zero.
+cbank writes zeros to every address of every SRAM, one address at a time on
+the cycles its port is free. Reads come first, then write-backs, then the
+sweep, and the sweep moves on once the address is written in all 12 SRAMs.
+After reset the sweep takes a little over 256 cycles and ``st_ready`` rises
+when it ends. The partition takes no beat before. At a clear, the slots of the previous symbol are
+released without write-back, a read of an address that the sweep has not
+reached loads zeros, and a write-back waits until the sweep has passed its
+address. Under the pacing rules the sweep is always far ahead of the first
+write-back, which comes only after tone 1.
 
 The critical loop
 ~~~~~~~~~~~~~~~~~
 
 At full rate apply and update are busy in every cycle. The only dependency
 inside a symbol is that tone 2p+1 applies what tone 2p updated, and its receive
-beat for the same half comes 8T cycles after tone 2p's. Counting from the
-cycle at which tone 2p's beat stands in the partition's input register, the
-residual takes 2 cycles, the scaling s, the 4T serial updates 4T cycles, the
-update pipeline d and the forward and apply pipeline m. All must fit before
-tone 2p+1's beat arrives, so s + d + m <= 4T - 2, which is 10 at T = 3.
+beat for the same half comes 8T cycles after tone 2p's. We count from the
+cycle in which tone 2p's beat stands in the input register (cycle 0). R is in
+the residual register at cycle 1, the scaling takes s cycles, the 4T updates
+start one a cycle, the update pipeline takes d cycles and the select and apply
+pipeline m. The last estimate of tone 2p+1 reaches the queue at the edge
+1 + s + (4T - 1) + d + m, which must come no later than cycle 8T, so
+s + d + m <= 4T.
 
 =====================  =======  ============================================
 step                   cycles   content
 =====================  =======  ============================================
 s (scale)              2        R times w, two pipeline stages
-d (update)             5        complex multiply in two stages, shift and
-                                saturate, blend, add and saturate
-m (forward and apply)  3        complex multiply in two stages, accumulate;
-                                the forward select shares the add stage
-total                  10       against 4T - 2 = 10
+d (update)             5        s conj(B) in two stages, shift and saturate,
+                                blend, add and saturate into the slot
+m (select and apply)   4        coefficient and basis select into operand
+                                registers, C B in two stages, accumulate
+total                  11       against 4T = 12 at T = 3, 16 at T = 4
 =====================  =======  ============================================
 
-Even tones depend on nothing in the symbol, so apply computes them ahead, in
-the cycles the odd tones leave free. apply never reads an entry whose earlier
-update is still pending (an interlock by pair and half), which also protects
-the first pairs of a symbol that follows its predecessor closely.
+The interlock works by pair and half. Each slot has a flag that is set when
+update takes a beat of the slot's pair and cleared when that beat's first
+coefficient is written. An odd tone's beat may start once the receive stream
+has passed the even tone's beat of the same half and the flag is clear, and
+apply may start in the very cycle the first coefficient is written, since it
+selects that coefficient one cycle later. Both then run one coefficient a
+cycle, so every later coefficient is written just before apply selects it. A
+slot is only released when no update of its pair is pending, so a new
+symbol's first applies also wait for the previous symbol's last updates.
+
+One tone pair at full rate, for half h (add 12 cycles for the beats of
+half 1, whose beat of tone 2p comes at cycle 12). Coefficient j = 3i + k is
+tap k of antenna 4h + i.
+
+=======  ==========================================================
+cycle    step
+=======  ==========================================================
+0        beat (2p, h) in the input register; its estimates are taken
+         from the queue; w of antenna 0 is read
+1, 2     R of antenna 0 times w; antenna i follows every T cycles
+3 + j    update multiplies coefficient j (3 to 14)
+7 + j    coefficient j is added and saturated, and is in its slot
+         from cycle 8 + j (7 to 18)
+7        the interlock clears, apply starts beat (2p+1, h)
+8 + j    apply selects coefficient j (8 to 19)
+11 + j   apply accumulates coefficient j (11 to 22)
+23       the four estimates of (2p+1, h) are in the queue
+24       beat (2p+1, h) in the input register
+=======  ==========================================================
+
+Even tones depend on nothing in the symbol, so apply computes them in the
+cycles the odd tones leave free: at full rate the selects for (2p+1, 0),
+(2p+1, 1), (2p+2, 0) and (2p+2, 1) fill cycles 8 to 55 back to back, and each
+set of estimates is in the queue one cycle before its beat. The beats of one
+column and half are at least 8T cycles apart, so update never has two beats
+of one pair in flight.
 
 Clock gate
 ~~~~~~~~~~
 
-The update datapath is behind a clock gate whose enable is: adaptation
-enabled, or the partition in reset, or the update pipeline busy. Its registers
-therefore see their reset, and the pipeline drains before the gate closes. The
-gate's test enable is ``test_mode``.
+The whole update unit (residual copy, scaling, update pipeline and blend
+state) is behind one clock gate whose enable is: adaptation enabled in the
+basis or the receive snapshot, or the partition in reset, or the update
+pipeline busy. Its registers therefore see their reset, and the pipeline
+drains before the gate closes. The gate's test enable is ``test_mode``.
+The blend state of a receive symbol starts at zero at its ``rx_sos``, by a flag
+for each antenna and tap that the first update clears.
 
 Top
 ---
