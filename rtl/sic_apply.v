@@ -103,19 +103,30 @@ module sic_apply #(parameter NUM_TAPS = 3) (
 
   assign apply_pair = next_index[10:2];
 
-  // operand reads
-  wire [2:0] antenna = {issue_index[0], issue_antenna};
+  // operand reads; the basis element of each step is looked up a cycle ahead
+  // to keep the tap table off the path into the stage's basis select
+  wire [1:0] step_antenna = (issue_tap == LAST_TAP) ? issue_antenna + 2'd1 : issue_antenna;
+  wire [1:0] step_tap = (issue_tap == LAST_TAP) ? 2'd0 : issue_tap + 2'd1;
+  wire [2:0] upcoming_antenna = start ? {next_index[0], 2'b00} : {issue_index[0], step_antenna};
+  wire [1:0] upcoming_tap = start ? 2'd0 : step_tap;
+  wire [2:0] upcoming_element;
+  reg  [2:0] issue_element;
+
+  sic_column_taps #(.NUM_TAPS(NUM_TAPS)) u_taps (
+    .antenna (upcoming_antenna),
+    .tap     (upcoming_tap),
+    .element (upcoming_element)
+  );
+
+  always @(posedge clk) begin
+    issue_element <= upcoming_element;
+  end
 
   assign coefficient_slot = {issue_index[2], issue_index[0]};
   assign coefficient_antenna = issue_antenna;
   assign coefficient_tap = issue_tap;
   assign basis_slot = issue_index[3:1];
-
-  sic_column_taps #(.NUM_TAPS(NUM_TAPS)) u_taps (
-    .antenna (antenna),
-    .tap     (issue_tap),
-    .element (basis_element)
-  );
+  assign basis_element = issue_element;
 
   // pipeline valids
   reg         operand_valid;

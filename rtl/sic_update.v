@@ -208,13 +208,26 @@ module sic_update #(parameter NUM_TAPS = 3) (
     end
   end
 
-  assign basis_slot = fetch_slot;
+  // the element of the next fetch is looked up a cycle ahead
+  wire [1:0] step_antenna = (fetch_tap == LAST_TAP) ? fetch_antenna + 2'd1 : fetch_antenna;
+  wire [1:0] step_tap = (fetch_tap == LAST_TAP) ? 2'd0 : fetch_tap + 2'd1;
+  wire [2:0] upcoming_antenna = fetch_begin ? {beat_half, 2'b00} : {fetch_half, step_antenna};
+  wire [1:0] upcoming_tap = fetch_begin ? 2'd0 : step_tap;
+  wire [2:0] upcoming_element;
+  reg  [2:0] fetch_element;
 
   sic_column_taps #(.NUM_TAPS(NUM_TAPS)) u_taps (
-    .antenna ({fetch_half, fetch_antenna}),
-    .tap     (fetch_tap),
-    .element (basis_element)
+    .antenna (upcoming_antenna),
+    .tap     (upcoming_tap),
+    .element (upcoming_element)
   );
+
+  always @(posedge clk) begin
+    fetch_element <= upcoming_element;
+  end
+
+  assign basis_slot = fetch_slot;
+  assign basis_element = fetch_element;
 
   // stage tags
   reg        multiply_valid;
