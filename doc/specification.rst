@@ -405,6 +405,105 @@ revision's pin move.
 
 The outlines are derived from measured area in the section Sizes.
 
+Top outline
+-----------
+
+The top's outline follows from the partition's outline, which the floorplan
+script reads from the partition's abstract, so the numbers below move with
+it. They are those of run ``top-place-1``, whose abstract was made from the
+partition's placed database before its clock tree, and are estimates until
+the partition's own views are in.
+
+Every partition x position is a multiple of 1.728 um, the least common
+multiple of the vertical routing pitches (36, 48 and 64 nm on M3, M5 and M7)
+and the 54 nm site. The partition's pins lie on its own tracks, so on that
+step they also lie on the top's. Heights are whole rows of 0.27 um.
+
+==================  =============================================  ===========
+quantity            rule                                           value (um)
+==================  =============================================  ===========
+partition           from its abstract                              270.000 x
+                                                                   172.800
+column pitch        largest multiple of 1.728 up to the partition  281.664
+                    width plus 12
+channel             pitch less the partition width                 11.664
+east, west margin   7 um on the 1.728 um step                      6.912
+north, south        5 um in whole rows                             5.130
+margin
+spine               40 um in whole rows                            39.960
+die width           two margins, three pitches and one partition   1128.816
+die height          two margins, two partitions and the spine      395.820
+==================  =============================================  ===========
+
+The spine's height is set by its wires, not its cells. At its busiest the
+spine is crossed by the downlink (256 bits), the receive and basis broadcasts
+(about 140 bits each with their tags), the merged cancelled stream (130),
+the configuration (54) and the status, reset and scan wires, about 750 nets
+in all. M4 and M6 give 36 horizontal tracks per um, so 40 um hold about
+1,460 tracks and the buses take about half, which leaves room for the supply
+straps and the pin access of both partition rows. The top's 20,000 cells take
+only about 4,900 um2 of the spine's 42,000 um2 of rows once placed. The margins keep the
+partitions clear of the die's edge, where the pins and the mesh's outer
+straps are.
+
+Standard cells go into the spine only: the row pieces in the 11.7 um
+channels are too narrow for a well tap and are dropped. The north row of
+partitions is placed R0 and the south row MX, which puts every partition's
+pin edge on the spine. ``u_column0`` to ``u_column3`` stand west to east in
+the north row, ``u_column4`` to ``u_column7`` below them.
+
+Pins
+~~~~
+
+A bus takes the edge length in which its pins fill 75% of the places on two
+layers (M4 and M6 on the west and east edges, M5 and M7 on the south edge) at
+two tracks apart, 13.7 pins per um. All west and east pins lie within the
+spine's height.
+
+======  ==================================================  ===============
+edge    pins, in order from the south                       span (um)
+======  ==================================================  ===============
+west    ``cx_``, ``dl_in``, ``rx_``                         9.5, 18.7, 9.5
+east    ``bs_``, ``dl_out`` level with ``dl_in``, then      9.5, 18.7, 40
+        40 um kept free for the revision that moves
+        ``dl_out`` north
+south   ``core_clk`` at the centre; ``ahb_``, ``hclk``,     11.7
+        resets and scan within the middle channel of the
+        south row
+======  ==================================================  ===============
+
+``dl_out`` sits low on the east edge so that the revision's pins, 40 um
+further north, stay as close as possible to the spine.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The floorplan finds these registers from their ports and keeps them in
+regions of the spine, each as wide as its registers need at 50% density:
+
+==============  =========================================  ==================
+region          registers                                  centre
+==============  =========================================  ==================
+``west_ports``  the ``rx_`` and ``cx_`` port registers     west end
+``east_ports``  the ``bs_`` port registers                 east end
+``dl_stage1``   the downlink's first stage                 30% of the width
+``dl_stage2``   the downlink's second stage                70% of the width
+==============  =========================================  ==================
+
+The downlink's stages stand a little outward of the thirds. Each port segment
+keeps only 60% of the period after its 40% budget, while the middle segment
+has the whole period. Of the 1,129 um, 339 um then fall to each port segment.
+
+Supply grid
+~~~~~~~~~~~
+
+The spine's rows have M1 and M2 rails, tied up through M5 straps (0.12 um,
+10.8 um pitch) and sparse M6 straps (0.288 um, 10.8 um pitch), which leave
+most M6 tracks to the buses. A mesh covers the whole die: M7 straps of
+0.544 um at a 10.8 um pitch, and M8 and M9 straps of 1.6 um at 8.64 um. The
+M7 straps cross the partitions' M6 supply straps and join them with vias.
+The static drop at this level is allowed 2%.
+
 Budgets
 -------
 

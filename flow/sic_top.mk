@@ -5,9 +5,9 @@
 # make top-early     signoff's early checks on the placed top
 #
 # A stage reruns when the content of its inputs changes (content stamps
-# under build/top/stamps), not their dates.
+# under build/sic_top/stamps), not their dates.
 
-TOP_BUILD ?= $(BUILD)/top
+TOP_BUILD ?= $(BUILD)/sic_top
 TOP_SDC ?= constraints/sic_top.sdc
 
 # Partition views, written by the partition's flow: its abstract (LEF) and
