@@ -174,3 +174,16 @@ Findings from the design work
        into the stage's reciprocal (w = mu q), so s is one multiply.
      - Cycle table in the specification, section The critical loop;
        ``test=workload``
+   * - D2
+     - A blend step taken by floor, u = v + ((g - v) >>> a), is -1 whenever
+       g < v by less than 2^a, so at large ``ALPHA`` the coefficients walk
+       downward on a quiet channel: with no leakage, N = 1020 and ``ALPHA``
+       15, the model's mean coefficient fell to -313 in three symbols and
+       POWER rose by 9%.
+     - serious
+     - The step is rounded half up, u = v + ((g - v + 2^(a-1)) >>> a). The
+       rounding constant is registered a stage ahead, so the blend stage
+       gains only an adder input.
+     - Model self-check ``test_blend`` and ``test_update_one_tone`` (hand
+       values); every case regenerated; partition unit runs and
+       ``test=config`` (``ALPHA`` 15)

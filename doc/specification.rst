@@ -74,14 +74,14 @@ The T taps of receive antenna r (0 to 7 within its column) are the T elements
 of the same column nearest to r, own element first (k = 0), then by distance,
 ties to the lower index. e(r, k) is the element of tap k:
 
-=====  =========  =====  =========
-r      e(r, 0..2) r      e(r, 0..2)
-=====  =========  =====  =========
-0      0, 1, 2    4      4, 3, 5
-1      1, 0, 2    5      5, 4, 6
-2      2, 1, 3    6      6, 5, 7
-3      3, 2, 4    7      7, 6, 5
-=====  =========  =====  =========
+=====  ============  =====  ============
+r      e(r, 0..2)    r      e(r, 0..2)
+=====  ============  =====  ============
+0      0, 1, 2       4      4, 3, 5
+1      1, 0, 2       5      5, 4, 6
+2      2, 1, 3       6      6, 5, 7
+3      3, 2, 4       7      7, 6, 5
+=====  ============  =====  ============
 
 Arithmetic
 ~~~~~~~~~~
@@ -118,13 +118,15 @@ update):
 #. For each tap k, with B = B[e(r,k)][t]:
    g_I = (s_I B_I + s_Q B_Q) >>> n and g_Q = (s_Q B_I - s_I B_Q) >>> n,
    each then sat16. This is s times conj(B).
-#. u = v + ((g - v) >>> a), where v is u of the same antenna and tap for
-   tone t - 1 of this symbol, and 0 for tone 0.
+#. u = v + ((g - v + h) >>> a), with h = 2^(a-1) for a >= 1 and h = 0 for
+   a = 0, where v is u of the same antenna and tap for tone t - 1 of this
+   symbol, and 0 for tone 0. The step is rounded half up, because a floor
+   here would pull every coefficient down by up to one unit a tone.
 #. C[p][r][k] becomes sat16(C[p][r][k] + u).
 
 Together these give u = alpha g + (1 - alpha) v with alpha = 2^-a, and
 g = mu R conj(B) / (delta + P) in the coefficient's scale, where mu = MU/2^16
-and a coefficient of 2^15 is a gain of one. The reciprocal is exact to 16
+and a coefficient of 2^15 is a gain of one. The reciprocal is within one unit of 16
 bits for D >= 2^14. Below that the shift n stops at 0 and the update is
 smaller than the exact one, which is harmless since a basis power that small
 carries no usable leakage.

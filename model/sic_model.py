@@ -109,8 +109,9 @@ def update(R, w, n, a, B_taps, v_taps, C_taps):
     for (B_I, B_Q), (v_I, v_Q), (C_I, C_Q) in zip(B_taps, v_taps, C_taps):
         g_I = sat16((s_I * B_I + s_Q * B_Q) >> n, 'g')
         g_Q = sat16((s_Q * B_I - s_I * B_Q) >> n, 'g')
-        u_I = v_I + ((g_I - v_I) >> a)
-        u_Q = v_Q + ((g_Q - v_Q) >> a)
+        h = (1 << (a - 1)) if a else 0
+        u_I = v_I + ((g_I - v_I + h) >> a)
+        u_Q = v_Q + ((g_Q - v_Q + h) >> a)
         u_taps.append((u_I, u_Q))
         new_taps.append((sat16(C_I + u_I, 'C'), sat16(C_Q + u_Q, 'C')))
     return u_taps, new_taps

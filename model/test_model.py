@@ -114,17 +114,17 @@ def test_update_one_tone():
     C_taps = [(100, -100), (5, 5), (20000, -20000)]
     u_taps, new_taps = update(R, 16384, 4, 1, B_taps, v_taps, C_taps)
 
-    # tap 0: g = (-250000, -500000) >> 4 = (-15625, -31250), u = g >> 1
-    assert u_taps[0] == (-7813, -15625)
-    assert new_taps[0] == (-7713, -15725)
+    # tap 0: g = (-250000, -500000) >> 4 = (-15625, -31250), u = (g + 1) >> 1
+    assert u_taps[0] == (-7812, -15625)
+    assert new_taps[0] == (-7712, -15725)
 
-    # tap 1: g = (-6500, 5500) >> 4 = (-407, 343), u = v + (g - v) >> 1
-    assert u_taps[1] == (-154, 146)
-    assert new_taps[1] == (-149, 151)
+    # tap 1: g = (-6500, 5500) >> 4 = (-407, 343), u = v + (g - v + 1) >> 1
+    assert u_taps[1] == (-153, 147)
+    assert new_taps[1] == (-148, 152)
 
     # tap 2: g = (32768000, 16384000) >> 4 saturates to 32767
-    assert u_taps[2] == (16383, 16383)
-    assert new_taps[2] == (32767, -3617)
+    assert u_taps[2] == (16384, 16384)
+    assert new_taps[2] == (32767, -3616)
 
 
 def single_column_symbol(N, basis, receive):
@@ -168,12 +168,12 @@ def test_blend():
     block = Block()
     cx, power = block.symbol(config, rx, bs)
     assert antenna0(cx) == [(8192, 0), (6144, 0), (8192, 0), (4864, 0)]
-    assert block.C[0][0][0][0] == (9214, 0)
-    assert block.C[0][1][0][0] == (12414, 0)
+    assert block.C[0][0][0][0] == (9216, 0)
+    assert block.C[0][1][0][0] == (12416, 0)
 
-    # tone 0: u = 0 + (3584 >> 1) = 1792, C = 11006, tone 1 applies 11006
+    # tone 0: E = 4608, g = 3583, u = (3583 + 1) >> 1 = 1792, C = 11008
     cx, power = block.symbol(config, rx, bs)
-    assert antenna0(cx)[:2] == [(3585, 0), (2689, 0)]
+    assert antenna0(cx)[:2] == [(3584, 0), (2688, 0)]
 
 
 def test_freeze_and_clear():

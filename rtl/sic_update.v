@@ -387,6 +387,7 @@ module sic_update #(parameter NUM_TAPS = 3) (
   reg signed [15:0] v_i;
   reg signed [15:0] v_q;
   reg [3:0]         blend_alpha;
+  reg [14:0]        blend_round;
 
   always @(posedge clk) begin
     g_i <= saturate(shifted_i);
@@ -394,17 +395,22 @@ module sic_update #(parameter NUM_TAPS = 3) (
     v_i <= state_read_fresh ? 16'sd0 : state_read[15:0];
     v_q <= state_read_fresh ? 16'sd0 : state_read[31:16];
     blend_alpha <= shift_alpha;
+    blend_round <= (shift_alpha == 4'd0) ? 15'd0 : (15'd1 << (shift_alpha - 4'd1));
   end
 
-  // blend: u = v + ((g - v) >>> a)
-  wire signed [16:0] g_i_x = g_i;
-  wire signed [16:0] g_q_x = g_q;
-  wire signed [16:0] v_i_x = v_i;
-  wire signed [16:0] v_q_x = v_q;
-  wire signed [16:0] step_i = (g_i_x - v_i_x) >>> blend_alpha;
-  wire signed [16:0] step_q = (g_q_x - v_q_x) >>> blend_alpha;
-  wire signed [16:0] u_i = v_i_x + step_i;
-  wire signed [16:0] u_q = v_q_x + step_q;
+  // blend: u = v + ((g - v + 2^(a-1)) >>> a)
+  // The step is rounded half up. A floor here biases every coefficient
+  // downward by up to one step per tone, which at large shifts walks the
+  // coefficients away from zero on a quiet channel.
+  wire signed [17:0] g_i_x = g_i;
+  wire signed [17:0] g_q_x = g_q;
+  wire signed [17:0] v_i_x = v_i;
+  wire signed [17:0] v_q_x = v_q;
+  wire signed [17:0] round_x = {3'b000, blend_round};
+  wire signed [17:0] step_i = (g_i_x - v_i_x + round_x) >>> blend_alpha;
+  wire signed [17:0] step_q = (g_q_x - v_q_x + round_x) >>> blend_alpha;
+  wire signed [17:0] u_i = v_i_x + step_i;
+  wire signed [17:0] u_q = v_q_x + step_q;
 
   integer index;
   always @(posedge clk) begin
