@@ -7,14 +7,10 @@ foreach lef [kit_cell_lefs] { read_lef $lef }
 read_lef $::env(TOP_COLUMN_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Partitions, cells, pins and the placement regions, without wires or grid
+# Partitions, cells, pins and the placement regions, without the wires
 # The display controls exist only inside the GUI, which draws offscreen.
 proc draw_picture {} {
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Misc/Regions" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
