@@ -499,9 +499,9 @@ has the whole period. Of the 1,129 um, 339 um then fall to each port segment.
 Supply grid
 ~~~~~~~~~~~
 
-The spine's rows have M1 and M2 rails, tied up through M5 straps (0.12 um,
-10.8 um pitch) and sparse M6 straps (0.288 um, 10.8 um pitch), which leave
-most M6 tracks to the buses. A mesh covers the whole die: M7 straps of
+The spine's rows have M1 and M2 rails, tied up through M5 straps (0.12 um)
+and M6 straps (0.288 um), both at a 5.4 um pitch. The M6 straps take about an
+eighth of the spine's M6 tracks. A mesh covers the whole die: M7 straps of
 0.544 um at a 10.8 um pitch, and M8 and M9 straps of 1.6 um at 8.64 um. The
 M7 straps cross the partitions' M6 supply straps and join them with vias.
 The static drop at this level is allowed 2%.

@@ -10,13 +10,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine rails and straps
-# M5 and M6 straps only reach the spine rails up to the mesh; M6 is sparse
-# because the spine's buses need its tracks.
+# M5 and M6 straps tie the spine's rails to the mesh. At 10.8 um pitches the
+# densest spine cells saw twice the drop of 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 
 # Mesh over the whole die
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 4.32 -extend_to_boundary
