@@ -82,7 +82,32 @@ module sic_mon (
     tone_column <= delay_column[DELAY-1];
   end
 
-  // Beat power, the sum of I^2 + Q^2 of its four tones
+  // Half-beat power, the sum of I^2 + Q^2 of two tones
+  reg [32:0] half_power [0:1];
+  reg        half_valid;
+  reg        half_start;
+  reg        half_end;
+  reg [2:0]  half_column;
+
+  always @(posedge core_clk) begin
+    half_power[0] <= ({2'b0, square[0]} + {2'b0, square[1]}) + ({2'b0, square[2]} + {2'b0, square[3]});
+    half_power[1] <= ({2'b0, square[4]} + {2'b0, square[5]}) + ({2'b0, square[6]} + {2'b0, square[7]});
+    half_column <= tone_column;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      half_start <= 1'b0;
+      half_end <= 1'b0;
+    end else begin
+      half_valid <= tone_valid;
+      half_start <= tone_start;
+      half_end <= tone_end;
+    end
+  end
+
+  // Beat power, four tones
   reg [33:0] beat_power;
   reg        beat_valid;
   reg        beat_start;
@@ -90,8 +115,8 @@ module sic_mon (
   reg [2:0]  beat_column;
 
   always @(posedge core_clk) begin
-    beat_power <= (({3'b0, square[0]} + {3'b0, square[1]}) + ({3'b0, square[2]} + {3'b0, square[3]})) + (({3'b0, square[4]} + {3'b0, square[5]}) + ({3'b0, square[6]} + {3'b0, square[7]}));
-    beat_column <= tone_column;
+    beat_power <= {1'b0, half_power[0]} + {1'b0, half_power[1]};
+    beat_column <= half_column;
   end
 
   always @(posedge core_clk) begin
@@ -100,9 +125,9 @@ module sic_mon (
       beat_start <= 1'b0;
       beat_end <= 1'b0;
     end else begin
-      beat_valid <= tone_valid;
-      beat_start <= tone_start;
-      beat_end <= tone_end;
+      beat_valid <= half_valid;
+      beat_start <= half_start;
+      beat_end <= half_end;
     end
   end
 

@@ -113,6 +113,22 @@ module sic_top (
     .core_ready         (core_ready)
   );
 
+  // Partition status
+  // A register on the spine splits the partitions' status from the register
+  // block, since the far columns lie most of the spine's length away.
+  reg [7:0] column_ready_spine;
+  reg [7:0] column_late_spine;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      column_ready_spine <= 8'd0;
+      column_late_spine <= 8'd0;
+    end else begin
+      column_ready_spine <= column_ready;
+      column_late_spine <= column_late;
+    end
+  end
+
   sic_regs_core u_regs_core (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
@@ -122,8 +138,8 @@ module sic_top (
     .status_request     (status_request),
     .status_word        (status_word),
     .status_acknowledge (status_acknowledge),
-    .column_ready       (column_ready),
-    .column_late        (column_late),
+    .column_ready       (column_ready_spine),
+    .column_late        (column_late_spine),
     .seq_events         (seq_events),
     .snapshot_take      (snapshot_take),
     .power              (power),
