@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-equiv column-early check-floorplan-column column-picture column-ci FORCE
+        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -99,8 +99,15 @@ check-floorplan-column: $(COLUMN)/5_placed.odb
 column-early: $(COLUMN)/5_placed.odb
 	signoff run signoff/sic_column.toml --early $(COLUMN)/5_placed.def
 
+# Spine-to-pin paths behind the port budgets
+column-budget-wire:
+	@mkdir -p $(COLUMN)/reports $(COLUMN)/logs
+	FLOW_REPORTS=$(COLUMN)/reports $(call place_and_route,$(COLUMN_FLOW)/budget_wire.tcl,$(COLUMN)/logs/budget_wire.log)
+	@grep "^wire " $(COLUMN)/logs/budget_wire.log | tee $(COLUMN)/reports/budget_wire.txt
+
 # Picture of the placed partition
 column-picture: $(COLUMN)/5_placed.odb
+	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/5_placed.def PICTURE_PNG=doc/images/sic_column_placed.png \
 	  openroad -no_splash -exit $(COLUMN_FLOW)/picture.tcl > $(COLUMN)/logs/picture.log 2>&1
 

@@ -11,7 +11,7 @@ file mkdir $reports
 # Standard cells are counted as they will be after the scan swap, plus an
 # allowance for the taps, buffers and resizing that placement adds.
 set utilization 0.52
-set growth_allowance 0.12
+set growth_allowance 0.07
 set cell_area 0.0
 set swap_growth 0.0
 set macro_area 0.0

@@ -7,10 +7,22 @@ foreach lef [kit_cell_lefs] { read_lef $lef }
 read_lef $kit(sram_lef)
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M4 M5 M6} { gui::set_display_controls "Layers/$layer" visible true }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Cells, macros, pins and blockages, without wires
+# The display controls exist only inside the GUI, which draws offscreen.
+proc draw_picture {} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+
+    # Units in colours: stage, apply, update, cbank
+    foreach {group unit} {0 u_stage 1 u_apply 2 u_update 3 u_cbank} {
+        select -type Inst -name "${unit}.*" -highlight $group
+    }
+    save_image -resolution 0.4 $::env(PICTURE_PNG)
+}
+gui::show draw_picture false
