@@ -86,6 +86,7 @@ module sic_top (
   wire         cfg_clear;
   wire [7:0]   column_ready;
   wire [7:0]   column_late;
+  wire [15:0]  column_scan_out;
   wire [6:0]   seq_events;
   wire         snapshot_take;
   wire [255:0] power;
@@ -294,7 +295,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[1:0]),
-    .scan_out   (scan_out[1:0])
+    .scan_out   (column_scan_out[1:0])
   );
 
   sic_column u_column1 (
@@ -323,7 +324,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:2]),
-    .scan_out   (scan_out[3:2])
+    .scan_out   (column_scan_out[3:2])
   );
 
   sic_column u_column2 (
@@ -352,7 +353,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[5:4]),
-    .scan_out   (scan_out[5:4])
+    .scan_out   (column_scan_out[5:4])
   );
 
   sic_column u_column3 (
@@ -381,7 +382,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[7:6]),
-    .scan_out   (scan_out[7:6])
+    .scan_out   (column_scan_out[7:6])
   );
 
   sic_column u_column4 (
@@ -410,7 +411,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[9:8]),
-    .scan_out   (scan_out[9:8])
+    .scan_out   (column_scan_out[9:8])
   );
 
   sic_column u_column5 (
@@ -439,7 +440,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[11:10]),
-    .scan_out   (scan_out[11:10])
+    .scan_out   (column_scan_out[11:10])
   );
 
   sic_column u_column6 (
@@ -468,7 +469,7 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[13:12]),
-    .scan_out   (scan_out[13:12])
+    .scan_out   (column_scan_out[13:12])
   );
 
   sic_column u_column7 (
@@ -497,10 +498,15 @@ module sic_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[15:14]),
-    .scan_out   (scan_out[15:14])
+    .scan_out   (column_scan_out[15:14])
   );
 
   // Top chains are stitched after placement
+  // Partition chain outputs
+  // The partitions' chains end up to 720 um from the south edge. Gating them
+  // with scan_en holds the pins still in mode func, so those long wires are
+  // timed only at the shift clock.
+  assign scan_out[15:0] = column_scan_out & {16{scan_en}};
   assign scan_out[17:16] = 2'b00;
 
   // Merge
