@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/sic_top/synth/sic_top.v"
-def = "build/sic_top/5_placed.def"
+def = "build/sic_top/4_place.def"
 
 [[mode]]
 name = "func"
