@@ -407,6 +407,79 @@ revision's pin move.
 
 The outlines are derived from measured area in the section Sizes.
 
+Partition outline
+-----------------
+
+The partition's outline is sized from its measured area. The floorplan script
+sums the synthesized standard cells, adds what the scan swap will add to each
+flop, and allows 7% more for the taps, buffers and resizing that placement
+brings. With the twelve SRAMs that area is 52% of the core, and the core is cut
+at 1.6:1. The figures are those of run ``column-place-1``:
+
+=============================  ============  ======================================
+quantity                       value         rule
+=============================  ============  ======================================
+standard cells, synthesized    5,977 um2     measured
+scan swap                      612 um2       each DFFHQN becomes its SDFH twin
+placement allowance            7%            taps and repair, from ``column-place-0``
+planned cells                  7,051 um2
+SRAMs                          16,854 um2    12 x 16.72 x 84 um
+core at 52%                    45,970 um2    (cells + SRAMs) / 0.52
+height                         170.640 um    rounded up to 2.16 um steps
+width                          269.568 um    rounded up to 0.432 um steps
+placed utilization             51.7%         measured on the placed DEF
+=============================  ============  ======================================
+
+Die and core are the same rectangle. The height steps of 2.16 um keep both the
+rows (0.27 um) and the SRAMs' M4 pin tracks (0.048 um) in step, since the SRAM
+row is flush with the north edge. The outline moves with the RTL until it is
+frozen.
+
+SRAM row
+~~~~~~~~
+
+The twelve SRAMs stand in name order along the north edge, in six pairs. In
+each pair the first is placed MY and the second R0, so their pin edges face
+each other across a channel of (269.568 - 12 x 16.72) / 6 = 11.49 um, and the
+backs of neighbouring pairs touch. The first and last SRAMs are flush with the
+west and east edges. The channels carry the SRAMs' pin wires on M4 and the
+vertical wires on M3 and M5, and M5 and M6 also run over the SRAMs. A channel is
+narrower than the 14 um that a row piece needs for a well tap, so it keeps no
+rows: a placement blockage covers each SRAM and half of each channel beside
+it, down to a halo of 2.16 um below the row. The logic band below is
+170.64 - 84 - 2.16 = 84.48 um high and holds every standard cell. Taps stand
+every 25 um in its rows.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, on M5 tracks, grouped by bus in the
+spine's order. The receive and cancelled buses come from and go to the west
+end of the spine and the basis bus from its east end, so the west half
+carries ``rx_``, then ``cx_``, then ``st_`` and ``rst_n``, and the east half
+the scan ports, ``cfg_`` and ``bs_``. ``core_clk`` is at the centre. Each bus
+keeps its bit order, and buses are 2 um apart. The top places the north row R0
+and the south row MX, which keeps this order west to east in both rows.
+
+Supply grid
+~~~~~~~~~~~
+
+The rows have M1 rails with M2 laid over them (0.018 um). They are tied to M5
+straps (0.12 um, 5.4 um pitch) and those to M6 straps (0.288 um, 5.4 um
+pitch), which are the partition's supply pins. The SRAMs' M4 rails are joined
+to the M5 straps that cross them. The static drop at this level is allowed
+1%.
+
+Scan
+~~~~
+
+Every flop is swapped to its scan twin after the floorplan and stitched after
+global placement into two ``core_clk`` chains: chain 0 takes the west half of
+the flops and chain 1 the east half. Each chain starts near the scan pins and
+winds outward through 10 um columns. The stitching step writes the chain order
+to ``scan_chains.txt`` in the build folder. The partition has no reset
+synchronizer, so no flop is left out.
+
 Top outline
 -----------
 
@@ -524,6 +597,51 @@ throughput          24,480 cycles a symbol      at most 24,492 from first
 utilization         52% in the partition        (cells + macros) / core
 channels            at most 12 um               between partitions
 ==================  ==========================  ================================
+
+Partition budgets
+-----------------
+
+Every partition input comes from a broadcast register on the spine, and every
+output goes to a merge register there. The spine logic sits beside the
+partition's pin edge, so a pin is 0 to about 250 um of wire from its spine
+register. The top's share of a port path is that register's clock-to-output
+and the wire, or the wire and the merge stage's gate and setup. The partition
+keeps the rest of the period, less the 30 ps setup uncertainty.
+
+Run ``column-budget-wire`` timed a DFFHQNx2 (LVT) driving 250 um of wire into
+another flop, at the slow corner with the 5% late derate and the platform's
+wire values:
+
+==========  ============  =============  =========
+wire        repeater      arrival (ps)   setup (ps)
+==========  ============  =============  =========
+M4          none          275.6          36.7
+M4          BUFx6f        239.8          24.1
+M6          none          232.8          33.7
+M6          BUFx6f        213.7          22.6
+==========  ============  =============  =========
+
+The worst input arrival, 276 ps or 27% of the period, leaves about 80 ps to
+the top for clock skew between its register and the partition's mean, and for
+detours. On the output side the top needs the wire (about 150 ps of the
+276), the gate of the first merge stage (about 40 ps) and the setup (37 ps),
+some 230 ps. Both sides therefore get 35% of the period:
+
+=======================================  =========  ============  ==========
+ports                                    direction  budget        mode
+=======================================  =========  ============  ==========
+``rx_``, ``bs_``, ``cfg_``, ``rst_n``    input      35% (356 ps)  func
+``cx_``, ``st_``                         output     35% (356 ps)  func
+``scan_in``, ``scan_en``, ``test_mode``  input      40%           every mode
+``scan_out``                             output     40%           every mode
+every port                               both       40% of 10 ns  shift
+=======================================  =========  ============  ==========
+
+The budgets count from the mean clock arrival at the partition's registers,
+which the top balances its own registers to. Minimum delays are 0, so the
+partition's hold holds whatever the top's register does. Every input is
+driven by a BUFx4 and every output loads 10 fF. A pin-to-register or
+register-to-pin path inside the partition then has 1017 - 356 - 30 = 631 ps.
 
 Sizes
 -----
