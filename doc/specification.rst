@@ -475,9 +475,10 @@ Scan
 
 Every flop is swapped to its scan twin after the floorplan and stitched after
 global placement into two ``core_clk`` chains: chain 0 takes the west half of
-the flops and chain 1 the east half. Each chain starts near the scan pins and
-winds outward through 10 um columns. The stitching step writes the chain order
-to ``scan_chains.txt`` in the build folder. The partition has no reset
+the flops and chain 1 the east half. Each chain winds outward through 10 um
+columns of the flops farther from the pin edge and back through the nearer
+ones, so it starts and ends near the scan pins. The stitching step writes the
+chain order to ``scan_chains.txt`` in the build folder. The partition has no reset
 synchronizer, so no flop is left out.
 
 Top outline

@@ -52,15 +52,29 @@ proc inst_centre {inst} {
 
 # Order flops in columns of the given width, up one column and down the
 # next, starting from the column nearest x_start.
-proc scan_serpentine {flops column_width x_start} {
+proc scan_serpentine {flops column_width x_start {outward 1}} {
     set keyed {}
     foreach inst $flops {
         lassign [inst_centre $inst] x y
         set column [expr {int(abs($x - $x_start) / $column_width)}]
+        if {!$outward} { set column [expr {-$column}] }
         set height [expr {$column % 2 ? -$y : $y}]
         lappend keyed [list $column $height [$inst getName] $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+# Out through the flops farther from the pins and back through the nearer
+# ones, so that a chain both starts and ends near x_start on the pin edge.
+proc scan_out_and_back {flops column_width x_start} {
+    set heights [lsort -integer [lmap inst $flops { lindex [inst_centre $inst] 1 }]]
+    set middle [lindex $heights [expr {[llength $heights] / 2}]]
+    set far {}
+    set near {}
+    foreach inst $flops {
+        if {[lindex [inst_centre $inst] 1] >= $middle} { lappend far $inst } else { lappend near $inst }
+    }
+    concat [scan_serpentine $far $column_width $x_start 1] [scan_serpentine $near $column_width $x_start 0]
 }
 
 # Chain the flops in the given order from a scan input port to a scan

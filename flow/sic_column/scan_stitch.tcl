@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Two chains, west and east of the scan pins
-# Each chain starts at the flops nearest the scan pins and winds outward
-# in columns of 10 um, so that chain wires stay short.
+# Each chain winds outward in columns of 10 um through the flops farther
+# from the pin edge and back through the nearer ones, so that it starts and
+# ends near the scan pins and its wires stay short.
 set scan_exclude {}
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set flops [scan_flops $scan_exclude]
@@ -21,7 +22,7 @@ set column [expr {10 * $dbu}]
 
 set chains [open $::env(FLOW_CHAINS) w]
 foreach chain {0 1} flops [list $west $east] {
-    set order [scan_serpentine $flops $column $start]
+    set order [scan_out_and_back $flops $column $start]
     set names [scan_chain $order scan_in\[$chain\] scan_out\[$chain\] $scan_out_buffer]
     puts $chains "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
     foreach name $names { puts $chains "  $name" }
