@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ci FORCE
+        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -104,6 +104,11 @@ column-budget-wire:
 	@mkdir -p $(COLUMN)/reports $(COLUMN)/logs
 	FLOW_REPORTS=$(COLUMN)/reports $(call place_and_route,$(COLUMN_FLOW)/budget_wire.tcl,$(COLUMN)/logs/budget_wire.log)
 	@grep "^wire " $(COLUMN)/logs/budget_wire.log | tee $(COLUMN)/reports/budget_wire.txt
+
+# Own estimate of the static drop after placement
+column-ir: $(COLUMN)/5_placed.odb
+	FLOW_INPUT=$< FLOW_REPORTS=$(COLUMN)/reports $(call place_and_route,$(COLUMN_FLOW)/ir.tcl,$(COLUMN)/logs/ir.log)
+	@cat $(COLUMN)/reports/ir_drop.txt
 
 # Picture of the placed partition
 column-picture: $(COLUMN)/5_placed.odb

@@ -94,14 +94,16 @@ foreach name $srams {
         [expr {min($width, double([$box xMax]) / $dbu + $halo_x)}] $height]
 }
 
+# Power grid
+# The grid goes in before the pins, so that the pins take M5 tracks beside
+# the straps; the other way round, pdngen drops the straps that meet a pin.
+source flow/sic_column/pdn.tcl
+check_supplies 0
+
 # Pins on the spine edge
 set pin_layer M5
 set pin_edge_margin 3.0
 source flow/sic_column/pins.tcl
-
-# Power grid
-source flow/sic_column/pdn.tcl
-check_supplies 0
 
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
