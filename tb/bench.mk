@@ -39,7 +39,8 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_MODELS)
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/verilator/build.log; exit 1)
 
 $(BENCH_DIR)/verilator/%.verdict: $(BENCH_BINARY)
-	cd . && timeout 300 $(BENCH_BINARY) $(call bench_plusargs,$*) > $(BENCH_DIR)/verilator/$*.log 2>&1; \
+	@echo "run $(call bench_plusargs,$*)"
+	@timeout 300 $(BENCH_BINARY) $(call bench_plusargs,$*) > $(BENCH_DIR)/verilator/$*.log 2>&1; \
 	  $(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,$@)
 
 bench: $(addprefix $(BENCH_DIR)/verilator/,$(addsuffix .verdict,$(BENCH_RUNS)))
@@ -54,7 +55,8 @@ $(BENCH_DIR)/poppy/files.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BE
 	printf '%s\n' +incdir+tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
 
 $(BENCH_DIR)/poppy/%.verdict: $(BENCH_DIR)/poppy/files.f
-	timeout 1200 $(SIM_POPPY) -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 1 \
+	@echo "run $(call bench_plusargs,$*)"
+	@timeout 1200 $(SIM_POPPY) -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 1 \
 	  $(call bench_plusargs,$*) > $(BENCH_DIR)/poppy/$*.log 2>&1; \
 	  $(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$@)
 

@@ -14,8 +14,9 @@ module sic_cx_scoreboard
 
   expect_t pending[$];
 
-  // Latency in cycles from the edge that samples the receive beat to the edge after which the
-  // cancelled beat is on the pins. It is the same for every beat, so the first one sets it.
+  // Latency in cycles from the edge that samples the receive beat at the rx_ pins to the edge
+  // that can sample its cancelled beat at the cx_ pins, so ten registers give 10. It is the
+  // same for every beat, so the first one sets it.
   int      latency = -1;
   int      latency_max = 0;
   int      beats_checked = 0;
@@ -38,15 +39,25 @@ module sic_cx_scoreboard
   // Bench-side corruption, for showing that each check can fail
   int      corrupt_beat = -1;
   bit      corrupt_sos = 0;
+  int      corrupt_drop = -1;
+  int      corrupt_latency = -1;
   int      pushed = 0;
 
   initial begin
     void'($value$plusargs("corrupt_beat=%d", corrupt_beat));
+    void'($value$plusargs("corrupt_drop=%d", corrupt_drop));
+    void'($value$plusargs("corrupt_latency=%d", corrupt_latency));
     if ($test$plusargs("corrupt_sos"))
       corrupt_sos = 1;
   end
 
   function automatic void push(expect_t entry);
+    if (pushed == corrupt_drop) begin
+      pushed++;
+      return;
+    end
+    if (pushed == corrupt_latency)
+      entry.drive_cycle -= 3;
     if (pushed == corrupt_beat) begin
       if (corrupt_sos)
         entry.sos = !entry.sos;
@@ -95,7 +106,7 @@ module sic_cx_scoreboard
       return;
     end
     entry = pending.pop_front();
-    beat_latency = int'(core_cycle - entry.drive_cycle - 2);
+    beat_latency = int'(core_cycle - entry.drive_cycle - 1);
     if (latency < 0)
       latency = beat_latency;
     else if (beat_latency != latency)
@@ -125,7 +136,7 @@ module sic_cx_scoreboard
         end
       default: ;
     endcase
-    last_present[entry.tag] = core_cycle - 1;
+    last_present[entry.tag] = core_cycle;
     beats_out[entry.tag]++;
     for (int i = 0; i < 4; i++) begin
       longint re;
@@ -153,7 +164,7 @@ module sic_cx_scoreboard
     end
 
     // A beat that has not appeared within the latency limit is missing.
-    while (pending.size() > 0 && core_cycle > pending[0].drive_cycle + 2 + LATENCY_LIMIT + 1) begin
+    while (pending.size() > 0 && core_cycle > pending[0].drive_cycle + 1 + LATENCY_LIMIT) begin
       bench_error($sformatf("%s: no cancelled beat within %0d cycles", place(pending[0]), LATENCY_LIMIT));
       void'(pending.pop_front());
     end

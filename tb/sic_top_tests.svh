@@ -151,8 +151,11 @@
     longint start;
     int symbol = 0;
     localparam logic [7:0] LATE = 8'(1 << FLAG_LATE);
+    // Basis beats that come after the last receive beat of their symbol may be taken as ahead
+    // of the next receive symbol, which has not begun, and flagged BS_AHEAD.
+    localparam logic [7:0] LAST_BASIS_AHEAD = 8'(1 << FLAG_BS_AHEAD);
 
-    for (int s = 0; s < 12; s++)
+    for (int s = 0; s < 14; s++)
       tones_list.push_back(8);
     plain_config.tones = 8;
     plain = make_plain(tones_list, plain_config);
@@ -193,7 +196,7 @@
     plan.set_mode(4, CHECK_RECEIVE);
     tag_counter++;
     run_plan();
-    violation_check("BS_LATE, basis after receive", 8'(1 << FLAG_BS_LATE) | LATE, 8'h00);
+    violation_check("BS_LATE, basis after receive", 8'(1 << FLAG_BS_LATE) | LATE, LAST_BASIS_AHEAD);
     symbol++;
 
     // Basis 8 tones ahead
@@ -279,7 +282,7 @@
       plan.set_mode(4, CHECK_RECEIVE);
       tag_counter++;
       run_plan();
-      violation_check("BS_LATE on model data", 8'(1 << FLAG_BS_LATE) | LATE, 8'h00);
+      violation_check("BS_LATE on model data", 8'(1 << FLAG_BS_LATE) | LATE, LAST_BASIS_AHEAD);
     end
 
     // Back to normal operation
