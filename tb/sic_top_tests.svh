@@ -11,7 +11,7 @@
       "violations":  return 60;
       "core_reset":  return 40;
       "ahb_reset":   return 80;
-      "both_resets": return 150;
+      "both_resets": return 250;
       "ahb":         return 20;
       "freeze":      return 60;
       "downlink":    return 20;
@@ -517,7 +517,7 @@
   // Both resets
 
   task automatic test_both_resets();
-    int iterations = 30;
+    int iterations = 60;
     sic_case smoke = get_case("smoke");
     void'($value$plusargs("iterations=%d", iterations));
     if (smoke == null)
