@@ -42,7 +42,11 @@ if {$sdc_mode eq "func" && !$scan_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without the input drivers, since
+# a view would count the driver into every arc (sdc_no_drivers).
+if {![info exists ::sdc_no_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-ci FORCE
+        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-views column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -83,6 +83,20 @@ $(COLUMN)/stamps/placed.sha: $(COLUMN)/4_stitch.odb FORCE
 $(COLUMN)/5_placed.odb: $(COLUMN)/stamps/placed.sha
 	$(call column_stage,detail,$(COLUMN)/4_stitch.odb,$(COLUMN)/5_placed)
 	@cat $(COLUMN)/reports/placed_wns.txt $(COLUMN)/reports/placed_tns.txt $(COLUMN)/reports/placed_hold.txt
+
+# Views for the top: abstract and slow and fast timing views, a session each
+column-views: $(COLUMN)/views/sic_column_slow.lib $(COLUMN)/views/sic_column_fast.lib
+
+$(COLUMN)/stamps/views.sha: $(COLUMN)/5_placed.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/views.tcl)
+
+$(COLUMN)/views/sic_column_slow.lib: $(COLUMN)/stamps/views.sha
+	FLOW_INPUT=$(COLUMN)/5_placed.odb FLOW_CORNER=SS FLOW_VIEWS=$(COLUMN)/views \
+	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_slow.log)
+
+$(COLUMN)/views/sic_column_fast.lib: $(COLUMN)/stamps/views.sha
+	FLOW_INPUT=$(COLUMN)/5_placed.odb FLOW_CORNER=FF FLOW_VIEWS=$(COLUMN)/views \
+	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_fast.log)
 
 # Equivalence of the placed netlist to the RTL, scan held off
 column-equiv: $(COLUMN)/5_placed.odb

@@ -1,5 +1,5 @@
 # sic_column session: views, design and constraints
-#   env: FLOW_INPUT (netlist .v or database .odb)
+#   env: FLOW_INPUT (netlist .v or database .odb), FLOW_CORNER
 
 source flow/lib/asap7.tcl
 source flow/lib/checks.tcl
@@ -8,7 +8,11 @@ set_thread_count 4
 read_lef $kit(tech_lef)
 foreach lef [kit_cell_lefs] { read_lef $lef }
 read_lef $kit(sram_lef)
-foreach library [kit_liberty SS] { read_liberty $library }
+
+# One corner a session: slow unless FLOW_CORNER names another (FF, TT)
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
+foreach library [kit_liberty $corner] { read_liberty $library }
 read_liberty $kit(sram_lib)
 
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
