@@ -467,8 +467,12 @@ Supply grid
 The rows have M1 rails with M2 laid over them (0.018 um). They are tied to M5
 straps (0.12 um, 5.4 um pitch) and those to M6 straps (0.288 um, 5.4 um
 pitch), which are the partition's supply pins. The SRAMs' M4 rails are joined
-to the M5 straps that cross them. The static drop at this level is allowed
-1%.
+to the M5 straps that cross them. The grid is laid before the pins, so the
+pins take the M5 tracks beside the straps. The static drop at this level is
+allowed 1%. Our own estimate after placement (run ``column-place-2``, fed at
+the M6 straps, slow corner, every net toggling 0.2 times a cycle, 53 mW with
+the SRAMs) is 0.21%, leaving out the clock gate, which drives its whole
+gated tree until the clock tree is built.
 
 Scan
 ~~~~
