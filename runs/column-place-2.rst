@@ -23,7 +23,7 @@ figure                          column-place-1  column-place-2
 VSS straps on M5                32 of 50        50 of 50
 drop estimate, VDD              0.20%           0.20%
 drop estimate, VSS              1.01%           0.21%
-scan_out arrival (func)         not measured    181 ps
+scan_out arrival (func)         not measured    183 ps
 worst setup slack               +16.5 ps        +13.2 ps
 worst hold slack                -3.9 ps         -4.3 ps
 utilization, placed             51.70%          51.59%
