@@ -300,7 +300,8 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. The synchronized reset drives a register for each partition and
 one for the top's own core_clk logic, and every core_clk register that has a
-reset uses it synchronously. In test mode the pin drives these registers
+reset uses it synchronously, but for ``cx_valid`` and ``cx_sos``, whose port
+registers the synchronizer clears asynchronously. In test mode the pin drives these registers
 directly, so scan controls the reset. ``hresetn`` is taken as released
 synchronously to ``hclk``, as AHB-Lite systems provide, and the register block
 uses it as a synchronous reset without a synchronizer.
@@ -308,10 +309,12 @@ uses it as a synchronous reset without a synchronizer.
 =================  ===========================  ===============================================
 reset              minimum length               effect
 =================  ===========================  ===============================================
-``core_rst_n``     16 core_clk cycles           the core stops at once: from the second
-                                                core_clk edge after ``core_rst_n`` falls
-                                                ``cx_valid`` is 0 and receive and basis beats
-                                                are ignored; after release the coefficients
+``core_rst_n``     16 core_clk cycles           the core stops at once: ``cx_valid`` and
+                                                ``cx_sos`` fall as ``core_rst_n`` falls, and
+                                                from the second core_clk edge after it
+                                                receive and basis beats are ignored, so a
+                                                beat sampled at the first edge never leaves
+                                                the sequencer; after release the coefficients
                                                 are cleared (256 cycles), the core requests
                                                 the whole configuration image, and then
                                                 accepts beats; registers in hclk keep their

@@ -1,13 +1,15 @@
 // Core reset synchronizer and the registered reset of the partitions and the top.
 // core_rst_n clears the synchronizer at once and is released through its two
 // flops. In test mode the pin drives the fan-out registers directly so that
-// scan controls the reset. Each partition gets a register of its own.
+// scan controls the reset. Each partition gets a register of its own. The
+// unregistered copy clears the cancelled-stream port at once.
 module sic_rstgen (
   input  wire       core_clk,
   input  wire       core_rst_n,
   input  wire       test_mode,
   output wire [7:0] column_rst_n,
-  output wire       top_rst_n
+  output wire       top_rst_n,
+  output wire       port_rst_n
 );
 
   wire synced_rst_n;
@@ -33,5 +35,6 @@ module sic_rstgen (
 
   assign column_rst_n = column_rst_q;
   assign top_rst_n = top_rst_q;
+  assign port_rst_n = released_rst_n;
 
 endmodule

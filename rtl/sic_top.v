@@ -44,13 +44,15 @@ module sic_top (
   // Resets
   wire [7:0] column_rst_n;
   wire       rst_n;
+  wire       port_rst_n;
 
   sic_rstgen u_rstgen (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .column_rst_n (column_rst_n),
-    .top_rst_n    (rst_n)
+    .top_rst_n    (rst_n),
+    .port_rst_n   (port_rst_n)
   );
 
   // Tone port registers, nothing between them and the pins
@@ -530,8 +532,14 @@ module sic_top (
   reg         cx_sos_q;
   reg [127:0] cx_data_q;
 
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
+  // The valid and marker clear as soon as core_rst_n falls, not at the
+  // registered reset's edge, so no beat leaves once the core is in reset.
+  // Their asynchronous reset keeps these two flops out of the scan chains.
+  always @(posedge core_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      cx_valid_q <= 1'b0;
+      cx_sos_q <= 1'b0;
+    end else if (!rst_n) begin
       cx_valid_q <= 1'b0;
       cx_sos_q <= 1'b0;
     end else begin
