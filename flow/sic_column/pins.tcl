@@ -26,7 +26,7 @@ proc spread_pins {groups x_low x_high layer} {
             place_pin -pin_name $port -layer $layer -location [list [format %.3f $track] 0] -force_to_die_boundary
             set x [expr {$x + $step}]
         }
-        set x [expr {$x - $step + $gap + $step}]
+        set x [expr {$x + $gap}]
     }
 }
 
