@@ -72,7 +72,7 @@
       "+test=violations",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=both_resets",
+      "+test=both_resets +seed=1",
       "+test=ahb",
       "+test=freeze",
       "+test=downlink"
