@@ -47,4 +47,10 @@ The closest setup paths are now in apply and update, each with about 13 to
     15.7  u_apply.operand_b[25]      -> u_apply.iq_high[22]
     15.8  u_update.fetch_basis[25]   -> u_update.sq_bq_high[20]
 
+After this run, ``signoff run signoff/sic_column.toml --only
+rtl,equiv,structure`` passed on the synthesized netlist (run
+``column-logic-1``), comparing with scan_en at 0 and without the scan
+outputs. Its rtl check is not a full proof: 797 of 26,982 compare points,
+``u_apply.ii_high`` among them, rest on 20,000 random cycles.
+
 Not checked: the clock tree, hold repair, routing, the fast corner.
