@@ -9,4 +9,4 @@ column-fault-query,15b2446,sic_column,place,,,,,,,,,deliberate fault: get_ports 
 column-fault-macro,15b2446,sic_column,place,,,,,,,,,deliberate fault: one SRAM turned R180; stopped on the macro check (expected)
 column-fault-supply,15b2446,sic_column,place,,,,,,,,,deliberate fault: one VDD pin opened; stopped on the supply check (expected)
 column-place-2,8693219,sic_column,placed,0,0,-4.3,,,6812.2,43802,51.59,"grid before pins: all 50 VSS straps on M5 kept, own drop estimate 0.21%; chains end near the scan pins; worst setup slack +13.2 ps; SLVT 7.0%; equivalence, floorplan check and early signoff pass"
-column-logic-1,cb5c2ab,sic_column,synth,,,,,,,41207,,"signoff --only rtl,equiv,structure on the synthesized netlist: PASS; rtl: 797 of 26982 compare points rest on 20000 random cycles (u_apply.ii_high and others)"
+column-logic-1,4f8b2b7,sic_column,synth,,,,,,,41207,,"signoff --only rtl,equiv,structure on the synthesized netlist: PASS; rtl: 797 of 26982 compare points rest on 20000 random cycles (u_apply.ii_high and others)"
