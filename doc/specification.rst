@@ -651,4 +651,32 @@ register-to-pin path inside the partition then has 1017 - 356 - 30 = 631 ps.
 Sizes
 -----
 
-To be filled from the first synthesis of each level.
+The first synthesis of each level, at the slow corner with every register
+kept under its own name, gave these counts (cells include the inverters that
+keep each register's polarity, since the kit's flops have only an inverted
+output):
+
+============  ==============  ===========  =====================================
+level         planned cells   synthesized  what drives the difference
+============  ==============  ===========  =====================================
+sic_column    27,000          41,228       stage 17,465 (2 Kbit basis buffer with
+                                           three read ports, normalization store),
+                                           hold multiplexers on every enabled
+                                           register
+sic_top       16,000          20,870       a broadcast copy for every column at the
+                                           second stage, monitor squares
+block         232,000         350,700      eight partitions and the top
+============  ==============  ===========  =====================================
+
+T = NUM_TAPS sets the SRAM count (4T a partition) and the coefficient
+traffic, but the cell count hardly at all, since every unit handles one tap a
+cycle whatever T is. T = 2 would give 64 SRAMs and need a second lane through
+apply and update (the critical loop), so more cells. T = 4 would give 128
+SRAMs, rows of 16 that no longer fit the partition's edge, and a larger
+stage. T = 3 is the only value that gives the 96 SRAMs of the requirement and
+is the nearest to the planned size, so it stays.
+
+The hold multiplexers are removed by clock gating in synthesis (registers
+that share an enable of at least 16 bits get one gate), which took the
+partition from 41,228 to 31,652 cells in a trial run with 416 gates, for 3%
+less area. The counts of the built design are in the README's table.
