@@ -13,10 +13,11 @@ BUILD ?= build
 -include tb/bench.mk
 -include flow/sic_column.mk
 -include flow/sic_top.mk
+-include tests/unit/unit.mk
 
 .PHONY: test ci signoff
 
-test: model-test bench
+test: model-test unit bench
 
 ci:
 	.ci/run

@@ -1,0 +1,25 @@
+# Unit testbenches of the partition, the stage and the top's units, in Verilator
+
+UNIT_DIR := $(BUILD)/unit
+UNIT_THREADS ?= 3
+UNIT_BENCHES := stage:sic_stage_tb:tests/unit/stage/files.f \
+                regs:sic_regs_tb:tests/unit/top/regs_files.f \
+                seq:sic_seq_tb:tests/unit/top/seq_files.f \
+                top:sic_top_unit_tb:tests/unit/top/top_files.f
+
+.PHONY: unit unit-column
+
+# A bench passes when its last verdict line is BENCH PASS.
+unit: unit-column
+	@failed=0; for entry in $(UNIT_BENCHES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; top=$${rest%%:*}; files=$${rest#*:}; \
+	  mkdir -p $(UNIT_DIR)/$$name; \
+	  if verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	       --top-module $$top -Mdir $(UNIT_DIR)/$$name -f $$files > $(UNIT_DIR)/$$name/build.log 2>&1 && \
+	     timeout 300 $(UNIT_DIR)/$$name/V$$top > $(UNIT_DIR)/$$name/run.log 2>&1 && \
+	     grep -v '^-' $(UNIT_DIR)/$$name/run.log | grep BENCH | tail -n 1 | grep -qx 'BENCH PASS'; \
+	  then printf '%-8s PASS\n' $$name; else printf '%-8s FAIL\n' $$name; failed=1; fi; \
+	done; test $$failed = 0
+
+unit-column:
+	tests/unit/column/run.sh $(UNIT_THREADS)
