@@ -17,6 +17,7 @@ TOP_COLUMN_LEF ?= $(TOP_COLUMN_VIEWS)/sic_column.lef
 TOP_COLUMN_LIB_SLOW ?= $(TOP_COLUMN_VIEWS)/sic_column_slow.lib
 TOP_COLUMN_LIB_FAST ?= $(TOP_COLUMN_VIEWS)/sic_column_fast.lib
 export TOP_COLUMN_LEF TOP_COLUMN_LIB_SLOW TOP_COLUMN_LIB_FAST
+TOP_COLUMN_FILES = $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAST)
 
 TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.v sic_regs.v sic_regs_core.v \
 	sic_dlpipe.v sic_rstgen.v sic_sync.v) $(wildcard rtl/sic_cdc_*.v)
@@ -35,9 +36,11 @@ top-clean:
 
 # Content stamps
 # $(call top_stamp,NAME,FILES) makes $(TOP_STAMPS)/NAME.md5, rewritten only
-# when the files' content changes.
+# when the files' content changes. The partition's files are hashed but never
+# made from here, so that a top build does not start the partition's flow
+# while it is being rebuilt; a missing one stops the stamp.
 define top_stamp
-$(TOP_STAMPS)/$(1).md5: $(2) top-stamps-force
+$(TOP_STAMPS)/$(1).md5: $(filter-out $(TOP_COLUMN_FILES),$(2)) top-stamps-force
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -55,7 +58,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS)
 define top_stage
-$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW)))
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) \

@@ -16,6 +16,10 @@ set max_wire_length 200
 set chain_column 10
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
+# Repair effort
+# Paths that cannot meet still leave the repair at work on those that can.
+set_opt_config -close_reachable 1
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
 

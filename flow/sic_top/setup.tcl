@@ -4,9 +4,14 @@ source $::env(FLOW_KIT)
 source [file join [file dirname $::env(FLOW_KIT)] checks.tcl]
 set_thread_count $::env(TOOL_THREADS)
 
-# Slow corner: the kit's cells and the partition's slow view
-read_liberty [kit_liberty SS]
-read_liberty $::env(TOP_COLUMN_LIB_SLOW)
+# Corners
+# Setup is repaired at the slow corner and hold at the fast one, each with
+# the partition's view of that corner.
+define_corners slow fast
+foreach library [kit_liberty SS] { read_liberty -corner slow $library }
+read_liberty -corner slow $::env(TOP_COLUMN_LIB_SLOW)
+foreach library [kit_liberty FF] { read_liberty -corner fast $library }
+read_liberty -corner fast $::env(TOP_COLUMN_LIB_FAST)
 
 if {[info exists ::env(STAGE_INPUT_DB)]} {
     read_db $::env(STAGE_INPUT_DB)
@@ -23,6 +28,20 @@ if {[info exists ::env(STAGE_INPUT_DB)]} {
 set ::sdc_scan_free 1
 strict_queries
 read_sdc $::env(TOP_SDC)
+
+# Scan paths at the shift period
+# With the test controls free, their paths and the gated partition scan
+# outputs would be timed at the core period, which no mode asks for: in func
+# they are held, in shift the period is 10 ns. Their setup is relaxed to the
+# shift period here so that repair does not chase them; hold stays.
+proc relax_scan_paths {} {
+    set cycles [expr {int(10000.0 / [get_property [get_clocks core_clk] period])}]
+    set_multicycle_path -setup $cycles -from [get_ports {scan_en test_mode scan_in[*]}]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports {scan_en test_mode scan_in[*]}]
+    set_multicycle_path -setup $cycles -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold [expr {$cycles - 1}] -to [get_ports {scan_out[*]}]
+}
+relax_scan_paths
 
 # Wire values
 # Clock nets are estimated with M5's values, where they are routed, not
