@@ -1,6 +1,6 @@
 # Equivalence job: a netlist against its RTL with eqcheck (run by tclsh)
 
-array set opt {-remove_ports scan_out -constants {scan_en 0} -clocks core_clk -threads 4 -wall 1800}
+array set opt {-remove_ports scan_out -constants {scan_en 0 test_mode 0} -clocks core_clk -threads 4 -wall 1800}
 array set opt $argv
 foreach key {-top -rtl -netlist -stages -folder -kit -ref_tool -tool} {
     if {![info exists opt($key)]} { puts stderr "equiv.tcl: $key is missing"; exit 4 }
@@ -69,7 +69,16 @@ if {[llength $opt(-clocks)] > 1} { puts $channel "control_rule: off" }
 if {[llength $opt(-constants)]} {
     puts $channel "constants: {[join [lmap {name value} $opt(-constants) { string cat "$name: $value" }] {, }]}"
 }
-if {[file isdirectory [file join $inputs stages]]} { puts $channel "hints: \['in/stages'\]" }
+if {[file isdirectory [file join $inputs stages]]} {
+    puts $channel "hints: \['in/stages'\]"
+
+    # Keys that the hints ask for, such as clock_gates for inferred gates
+    set channel_hints [open [file join $inputs stages hints.lec]]
+    while {[gets $channel_hints line] >= 0 && [string match #* $line]} {
+        if {[regexp {^# the job needs (\w+): (\S+)$} $line -> key value]} { puts $channel "$key: $value" }
+    }
+    close $channel_hints
+}
 puts $channel "threads: $opt(-threads)"
 puts $channel "budget_wall_s: $opt(-wall)"
 puts $channel "report_json: 'report.json'"

@@ -1,6 +1,7 @@
 # Synthesis of one level with gatesyn
 #   env: SYNTH_TOP, SYNTH_RTL (files), SYNTH_SDC, SYNTH_OUT (folder), SYNTH_THREADS,
-#        SYNTH_KIT (kit script), SYNTH_SDC_DIR (folder the SDC may source from)
+#        SYNTH_KIT (kit script), SYNTH_SDC_DIR (folder the SDC may source from),
+#        SYNTH_CLOCK_GATE (optional: gate cell and least register bits behind one)
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -32,7 +33,16 @@ set_design_rules -same_polarity -keep_cells
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Clock gates in place of register enables
+# The inferred gates come with SE tied low; the scan swap moves it to
+# test_mode. The equivalence job needs the hints to pair gated registers.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    lassign $::env(SYNTH_CLOCK_GATE) gate_cell gate_bits
+    set_clock_gating -cells $gate_cell -min_bits $gate_bits
+}
+
 synthesize -effort medium -stages [file join $out stages]
+write_hints [file join $out hints]
 
 report_results > [file join $out results.txt]
 report_cell_usage > [file join $out cells.txt]
