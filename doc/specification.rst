@@ -414,20 +414,22 @@ The partition's outline is sized from its measured area. The floorplan script
 sums the synthesized standard cells, adds what the scan swap will add to each
 flop, and allows 7% more for the taps, buffers and resizing that placement
 brings. With the twelve SRAMs that area is 52% of the core, and the core is cut
-at 1.6:1. The figures are those of run ``column-place-1``:
+at 1.6:1. Synthesis turns every register enable of 16 bits or more into an
+``ICGx2`` clock gate (416 of them), which takes the partition from 41,207 to
+31,652 cells. The figures are those of run ``column-place-3``:
 
 =============================  ============  ======================================
 quantity                       value         rule
 =============================  ============  ======================================
-standard cells, synthesized    5,977 um2     measured
+standard cells, synthesized    5,215 um2     measured
 scan swap                      612 um2       each DFFHQN becomes its SDFH twin
 placement allowance            7%            taps and repair, from ``column-place-0``
-planned cells                  7,051 um2
+planned cells                  6,235 um2
 SRAMs                          16,854 um2    12 x 16.72 x 84 um
-core at 52%                    45,970 um2    (cells + SRAMs) / 0.52
-height                         170.640 um    rounded up to 2.16 um steps
-width                          269.568 um    rounded up to 0.432 um steps
-placed utilization             51.7%         measured on the placed DEF
+core at 52%                    44,402 um2    (cells + SRAMs) / 0.52
+height                         168.480 um    rounded up to 2.16 um steps
+width                          263.952 um    rounded up to 0.432 um steps
+placed utilization             51.6%         measured on the placed DEF
 =============================  ============  ======================================
 
 Die and core are the same rectangle. The height steps of 2.16 um keep both the
@@ -440,14 +442,14 @@ SRAM row
 
 The twelve SRAMs stand in name order along the north edge, in six pairs. In
 each pair the first is placed MY and the second R0, so their pin edges face
-each other across a channel of (269.568 - 12 x 16.72) / 6 = 11.49 um, and the
+each other across a channel of (263.952 - 12 x 16.72) / 6 = 10.55 um, and the
 backs of neighbouring pairs touch. The first and last SRAMs are flush with the
 west and east edges. The channels carry the SRAMs' pin wires on M4 and the
 vertical wires on M3 and M5, and M5 and M6 also run over the SRAMs. A channel is
 narrower than the 14 um that a row piece needs for a well tap, so it keeps no
 rows: a placement blockage covers each SRAM and half of each channel beside
 it, down to a halo of 2.16 um below the row. The logic band below is
-170.64 - 84 - 2.16 = 84.48 um high and holds every standard cell. Taps stand
+168.48 - 84 - 2.16 = 82.32 um high and holds every standard cell. Taps stand
 every 25 um in its rows.
 
 Pins
@@ -484,6 +486,11 @@ columns of the flops farther from the pin edge and back through the nearer
 ones, so it starts and ends near the scan pins. The stitching step writes the
 chain order to ``scan_chains.txt`` in the build folder. The partition has no reset
 synchronizer, so no flop is left out.
+
+Synthesis leaves the test enable of the clock gates it infers tied low. The
+scan swap finds every clock gate by its cell and ties that pin to
+``test_mode``, as on the RTL's own gate, so that every gated register shifts
+in mode ``shift``.
 
 Top outline
 -----------

@@ -40,10 +40,14 @@ $(call place_and_route,$(COLUMN_FLOW)/$(1).tcl,$(COLUMN)/logs/$(1).log)
 endef
 
 # Synthesis
+# Register enables of 16 bits and more become clock gates.
+COLUMN_CLOCK_GATE := ICGx2_ASAP7_75t_L 16
+
 $(COLUMN)/stamps/synth.sha: FORCE
-	$(call content_stamp,$(COLUMN_RTL) $(COLUMN_SDC) $(COLUMN_KIT) $(SYNTH_SCRIPT))
+	$(call content_stamp,$(COLUMN_RTL) $(COLUMN_SDC) $(COLUMN_KIT) $(SYNTH_SCRIPT) <(echo $(COLUMN_CLOCK_GATE)))
 
 $(COLUMN)/synth/sic_column.v: export SDC_SCAN_FREE = 1
+$(COLUMN)/synth/sic_column.v: export SYNTH_CLOCK_GATE = $(COLUMN_CLOCK_GATE)
 $(COLUMN)/synth/sic_column.v: $(COLUMN)/stamps/synth.sha
 	rm -rf $(COLUMN)/synth
 	$(call synthesize,sic_column,$(COLUMN_RTL),$(COLUMN_SDC),$(COLUMN)/synth,$(COLUMN_KIT))
@@ -100,7 +104,7 @@ $(COLUMN)/views/sic_column_fast.lib: $(COLUMN)/stamps/views.sha
 
 # Equivalence of the placed netlist to the RTL, scan held off
 column-equiv: $(COLUMN)/5_placed.odb
-	$(call prove_equal,sic_column,$(COLUMN_RTL),$(COLUMN)/5_placed.v,$(COLUMN)/synth/stages,$(COLUMN)/equiv,$(COLUMN_KIT)) \
+	$(call prove_equal,sic_column,$(COLUMN_RTL),$(COLUMN)/5_placed.v,$(COLUMN)/synth/hints,$(COLUMN)/equiv,$(COLUMN_KIT)) \
 	  > $(COLUMN)/logs/equiv.log 2>&1 || { tail -3 $(COLUMN)/logs/equiv.log; exit 1; }
 	@tail -1 $(COLUMN)/logs/equiv.log | cut -c1-160
 

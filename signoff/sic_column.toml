@@ -18,10 +18,10 @@ sdc = ["constraints/sic_column.sdc"]
 name = "fakeram_256x128"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "the scan flops are swapped in after the floorplan, the chains stitched after placement, and the inferred clock gates take test_mode on their test enable"
 
 # Port budgets, derived in the specification (Partition budgets). Each
 # input leaves a broadcast register on the spine and each output ends at a

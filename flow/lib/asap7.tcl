@@ -54,6 +54,9 @@ set kit(dont_use) {
 # Scan twins
 set kit(scan_twin) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Clock gates, inferred and instantiated
+set kit(clock_gate) ICG*_ASAP7_75t_*
+
 # Layout cells
 set kit(site) asap7sc7p5t
 set kit(tap) TAPCELL_ASAP7_75t_L

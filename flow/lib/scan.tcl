@@ -33,6 +33,36 @@ proc scan_swap {twins enable_net} {
     return $swapped
 }
 
+# Tie the test enable of every clock gate (found by its master) to the
+# net of the test port, so that gated registers shift. Tie cells left
+# without a load go. Returns the number of gates moved.
+proc scan_clock_gates {master_pattern enable_pin test_port} {
+    set block [ord::get_db_block]
+    set test_net [[$block findBTerm $test_port] getNet]
+    if {$test_net eq "NULL"} { flow_fail "port $test_port drives no net" }
+    set moved 0
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm $enable_pin]
+        if {$iterm eq "NULL"} { flow_fail "[$inst getName] has no pin $enable_pin" }
+        set net [$iterm getNet]
+        if {$net eq $test_net} continue
+        if {$net ne "NULL"} { dict set old_nets [$net getName] $net }
+        $iterm disconnect
+        $iterm connect $test_net
+        incr moved
+    }
+
+    dict for {name net} $old_nets {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] || [llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $net
+    }
+    return $moved
+}
+
 # Scan flops of the block, but those whose names match an exclusion.
 proc scan_flops {exclude} {
     set flops {}
