@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-views column-ci FORCE
+        column-cts column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-views column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -22,6 +22,7 @@ column-scan: $(COLUMN)/2_scan.odb
 column-place: $(COLUMN)/3_place.odb
 column-stitch: $(COLUMN)/4_stitch.odb
 column-placed: $(COLUMN)/5_placed.odb
+column-cts: $(COLUMN)/6_cts.odb
 
 # Content stamps
 # $(call content_stamp,FILES)
@@ -31,11 +32,11 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 
-# $(call column_stage,SCRIPT,INPUT,OUTPUT STEM)
+# $(call column_stage,SCRIPT,INPUT,OUTPUT STEM[,MORE SETTINGS])
 define column_stage
 @mkdir -p $(COLUMN)/logs $(COLUMN)/reports
 rm -f $(3).odb
-FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(COLUMN)/reports FLOW_CHAINS=$(COLUMN)/scan_chains.txt \
+$(4) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(COLUMN)/reports FLOW_CHAINS=$(COLUMN)/scan_chains.txt \
 $(call place_and_route,$(COLUMN_FLOW)/$(1).tcl,$(COLUMN)/logs/$(1).log)
 endef
 
@@ -87,6 +88,14 @@ $(COLUMN)/stamps/placed.sha: $(COLUMN)/4_stitch.odb FORCE
 $(COLUMN)/5_placed.odb: $(COLUMN)/stamps/placed.sha
 	$(call column_stage,detail,$(COLUMN)/4_stitch.odb,$(COLUMN)/5_placed)
 	@cat $(COLUMN)/reports/placed_wns.txt $(COLUMN)/reports/placed_tns.txt $(COLUMN)/reports/placed_hold.txt
+
+# Clock tree, then repair at the slow and fast corners
+$(COLUMN)/stamps/cts.sha: $(COLUMN)/5_placed.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/cts.tcl)
+
+$(COLUMN)/6_cts.odb: $(COLUMN)/stamps/cts.sha
+	$(call column_stage,cts,$(COLUMN)/5_placed.odb,$(COLUMN)/6_cts,FLOW_CORNERS="SS FF")
+	@cat $(COLUMN)/reports/cts_wns.txt $(COLUMN)/reports/cts_tns.txt $(COLUMN)/reports/cts_hold.txt
 
 # Views for the top: abstract and slow and fast timing views, a session each
 column-views: $(COLUMN)/views/sic_column_slow.lib $(COLUMN)/views/sic_column_fast.lib

@@ -12,7 +12,7 @@ proc check_constraints {{allow_open_scan 0}} {
     set faults {}
     set block [ord::get_db_block]
     foreach line [split $report \n] {
-        if {[string match Warning:* $line]} continue
+        if {[string match Warning:* $line] || [string match {\[WARNING *} $line]} continue
         set object [string trim $line]
         if {$object eq ""} continue
         if {$allow_open_scan && [regexp {^(.*)/SI$} $object -> name]} {

@@ -9,11 +9,23 @@ read_lef $kit(tech_lef)
 foreach lef [kit_cell_lefs] { read_lef $lef }
 read_lef $kit(sram_lef)
 
-# One corner a session: slow unless FLOW_CORNER names another (FF, TT)
+# Corners: slow alone unless FLOW_CORNER names another (FF, TT), or
+# FLOW_CORNERS lists several for the repairs after the clock tree. The SRAM
+# has one view, which serves every corner.
 set corner SS
 if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
-foreach library [kit_liberty $corner] { read_liberty $library }
-read_liberty $kit(sram_lib)
+set corners [list $corner]
+if {[info exists ::env(FLOW_CORNERS)]} { set corners $::env(FLOW_CORNERS) }
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [concat [kit_liberty $corner] [list $kit(sram_lib)]] { read_liberty -corner $corner $library }
+    }
+    set corner [lindex $corners 0]
+} else {
+    foreach library [kit_liberty $corner] { read_liberty $library }
+    read_liberty $kit(sram_lib)
+}
 
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     read_db $::env(FLOW_INPUT)
