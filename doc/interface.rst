@@ -356,10 +356,15 @@ case                                               outcome
 =================================================  ============================================================
 both tones of a pair on one coefficient entry      tone 2p updates first, tone 2p+1 applies that result and
                                                    updates it again; the write buffer merges both write-backs
-SRAM write-back against a read on one SRAM         the read wins the port; the write-back waits in the write
-                                                   buffer, and reads of its entry are forwarded from there
+SRAM write-back against a read on one SRAM         the read wins the port and the write-back waits in its
+                                                   write-buffer slot; under the pacing rules the two never
+                                                   meet, since each SRAM sees one read and one merged
+                                                   write-back in the 96 cycles of a pair at full rate
 AHB write against the core's snapshot              the snapshot holds the image that had fully crossed before
-                                                   the ``bs_sos``; an image in flight goes to the next symbol
+                                                   the ``bs_sos``; an image in flight goes to the next symbol;
+                                                   a write that ends 32.2 ns or more before the ``bs_sos``
+                                                   reaches the pins is in that symbol, and one that ends
+                                                   later may be in it or in the next (the order is free)
 clear or configuration change in mid-symbol        takes effect at the next accepted ``bs_sos``
 clear sweep against an apply read                  the read of an address the sweep has not reached returns 0
 next symbol's apply against pending updates        the apply waits until the entry's update is written
