@@ -393,6 +393,60 @@ package sic_tb_pkg;
       end
     endfunction
 
+    // Beat offsets of a symbol at full rate, from its first beat
+    function automatic void full_rate_offsets(int tones, ref int offsets[$]);
+      offsets.delete();
+      for (int j = 0; j < 16 * tones; j++)
+        offsets.push_back(TONE_CYCLES * (j / 16) + 12 * ((j / 8) % 2) + (3 * (j % 8)) / 2);
+    endfunction
+
+    // Beat offsets as early as the pacing allows, except that the beat after position target in
+    // its column (position target + 8, the other half) follows it by only spacing cycles. For that
+    // the target beat is held back until the seven beats between can follow it one a cycle.
+    function automatic bit pace_offsets(int tones, int target, int spacing, ref int offsets[$]);
+      for (int delay = 0; delay < 4 * TONE_CYCLES; delay++) begin
+        offsets.delete();
+        for (int j = 0; j < 16 * tones; j++) begin
+          int offset = (j > 0) ? offsets[j - 1] + 1 : 0;
+          if (j >= 8 && offsets[j - 8] + ((j - 8 == target) ? spacing : COLUMN_SPACING) > offset)
+            offset = offsets[j - 8] + ((j - 8 == target) ? spacing : COLUMN_SPACING);
+          if (j >= 16 && offsets[j - 16] + TONE_CYCLES > offset)
+            offset = offsets[j - 16] + TONE_CYCLES;
+          if (j == target)
+            offset += delay;
+          offsets.push_back(offset);
+        end
+        if (offsets[target + 8] - offsets[target] == spacing)
+          return 1;
+      end
+      bench_error($sformatf("bench: no beat timing gives position %0d a spacing of %0d", target, spacing));
+      return 0;
+    endfunction
+
+    // A symbol whose receive beat j goes at rx_start + rx_offsets[j] and basis beat j at
+    // rx_start - lead + bs_offsets[j]
+    function automatic void add_timed(sic_case source, int symbol, longint rx_start, int lead, int rx_offsets[$],
+                                      int bs_offsets[$], check_mode_t mode, int tag);
+      int base = source.first_beat[symbol];
+      for (int j = 0; j < 16 * source.config_of[symbol].tones; j++) begin
+        beat_item_t item;
+        item.cycle      = rx_start + rx_offsets[j];
+        item.sos        = (j == 0);
+        item.tag        = tag;
+        item.symbol     = symbol;
+        item.beat       = j;
+        item.mode       = mode;
+        item.expect_out = 1;
+        item.data       = source.rx[base + j];
+        item.expected   = source.cx[base + j];
+        rx.push_back(item);
+        item.cycle      = rx_start - lead + bs_offsets[j];
+        item.data       = source.bs[base + j];
+        item.expect_out = 0;
+        bs.push_back(item);
+      end
+    endfunction
+
     function automatic longint last_rx_cycle();
       return (rx.size() > 0) ? rx[rx.size() - 1].cycle : -1;
     endfunction
@@ -431,6 +485,19 @@ package sic_tb_pkg;
         foreach (rx[i])
           if (rx[i].beat / 16 == tone)
             rx[i].cycle = start + rx[i].beat % 16;
+      end
+    endfunction
+
+    // Holds back every beat from first_beat on, rx or basis
+    function automatic void shift_beats(bit basis, int first_beat, int cycles);
+      if (basis) begin
+        foreach (bs[i])
+          if (bs[i].beat >= first_beat)
+            bs[i].cycle += cycles;
+      end else begin
+        foreach (rx[i])
+          if (rx[i].beat >= first_beat)
+            rx[i].cycle += cycles;
       end
     endfunction
 

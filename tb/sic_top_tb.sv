@@ -516,6 +516,7 @@ module sic_top_tb;
     bit          garbage;
     bit          check_power;
     bit          expect_clean;
+    int          rx_pause;
     check_mode_t mode;
   } play_options_t;
 
@@ -531,6 +532,7 @@ module sic_top_tb;
     options.garbage           = 0;
     options.check_power       = 1;
     options.expect_clean      = 1;
+    options.rx_pause          = 0;
     options.mode              = CHECK_EXACT;
     return options;
   endfunction
@@ -670,6 +672,14 @@ module sic_top_tb;
             lead = 54 + $urandom_range(66);
           start = rx_start_after(lead, options.gap + (options.full_rate ? 0 : $urandom_range(60)));
           plan.add_symbol(source, s, start, lead, options.full_rate, options.mode, tags[s - first]);
+          // Receive pauses before every fourth odd tone, alternately before its first and its
+          // second half, so that apply runs two beats ahead and must wait for room in its queue.
+          // The basis pauses two tones later, which keeps it within 6 tones of the receive stream.
+          if (options.rx_pause > 0)
+            for (int t = 1; t + 2 < source.config_of[s].tones; t += 4) begin
+              plan.shift_beats(0, 16 * t + 8 * ((t / 4) % 2), options.rx_pause);
+              plan.shift_beats(1, 16 * (t + 2), options.rx_pause);
+            end
           run_plan();
           play_rx_done++;
         end

@@ -86,7 +86,9 @@
     options.garbage = 1;
     play_case("config", options);
 
+    // Full rate, with the receive stream pausing before odd tones
     options = default_play();
+    options.rx_pause = 2 * TONE_CYCLES;
     play_case("config", options);
   endtask
 
@@ -102,6 +104,54 @@
 
   // ------------------------------------------------------------------
   // Short symbols at the minimum gap and below it
+
+  // A cleared symbol whose bs_sos follows the last receive beat of an adapting symbol by one
+  // cycle, while the updates of that symbol's last pair are still in their slots. Those slots
+  // must be dropped, not written back once the sweep has passed, so the symbol after the cleared
+  // one must start from zero coefficients. The cleared symbol has a zero basis, so it changes no
+  // coefficient and every beat of it equals its receive beat.
+  task automatic clear_after_short_gap(string name, int symbol);
+    sic_case source = get_case(name);
+    sic_case plain;
+    sic_config_t first_config;
+    sic_config_t cleared_config;
+    int tones_list[$] = '{2};
+    int sos_before = bs_sos_driven;
+    longint start;
+    play_options_t options;
+
+    if (source == null)
+      return;
+    first_config = source.config_of[symbol];
+    first_config.clear = 1;
+    write_config(first_config);
+    cleared_config = shadow;
+    cleared_config.tones = 2;
+    cleared_config.clear = 1;
+    plain = make_plain(tones_list, cleared_config);
+
+    start = rx_start_after(72, MIN_GAP);
+    plan.add_symbol(source, symbol, start, 72, 1, CHECK_EXACT, tag_counter);
+    start = plan.last_rx_cycle() + 1 + 72;
+    plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter + 1);
+    tag_counter += 2;
+    fork
+      run_plan();
+      begin
+        wait (bs_sos_driven > sos_before);
+        repeat (16) @(posedge core_clk);
+        write_config(cleared_config);
+        if (bs_sos_driven > sos_before + 1)
+          bench_error("bench: CLEAR reached the core after the bs_sos of its symbol");
+      end
+    join
+    violation_check($sformatf("CLEAR one cycle after %s symbol %0d", name, symbol), 8'(1 << FLAG_GAP), 8'(1 << FLAG_LATE));
+
+    options = default_play();
+    options.last = 0;
+    options.clear_first = 0;
+    play_case("smoke", options);
+  endtask
 
   task automatic test_small_n();
     play_options_t options = default_play();
@@ -131,6 +181,10 @@
         bench_error($sformatf("gap %0d: LATE flag, yet no beat passed uncancelled", gaps[i]));
     end
 
+    // Last pairs in bank 1 (smoke, 8 tones) and in bank 0 (small_n, 2 tones)
+    clear_after_short_gap("smoke", 0);
+    clear_after_short_gap("small_n", 0);
+
     play_case("small_n", default_play());
   endtask
 
@@ -141,6 +195,84 @@
     drain();
     repeat (40) @(posedge core_clk);
     check_flags(required, allowed, what);
+  endtask
+
+  // Each column and half alone breaks the column rule: one beat comes 8 to 11 cycles after the
+  // same column's beat of the other half, and every other spacing is legal. The flag must come
+  // from that one pair of beats, on the receive and on the basis stream.
+  task automatic pacing_per_lane();
+    sic_case plain;
+    sic_config_t plain_config = shadow;
+    int tones_list[$];
+    int standard[$];
+    int paced[$];
+    int symbol = 0;
+
+    plain_config.tones = 2;
+    for (int s = 0; s < 32; s++)
+      tones_list.push_back(2);
+    plain = make_plain(tones_list, plain_config);
+    write_config(plain_config);
+    plan.full_rate_offsets(2, standard);
+
+    for (int basis = 0; basis < 2; basis++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        int spacing = 8 + lane % 4;
+        int lead = 72;
+        longint start;
+        if (!plan.pace_offsets(2, lane, spacing, paced))
+          return;
+        // The basis keeps every tone at least 32 cycles ahead of its first receive beat.
+        if (basis)
+          for (int t = 0; t < 2; t++)
+            if (MIN_BASIS_LEAD + 8 + paced[16 * t + 15] - TONE_CYCLES * t > lead)
+              lead = MIN_BASIS_LEAD + 8 + paced[16 * t + 15] - TONE_CYCLES * t;
+        start = rx_start_after(lead, 100);
+        plan.add_timed(plain, symbol, start, lead, basis ? standard : paced, basis ? paced : standard,
+                       CHECK_EXACT, tag_counter);
+        tag_counter++;
+        symbol++;
+        run_plan();
+        violation_check($sformatf("%s, column %0d half %0d then the other half %0d cycles later",
+                                  basis ? "BS_PACE" : "RX_PACE", lane % 8, lane / 8, spacing),
+                        8'(1 << (basis ? FLAG_BS_PACE : FLAG_RX_PACE)), 8'(1 << FLAG_LATE));
+      end
+    end
+  endtask
+
+  // The next symbol's bs_sos comes with a receive beat of tone 16 whose basis is complete and
+  // old enough. The receive symbol is abandoned there and the next rx_sos restarts it. That is a
+  // GAP and an RX_MARKER, but the receive beat had its basis in time, so BS_LATE stays clear.
+  task automatic gap_on_complete_tone();
+    sic_case plain;
+    sic_config_t plain_config = shadow;
+    int tones_list[$] = '{18, 8};
+    int sos_before = bs_sos_driven;
+    longint start;
+    localparam int LAST_BEAT = 16 * 16 + 5;
+
+    plain_config.tones = 18;
+    plain = make_plain(tones_list, plain_config);
+    write_config(plain_config);
+    plain_config.tones = 8;
+
+    start = rx_start_after(72, 100);
+    plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter, 1, 0, 0, LAST_BEAT);
+    plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter, 0, 1);
+    start = plan.last_rx_cycle() + 72;
+    plan.add_symbol(plain, 1, start, 72, 1, CHECK_EXACT, tag_counter + 1);
+    tag_counter += 2;
+    fork
+      run_plan();
+      begin
+        wait (bs_sos_driven > sos_before);
+        repeat (16) @(posedge core_clk);
+        write_config(plain_config);
+        if (bs_sos_driven > sos_before + 1)
+          bench_error("bench: TONES of the second symbol reached the core after its bs_sos");
+      end
+    join
+    violation_check("GAP on a receive beat of tone 16", 8'(1 << FLAG_GAP) | 8'(1 << FLAG_RX_MARKER), 8'(1 << FLAG_LATE));
   endtask
 
   task automatic test_violations();
@@ -268,6 +400,9 @@
     run_plan();
     violation_check("BS_MARKER, beat outside a symbol", 8'(1 << FLAG_BS_MARKER), 8'(1 << FLAG_BS_AHEAD));
 
+    pacing_per_lane();
+    gap_on_complete_tone();
+
     // Model data with the basis of tones 4 and up after their receive beats: those beats pass
     // uncancelled, the earlier ones are cancelled as the model says.
     idle_garbage = 0;
@@ -291,6 +426,62 @@
 
   // ------------------------------------------------------------------
   // Core reset alone
+
+  // The core leaves reset after a symbol's bs_sos and before its rx_sos. The basis of tones 0 to
+  // 5 goes while the coefficients are still being cleared, and READY must then still read 0. The
+  // receive beats follow once READY reads 1, with the rest of the basis at the usual lead. The
+  // core never accepted the bs_sos, so the whole symbol is dropped without a flag, and the next
+  // symbol is the first to be processed.
+  task automatic release_between_markers();
+    sic_case dropped;
+    int tones_list[$] = '{8};
+    logic [31:0] status;
+    realtime sos_time;
+    longint start;
+    int sos_before;
+    play_options_t options;
+    localparam int EARLY_BEATS = 6 * 16;
+
+    dropped = make_plain(tones_list, shadow);
+    core_reset_assert();
+    core_reset_release(CORE_RESET_MIN);
+
+    sos_before = bs_sos_driven;
+    start = core_cycle + 8 + 72;
+    plan.add_symbol(dropped, 0, start, 72, 1, CHECK_EXACT, tag_counter, 0, 1, 0, EARLY_BEATS - 1);
+    wait (bs_sos_driven > sos_before);
+    sos_time = $realtime;
+    run_plan();
+    // READY reaches STATUS through two hclk flops, so a 0 read this late is the core's state at
+    // the bs_sos.
+    if ($realtime < sos_time + 4 * hclk_period)
+      #(sos_time + 4 * hclk_period - $realtime);
+    reg_read(REG_STATUS, status);
+    if (corrupt_now("ready"))
+      status[STATUS_READY] = 1'b1;
+    if (status[STATUS_READY] !== 1'b0)
+      bench_error($sformatf("STATUS reads %h after the basis of the dropped symbol, READY expected 0, so the release did not fall between its markers", status));
+    wait_ready(0, "release between a bs_sos and its rx_sos");
+
+    start = rx_start_after(72, 0);
+    plan.add_symbol(dropped, 0, start, 72, 1, CHECK_EXACT, tag_counter, 1, 0);
+    plan.add_symbol(dropped, 0, start, 72, 1, CHECK_EXACT, tag_counter, 0, 1, EARLY_BEATS);
+    foreach (plan.bs[i])
+      if (plan.bs[i].tag == tag_counter)
+        plan.bs[i].sos = 0;
+    tag_counter++;
+    run_plan();
+    drain();
+    repeat (40) @(posedge core_clk);
+    check_flags(8'h00, 8'h00, "receive symbol whose bs_sos came before READY");
+    expect_enable = 1;
+
+    // The following symbol at the minimum gap, against the case
+    options = default_play();
+    options.last = 0;
+    options.clear_first = 0;
+    play_case("smoke", options);
+  endtask
 
   task automatic test_core_reset();
     sic_case saturation = get_case("saturation");
@@ -394,6 +585,9 @@
     options = default_play();
     options.clear_first = 0;
     play_case("small_n", options);
+
+    // Release between a symbol's bs_sos and its rx_sos
+    release_between_markers();
 
     // Transfers in the first hclk cycle after the release
     begin
