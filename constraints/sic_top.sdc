@@ -92,10 +92,18 @@ set_output_delay {*}$core_outside -max [expr {ceil(0.40 * $core_period)}] $core_
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # hclk: AHB-Lite
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[1] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$hclk_outside -max [expr {ceil(0.40 * $hclk_period)}] $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+
+# hclk: AHB-Lite inputs that the slave does not read
+# The burst type, the protection and htrans[0] reach no register, so there is no register arrival
+# to count their delay from; it counts from the clock's edge at its source. Once the tree is built,
+# a reference pin would make each of them an unconstrained endpoint of its own.
+set ahb_unread [get_ports {ahb_htrans[0] ahb_hburst[*] ahb_hprot[*]}]
+set_input_delay -clock hclk -max [expr {ceil(0.40 * $hclk_period)}] $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
 set_output_delay {*}$hclk_outside -max [expr {ceil(0.40 * $hclk_period)}] $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
@@ -113,10 +121,13 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[17]}]
 
 # Core reset
 # core_rst_n is asserted asynchronously and released through the reset synchronizer. It gets
-# the common input delay like every other input, and its path is bounded instead of timed to
-# core_clk: one core_clk period lets it reach both synchronizer flops well within a cycle.
-set_input_delay {*}$core_outside -max [expr {ceil(0.40 * $core_period)}] [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# the common input delay, and its path is bounded instead of timed to core_clk: one core_clk
+# period lets it reach both synchronizer flops and the cancelled-stream port well within a
+# cycle. Being asynchronous it has no register arrival to follow, so its delay counts from the
+# clock's edge at its source; a reference pin would add the tree's latency to a bound that
+# ignores clock latency.
+set_input_delay -clock core_clk -max [expr {ceil(0.40 * $core_period)}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 # Asynchronous reset assertion: bounded to one core_clk period, not timed to the clock.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # Asynchronous reset assertion: no removal or hold check against a clock it does not follow.

@@ -24,25 +24,26 @@ TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.
 TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-early top-clean top-stamps-force
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-picture top-early top-clean top-stamps-force
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
+top-cts: $(TOP_BUILD)/5_cts.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/[0-9]_*
 
 # Content stamps
-# $(call top_stamp,NAME,FILES) makes $(TOP_STAMPS)/NAME.md5, rewritten only
-# when the files' content changes. The partition's files are hashed but never
+# $(call top_stamp,NAME,FILES,SETTINGS) makes $(TOP_STAMPS)/NAME.md5, rewritten
+# only when the files' content or the settings change. The partition's files are hashed but never
 # made from here, so that a top build does not start the partition's flow
 # while it is being rebuilt; a missing one stops the stamp.
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: $(filter-out $(TOP_COLUMN_FILES),$(2)) top-stamps-force
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
+	@{ md5sum $(2) && echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 top-stamps-force:
@@ -51,17 +52,20 @@ TOP_STAGE_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC
 	TOP_NETLIST=$(TOP_NETLIST) TOP_REPORTS=$(TOP_BUILD)/reports TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt
 
 # Synthesis
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF)))
+# Register enables of 16 bits and more become clock gates, as in the partition.
+TOP_CLOCK_GATE := ICGx2_ASAP7_75t_L 16
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF),$(TOP_CLOCK_GATE)))
+$(TOP_NETLIST): export SYNTH_CLOCK_GATE = $(TOP_CLOCK_GATE)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 	$(call synthesize,sic_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,flow/lib/top_kit.tcl)
 
 # Layout stages
-# $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS)
+# $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS,MORE SETTINGS)
 define top_stage
 $(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) \
+	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) $(5) \
 	STAGE_OUTPUT_DB=$(TOP_BUILD)/$(1).odb STAGE_OUTPUT_DEF=$(TOP_BUILD)/$(1).def \
 	$$(call place_and_route,$(2),$(TOP_BUILD)/logs/$(1).log)
 endef
@@ -69,6 +73,7 @@ endef
 $(eval $(call top_stage,2_floorplan,flow/sic_top/floorplan.tcl,,$(TOP_NETLIST)))
 $(eval $(call top_stage,3_pdn,flow/sic_top/pdn.tcl,$(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb))
+$(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow/sic_top/clock_report.tcl))
 
 # Picture of the placed top
 top-picture: $(TOP_BUILD)/4_place.odb

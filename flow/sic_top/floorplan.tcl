@@ -142,29 +142,8 @@ foreach inst [$block getInsts] {
 
 # Clock gates
 # Synthesis ties every inferred gate's SE low. It goes to test_mode instead,
-# so that the gated registers see the clock while their chains shift. A tie
-# cell left with nothing to drive is removed.
-set test_net [$block findNet test_mode]
-set gates 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match ICG* [$master getName]]} continue
-    set enable [$inst findITerm SE]
-    if {$enable eq "NULL"} { flow_fail "[$inst getName] ([$master getName]) has no SE pin" }
-    set old [$enable getNet]
-    $enable disconnect
-    $enable connect $test_net
-    incr gates
-    if {$old eq "NULL" || $old eq $test_net} continue
-    set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] || [llength [$old getBTerms]]} continue
-    foreach iterm [$old getITerms] {
-        set driver [$iterm getInst]
-        if {![string match TIELO* [[$driver getMaster] getName]]} { flow_fail "[$old getName] is driven by [$driver getName]" }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $old
-}
+# so that the gated registers see the clock while their chains shift.
+set gates [scan_clock_gates $kit(clock_gate) SE test_mode]
 puts "floorplan: $gates clock gates take test_mode on SE"
 
 # Placement regions

@@ -27,13 +27,27 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # Chain 16 takes the core_clk flops in a loop from its pins at the south
 # centre: west along the spine's lower half, back along the upper half, on
 # east and back along the lower half, so that no link is long and both ends
-# lie near the pins. Chain 17 takes the hclk flops outward from its pins. No
+# lie near the pins. Chain 17 takes the hclk flops outward from its pins.
+# A flop behind a clock gate belongs to the gate's clock. No
 # chain may end on a synchronizer's first stage, so such a flop is moved
 # off the end.
+proc clock_source {net} {
+    global kit
+    while {1} {
+        set gate {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match $kit(clock_gate) [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} { return [$net getName] }
+        set net [[$gate findITerm CLK] getNet]
+    }
+}
 set core_flops {}
 set hclk_flops {}
 foreach inst [scan_flops {}] {
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
     switch -- $clock {
         core_clk { lappend core_flops $inst }
         hclk { lappend hclk_flops $inst }
