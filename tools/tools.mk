@@ -41,3 +41,10 @@ define prove_equal
 tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) \
   -threads $(TOOL_THREADS) -wall $(EQUIV_WALL_S) -ref_tool "$(SYNTH)" -tool "$(EQUIV)"
 endef
+
+# Netlist simulation with the kit's cell models, delays and timing checks off
+# $(call simulate_netlist,FILE LIST,TOP,PLUSARGS,LOG)
+SIM_NETLIST_FLAGS ?= -nospecify --seed 1 --threads $(TOOL_THREADS)
+define simulate_netlist
+$(SIM) sim -f $(1) --top $(2) $(SIM_NETLIST_FLAGS) $(3) > $(4) 2>&1 || { grep -v warning $(4) | tail -8; exit 1; }
+endef
