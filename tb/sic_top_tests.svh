@@ -695,6 +695,57 @@
       check_flags(8'h00, 8'h00, "after hresetn in mid-symbol");
     end
 
+    // hresetn held while 17 symbols end. The first symbol's status waits through the reset, and
+    // the symbols after it are counted for the next status, saturating at 15.
+    begin
+      sic_case counted;
+      sic_config_t counted_config = RESET_CONFIG;
+      int counted_tones[$];
+      logic [31:0] count;
+      localparam int SYMBOLS_IN_RESET = 17;
+      localparam int SYMBOLS_SEEN = 1 + 15;
+
+      counted_config.tones = 2;
+      for (int s = 0; s < SYMBOLS_IN_RESET; s++)
+        counted_tones.push_back(2);
+      counted = make_plain(counted_tones, counted_config);
+      write_config(counted_config);
+      drain();
+      reg_expect(REG_SYMBOLS, 32'd1, "SYMBOLS before the long hresetn");
+      fork
+        ahb.reset(1200);
+        begin
+          wait (hresetn === 1'b0);
+          for (int s = 0; s < SYMBOLS_IN_RESET; s++) begin
+            plan.add_symbol(counted, s, rx_start_after(72, MIN_GAP), 72, 1, CHECK_EXACT, tag_counter);
+            tag_counter++;
+            run_plan();
+          end
+          drain();
+          if (hresetn !== 1'b0)
+            bench_error("bench: hresetn released before the last symbol ended");
+        end
+      join
+      shadow = RESET_CONFIG;
+
+      for (int poll = 0; poll < 100; poll++) begin
+        reg_read(REG_SYMBOLS, count);
+        if (count >= SYMBOLS_SEEN)
+          break;
+      end
+      repeat (100) @(posedge core_clk);
+      reg_read(REG_SYMBOLS, count);
+      if (corrupt_now("saturation"))
+        count++;
+      if (count !== SYMBOLS_SEEN)
+        bench_error($sformatf("SYMBOLS reads %0d after %0d symbols ended in hresetn, expected %0d", count,
+                              SYMBOLS_IN_RESET, SYMBOLS_SEEN));
+      for (int c = 0; c < 8; c++)
+        reg_expect(REG_POWER + 12'(4 * c), counted.power[8 * (SYMBOLS_IN_RESET - 1) + c], "POWER of the last symbol in hresetn");
+      reg_expect(REG_ERROR, 32'd0, "ERROR after symbols in hresetn");
+      wait_config_idle("after the long hresetn");
+    end
+
     // After hresetn the core takes the reset image at its next symbol. The workload case runs at
     // the reset configuration and the coefficients are still clear, since the basis was zero.
     ahb_reset();
@@ -1036,6 +1087,21 @@
     end
     wait_ready(1, "downlink core resets");
     expect_enable = 1;
+
+    // A core reset in test mode, where the pin drives the core's reset registers directly
+    test_mode = 1'b1;
+    repeat (20) @(posedge core_clk);
+    core_reset();
+    wait_ready(1, "core reset in test mode");
+    expect_enable = 1;
+    begin
+      play_options_t options = default_play();
+      options.last = 0;
+      options.clear_first = 0;
+      play_case("smoke", options);
+    end
+    test_mode = 1'b0;
+
     ahb_reset();
     repeat (100) @(posedge core_clk);
     begin
