@@ -240,24 +240,29 @@
     end
   endtask
 
-  // The next symbol's bs_sos comes with a receive beat of tone 16 whose basis is complete and
-  // old enough. The receive symbol is abandoned there and the next rx_sos restarts it. That is a
-  // GAP and an RX_MARKER, but the receive beat had its basis in time, so BS_LATE stays clear.
-  task automatic gap_on_complete_tone();
+  // The next symbol's bs_sos comes with a receive beat of the given tone whose basis is complete
+  // and old enough. The receive symbol is abandoned there and the next rx_sos restarts it, which
+  // is a GAP and an RX_MARKER. The new basis beat is tone 0, so BS_LATE is due for a receive beat
+  // of tone 0 and not for one of tone 16.
+  task automatic gap_on_complete_tone(int tone);
     sic_case plain;
     sic_config_t plain_config = shadow;
-    int tones_list[$] = '{18, 8};
+    int tones_list[$];
     int sos_before = bs_sos_driven;
+    int last_beat = 16 * tone + 5;
+    logic [7:0] required = 8'(1 << FLAG_GAP) | 8'(1 << FLAG_RX_MARKER);
     longint start;
-    localparam int LAST_BEAT = 16 * 16 + 5;
 
-    plain_config.tones = 18;
+    tones_list = '{tone + 2, 8};
+    plain_config.tones = 10'(tone + 2);
     plain = make_plain(tones_list, plain_config);
     write_config(plain_config);
     plain_config.tones = 8;
+    if (tone == 0)
+      required |= 8'(1 << FLAG_BS_LATE);
 
     start = rx_start_after(72, 100);
-    plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter, 1, 0, 0, LAST_BEAT);
+    plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter, 1, 0, 0, last_beat);
     plan.add_symbol(plain, 0, start, 72, 1, CHECK_EXACT, tag_counter, 0, 1);
     start = plan.last_rx_cycle() + 72;
     plan.add_symbol(plain, 1, start, 72, 1, CHECK_EXACT, tag_counter + 1);
@@ -272,7 +277,7 @@
           bench_error("bench: TONES of the second symbol reached the core after its bs_sos");
       end
     join
-    violation_check("GAP on a receive beat of tone 16", 8'(1 << FLAG_GAP) | 8'(1 << FLAG_RX_MARKER), 8'(1 << FLAG_LATE));
+    violation_check($sformatf("GAP on a receive beat of tone %0d", tone), required, 8'(1 << FLAG_LATE));
   endtask
 
   task automatic test_violations();
@@ -401,7 +406,8 @@
     violation_check("BS_MARKER, beat outside a symbol", 8'(1 << FLAG_BS_MARKER), 8'(1 << FLAG_BS_AHEAD));
 
     pacing_per_lane();
-    gap_on_complete_tone();
+    gap_on_complete_tone(16);
+    gap_on_complete_tone(0);
 
     // Model data with the basis of tones 4 and up after their receive beats: those beats pass
     // uncancelled, the earlier ones are cancelled as the model says.
