@@ -23,3 +23,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[macro]]
+name = "sic_column"
+lef = "build/sic_column/views/sic_column.lef"
+lib = { slow = "build/sic_column/views/sic_column_slow.lib", typical = "build/sic_column/views/sic_column_typical.lib", fast = "build/sic_column/views/sic_column_fast.lib" }
