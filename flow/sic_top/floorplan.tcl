@@ -13,6 +13,7 @@ set row_halo 1.08
 set tap_distance 25
 set pin_fill 0.75
 set region_density 0.5
+set port_region_density 0.15
 set downlink_stage 0.3
 set eco_pin_gap 40.0
 
@@ -148,10 +149,10 @@ puts "floorplan: $gates clock gates take test_mode on SE"
 
 # Placement regions
 # Each region spans the spine rows and is wide enough for its registers at
-# region_density; the cells named stay inside, others may join them.
-proc spine_region {name insts x_centre} {
+# the density given; the cells named stay inside, others may join them.
+proc spine_region {name insts x_centre density} {
     upvar block block spine_bottom spine_bottom spine_top spine_top row_halo row_halo
-    upvar region_density region_density margin_x margin_x die_width die_width
+    upvar margin_x margin_x die_width die_width
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
@@ -159,7 +160,7 @@ proc spine_region {name insts x_centre} {
     }
     set low [expr {$spine_bottom + $row_halo}]
     set high [expr {$spine_top - $row_halo}]
-    set width [expr {$area / $region_density / ($high - $low)}]
+    set width [expr {$area / $density / ($high - $low)}]
     set left [expr {max($margin_x, min($x_centre - $width / 2, $die_width - $margin_x - $width))}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -204,12 +205,15 @@ proc port_registers {ports} {
 # Downlink stages
 # They stand at 30% and 70% of the width rather than at exact thirds, since
 # the two port segments keep only 60% of the period after the port budgets.
-spine_region dl_stage1 [port_registers $dl_in_ports] [expr {$die_width * $downlink_stage}]
-spine_region dl_stage2 [port_registers $dl_out_ports] [expr {$die_width * (1 - $downlink_stage)}]
+spine_region dl_stage1 [port_registers $dl_in_ports] [expr {$die_width * $downlink_stage}] $region_density
+spine_region dl_stage2 [port_registers $dl_out_ports] [expr {$die_width * (1 - $downlink_stage)}] $region_density
 
 # Tone port registers next to their pins
-spine_region west_ports [concat [port_registers $rx_ports] [port_registers $cx_ports]] 0
-spine_region east_ports [port_registers $bs_ports] $die_width
+# Hold repair puts its buffers into the region of the register that they
+# delay, and every input port register needs two or three of them, since
+# its delay counts from the mean clock arrival with the early derate.
+spine_region west_ports [concat [port_registers $rx_ports] [port_registers $cx_ports]] 0 $port_region_density
+spine_region east_ports [port_registers $bs_ports] $die_width $port_region_density
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)

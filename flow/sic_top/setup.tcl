@@ -26,6 +26,7 @@ if {[info exists ::env(STAGE_INPUT_DB)]} {
 # The layout is timed in mode func, with scan_en and test_mode free so that
 # the scan enable tree is built and shift paths get hold repair as well.
 set ::sdc_scan_free 1
+if {[info exists ::env(STAGE_CLOCK_TREE)]} { set ::clock_tree_built 1 }
 strict_queries
 read_sdc $::env(TOP_SDC)
 

@@ -1,0 +1,67 @@
+# Repair of sic_top on its extracted wires, the routes mended in place, and
+# the final database, DEF and netlist
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+set hold_margin 10
+
+# Repair
+# The routed stage's own extraction is read back, so that this session
+# extracts nothing before the final database is written. New cells go into
+# the rows that the fillers leave, and only their nets are routed again.
+read_spef [file rootname $::env(STAGE_INPUT_DB)].spef
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_last_gasp
+detailed_placement
+global_route -end_incremental
+filler_placement $kit(fill)
+global_connect
+check_placement -verbose
+
+file delete $reports/8_final_drc.rpt
+detailed_route -output_drc $reports/8_final_drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/8_final_drc.rpt]} {
+    set channel [open $reports/8_final_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+}
+set antennas [check_antennas -report_file $reports/8_final_antennas.txt]
+check_supplies
+
+# Final database, DEF and netlist, before any extraction
+set stem [file rootname $::env(STAGE_OUTPUT_DB)]
+if {$markers || $antennas} {
+    write_db ${stem}_failed.odb
+    write_def ${stem}_failed.def
+    flow_fail "the mended route leaves $markers markers and $antennas antenna violations"
+}
+write_db $::env(STAGE_OUTPUT_DB)
+write_def $::env(STAGE_OUTPUT_DEF)
+write_verilog -remove_cells [list {*}$kit(fill) $kit(tap)] $stem.v
+
+# Timing on extracted wires, mode func
+unset ::sdc_scan_free
+read_sdc $::env(TOP_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $stem.spef
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 -corner slow > $reports/8_final_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/8_final_hold.txt
+report_path_table $reports/8_final_failing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_electrical.txt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_design_area
+}
+puts $summary
+set channel [open $reports/8_final_summary.txt w]
+puts $channel "router markers $markers, antenna violations $antennas"
+puts $channel $summary
+close $channel

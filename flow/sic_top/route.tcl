@@ -1,0 +1,60 @@
+# Detailed routing of sic_top and fill, then its own extraction for the repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+
+# Fill
+# Fillers and decaps go in before the wires, since decaps placed after
+# routing can break spacing to them.
+filler_placement $kit(fill)
+global_connect
+check_placement -verbose
+
+# Detailed route
+file delete $reports/7_route_drc.rpt
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/7_route_drc.rpt]} {
+    set channel [open $reports/7_route_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+}
+
+# Antennas
+set antennas [check_antennas -report_file $reports/7_route_antennas.txt]
+check_supplies
+
+# Routed database and DEF, before any extraction
+set stem [file rootname $::env(STAGE_OUTPUT_DB)]
+if {$markers || $antennas} {
+    write_db ${stem}_failed.odb
+    write_def ${stem}_failed.def
+    flow_fail "detailed route leaves $markers markers and $antennas antenna violations"
+}
+write_db $::env(STAGE_OUTPUT_DB)
+write_def $::env(STAGE_OUTPUT_DEF)
+write_verilog -remove_cells [list {*}$kit(fill) $kit(tap)] $stem.v
+
+# Timing on extracted wires, mode func
+unset ::sdc_scan_free
+read_sdc $::env(TOP_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $stem.spef
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 -corner slow > $reports/7_route_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/7_route_hold.txt
+report_path_table $reports/7_route_failing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.txt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_design_area
+}
+puts $summary
+set channel [open $reports/7_route_summary.txt w]
+puts $channel "router markers $markers, antenna violations $antennas"
+puts $channel $summary
+close $channel
