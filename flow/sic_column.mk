@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-cts column-equiv column-early check-floorplan-column column-picture column-budget-wire column-ir column-views column-ci FORCE
+        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -23,6 +23,8 @@ column-place: $(COLUMN)/3_place.odb
 column-stitch: $(COLUMN)/4_stitch.odb
 column-placed: $(COLUMN)/5_placed.odb
 column-cts: $(COLUMN)/6_cts.odb
+column-groute: $(COLUMN)/7_groute.odb
+column-route: $(COLUMN)/8_route.odb
 
 # Content stamps
 # $(call content_stamp,FILES)
@@ -97,19 +99,77 @@ $(COLUMN)/6_cts.odb: $(COLUMN)/stamps/cts.sha
 	$(call column_stage,cts,$(COLUMN)/5_placed.odb,$(COLUMN)/6_cts,FLOW_CORNERS="SS FF")
 	@cat $(COLUMN)/reports/cts_wns.txt $(COLUMN)/reports/cts_tns.txt $(COLUMN)/reports/cts_hold.txt
 
-# Views for the top: abstract and slow and fast timing views, a session each
-column-views: $(COLUMN)/views/sic_column_slow.lib $(COLUMN)/views/sic_column_fast.lib
+# Global route, judged before the detailed route
+$(COLUMN)/stamps/groute.sha: $(COLUMN)/6_cts.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/groute.tcl)
 
-$(COLUMN)/stamps/views.sha: $(COLUMN)/5_placed.odb FORCE
+$(COLUMN)/7_groute.odb: $(COLUMN)/stamps/groute.sha
+	$(call column_stage,groute,$(COLUMN)/6_cts.odb,$(COLUMN)/7_groute,FLOW_CORNERS="SS FF")
+	@cat $(COLUMN)/reports/groute_wns.txt $(COLUMN)/reports/groute_tns.txt $(COLUMN)/reports/groute_hold.txt
+
+# Detailed route, antennas, fill; final DEF and netlist
+$(COLUMN)/stamps/route.sha: $(COLUMN)/7_groute.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/route.tcl)
+
+$(COLUMN)/8_route.odb: $(COLUMN)/stamps/route.sha
+	$(call column_stage,route,$(COLUMN)/7_groute.odb,$(COLUMN)/8_route,FLOW_CORNERS="SS FF")
+	@cat $(COLUMN)/reports/route_summary.txt $(COLUMN)/reports/route_setup_worst.txt $(COLUMN)/reports/route_tns.txt $(COLUMN)/reports/route_hold.txt
+
+# Views for the top: abstract and a timing view a corner, a session each
+COLUMN_VIEWS := $(COLUMN)/views
+column-views: $(addprefix $(COLUMN_VIEWS)/sic_column_,slow.lib typical.lib fast.lib)
+
+$(COLUMN)/stamps/views.sha: $(COLUMN)/8_route.odb FORCE
 	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/views.tcl)
 
-$(COLUMN)/views/sic_column_slow.lib: $(COLUMN)/stamps/views.sha
-	FLOW_INPUT=$(COLUMN)/5_placed.odb FLOW_CORNER=SS FLOW_VIEWS=$(COLUMN)/views \
-	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_slow.log)
+$(COLUMN_VIEWS)/sic_column_%.lib: $(COLUMN)/stamps/views.sha
+	FLOW_INPUT=$(COLUMN)/8_route.odb FLOW_CORNER=$(COLUMN_CORNER_$*) FLOW_VIEWS=$(COLUMN_VIEWS) \
+	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_$*.log)
 
-$(COLUMN)/views/sic_column_fast.lib: $(COLUMN)/stamps/views.sha
-	FLOW_INPUT=$(COLUMN)/5_placed.odb FLOW_CORNER=FF FLOW_VIEWS=$(COLUMN)/views \
-	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_fast.log)
+COLUMN_CORNER_slow := SS
+COLUMN_CORNER_typical := TT
+COLUMN_CORNER_fast := FF
+
+# GDS: the routed DEF with the kit's cell layouts, merged by KLayout
+COLUMN_PLATFORM := $(FLOW_HOME)/platforms/asap7
+COLUMN_LEFS := $(addprefix $(COLUMN_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+COLUMN_CELL_GDS := $(addprefix $(COLUMN_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+COLUMN_PYTHON := $(or $(PYTHON_EXE),python3)
+column-gds: $(COLUMN)/sic_column.gds
+
+# The SRAM has no layout in the kit, so its cell stays empty.
+$(COLUMN)/sic_column.gds: $(COLUMN)/8_route.odb $(COLUMN_FLOW)/gds.py
+	$(COLUMN_PYTHON) $(COLUMN_FLOW)/gds.py --def $(COLUMN)/8_route.def --lyt $(COLUMN_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(COLUMN_LEFS)) $(addprefix --cells ,$(COLUMN_CELL_GDS)) --allow-empty '^fakeram' -o $@
+
+# Scan shift through both chains of the routed netlist
+# The kit has cell models for RVT only; run-time copies with the module
+# names of the LVT and SLVT cells (and without the shared primitives) stand
+# in for the other flavours.
+COLUMN_SCAN_SIM := $(COLUMN)/scan_sim
+COLUMN_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+column-scan-sim: $(COLUMN_SCAN_SIM)/files.f
+	$(call simulate_netlist,$<,scan_shift_column,$$(awk '/^chain/ {printf "+chain%s=%s ", $$2, $$5}' $(COLUMN)/scan_chains.txt),$(COLUMN_SCAN_SIM)/sim.log)
+	@grep "^pass\|^FAIL\|^scan shift" $(COLUMN_SCAN_SIM)/sim.log
+
+$(COLUMN_SCAN_SIM)/files.f: $(COLUMN)/8_route.odb scripts/scan_shift_column.sv
+	rm -rf $(COLUMN_SCAN_SIM)
+	mkdir -p $(COLUMN_SCAN_SIM)
+	for model in $(COLUMN_CELL_MODELS); do \
+	  cp $$model $(COLUMN_SCAN_SIM)/; \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(COLUMN_SCAN_SIM)/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	ls $(COLUMN_SCAN_SIM)/*.v > $@
+	echo tb/models/fakeram_256x128.v $(COLUMN)/8_route.v scripts/scan_shift_column.sv | tr ' ' '\n' >> $@
+
+# SLVT share of the routed partition
+slvt-column: $(COLUMN)/8_route.odb
+	python3 scripts/slvt_share.py $(COLUMN)/8_route.def
 
 # Equivalence of the placed netlist to the RTL, scan held off
 column-equiv: $(COLUMN)/5_placed.odb
@@ -142,5 +202,11 @@ column-picture: $(COLUMN)/5_placed.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/5_placed.def PICTURE_PNG=doc/images/sic_column_placed.png \
 	  openroad -no_splash -exit $(COLUMN_FLOW)/picture.tcl > $(COLUMN)/logs/picture.log 2>&1
+
+# Picture of the routed partition
+column-picture-routed: $(COLUMN)/8_route.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/8_route.def PICTURE_PNG=doc/images/sic_column_routed.png PICTURE_WIRES=1 \
+	  openroad -no_splash -exit -threads 4 $(COLUMN_FLOW)/picture.tcl > $(COLUMN)/logs/picture_routed.log 2>&1
 
 column-ci: column-placed column-equiv check-floorplan-column column-early

@@ -4,7 +4,8 @@ design = "designs/sic_column.json"
 
 [files]
 synth = "build/sic_column/synth/sic_column.v"
-def = "build/sic_column/5_placed.def"
+def = "build/sic_column/8_route.def"
+gds = "build/sic_column/sic_column.gds"
 
 [[mode]]
 name = "func"

@@ -63,7 +63,10 @@ set kit(tap) TAPCELL_ASAP7_75t_L
 set kit(tie_high) {TIEHIx1_ASAP7_75t_L H}
 set kit(tie_low) {TIELOx1_ASAP7_75t_L L}
 set kit(port_driver) BUFx4_ASAP7_75t_L
-set kit(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every flavour, since a gap must take the implant of its neighbours
+set kit(fill) [concat {*}[lmap flavour $kit(flavours) {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $kit(tag,$flavour) }
+}]]
 set kit(rc_script) [file join $kit(platform) setRC.tcl]
 set kit(rcx_rules) [file join $kit(platform) rcx_patterns.rules]
 set kit(tracks_script) [file join $kit(platform) openRoad make_tracks.tcl]

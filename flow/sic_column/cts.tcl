@@ -33,7 +33,7 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $tree_buffers -root_buf $tree
 # three times as wide as usual, the leaves on M4 and M5.
 proc sram_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -51,7 +51,7 @@ set centre [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) /
 set sram_bottom [ord::dbu_to_microns [[[[lindex $sram_clock_pins 0] getInst] getBBox] yMin]]
 set band_top [expr {$sram_bottom - 2.16 - 1.0}]
 
-create_ndr -name sram_clock_wide -width {M4:M6 *3} -spacing {M4:M6 *2}
+create_ndr -name sram_clock_wide -width {M5:M6 *3}
 set root [sram_clock_buffer sram_clock_root $sram_root_buffer [[$block findBTerm core_clk] getNet] $centre 0.5]
 set trunk [sram_clock_buffer sram_clock_trunk $sram_trunk_buffer $root $centre $band_top]
 assign_ndr -ndr sram_clock_wide -net [$trunk getName]

@@ -4,6 +4,26 @@
 source flow/sic_column/setup.tcl
 set reports $::env(FLOW_REPORTS)
 
+# Port buffers
+# An input that meets logic (the enables of the inferred clock gates, say)
+# gets a buffer at its pin, so that the wire and load behind the pin are
+# the partition's own; repairs must leave it. Inputs that go straight to
+# registers need none.
+set port_buffer BUFx4_ASAP7_75t_L
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name eq "core_clk"} continue
+    set net [get_nets -of_objects $port]
+    set logic 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![get_property [get_cells -of_objects $pin] is_sequential]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set stem [regsub -all {\W} $name _]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name port_$stem -net_name port_$stem]
+    set_dont_touch $buffer
+}
+
 # Repair
 # scan_en and the chain wires are buffered here, with the rest of the
 # nets, since stitching comes after global placement.

@@ -1,5 +1,5 @@
 # Picture of a stage's DEF, drawn by OpenROAD (QT_QPA_PLATFORM=offscreen)
-#   env: PICTURE_DEF, PICTURE_PNG
+#   env: PICTURE_DEF, PICTURE_PNG, PICTURE_WIRES (1 to draw the routing)
 
 source flow/lib/asap7.tcl
 read_lef $kit(tech_lef)
@@ -7,14 +7,15 @@ foreach lef [kit_cell_lefs] { read_lef $lef }
 read_lef $kit(sram_lef)
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins and blockages, without wires
+# Cells, macros, pins and blockages, and the wires if asked for
 # The display controls exist only inside the GUI, which draws offscreen.
 proc draw_picture {} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+    gui::set_display_controls "Shape Types/Routing/*" visible $wires
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true

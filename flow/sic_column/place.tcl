@@ -4,9 +4,14 @@
 source flow/sic_column/setup.tcl
 check_constraints 1
 
+# The cells swell until routes fill 70% of the tracks, since the middle of
+# the band, where cbank gathers the read data of all twelve SRAMs, left a
+# few gcells over the router's capacity at 100% and at 85%.
 set placement_density 0.55
 set placement_seed 1
-global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+set routing_target 0.7
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed \
+    -routability_target_rc_metric $routing_target
 estimate_parasitics -placement
 
 check_macros {R0 MY}

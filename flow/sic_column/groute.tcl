@@ -1,0 +1,57 @@
+# sic_column global route, judged before detailed routing
+#   env: FLOW_INPUT (clock tree database), FLOW_OUTPUT, FLOW_REPORTS, FLOW_CORNERS (SS FF)
+
+source flow/sic_column/setup.tcl
+set reports $::env(FLOW_REPORTS)
+set ::clock_tree_built 1
+read_sdc constraints/sic_column.sdc
+set_propagated_clock [all_clocks]
+
+# Route
+# Without -allow_congestion the router stops on overflow; the congestion
+# report is checked as well, since a stage must not go on with any.
+set congestion_report [file join $reports groute_congestion.rpt]
+file delete -force $congestion_report
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    flow_fail "global route overflow, see $congestion_report"
+}
+
+# The SRAM clock trunk and leaves must keep their wide wires, which the router drops
+# where it runs short of tracks.
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match sram_clock_leaf* [$net getName]] && [$net getName] ne "sram_clock_trunk"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} { flow_fail "[$net getName] lost its wide wire" }
+}
+
+# Repair on the global routes
+# Setup at the slow corner and hold at the fast one, as after the tree; the
+# routes of the nets that change are updated at the end.
+set hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    flow_fail "global route overflow after repair, see $congestion_report"
+}
+check_placement -verbose
+check_supplies
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+report_wns > [file join $reports groute_wns.txt]
+report_tns > [file join $reports groute_tns.txt]
+report_worst_slack -min > [file join $reports groute_hold.txt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [file join $reports groute_setup.txt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports groute_min.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports groute_electrical.txt]
+check_antennas -report_file [file join $reports groute_antennas.txt]
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

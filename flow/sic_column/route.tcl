@@ -1,0 +1,78 @@
+# sic_column detailed route, antennas, fill, final database and netlist
+#   env: FLOW_INPUT (global route database), FLOW_OUTPUT, FLOW_REPORTS, FLOW_CORNERS (SS FF)
+
+source flow/sic_column/setup.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_REPORTS)
+set ::clock_tree_built 1
+read_sdc constraints/sic_column.sdc
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} { flow_fail "no global routes in $::env(FLOW_INPUT)" }
+
+# Detailed route
+# Signals stay on M2 to M6; M7 and above belong to the top.
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1]
+set drc_report [file join $reports route_drc.rpt]
+detailed_route {*}$route_args -output_drc $drc_report
+
+# Antennas
+# The kit's LEF has no antenna rules, so this should find nothing; it runs
+# to catch a kit that gains them.
+set antenna_faults [check_antennas -report_file [file join $reports route_antennas.txt]]
+if {$antenna_faults} {
+    repair_antennas
+    detailed_route {*}$route_args -output_drc $drc_report
+    set antenna_faults [check_antennas -report_file [file join $reports route_antennas.txt]]
+}
+
+# Repair on the extracted wires
+# The constraints are read again once the wires are extracted, so that the
+# port delays count from the mean arrival over routed clock nets.
+set hold_margin 10
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+read_sdc constraints/sic_column.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $kit(rcx_rules)] \
+    -route_args [concat $route_args [list -output_drc $drc_report]]
+
+# Fill
+# Every row is filled and the taps stay. The router then runs once more
+# over the filled rows, since decap cells carry metal of their own.
+filler_placement $kit(fill)
+global_connect
+check_placement -verbose
+check_supplies
+detailed_route {*}$route_args -output_drc $drc_report
+
+if {![file exists $drc_report]} { flow_fail "the router wrote no report" }
+set channel [open $drc_report]
+set router_faults [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set summary [open [file join $reports route_summary.txt] w]
+puts $summary "router violations $router_faults"
+puts $summary "antenna violations $antenna_faults"
+close $summary
+if {$router_faults} { flow_fail "$router_faults routing violations, see $drc_report" }
+
+# Final database and netlist
+# Both are written before any extraction, which drops the router's patches.
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog -remove_cells [list {*}$kit(fill) $kit(tap)] $::env(FLOW_OUTPUT).v
+
+# Parasitics and timing on the extracted wires, slow and fast
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $::env(FLOW_OUTPUT).spef
+read_spef $::env(FLOW_OUTPUT).spef
+read_sdc constraints/sic_column.sdc
+set_propagated_clock [all_clocks]
+report_wns > [file join $reports route_wns.txt]
+report_tns > [file join $reports route_tns.txt]
+report_worst_slack -max > [file join $reports route_setup_worst.txt]
+report_worst_slack -min > [file join $reports route_hold.txt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [file join $reports route_setup.txt]
+report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $reports route_min.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports route_electrical.txt]
+report_design_area > [file join $reports route_area.txt]
