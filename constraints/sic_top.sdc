@@ -36,6 +36,12 @@ if {$sdc_mode eq "func" && ![info exists ::sdc_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional operation: test mode is off.
     set_case_analysis 0 [get_ports test_mode]
+    # Functional operation: a scan flop takes its scan input only while scan_en is 1, so in func
+    # nothing reads scan_in. The equivalence job proves it, holding scan_en at 0 with the scan
+    # inputs left free. Their setup is not timed in func, where the partitions' chains would
+    # otherwise ask for 700 um of wire in one core period; their hold stays, and mode shift
+    # times them at 10 ns.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 } elseif {$sdc_mode eq "shift"} {
     # Scan shift: every chain shifts.
     set_case_analysis 1 [get_ports scan_en]

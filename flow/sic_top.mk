@@ -24,7 +24,7 @@ TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.
 TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-picture top-early top-clean \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-picture top-picture-routed top-early top-clean \
 	top-stamps-force
 
 top-synth: $(TOP_NETLIST)
@@ -111,11 +111,76 @@ $(TOP_GDS): $(TOP_STAMPS)/gds.md5
 	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -3 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/gds.log
 
+# Own checks of the routed top
+.PHONY: check-channels slvt-top top-scan-sim top-flat-timing top-ir
+
+# Channels between the partitions
+check-channels: $(TOP_BUILD)/8_final.odb
+	python3 scripts/check_channels.py --def $(TOP_BUILD)/8_final.def --lef $(TOP_ABSTRACT)
+
+# SLVT share of the top's own cells
+slvt-top: $(TOP_BUILD)/8_final.odb
+	python3 scripts/slvt_share.py $(TOP_BUILD)/8_final.def
+
+# Scan shift through the top's own chains (16 and 17) of the final netlist
+# The kit has cell models for RVT only; run-time copies with the module
+# names of the LVT and SLVT cells (without the shared primitives) stand in
+# for the other flavours.
+TOP_SCAN_SIM := $(TOP_BUILD)/scan_sim
+TOP_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+top-scan-sim: $(TOP_SCAN_SIM)/files.f
+	$(call simulate_netlist,$<,scan_shift_top,$$(awk '/^chain/ {printf "+chain%s=%s ", $$2, $$5}' $(TOP_BUILD)/scan_chains.txt),$(TOP_SCAN_SIM)/sim.log)
+	@grep "^pass\|^FAIL\|^scan shift" $(TOP_SCAN_SIM)/sim.log
+
+$(TOP_SCAN_SIM)/files.f: $(TOP_BUILD)/8_final.odb scripts/scan_shift_top.sv
+	rm -rf $(TOP_SCAN_SIM)
+	mkdir -p $(TOP_SCAN_SIM)
+	for model in $(TOP_CELL_MODELS); do \
+	  cp $$model $(TOP_SCAN_SIM)/; \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(TOP_SCAN_SIM)/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	ls $(TOP_SCAN_SIM)/*.v > $@
+	echo $(TOP_BUILD)/8_final.v scripts/scan_shift_top.sv | tr ' ' '\n' >> $@
+
+# Flat timing of the whole hierarchy at the slow and fast corners, modes
+# func and shift: the top's final netlist and extraction with the
+# partition's, which its own flow writes after routing.
+TOP_FLAT_COLUMN_NETLIST ?= $(BUILD)/sic_column/8_route.v
+TOP_FLAT_COLUMN_SPEF ?= $(BUILD)/sic_column/8_route.spef
+TOP_FLAT := $(TOP_BUILD)/flat
+top-flat-timing: $(TOP_BUILD)/8_final.odb
+	@mkdir -p $(TOP_FLAT)
+	@for corner in slow fast; do for mode in func shift; do \
+	  FLOW_KIT=flow/lib/asap7.tcl TOP_SDC=$(TOP_SDC) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  FLAT_REPORT=$(TOP_FLAT)/$${corner}_$$mode.txt TOP_NETLIST=$(TOP_BUILD)/8_final.v TOP_SPEF=$(TOP_BUILD)/8_final.spef \
+	  COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) COLUMN_SPEF=$(TOP_FLAT_COLUMN_SPEF) \
+	  $(PNR) $(PNR_FLAGS) -log $(TOP_FLAT)/$${corner}_$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	  grep -h "^FLAT TIMING" $(TOP_FLAT)/$${corner}_$$mode.log || echo "FLAT TIMING FAIL: $$corner $$mode ended without a verdict"; \
+	done; done | tee $(TOP_FLAT)/verdicts.txt
+	@! grep -q FAIL $(TOP_FLAT)/verdicts.txt
+
+# Own estimate of the static drop, fed at the bump map, and the bump map as
+# sign-off's power sources (reports/ir_sources.toml)
+TOP_IR_COLUMN_MW ?= 80
+top-ir: $(TOP_BUILD)/8_final.odb
+	$(TOP_STAGE_ENV) STAGE_INPUT_DB=$< STAGE_CLOCK_TREE=1 IR_COLUMN_MW=$(TOP_IR_COLUMN_MW) \
+	$(call place_and_route,flow/sic_top/ir.tcl,$(TOP_BUILD)/logs/ir.log)
+	@cat $(TOP_BUILD)/reports/ir_drop.txt
+
 # Picture of the placed top
 top-picture: $(TOP_BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(TOP_BUILD)/4_place.def \
 	PICTURE_PNG=doc/images/sic_top_placed.png \
 	openroad -no_splash -exit flow/sic_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# Picture of the routed top, signal wires shown, supply mesh left out
+top-picture-routed: $(TOP_BUILD)/8_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_WIRES=1 \
+	TOP_COLUMN_LEF=$(TOP_ABSTRACT) PICTURE_PNG=doc/images/sic_top_routed.png \
+	openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
 
 # Constraints and taps before routing
 top-early: $(TOP_BUILD)/4_place.odb
