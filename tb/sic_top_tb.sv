@@ -672,8 +672,9 @@ module sic_top_tb;
             lead = 54 + $urandom_range(66);
           start = rx_start_after(lead, options.gap + (options.full_rate ? 0 : $urandom_range(60)));
           plan.add_symbol(source, s, start, lead, options.full_rate, options.mode, tags[s - first]);
-          // Receive pauses before every fourth odd tone, alternately before its first and its
-          // second half, so that apply runs two beats ahead and must wait for room in its queue.
+          // The receive stream pauses before tones 1, 5, 9 and so on, alternately before the first
+          // and the second half, so that apply runs two beats ahead and must wait for room in its
+          // queue.
           // The basis pauses two tones later, which keeps it within 6 tones of the receive stream.
           if (options.rx_pause > 0)
             for (int t = 1; t + 2 < source.config_of[s].tones; t += 4) begin
