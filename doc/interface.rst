@@ -345,7 +345,8 @@ configuration written before or during a core reset is never lost. After an
 ``hresetn`` the register block sends its reset image, so the core takes the
 reset values at its next symbol. A status that waits through an ``hresetn`` is
 taken after the release, so ``SYMBOLS`` and ``ERROR`` can then count symbols
-and events from before the release (at most 15 symbols). The two resets may
+and events from before the release: the status that was in flight and the
+next one, whose count saturates at 15, so at most 16 symbols. The two resets may
 overlap in any way.
 
 Requests that meet
