@@ -1,8 +1,9 @@
 #!/bin/sh
 # Four-state simulation in poppy
-# Usage: tools/four_state_sim.sh THREADS TOP FILELIST [SOURCES...] [+PLUSARGS...]
+# Usage: tools/four_state_sim.sh THREADS TOP FILELIST SEED [SOURCES...] [+PLUSARGS...]
 threads=$1
 top=$2
 files=$3
-shift 3
-exec poppy sim --threads "$threads" --top "$top" -f "$files" "$@"
+seed=$4
+shift 4
+exec poppy sim --threads "$threads" --top "$top" --seed "$seed" -f "$files" "$@"
