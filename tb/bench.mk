@@ -1,6 +1,5 @@
 # Testbench of sic_top: all runs in Verilator as sign-off builds them, the same runs in the
 # team simulator, and the four-state run
-SIM_POPPY ?= poppy sim
 
 BENCH_DIR      := build/bench
 BENCH_TOP      := sic_top_tb
@@ -26,7 +25,7 @@ bench_verdict = if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && \
                    ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1); \
                 then echo PASS > $(2); else echo FAIL > $(2); fi
 
-.PHONY: bench bench-poppy xcheck bench-clean
+.PHONY: bench bench-four-state xcheck bench-clean
 
 # Verilator
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
@@ -49,25 +48,25 @@ bench: $(addprefix $(BENCH_DIR)/verilator/,$(addsuffix .verdict,$(BENCH_RUNS)))
 	  grep -qx PASS $(BENCH_DIR)/verilator/$$run.verdict || failed=1; \
 	done; test $$failed = 0
 
-# Poppy, four-state
-$(BENCH_DIR)/poppy/files.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_MODELS)
-	mkdir -p $(BENCH_DIR)/poppy
+# Four-state simulator
+$(BENCH_DIR)/four_state/files.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)/four_state
 	printf '%s\n' +incdir+tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
 
-$(BENCH_DIR)/poppy/%.verdict: $(BENCH_DIR)/poppy/files.f
+$(BENCH_DIR)/four_state/%.verdict: $(BENCH_DIR)/four_state/files.f
 	@echo "run $(call bench_plusargs,$*)"
-	@timeout 1200 $(SIM_POPPY) -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 1 \
-	  $(call bench_plusargs,$*) > $(BENCH_DIR)/poppy/$*.log 2>&1; \
-	  $(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,$@)
+	@timeout 1200 tools/four_state_sim.sh 1 $(BENCH_TOP) $< $(BENCH_SEED) \
+	  $(call bench_plusargs,$*) > $(BENCH_DIR)/four_state/$*.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/four_state/$*.log,$@)
 
-bench-poppy: $(addprefix $(BENCH_DIR)/poppy/,$(addsuffix .verdict,$(BENCH_RUNS)))
+bench-four-state: $(addprefix $(BENCH_DIR)/four_state/,$(addsuffix .verdict,$(BENCH_RUNS)))
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  printf '%-22s %s\n' $$run "$$(cat $(BENCH_DIR)/poppy/$$run.verdict)"; \
-	  grep -qx PASS $(BENCH_DIR)/poppy/$$run.verdict || failed=1; \
+	  printf '%-22s %s\n' $$run "$$(cat $(BENCH_DIR)/four_state/$$run.verdict)"; \
+	  grep -qx PASS $(BENCH_DIR)/four_state/$$run.verdict || failed=1; \
 	done; test $$failed = 0
 
-xcheck: $(BENCH_DIR)/poppy/xcheck.verdict
+xcheck: $(BENCH_DIR)/four_state/xcheck.verdict
 	@printf '%-22s %s\n' xcheck "$$(cat $<)"; grep -qx PASS $<
 
 bench-clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/four_state

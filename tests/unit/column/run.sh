@@ -54,9 +54,9 @@ run config_late $sim +case=tests/cases/config $all +late_symbol=1 +late_tone=20 
 run config_reset $sim +case=tests/cases/config +columns=03 +abort=3000 +hold_freeze=1 +powerup=1
 
 # the same in four states
-run config_reset_4state tools/four_state_sim.sh "$threads" sic_column_tb tests/unit/column/files.f $stage \
+run config_reset_4state tools/four_state_sim.sh "$threads" sic_column_tb tests/unit/column/files.f 1 $stage \
   +case=tests/cases/config +columns=03 +abort=3000 +hold_freeze=1 +powerup=1
-run smoke_4state tools/four_state_sim.sh "$threads" sic_column_tb tests/unit/column/files.f $stage \
+run smoke_4state tools/four_state_sim.sh "$threads" sic_column_tb tests/unit/column/files.f 1 $stage \
   +case=tests/cases/smoke +columns=ff +hold_freeze=1
 
 exit $failed
