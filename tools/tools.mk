@@ -34,7 +34,7 @@ endef
 
 # Equivalence of a netlist to its RTL
 # $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT)
-# Scan outputs come off both sides and scan_en is held at 0.
+# Scan outputs come off both sides; scan_en and test_mode are held at 0.
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_WALL_S ?= 1800
 define prove_equal
