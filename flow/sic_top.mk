@@ -89,7 +89,7 @@ $(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb))
 $(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow/sic_top/clock_report.tcl))
 $(eval $(call top_stage,6_groute,flow/sic_top/groute.tcl,$(TOP_BUILD)/5_cts.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb,,STAGE_CLOCK_TREE=1))
-$(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,,STAGE_CLOCK_TREE=1))
+$(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 
 # GDS
 # The final DEF with the kit's cell layouts and the partition's own GDS,
@@ -104,7 +104,7 @@ TOP_CELL_GDS = $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asa
 TOP_GDS := $(TOP_BUILD)/sic_top.gds
 top-gds: $(TOP_GDS)
 
-$(eval $(call top_stamp,gds,flow/sic_top/gds.py $(TOP_BUILD)/8_final.def $(TOP_COLUMN_GDS)))
+$(eval $(call top_stamp,gds,flow/sic_top/gds.py $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_COLUMN_GDS)))
 $(TOP_GDS): $(TOP_STAMPS)/gds.md5
 	$(or $(PYTHON_EXE),python3) flow/sic_top/gds.py --def $(TOP_BUILD)/8_final.def --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(TOP_LEFS) --cell-gds $(TOP_CELL_GDS) --block sic_column $(TOP_COLUMN_GDS) -o $@ \

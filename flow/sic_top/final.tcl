@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 set hold_margin 10
@@ -50,6 +51,7 @@ read_sdc $::env(TOP_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $stem.spef
+report_clock_arrivals $reports/8_final_clock.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 -corner slow > $reports/8_final_paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/8_final_hold.txt
 report_path_table $reports/8_final_failing.txt
