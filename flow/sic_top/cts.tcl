@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_regions.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 
@@ -24,6 +25,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew $max_skew -max_slew $max_slew
 set_propagated_clock [all_clocks]
+keep_regions_to_registers
 detailed_placement
 
 # Port budgets now count from the registers' mean arrival.
@@ -43,6 +45,7 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
 # spend the skew that the scan links depend on.
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+keep_regions_to_registers
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_regions.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
@@ -17,6 +18,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_last_gasp
+keep_regions_to_registers
 detailed_placement
 global_route -end_incremental
 filler_placement $kit(fill)

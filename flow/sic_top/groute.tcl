@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_regions.tcl]
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 
@@ -34,6 +35,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+keep_regions_to_registers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_final.rpt
 

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] scan.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
+source [file join [file dirname $::env(FLOW_KIT)] top_regions.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -84,6 +85,27 @@ foreach chain {16 17} order [list $core_order $hclk_order] {
     foreach name $names { puts $chains "  $name" }
 }
 close $chains
+
+# Scan outputs held low outside shift
+# As the partitions' are in the RTL, the top's own chain outputs pass an
+# AND with scan_en in place of the plain buffer, so that in func they stay
+# at 0 as the RTL's tied outputs do.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach chain {16 17} {
+    set buffer [$block findInst scan_out_buffer_scan_out_${chain}_]
+    if {$buffer eq "NULL"} { flow_fail "no scan output buffer of chain $chain" }
+    set from [[$buffer findITerm A] getNet]
+    set to [[$buffer findITerm Y] getNet]
+    lassign [inst_centre $buffer] x y
+    odb::dbInst_destroy $buffer
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $from
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $to
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
 global_connect
 puts "place: scan chains of [llength $core_order] and [llength $hclk_order] flops"
 
@@ -97,9 +119,11 @@ repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
 # Legal placement, then a second repair from legal places
+keep_regions_to_registers
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+keep_regions_to_registers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
