@@ -476,6 +476,47 @@ the M6 straps, slow corner, every net toggling 0.2 times a cycle, 53 mW with
 the SRAMs) is 0.21%, leaving out the clock gate, which drives its whole
 gated tree until the clock tree is built.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the centre of the south edge and drives two trees. The
+register tree reaches the 8,394 flops, directly or behind the 417 clock
+gates, and is built with a skew limit of 30 ps on M5's wire values. The
+twelve SRAM clock pins are taken off it before it is built, because they sit
+at the top of the SRAMs' pin edges, 165 um from the clock pin, and the tree
+builder would clock them last. They get a branch of their own: a root buffer
+beside the clock pin, a trunk buffer at the top of the logic band and one
+leaf buffer below each channel for each SRAM, three levels against the
+register tree's six or seven. A leaf drives 87 um of wire up its channel into
+a 25 fF pin, which leaves a slew of about 100 ps at the SRAM clock pins. That
+is within the SRAM's timing tables, but it costs the branch most of its lead
+at the fast corner. The leaves are kept to M4 and M5, since M3 has twice M5's
+resistance. A rule three times as wide was tried on the trunk and the leaves,
+and the router built them at the normal width all the same.
+
+With the SRAMs clocked ahead of the flops, their 50 ps of input hold costs
+few buffers, and the read cycle gains the same time. The figures are those of
+run ``column-route-2``, on the extracted wires of the routed partition:
+
+===============================================  ===========  ==========
+quantity                                         slow         fast
+===============================================  ===========  ==========
+flops' mean clock arrival                        207 ps       126 ps
+SRAM clock arrival, against the flops' mean      -38 to -21   -7 to +9
+                                                 ps           ps
+SRAM clock slew, worst corner                    99 to 107
+                                                 ps
+register tree skew, as built                     20 ps
+worst hold slack at an SRAM input                             +22 ps
+===============================================  ===========  ==========
+
+Setup is repaired after the tree, and hold from the global routes on, at the
+fast corner with 10 ps in hand, since flat timing at the top can read a
+partition's hold a few picoseconds worse than the partition alone. On
+placement estimates the channel runs read about 60 ps slower than once
+routed, and a hold repair there took the partition to 42,302 cells, against
+39,559 with hold left to the global routes.
+
 Scan
 ~~~~
 
@@ -648,6 +689,11 @@ ports                                    direction  budget        mode
 ``scan_out``                             output     40%           every mode
 every port                               both       40% of 10 ns  shift
 =======================================  =========  ============  ==========
+
+An input that meets logic before its first register (the basis tags,
+``bs_valid`` and the enables of the clock gates, say) gets a BUFx4 at its pin,
+so that the top's wire sees one known load; the other inputs go straight to
+their registers.
 
 The budgets count from the mean clock arrival at the partition's registers,
 which the top balances its own registers to. Minimum delays are 0, so the

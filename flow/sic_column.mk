@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-ci FORCE
+        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-equiv-routed column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -97,7 +97,7 @@ $(COLUMN)/stamps/cts.sha: $(COLUMN)/5_placed.odb FORCE
 
 $(COLUMN)/6_cts.odb: $(COLUMN)/stamps/cts.sha
 	$(call column_stage,cts,$(COLUMN)/5_placed.odb,$(COLUMN)/6_cts,FLOW_CORNERS="SS FF")
-	@cat $(COLUMN)/reports/cts_wns.txt $(COLUMN)/reports/cts_tns.txt $(COLUMN)/reports/cts_hold.txt
+	@cat $(COLUMN)/reports/cts_wns.txt $(COLUMN)/reports/cts_tns.txt
 
 # Global route, judged before the detailed route
 $(COLUMN)/stamps/groute.sha: $(COLUMN)/6_cts.odb FORCE
@@ -177,6 +177,12 @@ column-equiv: $(COLUMN)/5_placed.odb
 	  > $(COLUMN)/logs/equiv.log 2>&1 || { tail -3 $(COLUMN)/logs/equiv.log; exit 1; }
 	@tail -1 $(COLUMN)/logs/equiv.log | cut -c1-160
 
+# Equivalence of the routed netlist to the RTL
+column-equiv-routed: $(COLUMN)/8_route.odb
+	$(call prove_equal,sic_column,$(COLUMN_RTL),$(COLUMN)/8_route.v,$(COLUMN)/synth/hints,$(COLUMN)/equiv_routed,$(COLUMN_KIT)) \
+	  > $(COLUMN)/logs/equiv_routed.log 2>&1 || { tail -3 $(COLUMN)/logs/equiv_routed.log; exit 1; }
+	@tail -1 $(COLUMN)/logs/equiv_routed.log | cut -c1-160
+
 # Floorplan and scan targets on the placed DEF
 check-floorplan-column: $(COLUMN)/5_placed.odb
 	python3 scripts/check_floorplan.py --def $(COLUMN)/5_placed.def --chains $(COLUMN)/scan_chains.txt \
@@ -206,7 +212,7 @@ column-picture: $(COLUMN)/5_placed.odb
 # Picture of the routed partition
 column-picture-routed: $(COLUMN)/8_route.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/8_route.def PICTURE_PNG=doc/images/sic_column_routed.png PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COLUMN)/8_route.def PICTURE_PNG=doc/images/sic_column_routed.png PICTURE_WIRES=1 PICTURE_RESOLUTION=0.6 \
 	  openroad -no_splash -exit -threads 4 $(COLUMN_FLOW)/picture.tcl > $(COLUMN)/logs/picture_routed.log 2>&1
 
 column-ci: column-placed column-equiv check-floorplan-column column-early

@@ -28,9 +28,10 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $tree_buffers -root_buf $tree
 # From the clock pin straight up to the SRAM row: a root beside the pin, a
 # trunk at the top of the logic band and a leaf below each channel for each
 # SRAM, three levels against the register tree's six or seven, so that the
-# SRAMs are clocked ahead of the flops. The trunk spans the row, and a leaf
-# drives 87 um of wire up the channel into a 25 fF pin, so both are routed
-# three times as wide as usual, the leaves on M4 and M5.
+# SRAMs are clocked ahead of the flops. A leaf drives 87 um of wire up the
+# channel into a 25 fF pin; its net is kept to M4 and M5, since M3 has twice
+# M5's resistance. A wider rule was tried and dropped: the router builds
+# such nets at the normal width all the same.
 proc sram_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -51,17 +52,14 @@ set centre [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) /
 set sram_bottom [ord::dbu_to_microns [[[[lindex $sram_clock_pins 0] getInst] getBBox] yMin]]
 set band_top [expr {$sram_bottom - 2.16 - 1.0}]
 
-create_ndr -name sram_clock_wide -width {M5:M6 *3}
 set root [sram_clock_buffer sram_clock_root $sram_root_buffer [[$block findBTerm core_clk] getNet] $centre 0.5]
 set trunk [sram_clock_buffer sram_clock_trunk $sram_trunk_buffer $root $centre $band_top]
-assign_ndr -ndr sram_clock_wide -net [$trunk getName]
 set leaf 0
 foreach pin $sram_clock_pins {
     set box [[$pin getInst] getBBox]
     set pin_edge [expr {[[$pin getInst] getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     set net [sram_clock_buffer sram_clock_leaf[incr leaf] $sram_leaf_buffer $trunk [ord::dbu_to_microns $pin_edge] $band_top]
     $pin connect $net
-    assign_ndr -ndr sram_clock_wide -net [$net getName]
     set_net_routing -layers M4-M5 [get_nets [$net getName]]
 }
 detailed_placement
@@ -78,29 +76,14 @@ estimate_parasitics -placement
 # Tree as built
 report_clock_skew > [file join $reports cts_skew.txt]
 report_clock_latency > [file join $reports cts_latency.txt]
-set arrival_report [open [file join $reports cts_sram_arrival.txt] w]
-foreach corner $corners {
-    set mean [mean_clock_arrival core_clk $corner]
-    puts $arrival_report [format "%s flops' mean %.1f ps" $corner $mean]
-    foreach pin $sram_clock_pins {
-        set name [[$pin getInst] getName]/clk
-        with_output_to_variable text { report_arrival -scene $corner -digits 1 [get_pins $name] }
-        if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} { flow_fail "no arrival at $name" }
-        set arrival [expr {($early + $late) / 2}]
-        set slew [get_property [get_pins $name] slew_max_rise]
-        puts $arrival_report [format "%s %-44s %.1f ps, %+.1f ps from the mean, slew %.1f ps at the slowest corner" $corner [string map {\\ ""} $name] $arrival [expr {$arrival - $mean}] $slew]
-    }
-}
-close $arrival_report
+report_sram_clock $corners [file join $reports cts_sram_arrival.txt]
 
 # Repair
-# Hold at the fast corner keeps a margin for what flat timing at the top
-# finds worse than the partition alone; the SRAMs' 50 ps of hold is in
-# their view.
-set hold_margin 10
+# Setup only: on placement estimates the SRAM branch's long channel runs read
+# some 60 ps slower than once routed, which would pad thousands of SRAM
+# inputs for hold. Hold is repaired on the global routes.
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose
@@ -108,7 +91,7 @@ check_macros {R0 MY}
 check_supplies
 check_constraints
 
-# Timing after the tree, slow and fast
+# Timing after the tree, slow and fast; hold not yet repaired
 estimate_parasitics -placement
 report_wns > [file join $reports cts_wns.txt]
 report_tns > [file join $reports cts_tns.txt]

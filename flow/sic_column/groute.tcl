@@ -18,16 +18,11 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     flow_fail "global route overflow, see $congestion_report"
 }
 
-# The SRAM clock trunk and leaves must keep their wide wires, which the router drops
-# where it runs short of tracks.
-foreach net [[ord::get_db_block] getNets] {
-    if {![string match sram_clock_leaf* [$net getName]] && [$net getName] ne "sram_clock_trunk"} continue
-    if {[$net getNonDefaultRule] eq "NULL"} { flow_fail "[$net getName] lost its wide wire" }
-}
-
 # Repair on the global routes
-# Setup at the slow corner and hold at the fast one, as after the tree; the
-# routes of the nets that change are updated at the end.
+# Setup at the slow corner, and hold at the fast one for the first time, with
+# a margin for what flat timing at the top finds worse than the partition
+# alone; the SRAMs' 50 ps of input hold is in their view. The routes of the
+# nets that change are updated at the end.
 set hold_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -51,6 +46,7 @@ report_worst_slack -min > [file join $reports groute_hold.txt]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [file join $reports groute_setup.txt]
 report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports groute_min.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports groute_electrical.txt]
+report_sram_clock $corners [file join $reports groute_sram_arrival.txt]
 check_antennas -report_file [file join $reports groute_antennas.txt]
 
 write_db $::env(FLOW_OUTPUT).odb

@@ -1,5 +1,6 @@
 # Picture of a stage's DEF, drawn by OpenROAD (QT_QPA_PLATFORM=offscreen)
-#   env: PICTURE_DEF, PICTURE_PNG, PICTURE_WIRES (1 to draw the routing)
+#   env: PICTURE_DEF, PICTURE_PNG, PICTURE_WIRES (1 to draw the routing),
+#        PICTURE_RESOLUTION (um a pixel, 0.4 unless given)
 
 source flow/lib/asap7.tcl
 read_lef $kit(tech_lef)
@@ -16,6 +17,8 @@ proc draw_picture {} {
     gui::set_display_controls "Shape Types/*" visible true
     set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
     gui::set_display_controls "Shape Types/Routing/*" visible $wires
+    gui::set_display_controls "Nets/*" visible $wires
+    gui::set_display_controls "Instances/Physical/*" visible [expr {!$wires}]
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
@@ -24,6 +27,7 @@ proc draw_picture {} {
     foreach {group unit} {0 u_stage 1 u_apply 2 u_update 3 u_cbank} {
         select -type Inst -name "${unit}.*" -highlight $group
     }
-    save_image -resolution 0.4 $::env(PICTURE_PNG)
+    set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.4}]
+    save_image -resolution $resolution $::env(PICTURE_PNG)
 }
 gui::show draw_picture false

@@ -76,3 +76,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $reports route_min.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports route_electrical.txt]
 report_design_area > [file join $reports route_area.txt]
+report_sram_clock $corners [file join $reports route_sram_arrival.txt]
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == input"]
+report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end > [file join $reports route_sram_hold.txt]

@@ -54,3 +54,24 @@ proc column_routing_layers {} {
     set_routing_layers -signal M2-M6 -clock M4-M6
 }
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} { column_routing_layers }
+
+# SRAM clock arrival against the flops' mean, at each corner, with the
+# slew at the slowest corner; the flops' mean is the one port budgets use.
+proc report_sram_clock {corners file} {
+    set report [open $file w]
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+    foreach corner $corners {
+        set mean [mean_clock_arrival core_clk $corner]
+        puts $report [format "%s flops' mean %.1f ps" $corner $mean]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+            if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} { flow_fail "no arrival at $name" }
+            set arrival [expr {($early + $late) / 2}]
+            set slew [get_property $pin slew_max_rise]
+            puts $report [format "%s %-44s %.1f ps, %+.1f ps from the mean, slew %.1f ps at the slowest corner" \
+                $corner $name $arrival [expr {$arrival - $mean}] $slew]
+        }
+    }
+    close $report
+}
