@@ -68,13 +68,4 @@ module sic_merge (
   assign cx_sos = stream_sos;
   assign cx_data = stream_data;
 
-  // At most one column drives the merge in a cycle
-  wire [7:0] other_valid = column_cx_valid & (column_cx_valid - 8'd1);
-
-  always @(posedge core_clk) begin
-    if (rst_n) begin
-      assert (other_valid == 8'd0);
-    end
-  end
-
 endmodule

@@ -527,6 +527,17 @@ module sic_top (
     .cx_data         (merge_data)
   );
 
+  // At most one column drives the merge in a cycle
+  // The check waits for the reset pin as well as the registered reset, since
+  // the registers hold any value before the first edge of a reset.
+  wire [7:0] merge_collision = column_cx_valid & (column_cx_valid - 8'd1);
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && rst_n) begin
+      assert (merge_collision == 8'd0);
+    end
+  end
+
   // Cancelled port register
   reg         cx_valid_q;
   reg         cx_sos_q;
