@@ -61,3 +61,34 @@ proc path_distance {from to} {
     lassign $points x0 y0 x1 y1
     ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
+
+# Worst slack at one corner, in ps: side max for setup, min for hold.
+# report_worst_slack does not take a corner, and after one extraction in a
+# session of two corners its figure is not the slow corner's.
+proc corner_slack {corner side} {
+    set worst {}
+    foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { flow_fail "no timed path at corner $corner ($side)" }
+    return $worst
+}
+
+# Summary of a stage: setup at both corners, hold at both, area
+proc stage_summary {file {extra {}}} {
+    set lines $extra
+    foreach corner {slow fast} {
+        lappend lines [format "setup slack %s %.1f" $corner [corner_slack $corner max]]
+    }
+    foreach corner {fast slow} {
+        lappend lines [format "hold slack %s %.1f" $corner [corner_slack $corner min]]
+    }
+    with_output_to_variable area { report_design_area }
+    lappend lines [string trim $area]
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+    return [join $lines \n]
+}

@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 
 # Settings
 # The skew bound keeps the port registers within 30 ps of the mean arrival.
+# Setup is repaired to 20 ps in hand, since sign-off's extraction of the
+# routed top read about 10 ps less than the flow's own.
 # Clock pins are held to 60 ps of slew at the slow corner, which keeps them
 # well inside the limit at the typical one.
 set max_skew 30
 set max_slew 60
 set hold_margin 10
+set setup_margin 20
 set tree_buffers [lmap size {4 8 12 16f} { expr {"BUFx${size}_ASAP7_75t_L"} }]
 
 # Trees
@@ -35,15 +38,14 @@ relax_scan_paths
 estimate_parasitics -placement
 set reports $::env(TOP_REPORTS)
 report_clock_arrivals $reports/5_cts_clock.txt
-report_worst_slack -max -digits 1 > $reports/5_cts_before_repair.txt
-report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
+stage_summary $reports/5_cts_before_repair.txt
 
 # Repair
 # Setup is worst at the slow corner and hold at the fast one; the scan
 # links between neighbouring flops need most of the hold padding. The
 # setup repair leaves out its last steps, which would move clock cells and
 # spend the skew that the scan links depend on.
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 keep_regions_to_registers
 detailed_placement
@@ -61,16 +63,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/5_cts_hold.txt
 report_path_table $reports/5_cts_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
-with_output_to_variable summary {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-}
-puts $summary
-set channel [open $reports/5_cts_summary.txt w]
-puts $channel $summary
-close $channel
+set summary [stage_summary $reports/5_cts_summary.txt {}]
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)

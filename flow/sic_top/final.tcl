@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 set hold_margin 10
+set setup_margin 20
 
 # Repair
 # The routed stage's own extraction is read back, so that this session
@@ -17,7 +18,7 @@ read_spef [file rootname $::env(STAGE_INPUT_DB)].spef
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 keep_regions_to_registers
 detailed_placement
 global_route -end_incremental
@@ -58,14 +59,4 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 -corn
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/8_final_hold.txt
 report_path_table $reports/8_final_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_electrical.txt
-with_output_to_variable summary {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-}
-puts $summary
-set channel [open $reports/8_final_summary.txt w]
-puts $channel "router markers $markers, antenna violations $antennas"
-puts $channel $summary
-close $channel
+set summary [stage_summary $reports/8_final_summary.txt [list "router markers $markers, antenna violations $antennas"]]

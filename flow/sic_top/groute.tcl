@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # the spine, and the detailed route needed no such reserve.
 set layer_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set hold_margin 10
+set setup_margin 20
 
 # Detailed routing starts only from timing that is nearly met: setup within
 # 5% of the period at the slow corner, hold within 10 ps at the fast one.
@@ -29,11 +30,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/6_grout
 
 # Repair on global routes
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/6_groute_before_repair.txt
-report_worst_slack -min -digits 1 >> $reports/6_groute_before_repair.txt
+stage_summary $reports/6_groute_before_repair.txt
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 keep_regions_to_registers
 detailed_placement
@@ -61,18 +61,9 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/6_groute_hold.txt
 report_path_table $reports/6_groute_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_electrical.txt
-with_output_to_variable summary {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-}
-puts $summary
-set channel [open $reports/6_groute_summary.txt w]
-puts $channel $summary
-close $channel
-regexp {worst slack max (\S+)} $summary -> setup
-regexp {worst slack min (\S+)} $summary -> hold
+set summary [stage_summary $reports/6_groute_summary.txt {}]
+set setup [corner_slack slow max]
+set hold [corner_slack fast min]
 if {$setup < $setup_floor || $hold < $hold_floor} {
     flow_fail "global route timing not near met: setup $setup ps (floor $setup_floor), hold $hold ps (floor $hold_floor)"
 }

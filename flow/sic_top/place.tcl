@@ -142,16 +142,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.txt
 report_path_table $reports/4_place_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
-with_output_to_variable summary {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-}
-puts $summary
-set channel [open $reports/4_place_summary.txt w]
-puts $channel $summary
-close $channel
+set summary [stage_summary $reports/4_place_summary.txt {}]
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)

@@ -47,14 +47,4 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 -corn
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast > $reports/7_route_hold.txt
 report_path_table $reports/7_route_failing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.txt
-with_output_to_variable summary {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-}
-puts $summary
-set channel [open $reports/7_route_summary.txt w]
-puts $channel "router markers $markers, antenna violations $antennas"
-puts $channel $summary
-close $channel
+set summary [stage_summary $reports/7_route_summary.txt [list "router markers $markers, antenna violations $antennas"]]
