@@ -43,7 +43,7 @@ module sic_top_tb;
     core_cycle <= core_cycle + 1;
 
   // Design
-  logic         core_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic         hresetn;
   logic         rx_valid = 1'b0;
   logic         rx_sos = 1'b0;
@@ -379,7 +379,10 @@ module sic_top_tb;
     core_reset_release(cycles);
   endtask
 
+  // The power-up reset falls just after time 0, so that the asynchronous
+  // clears see an edge, as they would at power-up in silicon.
   task automatic bring_up();
+    #0.1;
     core_rst_n = 1'b0;
     wait (hresetn === 1'b1);
     if (test_list == "xcheck") begin
