@@ -10,3 +10,9 @@ column-fault-macro,15b2446,sic_column,place,,,,,,,,,deliberate fault: one SRAM t
 column-fault-supply,15b2446,sic_column,place,,,,,,,,,deliberate fault: one VDD pin opened; stopped on the supply check (expected)
 column-place-2,8693219,sic_column,placed,0,0,-4.3,,,6812.2,43802,51.59,"grid before pins: all 50 VSS straps on M5 kept, own drop estimate 0.21%; chains end near the scan pins; worst setup slack +13.2 ps; SLVT 7.0%; equivalence, floorplan check and early signoff pass"
 column-logic-1,4f8b2b7,sic_column,synth,,,,,,,41207,,"signoff --only rtl,equiv,structure on the synthesized netlist: PASS; rtl: 797 of 26982 compare points rest on 20000 random cycles (u_apply.ii_high and others)"
+column-place-3,13dbeb9,sic_column,placed,0,0,-8.2,,,6070,33842,51.55,"synthesis infers 416 ICGx2 clock gates (enables of 16 bits and more): 41207 -> 31652 synthesized cells; their SE tied to test_mode in the scan swap; outline 263.952 x 168.480; worst setup slack +5.7 ps at ideal clocks; SLVT 6.6%; equivalence (clock_gates: as_enables), floorplan check and early signoff pass"
+column-route-1,13dbeb9,sic_column,routed,0,0,11.8,0,0,,38748,,"working tree between 13dbeb9 and a1de2de: clock tree with an SRAM branch, global route (routes aimed at 70% of the tracks), detailed route to M6, fill; signoff --only timing: setup +57.8 ps SS, hold +11.8 ps FF, FAIL parasitics (SRAM clock buffers named like their nets) and port_buffers (16 inputs meet logic)"
+column-route-2,7e9c85c,sic_column,routed,0,0,12.0,0,0,6717,39559,53.00,"96 kept port buffers, SRAM branch on plain wires, hold repaired from the global routes on; signoff --only timing PARTIAL with all 8 passed: setup +32.8 ps SS, hold +12.0 ps FF, skew 22.6 ps; --only layout all 6 passed, drop 0.36%, 85.2 mW; SRAM clocks 21 to 38 ps ahead of the flops' mean at SS, within 9 ps at FF; SLVT 8.2%; routed netlist equivalent; scan shift passes"
+column-fault-scan-chain,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: SI of one chain 0 flop tied to 0 in a copy of the routed netlist of column-route-1; scan shift sim exit 1, chain 0 2226 of 4453 bits wrong (expected)"
+column-fault-scan-gate,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: SE of clockgate$_1 tied to 0 in a copy of the routed netlist of column-route-1; scan shift sim exit 1, chain 0 4453 of 4453 bits wrong (expected)"
+column-fault-slvt,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: every RVT cell renamed SLVT in a copy of a global-route DEF of column-route-1; slvt_share.py exit 1 at 85.1% (expected); a netlist with no cell exits 2"
