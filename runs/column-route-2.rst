@@ -93,8 +93,13 @@ netlist without cells (exit 2).
 Open
 ----
 
-- DRC and LVS of the GDS were not run. The SRAM cell in the GDS is empty,
-  since the kit has no layout for it.
+- Sign-off's drc and lvs were not run on this GDS. An earlier GDS of the same
+  flow, with the wide rule still on the SRAM branch, passed both in a whole
+  run; the SRAM cell is empty in the GDS, since the kit has no layout for it.
+- That whole run failed gatesim on the synthesized and the final netlist
+  alike: the merge's collision assertion at the top fired at 1 ns, before
+  any reset, on the random start state. The assertion has since been made to
+  wait for the reset; gatesim was not run again here.
 - The SRAM branch keeps its lead only at the slow corner. At the fast corner
   the SRAMs are clocked within 9 ps of the flops' mean; their inputs still
   hold with 22 ps to spare. The slew at their clock pins, about 100 ps, is
