@@ -538,9 +538,8 @@ Top outline
 
 The top's outline follows from the partition's outline, which the floorplan
 script reads from the partition's abstract, so the numbers below move with
-it. They are those of run ``top-place-1``, whose abstract was made from the
-partition's placed database before its clock tree, and are estimates until
-the partition's own views are in.
+it. They are those of run ``top-route-3``, on the abstract of the routed
+partition.
 
 Every partition x position is a multiple of 1.728 um, the least common
 multiple of the vertical routing pitches (36, 48 and 64 nm on M3, M5 and M7)
@@ -550,17 +549,17 @@ step they also lie on the top's. Heights are whole rows of 0.27 um.
 ==================  =============================================  ===========
 quantity            rule                                           value (um)
 ==================  =============================================  ===========
-partition           from its abstract                              270.000 x
-                                                                   172.800
-column pitch        largest multiple of 1.728 up to the partition  281.664
+partition           from its abstract                              263.952 x
+                                                                   168.480
+column pitch        largest multiple of 1.728 up to the partition  274.752
                     width plus 12
-channel             pitch less the partition width                 11.664
+channel             pitch less the partition width                 10.800
 east, west margin   7 um on the 1.728 um step                      6.912
 north, south        5 um in whole rows                             5.130
 margin
 spine               40 um in whole rows                            39.960
-die width           two margins, three pitches and one partition   1128.816
-die height          two margins, two partitions and the spine      395.820
+die width           two margins, three pitches and one partition   1102.032
+die height          two margins, two partitions and the spine      387.180
 ==================  =============================================  ===========
 
 The spine's height is set by its wires, not its cells. At its busiest the
@@ -569,16 +568,22 @@ spine is crossed by the downlink (256 bits), the receive and basis broadcasts
 the configuration (54) and the status, reset and scan wires, about 750 nets
 in all. M4 and M6 give 36 horizontal tracks per um, so 40 um hold about
 1,460 tracks and the buses take about half, which leaves room for the supply
-straps and the pin access of both partition rows. The top's 20,000 cells take
-only about 4,900 um2 of the spine's 42,000 um2 of rows once placed. The margins keep the
-partitions clear of the die's edge, where the pins and the mesh's outer
-straps are.
+straps and the pin access of both partition rows. Routed, the top's signal
+wires fill about a quarter of M2, M4 and M6 and hardly any of M3, M5 and M7,
+and the global route has no overflow with every layer at its full capacity.
+The margins keep the partitions clear of the die's edge, where the pins and
+the mesh's outer straps are.
 
-Standard cells go into the spine only: the row pieces in the 11.7 um
+Standard cells go into the spine only: the row pieces in the 10.8 um
 channels are too narrow for a well tap and are dropped. The north row of
 partitions is placed R0 and the south row MX, which puts every partition's
 pin edge on the spine. ``u_column0`` to ``u_column3`` stand west to east in
 the north row, ``u_column4`` to ``u_column7`` below them.
+
+The layout reads a copy of the partition's abstract whose obstructions are
+cut at its outline. The abstract as written blocks every layer 23 nm beyond
+the outline, which covers the tracks that lead into the partition's pins on
+the spine edge.
 
 Pins
 ~~~~
@@ -596,7 +601,7 @@ east    ``bs_``, ``dl_out`` level with ``dl_in``, then      9.5, 18.7, 40
         40 um kept free for the revision that moves
         ``dl_out`` north
 south   ``core_clk`` at the centre; ``ahb_``, ``hclk``,     11.7
-        resets and scan within the middle channel of the
+        resets and scan below the middle channel of the
         south row
 ======  ==================================================  ===============
 
@@ -607,20 +612,40 @@ Placement regions
 ~~~~~~~~~~~~~~~~~
 
 The floorplan finds these registers from their ports and keeps them in
-regions of the spine, each as wide as its registers need at 50% density:
+regions of the spine, each as wide as its registers need at the density
+given:
 
-==============  =========================================  ==================
-region          registers                                  centre
-==============  =========================================  ==================
-``west_ports``  the ``rx_`` and ``cx_`` port registers     west end
-``east_ports``  the ``bs_`` port registers                 east end
-``dl_stage1``   the downlink's first stage                 30% of the width
-``dl_stage2``   the downlink's second stage                70% of the width
-==============  =========================================  ==================
+==============  =========================================  ==================  =======
+region          registers                                  centre              density
+==============  =========================================  ==================  =======
+``west_ports``  the ``rx_`` and ``cx_`` port registers     west end            15%
+``east_ports``  the ``bs_`` port registers                 east end            15%
+``dl_stage1``   the downlink's first stage                 30% of the width    50%
+``dl_stage2``   the downlink's second stage                70% of the width    50%
+==============  =========================================  ==================  =======
+
+The port regions are drawn sparse because every input port register needs
+two or three hold buffers beside it: its input delay counts from the mean
+clock arrival, taken early, while the register's own clock is taken late.
+Only registers stay in a region; the buffers that repair adds leave it
+before each legalization.
 
 The downlink's stages stand a little outward of the thirds. Each port segment
 keeps only 60% of the period after its 40% budget, while the middle segment
-has the whole period. Of the 1,129 um, 339 um then fall to each port segment.
+has the whole period. Of the 1,102 um, 331 um then fall to each port segment.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` rises from its pin up the middle channel of the south row and
+is balanced over the spine's 6,724 registers and the eight partitions' clock
+pins, each pin counted with the insertion delay of the partition's timing
+view (about 184 ps at the slow corner). The tree's skew is bounded at 30 ps.
+On the extracted routes of run ``top-route-3`` the spine's registers spread
+over 22 ps at both corners, and the partitions' registers sit 16 to 19 ps
+ahead of the spine's mean at the slow corner and 1 to 12 ps ahead at the
+fast one. ``hclk`` reaches the
+477 registers of the register block alone.
 
 Supply grid
 ~~~~~~~~~~~
@@ -630,7 +655,19 @@ and M6 straps (0.288 um), both at a 5.4 um pitch. The M6 straps take about an
 eighth of the spine's M6 tracks. A mesh covers the whole die: M7 straps of
 0.544 um at a 10.8 um pitch, and M8 and M9 straps of 1.6 um at 8.64 um. The
 M7 straps cross the partitions' M6 supply straps and join them with vias.
-The static drop at this level is allowed 2%.
+They end at the core's edge, since the south pins are on M7 in the margin
+below it; M8 and M9 reach the die's edge. The static drop at this level is
+allowed 2%.
+
+The grid is fed at bumps: 16 um pads on a 50 um grid for each rail, the VSS
+grid offset by half a pitch in x and y, 176 for each rail. A pad feeds every
+M9 strap of its rail that it covers. With each partition drawing 80 mW and
+the spine's cells toggling 0.2 times a cycle at the slow corner, the flow's
+own estimate gives 0.67% at the spine's cells and 0.52% at the partitions'
+supply pins (``make top-ir``). Sign-off, at the typical corner on the
+workload's activity with each partition at the 85 mW of its own run, read
+1.83% (run ``top-route-3``); the own estimate serves only to compare bump
+maps.
 
 Budgets
 -------

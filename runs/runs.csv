@@ -16,3 +16,11 @@ column-route-2,7e9c85c,sic_column,routed,0,0,12.0,0,0,6717,39559,53.00,"96 kept 
 column-fault-scan-chain,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: SI of one chain 0 flop tied to 0 in a copy of the routed netlist of column-route-1; scan shift sim exit 1, chain 0 2226 of 4453 bits wrong (expected)"
 column-fault-scan-gate,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: SE of clockgate$_1 tied to 0 in a copy of the routed netlist of column-route-1; scan shift sim exit 1, chain 0 4453 of 4453 bits wrong (expected)"
 column-fault-slvt,13dbeb9,sic_column,routed,,,,,,,,,"deliberate fault: every RVT cell renamed SLVT in a copy of a global-route DEF of column-route-1; slvt_share.py exit 1 at 85.1% (expected); a netlist with no cell exits 2"
+top-place-3,709afbe,sic_top,placed,-17.3,-17.3,6.9,,,4980,,88,"partition's placed views (269.568 x 170.64); test controls and scan ports timed at 10 ns in the layout, -129.9 ps before (repair had chased scan_en into the partitions and given up); worst: dl_stage2 to dl_out wire"
+top-place-4,55bb14e,sic_top,placed,12.1,0,7.1,,,4843,31975,88,"78 inferred ICGx2 clock gates, SE on test_mode; gated flops chained by their gate's clock; core_rst_n and unread AHB inputs counted from the clock source"
+top-fault-channel,e233973,sic_top,check,,,,,,,,,"deliberate fault: u_column1 moved 8 um east in a copy of the placed DEF; check_channels.py failed on the 18.368 um channel (expected)"
+top-fault-scan,e233973,sic_top,check,,,,,,,,,"deliberate faults: chain 16 given one flop too many, and scan_in[16] cut from its chain in a copy of the final netlist; the scan shift test failed on chain 16 both times (expected)"
+top-fault-flat,e233973,sic_top,check,,,,,,,,,"flat timing failed on a real fault (partitions' scan inputs 496 ps short in func, slow corner) and, deliberately, on a stale top SPEF (356 loaded drivers without parasitics) (expected)"
+top-route-1,e233973,sic_top,routed,87.4,0,11.6,0,0,,39584,88,"routed on the partition's routed views; sign-off timing PASS (setup slow, hold fast); layout: placement, grid, macros, routing PASS, power and ir FAIL (scan_out[16] toggling in func on the final netlist); flat timing PASS; SLVT 16.9%"
+top-route-2,69f0761,sic_top,routed,9.7,0,11.9,0,0,5600.6,42245,88,"scan_out 16 and 17 gated by scan_en; regions keep registers alone; sign-off timing and layout PASS, drop 1.83%, 715 mW; flow summary had misread setup as +80.4 (not the slow corner)"
+top-route-3,d8f6fbe,sic_top,routed,40.8,0,11.9,0,0,5694.2,43081,88,"setup repaired to 20 ps in hand; sign-off timing and layout PASS (drop 1.83%, 716 mW, 0 router violations); flat timing PASS (slow func +27.2/+24.4, fast func +270.0/+12.1); channels 10.8 um; SLVT 22.6%; scan shift of chains 16 and 17 PASS"
