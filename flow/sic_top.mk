@@ -1,8 +1,16 @@
-# sic_top: synthesis, floorplan, power grid and placement
+# sic_top: synthesis to GDS, and the top's own checks
 #
-# make top-place     every stage up to a placed top, each saved as .odb and .def
-# make top-picture   doc/images/sic_top_placed.png from the placed top
-# make top-early     signoff's early checks on the placed top
+# make top-place           every stage up to a placed top, each saved as .odb and .def
+# make top-cts             clock trees, setup and hold repair
+# make top-route           global and detailed route, fill, repair on the extracted
+#                          routes; the final database, DEF, netlist and SPEF (8_final)
+# make top-gds             build/sic_top/sic_top.gds, merged with the partition's GDS
+# make check-channels      channels between the partitions, from the final DEF
+# make slvt-top            SLVT share of the top's cells
+# make top-scan-sim        scan shift through chains 16 and 17 of the final netlist
+# make top-flat-timing     both levels flat, slow and fast corners, func and shift
+# make top-ir              own drop estimate and the bump map as power sources
+# make top-picture, top-picture-routed, top-early
 #
 # A stage reruns when the content of its inputs changes (content stamps
 # under build/sic_top/stamps), not their dates.
