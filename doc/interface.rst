@@ -51,7 +51,13 @@ port                   dir  width   clock      description
 Chains 0 to 15 are the partitions' (two each, chain 2c and 2c+1 in
 ``u_column``\ c), chain 16 is the top's ``core_clk`` chain and chain 17 the
 ``hclk`` chain. The chains are stitched after placement, so in the RTL
-``scan_out`` is tied low.
+``scan_out`` is tied low. ``scan_out`` is held low while ``scan_en`` is 0.
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. ``test_mode``
+opens every clock gate and hands the core's reset registers to the
+``core_rst_n`` pin, so registers that hold their value by a clock gate do not
+hold it in test mode. After test mode, both resets must be applied before the
+block is used again.
 
 Partition ports
 ---------------

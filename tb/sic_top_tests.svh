@@ -1094,21 +1094,19 @@
     wait_ready(1, "downlink core resets");
     expect_enable = 1;
 
-    // A core reset in test mode, where the pin drives the core's reset registers directly
+    // A core reset in test mode, where the pin drives the core's reset registers directly.
+    // Test mode opens every clock gate, so registers that hold by their gate are not held
+    // there: the block is reset again in mode func before traffic is checked.
     test_mode = 1'b1;
     repeat (20) @(posedge core_clk);
     core_reset();
-    wait_ready(1, "core reset in test mode");
-    expect_enable = 1;
-    begin
-      play_options_t options = default_play();
-      options.last = 0;
-      options.clear_first = 0;
-      play_case("smoke", options);
-    end
+    repeat (20) @(posedge core_clk);
     test_mode = 1'b0;
 
     ahb_reset();
+    core_reset();
+    wait_ready(1, "core reset after test mode");
+    expect_enable = 1;
     repeat (100) @(posedge core_clk);
     begin
       play_options_t options = default_play();
