@@ -1,11 +1,12 @@
 # sic_top: spine logic, downlink pass-through and eight sic_column partitions
-include = "signoff/sic_top.limits.toml"
+include = ["signoff/sic_top.limits.toml", "signoff/sic_top_bumps.toml"]
 design = "designs/sic_top.json"
 patience = 3
 
 [files]
 synth = "build/sic_top/synth/sic_top.v"
-def = "build/sic_top/4_place.def"
+def = "build/sic_top/8_final.def"
+gds = "build/sic_top/sic_top.gds"
 
 [[mode]]
 name = "func"
@@ -24,7 +25,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
+# The hardened partition: the abstract that the top's layout was made with
+# (the partition's own, clipped to its outline), its GDS and its timing views.
 [[macro]]
 name = "sic_column"
-lef = "build/sic_column/views/sic_column.lef"
+lef = "build/sic_top/views/sic_column.lef"
+gds = "build/sic_column/sic_column.gds"
 lib = { slow = "build/sic_column/views/sic_column_slow.lib", typical = "build/sic_column/views/sic_column_typical.lib", fast = "build/sic_column/views/sic_column_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave of single-word registers needs neither the burst type nor the protection, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# Crossings between hclk and core_clk: request and acknowledge of the two
+# four-phase handshakes, and the ready flag, cross through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_request", "u_regs.status_acknowledge", "u_regs_core.cfg_acknowledge", "u_regs_core.core_ready", "u_regs_core.status_request"]
+reason = "handshake request and acknowledge, and the core's ready flag, each a single level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_image"]
+reason = "the configuration image is held from the request until the acknowledge has fallen; the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.status_word"]
+reason = "the status word is held from the request until the acknowledge has fallen; the register block takes it on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_rstgen.u_sync.stage1", "u_rstgen.u_sync.stage2"]
+reason = "the core reset pin, asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_rstgen.column_rst_q", "u_rstgen.top_rst_q", "cx_valid_q", "cx_sos_q"]
+reason = "reached from the pin only through the synchronizer's test-mode bypass; in mode func test_mode is 0 and these registers take the synchronized reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_column*.scan_in"]
+reason = "scan inputs feed only the scan multiplexers of the first flops of each chain, which scan_en holds on their functional input in mode func"
