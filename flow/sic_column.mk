@@ -13,7 +13,7 @@ COLUMN_KIT := flow/lib/asap7.tcl
 COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-equiv-routed column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-ci FORCE
+        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-equiv-routed column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-views-placed column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -125,6 +125,17 @@ $(COLUMN)/stamps/views.sha: $(COLUMN)/8_route.odb FORCE
 $(COLUMN_VIEWS)/sic_column_%.lib: $(COLUMN)/stamps/views.sha
 	FLOW_INPUT=$(COLUMN)/8_route.odb FLOW_CORNER=$(COLUMN_CORNER_$*) FLOW_VIEWS=$(COLUMN_VIEWS) \
 	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_$*.log)
+
+# Views of the placed partition, for the top's early checks in CI
+COLUMN_VIEWS_PLACED := $(COLUMN)/views_placed
+column-views-placed: $(addprefix $(COLUMN_VIEWS_PLACED)/sic_column_,slow.lib typical.lib fast.lib)
+
+$(COLUMN)/stamps/views_placed.sha: $(COLUMN)/5_placed.odb FORCE
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/views.tcl)
+
+$(COLUMN_VIEWS_PLACED)/sic_column_%.lib: $(COLUMN)/stamps/views_placed.sha
+	FLOW_INPUT=$(COLUMN)/5_placed.odb FLOW_CORNER=$(COLUMN_CORNER_$*) FLOW_VIEWS=$(COLUMN_VIEWS_PLACED) FLOW_WIRES=placement \
+	$(call place_and_route,$(COLUMN_FLOW)/views.tcl,$(COLUMN)/logs/views_placed_$*.log)
 
 COLUMN_CORNER_slow := SS
 COLUMN_CORNER_typical := TT

@@ -3,6 +3,12 @@ include = ["signoff/sic_top.limits.toml", "signoff/sic_top_bumps.toml"]
 design = "designs/sic_top.json"
 patience = 3
 
+# The partition's views. CI's early run points these at the placed
+# partition's views (-D views=... -D abstract=...).
+[vars]
+views = "build/sic_column/views"
+abstract = "build/sic_top/views/sic_column.lef"
+
 [files]
 synth = "build/sic_top/synth/sic_top.v"
 def = "build/sic_top/8_final.def"
@@ -29,9 +35,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # (the partition's own, clipped to its outline), its GDS and its timing views.
 [[macro]]
 name = "sic_column"
-lef = "build/sic_top/views/sic_column.lef"
+lef = "$abstract"
 gds = "build/sic_column/sic_column.gds"
-lib = { slow = "build/sic_column/views/sic_column_slow.lib", typical = "build/sic_column/views/sic_column_typical.lib", fast = "build/sic_column/views/sic_column_fast.lib" }
+lib = { slow = "$views/sic_column_slow.lib", typical = "$views/sic_column_typical.lib", fast = "$views/sic_column_fast.lib" }
 
 [[allow]]
 what = "unread_input"
