@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sic_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "sic_column"
   ],
   "platform": "asap7",
   "flow": {
