@@ -120,8 +120,10 @@ These cases were raised later, by reading the plan and the requirements.
        of its own, so each of the eight copies counts with the power of the
        partition's own sign-off run (its 12 SRAMs at 3 mW and its cells on the
        workload).
-     - The top's whole sign-off run, whose power report must list every
-       ``u_column`` copy. Not run yet: the top is not routed.
+     - The top's sign-off power and IR checks on the routed top (run
+       ``top-route-3`` and the whole run in ``signoff/reports/``): each
+       ``u_column`` copy counts at its own run's 85 mW, and the drop reads
+       1.83% against the top's 2%.
    * - S2
      - In the ECO revision's mode ``func_eco`` the basis-tone ports match only
        the general 40% port budget, so a basis path could pass sign-off at

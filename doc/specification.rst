@@ -770,3 +770,28 @@ The hold multiplexers are removed by clock gating in synthesis (registers
 that share an enable of at least 16 bits get one gate), which took the
 partition from 41,228 to 31,652 cells in a trial run with 416 gates, for 3%
 less area. The counts of the built design are in the README's table.
+
+ECO revision
+------------
+
+The ECO revision is not built yet. It is planned as a script on the base
+revision's routed database, with the base RTL and scripts unchanged. Its mode
+``func_eco`` states every port budget, since the base revision's entries
+apply to mode ``func`` alone and an unlisted port would fall back to the
+general 40%:
+
+================  ======  ========
+ports             input   output
+================  ======  ========
+``rx_``           50%
+``bs_``           45%
+``cx_``                   55%
+``dl_in``         40%
+``dl_out``                40%
+``ahb_``          40%     40%
+================  ======  ========
+
+The ``dl_out`` pins move 40 um north on the east edge, into the band that the
+base floorplan keeps free. The clock tree stays as it is, new flops join
+existing leaves and chains, at most 3% of the cells of a level change, and
+the macros and partitions stay in place.
