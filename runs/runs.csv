@@ -24,3 +24,5 @@ top-fault-flat,e233973,sic_top,check,,,,,,,,,"flat timing failed on a real fault
 top-route-1,e233973,sic_top,routed,87.4,0,11.6,0,0,,39584,88,"routed on the partition's routed views; sign-off timing PASS (setup slow, hold fast); layout: placement, grid, macros, routing PASS, power and ir FAIL (scan_out[16] toggling in func on the final netlist); flat timing PASS; SLVT 16.9%"
 top-route-2,69f0761,sic_top,routed,9.7,0,11.9,0,0,5600.6,42245,88,"scan_out 16 and 17 gated by scan_en; regions keep registers alone; sign-off timing and layout PASS, drop 1.83%, 715 mW; flow summary had misread setup as +80.4 (not the slow corner)"
 top-route-3,d8f6fbe,sic_top,routed,40.8,0,11.9,0,0,5694.2,43081,88,"setup repaired to 20 ps in hand; sign-off timing and layout PASS (drop 1.83%, 716 mW, 0 router violations); flat timing PASS (slow func +27.2/+24.4, fast func +270.0/+12.1); channels 10.8 um; SLVT 22.6%; scan shift of chains 16 and 17 PASS"
+signoff-column-1,743e75b,sic_column,signoff,32.8,0,12.0,0,0,6654.6,39559,53.00,"whole sign-off run on the layout of column-route-2, --record: SIGNOFF PASS, 27 checks; 85.2 mW, static drop 0.36%"
+signoff-top-1,7596e26,sic_top,signoff,40.8,0,11.9,0,0,5694.2,43081,,"whole sign-off run on the layout of top-route-3 with the partition of column-route-2, --record: SIGNOFF PASS, 29 checks; 717 mW, static drop 1.83%"
