@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift*"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells and SRAMs of the frozen design at 52% utilization
+# (6,655 um2 of cells and 12 x 1,404.5 um2 of SRAMs, over 0.52).
+[[goal]]
+figure = "die_area_um2"
+max = 45210

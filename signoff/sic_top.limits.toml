@@ -91,3 +91,9 @@ max = 12
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 24492
+
+# Outline at RTL freeze: two rows of four partitions at their 52% outline,
+# channels of at most 12 um, the spine and the edge margins.
+[[goal]]
+figure = "die_area_um2"
+max = 435000
