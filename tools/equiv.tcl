@@ -13,7 +13,7 @@ set inputs [file join $folder in]
 file delete -force $inputs
 file mkdir $inputs
 source $opt(-kit)
-set libraries [concat [kit_liberty SS] [list $kit(sram_lib)]]
+set libraries [lmap path [concat [kit_liberty SS] $kit(sram_lib)] { file normalize $path }]
 set rtl [lmap path $opt(-rtl) { file normalize $path }]
 
 # Reference

@@ -33,12 +33,13 @@ $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 2>&1 || { grep -h "^\[ERROR\|^Err
 endef
 
 # Equivalence of a netlist to its RTL
-# $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT)
+# $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT[,CLOCKS])
 # Scan outputs come off both sides; scan_en and test_mode are held at 0.
+# CLOCKS defaults to core_clk.
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_WALL_S ?= 1800
 define prove_equal
-tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) \
+tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) $(if $(7),-clocks "$(7)") \
   -threads $(TOOL_THREADS) -wall $(EQUIV_WALL_S) -ref_tool "$(SYNTH)" -tool "$(EQUIV)"
 endef
 
