@@ -10,10 +10,10 @@ COLUMN_FLOW := flow/sic_column
 COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sic_column.json"))["files"]))')
 COLUMN_SDC := constraints/sic_column.sdc
 COLUMN_KIT := flow/lib/asap7.tcl
-COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl $(COLUMN_SDC)
+COLUMN_SESSION := $(COLUMN_FLOW)/setup.tcl $(COLUMN_KIT) flow/lib/checks.tcl tools/pnr_hooks.tcl $(COLUMN_SDC)
 
 .PHONY: column-synth column-floorplan column-scan column-place column-stitch column-placed \
-        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-equiv-routed column-early check-floorplan-column column-picture column-picture-routed column-budget-wire column-ir column-views column-views-placed column-ci FORCE
+        column-cts column-groute column-route column-gds column-scan-sim slvt-column column-equiv column-equiv-routed column-early check-floorplan-column column-sram-clock column-picture column-picture-routed column-budget-wire column-ir column-views column-views-placed column-ci FORCE
 FORCE:
 
 column-synth: $(COLUMN)/synth/sic_column.v
@@ -198,6 +198,22 @@ column-equiv-routed: $(COLUMN)/8_route.odb
 check-floorplan-column: $(COLUMN)/5_placed.odb
 	python3 scripts/check_floorplan.py --def $(COLUMN)/5_placed.def --chains $(COLUMN)/scan_chains.txt \
 	  --flow $(COLUMN_FLOW) --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# SRAM clock slew and arrival on the routed partition, a session a corner
+# Every corner is run and written before the verdict, so a failing one
+# does not hide the others.
+COLUMN_SRAM_CLOCK := $(COLUMN)/reports/sram_clock_slew.txt
+column-sram-clock: $(COLUMN)/8_route.odb
+	@mkdir -p $(COLUMN)/reports $(COLUMN)/logs
+	@rm -f $(COLUMN_SRAM_CLOCK); status=0; \
+	for corner in SS TT FF; do \
+	  ( SRAM_CLOCK_CORNER=$$corner SRAM_CLOCK_REPORT=$(COLUMN_SRAM_CLOCK) FLOW_KIT=$(COLUMN_KIT) \
+	    COLUMN_DB=$< COLUMN_SPEF=$(COLUMN)/8_route.spef COLUMN_SDC=$(COLUMN_SDC) \
+	    $(call place_and_route,scripts/check_sram_clock_slew.tcl,$(COLUMN)/logs/sram_clock_$$corner.log) ) || status=1; \
+	  grep -h "^SRAM CLOCK" $(COLUMN)/logs/sram_clock_$$corner.log || { echo "SRAM CLOCK FAIL: $$corner ended without a verdict"; status=1; }; \
+	done; \
+	test $$(grep -c "^verdict .. PASS" $(COLUMN_SRAM_CLOCK)) -eq 3 || status=1; \
+	exit $$status
 
 # Constraints and taps before routing
 column-early: $(COLUMN)/5_placed.odb

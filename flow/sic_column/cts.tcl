@@ -26,12 +26,15 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $tree_buffers -root_buf $tree
 
 # SRAM branch
 # From the clock pin straight up to the SRAM row: a root beside the pin, a
-# trunk at the top of the logic band and a leaf below each channel for each
-# SRAM, three levels against the register tree's six or seven, so that the
-# SRAMs are clocked ahead of the flops. A leaf drives 87 um of wire up the
-# channel into a 25 fF pin; its net is kept to M4 and M5, since M3 has twice
-# M5's resistance. A wider rule was tried and dropped: the router builds
-# such nets at the normal width all the same.
+# trunk at the top of the logic band, a leaf below each channel for each
+# SRAM and a driver beside each SRAM clock pin, in the row piece that the
+# floorplan left at the top of the channel. A leaf drives 87 um of wire up
+# the channel into the driver's 2.4 fF, not into the 25 fF of the SRAM
+# pin, which keeps the SRAM clock slew under 60 ps. The leaf nets are kept
+# to M4 and M5, since M3 has twice M5's resistance.
+# The branch is built of SLVT buffers, to stay ahead of the register tree's
+# six or seven levels: in LVT the extra driver put the SRAMs up to 24 ps
+# behind the flops' mean at the slow corner.
 proc sram_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -44,23 +47,63 @@ proc sram_clock_buffer {name master input x y} {
     return $net
 }
 
-set sram_root_buffer BUFx16f_ASAP7_75t_L
-set sram_trunk_buffer BUFx24_ASAP7_75t_L
-set sram_leaf_buffer BUFx16f_ASAP7_75t_L
+set sram_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_trunk_buffer BUFx24_ASAP7_75t_SL
+set sram_leaf_buffer BUFx6f_ASAP7_75t_SL
+set sram_driver_buffer BUFx12f_ASAP7_75t_SL
 set clock_pin [[$block findBTerm core_clk] getBBox]
 set centre [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set sram_bottom [ord::dbu_to_microns [[[[lindex $sram_clock_pins 0] getInst] getBBox] yMin]]
 set band_top [expr {$sram_bottom - 2.16 - 1.0}]
 
+# Driver rows, opened
+# Their blockages kept the placer out until now.
+set driver_rows {}
+foreach row [$block getRows] {
+    if {![string match SRAM_CLOCK_ROW_* [$row getName]]} continue
+    set box [$row getBBox]
+    lappend driver_rows $row
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] >= [$box xMin] && [$area xMax] <= [$box xMax] && [$area yMin] >= [$box yMin] && [$area yMax] <= [$box yMax]} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+if {[llength $driver_rows] != [llength $sram_clock_pins] / 2} {
+    flow_fail "[llength $driver_rows] SRAM clock driver rows for [llength $sram_clock_pins] SRAMs"
+}
+
 set root [sram_clock_buffer sram_clock_root $sram_root_buffer [[$block findBTerm core_clk] getNet] $centre 0.5]
 set trunk [sram_clock_buffer sram_clock_trunk $sram_trunk_buffer $root $centre $band_top]
+# The trunk runs 115 um each way along the band top. Held to M5 and M6, it
+# leaves M4, which has 1.7 times M6's resistance, and the far SRAMs were
+# clocked 10 ps earlier on the global routes.
+hold_net_layers M5-M6 [get_nets [$trunk getName]]
+set driver_width [[[ord::get_db] findMaster $sram_driver_buffer] getWidth]
 set leaf 0
 foreach pin $sram_clock_pins {
     set box [[$pin getInst] getBBox]
-    set pin_edge [expr {[[$pin getInst] getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set facing_east [expr {[[$pin getInst] getOrient] eq "MY"}]
+    set pin_edge [expr {$facing_east ? [$box xMax] : [$box xMin]}]
     set net [sram_clock_buffer sram_clock_leaf[incr leaf] $sram_leaf_buffer $trunk [ord::dbu_to_microns $pin_edge] $band_top]
+    hold_net_layers M4-M5 [get_nets [$net getName]]
+
+    # Driver at the end of the row piece next to the pin
+    set row ""
+    foreach candidate $driver_rows {
+        set piece [$candidate getBBox]
+        set gap [expr {$facing_east ? [$piece xMin] - $pin_edge : $pin_edge - [$piece xMax]}]
+        if {$gap > 0 && $gap < [ord::microns_to_dbu 3.0]} { set row $candidate }
+    }
+    if {$row eq ""} { flow_fail "no driver row beside [[$pin getInst] getName]" }
+    set piece [$row getBBox]
+    set x [expr {$facing_east ? [$piece xMin] : [$piece xMax] - $driver_width}]
+    set net [sram_clock_buffer sram_clock_pin$leaf $sram_driver_buffer $net [ord::dbu_to_microns $x] [ord::dbu_to_microns [$piece yMin]]]
+    set driver [$block findInst sram_clock_pin${leaf}_buffer]
+    $driver setOrient [$row getOrient]
+    $driver setPlacementStatus FIRM
     $pin connect $net
-    set_net_routing -layers M4-M5 [get_nets [$net getName]]
 }
 detailed_placement
 check_placement -verbose

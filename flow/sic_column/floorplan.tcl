@@ -80,18 +80,63 @@ foreach name $srams { [$block findInst $name] setPlacementStatus FIRM }
 check_macros {R0 MY}
 
 # Rows, taps and halos
-# The halo across each channel is wider than half of it, so the channels
-# keep no rows: rows under 14 um beside a macro would get no taps.
+# The halo across each channel is wider than half of it, so tapcell leaves
+# the channels no rows: rows under 14 um beside a macro would get no taps.
 set sram_halo_south 2.16
 set tap_distance 25
 set halo_x [expr {$channel / 2 + 0.1}]
 tapcell -tapcell_master $kit(tap) -endcap_master $kit(tap) -distance $tap_distance \
     -halo_width_x $halo_x -halo_width_y $sram_halo_south -row_min_width 14
+
+# Row pieces for the SRAM clock drivers
+# The SRAM clock pins are 0.4 um under the north edge, 84 um above the
+# logic band. One row at their height is put back across each channel, with
+# a tap of its own, for the two drivers that cts.tcl places beside the pins.
+# A piece keeps 2.1 um off the SRAMs, outside the SRAM grid's halo, so that
+# its rails meet the channel's M5 straps.
+set driver_clearance 2.1
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set clock_pin_y [expr {round($sram_y * $dbu) + [[[$sram findMTerm clk] getBBox] yMin]}]
+set driver_row [expr {$clock_pin_y / $row_height}]
+set driver_y [expr {$driver_row * $row_height}]
+set driver_orient [expr {$driver_row % 2 ? "MX" : "R0"}]
+set tap [[ord::get_db] findMaster $kit(tap)]
+set driver_pieces {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set left [[[$block findInst [lindex $srams [expr {2 * $pair}]]] getBBox] xMax]
+    set right [[[$block findInst [lindex $srams [expr {2 * $pair + 1}]]] getBBox] xMin]
+    set start [expr {int(ceil(($left + $driver_clearance * $dbu) / $site_width)) * $site_width}]
+    set end [expr {int(floor(($right - $driver_clearance * $dbu) / $site_width)) * $site_width}]
+    set sites [expr {($end - $start) / $site_width}]
+    odb::dbRow_create $block SRAM_CLOCK_ROW_$pair $site $start $driver_y $driver_orient HORIZONTAL $sites $site_width
+    set tap_x [expr {$start + $sites / 2 * $site_width}]
+    set inst [odb::dbInst_create $block $tap SRAM_CLOCK_TAP_$pair]
+    $inst setOrient $driver_orient
+    $inst setLocation $tap_x $driver_y
+    $inst setPlacementStatus FIRM
+    lappend driver_pieces $start $tap_x
+    lappend driver_pieces [expr {$tap_x + [$tap getWidth]}] $end
+}
+
+# Placement blockages
+# Each SRAM is blocked with its south halo, and half of each channel beside
+# it up to the driver row. The pieces of that row beside the taps get
+# blockages of their own, which cts.tcl removes before it places the
+# drivers: until then the placer must leave them free.
+set driver_bottom [expr {double($driver_y) / $dbu}]
+set driver_top [expr {double($driver_y + $row_height) / $dbu}]
 foreach name $srams {
     set box [[$block findInst $name] getBBox]
+    set south [expr {double([$box yMin]) / $dbu - $sram_halo_south}]
+    create_blockage -region [list [expr {double([$box xMin]) / $dbu}] $south [expr {double([$box xMax]) / $dbu}] $height]
     create_blockage -region [list \
-        [expr {max(0.0, double([$box xMin]) / $dbu - $halo_x)}] [expr {double([$box yMin]) / $dbu - $sram_halo_south}] \
-        [expr {min($width, double([$box xMax]) / $dbu + $halo_x)}] $height]
+        [expr {max(0.0, double([$box xMin]) / $dbu - $halo_x)}] $south \
+        [expr {min($width, double([$box xMax]) / $dbu + $halo_x)}] $driver_bottom]
+}
+foreach {start end} $driver_pieces {
+    create_blockage -region [list [expr {double($start) / $dbu}] $driver_bottom [expr {double($end) / $dbu}] $driver_top]
 }
 
 # Power grid

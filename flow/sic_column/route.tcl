@@ -34,8 +34,8 @@ read_sdc constraints/sic_column.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $kit(rcx_rules)] \
-    -route_args [concat $route_args [list -output_drc $drc_report]]
+repair_on_routes $hold_margin [list -ext_model_file $kit(rcx_rules)] \
+    [concat $route_args [list -output_drc $drc_report]]
 
 # Fill
 # Every row is filled and the taps stay. The router then runs once more

@@ -3,6 +3,7 @@
 
 source flow/lib/asap7.tcl
 source flow/lib/checks.tcl
+source tools/pnr_hooks.tcl
 set_thread_count 4
 
 read_lef $kit(tech_lef)
