@@ -56,8 +56,11 @@ unset_dont_use SDF*
 
 # Routing layers
 # The top routes up to M7. A netlist has no tracks before the floorplan,
-# which sets the layers itself.
+# which sets the layers itself. Clock trunks are held to M6 and M7: on M4
+# they were up to 70 ps slower than placement had estimated, which spread
+# the registers' arrivals from 15 ps after the tree to 80 ps at global
+# route. Leaf nets are not held.
 proc top_routing_layers {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M6-M7
 }
 if {[info exists ::env(STAGE_INPUT_DB)]} { top_routing_layers }
