@@ -1,8 +1,10 @@
 # KOLGUYEV-SIC build
 #
-# make test          reference model checks and the testbench on the RTL
+# make test          reference model checks, the testbench on the RTL, proofs
 # make ci            what CI runs
-# make signoff       every level from a clean checkout to GDS, then sign-off
+# make signoff       both levels and the ECO revision to GDS, sign-off and own checks
+# make release       the release bars on every sign-off configuration
+# make handoff       views of both revisions for chip integration
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -13,25 +15,48 @@ BUILD ?= build
 -include tb/bench.mk
 -include flow/sic_column.mk
 -include flow/sic_top.mk
+-include flow/sic_top_eco.mk
+-include flow/sic_top_eco_checks.mk
+-include flow/handoff.mk
+-include scripts/checks.mk
 -include tests/unit/unit.mk
+-include tests/formal/formal.mk
 
-.PHONY: test ci signoff signoff-column signoff-top own-checks
+.PHONY: test ci signoff signoff-column signoff-top signoff-eco own-checks own-checks-base own-checks-eco release
 
-test: model-test unit bench
+test: model-test unit bench mutant-proof
 
 ci:
 	.ci/run
 
-# Sign-off: every level to GDS, then the sign-off command on each level (the
-# partition first, since the top reads its run) and the project's own checks.
-# Each level's report lands in build/signoff/NAME/.
-signoff: signoff-column signoff-top own-checks
+# Sign-off: both levels and the ECO revision to GDS, then the sign-off
+# command on each (the partition first, since the top reads its run) and
+# the project's own checks. Each report lands in build/signoff/NAME/.
+# SIGNOFF_FLAGS takes --record after a change that moves the recorded
+# figures.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco
+
+signoff: signoff-column signoff-top signoff-eco own-checks
 
 signoff-column: column-gds column-views
-	signoff run signoff/sic_column.toml
+	signoff run signoff/sic_column.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-column top-gds
-	signoff run signoff/sic_top.toml
+	signoff run signoff/sic_top.toml $(SIGNOFF_FLAGS)
 
-own-checks: xcheck column-scan-sim top-scan-sim check-floorplan-column check-channels \
-            slvt-column slvt-top top-flat-timing
+signoff-eco: signoff-top eco-route eco-gds
+	signoff run signoff/sic_top_eco.toml $(SIGNOFF_FLAGS)
+
+own-checks: own-checks-base own-checks-eco
+
+own-checks-base: xcheck mutant-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column \
+                 slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
+
+own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing
+
+# Release: the release bars on every configuration, after make signoff
+release:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release || status=1; \
+	done; exit $$status

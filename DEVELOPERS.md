@@ -1,0 +1,53 @@
+# Working on KOLGUYEV-SIC
+
+## Build folder
+
+Build products go to `build/`, which is never committed. Make it a link to a
+folder outside the checkout, so that a fresh clone starts empty and large
+databases stay off the source disk:
+
+    git clone <this repository> kolguyev
+    cd kolguyev
+    cache=/var/cache/kolguyev-$(date +%Y%m%d-%H%M)
+    mkdir -p $cache && ln -s $cache build
+
+Everything under `build/` is
+rebuilt by make from committed files. A stage reruns when the content of its
+inputs changes (its stamp under `build/*/stamps/` holds their hashes), not
+when only their dates do.
+
+## Threads
+
+Every tool call takes its thread count from `TOOL_THREADS` (4 unless set), so
+that runs repeat exactly. Give it on make's command line, and run at most
+three such makes side by side on a 15-core machine.
+
+## Sign-off from a clean checkout
+
+    make signoff TOOL_THREADS=4
+
+rebuilds both levels and the ECO revision to GDS and views, runs `signoff run`
+on `sic_column`, then `sic_top`, then `sic_top_eco` (the top reads the
+partition's run, so the order matters), and then the project's own checks.
+It takes about two and a half hours and up to 40 GB. Add
+`SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
+commit `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars.
+The design is signed off only when one such run ends in `SIGNOFF PASS` at
+every level and every own check passes. Until then each miss stands in
+`signoff/pending` with its figure.
+
+## Working on one stage
+
+Each stage has its own target (`make column-cts`, `make top-route`,
+`make eco-route`, listed in `flow/*.mk`); it reruns what changed upstream and
+stops there. Judge a change at placement or global route before routing in
+detail. Between layouts, `signoff run CONFIG --only slack,electrical --out
+build/signoff/NAME-try` gives the timing in a few minutes; give every `--only`
+run an `--out` of its own, since a run empties its folder first. Run one
+whole sign-off at a time.
+
+## Records
+
+`runs/runs.csv` has a row for every run that decided something, and a short
+record in `runs/` for each of them. Figures in the documents name the run
+that made them.
