@@ -132,7 +132,10 @@ These cases were raised later, by reading the plan and the requirements.
      - The ECO revision's configuration and constraints state every port
        budget of mode ``func_eco``: ``rx_`` 50%, ``bs_`` 45%, ``cx_`` 55%,
        ``dl_in``, ``dl_out`` and ``ahb_`` 40%.
-     - The ECO revision's early and whole sign-off runs. Not built yet.
+     - Sign-off check sdc of the ECO revision's configuration on its
+       constraints (run ``eco-sdc-1``): input and output delays of
+       ``func_eco`` hold at all three corners. The ECO revision's whole
+       sign-off run has not been made yet.
    * - S3
      - ``hresetn`` releases the AHB slave directly, yet a false path on it as
        an asynchronous reset would remove the check of its release, and a

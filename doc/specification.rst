@@ -484,31 +484,32 @@ register tree reaches the 8,394 flops, directly or behind the 417 clock
 gates, and is built with a skew limit of 30 ps on M5's wire values. The
 twelve SRAM clock pins are taken off it before it is built, because they sit
 at the top of the SRAMs' pin edges, 165 um from the clock pin, and the tree
-builder would clock them last. They get a branch of their own: a root buffer
-beside the clock pin, a trunk buffer at the top of the logic band and one
-leaf buffer below each channel for each SRAM, three levels against the
-register tree's six or seven. A leaf drives 87 um of wire up its channel into
-a 25 fF pin, which leaves a slew of about 100 ps at the SRAM clock pins. That
-is within the SRAM's timing tables, but it costs the branch most of its lead
-at the fast corner. The leaves are kept to M4 and M5, since M3 has twice M5's
-resistance. A rule three times as wide was tried on the trunk and the leaves,
-and the router built them at the normal width all the same.
+builder would clock them last. They get a branch of their own, four levels
+of SLVT buffers against the register tree's six or seven: a root buffer
+beside the clock pin, a trunk buffer at the top of the logic band, one leaf
+buffer below each channel for each SRAM, and a driver beside each SRAM clock
+pin. The drivers stand in a short row piece that the floorplan keeps at the
+top of each channel, with a tap of its own. A leaf thus drives its 87 um of
+wire up the channel into a 2.4 fF buffer input, not into the 25 fF SRAM pin,
+and the SRAM clock pins are held to 60 ps of slew at the typical corner, the
+limit that sign-off sets for register clock pins (``make column-sram-clock``
+checks it on the routed partition). The leaves are kept to M4 and M5, since
+M3 has twice M5's resistance, and the trunk to M5 and M6.
 
 With the SRAMs clocked ahead of the flops, their 50 ps of input hold costs
 few buffers, and the read cycle gains the same time. The figures are those of
-run ``column-route-2``, on the extracted wires of the routed partition:
+run ``column-route-3``, on the extracted wires of the routed partition:
 
-===============================================  ===========  ==========
-quantity                                         slow         fast
-===============================================  ===========  ==========
-flops' mean clock arrival                        207 ps       126 ps
-SRAM clock arrival, against the flops' mean      -38 to -21   -7 to +9
-                                                 ps           ps
-SRAM clock slew, worst corner                    99 to 107
-                                                 ps
-register tree skew, as built                     20 ps
-worst hold slack at an SRAM input                             +22 ps
-===============================================  ===========  ==========
+===============================================  ===========  ===========  ==========
+quantity                                         slow         typical      fast
+===============================================  ===========  ===========  ==========
+flops' mean clock arrival                        187 ps       139 ps       113 ps
+SRAM clock arrival, against the flops' mean      -41 to -28   -25 to -13   -16 to -4
+                                                 ps           ps           ps
+SRAM clock slew                                  23 to 24 ps  17 to 18 ps  14 to 15 ps
+register tree skew, as built                     16 ps
+worst hold slack at an SRAM input                                          +28 ps
+===============================================  ===========  ===========  ==========
 
 Setup is repaired after the tree, and hold from the global routes on, at the
 fast corner with 10 ps in hand, since flat timing at the top can read a
@@ -771,27 +772,214 @@ that share an enable of at least 16 bits get one gate), which took the
 partition from 41,228 to 31,652 cells in a trial run with 416 gates, for 3%
 less area. The counts of the built design are in the README's table.
 
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+The built block has 359,553 placed cells, 1.55 times the planned 232,000:
+eight partitions of 39,559 and 43,081 cells of the top's own. The table below
+splits them by what each cell does, as read from the final layouts of runs
+``column-route-2`` (the partition's routed DEF and netlist) and
+``top-route-3`` (the top's final DEF and netlist). ``make cell-breakdown``
+runs ``scripts/cell_breakdown.py`` on both levels and writes one CSV a level
+to ``build/reports/``. The block column is eight partitions plus the top.
+
+================================  ==========  =====  ==========  =====  ===========  =====
+kind                              sic_column  share  sic_top     share  block        share
+================================  ==========  =====  ==========  =====  ===========  =====
+registers                         8,394       21.2%  7,201       16.7%  74,353       20.7%
+clock gates                       417         1.1%   78          0.2%   3,414        0.9%
+clock tree                        247         0.6%   348         0.8%   2,324        0.6%
+hold buffers                      5,137       13.0%  4,870       11.3%  45,966       12.8%
+port buffers                      96          0.2%   719         1.7%   1,487        0.4%
+setup repair buffers              2,454       6.2%   7,693       17.9%  27,325       7.6%
+slew and length repair buffers    90          0.2%   9,596       22.3%  10,316       2.9%
+polarity inverters                1,447       3.7%   5,590       13.0%  17,166       4.8%
+functional logic                  21,277      53.8%  6,986       16.2%  177,202      49.3%
+placed cells                      39,559      100%   43,081      100%   359,553      100%
+================================  ==========  =====  ==========  =====  ===========  =====
+
+The total is the figure ``placed_cells`` of sign-off's placement check, to
+the cell, at both levels. Like sign-off, the table leaves out tap cells,
+fillers, decaps and macros, none of which is in any row:
+
+==========================  ==========  =======
+not counted                 sic_column  sic_top
+==========================  ==========  =======
+tap cells                   2,138       3,333
+fillers                     23,797      31,641
+decaps                      58,232      127,479
+SRAMs and partitions        12          8
+==========================  ==========  =======
+
+Every cell is counted once, in the first row of the table that fits it.
+Registers, clock gates, the clock tree and the polarity inverters are found
+from the netlist's structure. The buffers that the layout flow inserts are
+found by the names it gives them, and checked on the netlist:
+
+* Registers are the sequential masters (DFF, SDF, DHL, DLL), clock gates the
+  ICG masters.
+* The clock tree is every buffer and inverter reached from a clock root
+  through buffers, inverters and clock gates. The roots (``core_clk``, and
+  ``hclk`` at the top) are found by walking up from the clock pins of the
+  registers and gates. The tree found this way is exactly the set of cells
+  named by the tree builder and the partition's SRAM branch, and it reaches
+  the clock pins of all 12 SRAMs and all eight partitions.
+* Hold buffers are named ``hold*`` by hold repair. Port buffers are named
+  ``input*`` and ``output*`` at the top and ``port_*`` in the partition, and
+  each must touch a port net, directly or through buffers that a later repair
+  put in between. A hold buffer on a pin counts as a hold buffer.
+* Setup repair buffers are named ``rebuffer*`` or ``split*``, slew and length
+  repair buffers ``load_slew*``, ``max_length*``, ``max_cap*`` or ``wire*``.
+  Setup repair inserts inverters as well as buffers.
+* A polarity inverter is an inverter fed by a register's QN output, directly
+  or through buffers. Most registers need none, since synthesis takes the
+  inverted output straight into the gates that follow. The partition also
+  has 165 setup repair inverters on register outputs, counted as setup
+  repair.
+* Functional logic is the rest, the synthesized gates with their few tie
+  cells (2 in the partition, 10 at the top).
+
+The script fails on a missing file, a line it cannot parse, a DEF cut short,
+a cell that is in only one of the DEF and the netlist, or rows that do not
+add up to the placed cells.
+
+For area recovery, note where the two levels differ. The partition is mostly
+functional logic and registers, and its largest inserted share is the
+5,137 hold buffers (13%), 41,096 over the block. The top's own cells are
+40% repair buffers, which drive the long wires of the spine, and another 11%
+are hold buffers.
+
 ECO revision
 ------------
 
-The ECO revision is not built yet. It is planned as a script on the base
-revision's routed database, with the base RTL and scripts unchanged. Its mode
-``func_eco`` states every port budget, since the base revision's entries
-apply to mode ``func`` alone and an unlisted port would fall back to the
-general 40%:
+The ECO revision answers a revision of the chip floorplan that moves the
+uplink beamformer farther away and the front end's downlink pins north. It
+is built by a script on the base revision's routed top, as ``make`` rebuilds
+it, so the base RTL, constraints and layout scripts stay as they are and the
+base database can always be made again. No RTL or testbench change is
+needed, so ``eco/`` holds no patch.
 
-================  ======  ========
-ports             input   output
-================  ======  ========
-``rx_``           50%
-``bs_``           45%
-``cx_``                   55%
-``dl_in``         40%
-``dl_out``                40%
-``ahb_``          40%     40%
-================  ======  ========
+Budgets
+~~~~~~~
 
-The ``dl_out`` pins move 40 um north on the east edge, into the band that the
-base floorplan keeps free. The clock tree stays as it is, new flops join
-existing leaves and chains, at most 3% of the cells of a level change, and
-the macros and partitions stay in place.
+Mode ``func_eco`` reads the base constraints of mode ``func`` and states
+every port budget again, so that no port falls back to a general entry.
+Mode ``shift_eco`` is mode ``shift`` unchanged. As in the base revision,
+budgets count from the mean clock arrival at the top's registers, and the
+delay is rounded up to the next whole ps (55% of the period is 559.5 ps, so
+the cancelled tones get 560 ps).
+
+================  =============  =============  ==============
+ports             input          output         base revision
+================  =============  =============  ==============
+``rx_``           50% (509 ps)                  40%
+``bs_``           45% (458 ps)                  45%
+``cx_``                          55% (560 ps)   45%
+``dl_in``         40% (407 ps)                  40%
+``dl_out``                       40% (407 ps)   40%
+``ahb_``          40% (1000 ps)  40% (1000 ps)  40%
+================  =============  =============  ==============
+
+The tone ports are registered next to their pins, so the tighter budgets
+cost only the wire between pin and register. On the base layout the
+receive ports keep 101 ps and the cancelled-tone ports 57 ps of setup at the
+new budgets (run ``eco-route-1``).
+
+Downlink pins
+~~~~~~~~~~~~~
+
+The 256 ``dl_out`` pins move 40 um north on the east edge, into the band
+that the base floorplan keeps free above them (see the top's pin table under
+Top outline). Each pin keeps its layer (150 on M4, 106 on M6), its shape
+and its place in the order along the edge. The M6 pins move exactly 40 um,
+625 tracks of 64 nm. The M4 pins move 39.984 um, the nearest whole number of
+48 nm tracks, which keeps every pin on its own layer's tracks and does not
+change the order. The bus then spans 224.2 to 242.9 um from the south edge
+of the die, against 184.2 to 202.9 um in the base revision, beside
+``u_column3`` and 11 to 29 um above the spine.
+
+The new pin order is the file ``eco/dl_out_pins.csv``, handed to the chip
+team with the layout. It has one row per bit:
+
+===========================  ===============================================
+column                       content
+===========================  ===============================================
+``bit``                      index in ``dl_out``
+``edge``                     ``east``
+``layer``                    M4 or M6
+``order``                    place along the edge, 0 at the south end
+``x_um``, ``y_um``           centre of the pin shape
+``width_um``, ``height_um``  size of the pin shape (0.084 x 0.024 um on M4,
+                             0.069 x 0.032 um on M6)
+===========================  ===============================================
+
+It is written from the base revision's final DEF by ``eco/dl_out_pins.py``
+(``make eco-pin-order``). The ECO script checks every row against the
+base pin (same layer and shape), the east edge, its layer's tracks, the
+order along the edge, and the spacing to every other pin on the same layer,
+and stops on the first fault.
+
+ECO stage
+~~~~~~~~~
+
+``make eco-route`` runs the stages below, each saved as a database and
+rerun only when the content of its inputs changes. ``make eco-before``
+times the base layout first, so that the failing paths are known before
+anything is changed.
+
+==============  ==========================================================
+stage           work
+==============  ==========================================================
+before          the base layout on its own extraction, in ``func_eco``
+                and ``shift_eco``, at the slow and fast corners
+``9_1_pins``    moves the ``dl_out`` pins, removes the wires of their
+                nets and routes those nets again globally
+``9_2_route``   routes the open nets in detail, checks antennas and the
+                supply grid, and extracts
+``9_3_repair``  times that extraction and repairs only what fails, by
+                sizing and then buffering, with the clock network kept out.
+                Every unchanged cell stands locked while new and resized
+                cells are legalized, and their nets are routed again. When
+                nothing fails, the layout passes on as it is.
+``9_eco``       final checks, database, DEF, netlist and SPEF
+after           ``9_eco`` timed like the base layout
+==============  ==========================================================
+
+If the detailed route stops on a pin without access (DRT-1231) of a net
+that the ECO did not touch, that net's wires are removed as well and the
+route starts again. ``make eco-gds`` merges the final DEF with the
+partition's GDS as the base revision does.
+
+Routing first and repairing after is deliberate. Nothing fails on the base
+layout under the new budgets, and the cost of the moved pins is known only
+once their wires are routed.
+
+Limits
+~~~~~~
+
+The figures are those of run ``eco-route-1``.
+
+=================================  ==========================================
+limit                              how it is met
+=================================  ==========================================
+clock tree frozen                  Repair may not touch a clock buffer, gate
+                                   or net, and the stage fails if one
+                                   changes. The clock arrivals of ``9_eco``
+                                   match the base within 0.1 ps.
+new flops in leaves and chains     No flop is added.
+at most 3% of the cells changed    No standard cell is added, resized, moved
+                                   or removed. 259 nets are rewired, the 256
+                                   ``dl_out`` nets and 3 neighbours.
+macros and partitions in place     The partitions are not touched, and the
+                                   die area does not change.
+no logic across a port register    Nothing moves across a register, so the
+                                   equivalence check needs no induction.
+=================================  ==========================================
+
+The moved pins cost the downlink output 24 ps. In the flow's own timing
+its worst bit, ``dl_out[249]``, keeps 25.4 ps of setup (49.1 ps on the base
+layout), the least of any path in ``func_eco``. Hold stays at 12.1 ps at the
+fast corner in both modes, and ``shift_eco`` keeps 4.8 ns of setup. The
+sign-off command's timing, clock, constraint and routing checks pass on the
+same layout, with 40.8 ps of setup and 11.9 ps of hold (run
+``eco-signoff-only-1``).

@@ -26,3 +26,22 @@ top-route-2,69f0761,sic_top,routed,9.7,0,11.9,0,0,5600.6,42245,88,"scan_out 16 a
 top-route-3,d8f6fbe,sic_top,routed,40.8,0,11.9,0,0,5694.2,43081,88,"setup repaired to 20 ps in hand; sign-off timing and layout PASS (drop 1.83%, 716 mW, 0 router violations); flat timing PASS (slow func +27.2/+24.4, fast func +270.0/+12.1); channels 10.8 um; SLVT 22.6%; scan shift of chains 16 and 17 PASS"
 signoff-column-1,743e75b,sic_column,signoff,32.8,0,12.0,0,0,6654.6,39559,53.00,"whole sign-off run on the layout of column-route-2, --record: SIGNOFF PASS, 27 checks; 85.2 mW, static drop 0.36%"
 signoff-top-1,7596e26,sic_top,signoff,40.8,0,11.9,0,0,5694.2,43081,,"whole sign-off run on the layout of top-route-3 with the partition of column-route-2, --record: SIGNOFF PASS, 29 checks; 717 mW, static drop 1.83%"
+cell-breakdown-fault,347becf,sic_column,check,,,,,,,,,"deliberate faults on copies of the final DEF and netlist of column-route-2: DEF cut at 30 MB (file ends before END DESIGN) and at line 100,000 (file ends inside COMPONENTS), a missing DEF, a stray line in the netlist (unparsed text at line 160000) and a hold buffer left out of the netlist (DEF and netlist disagree); cell_breakdown.py exit 1 on each (expected)"
+top-fault-marker-proof,a2e9682,sic_top,formal,,,,,,,,,"deliberate fault: tests/formal/marker_fault.patch on a copy of the sequencer sets the first-beat flag at beats 112 to 119 (tone 7, half 0); make mutant-proof-fault: bounded check of depth 140 FAIL in 5.2 s, marker_tone and first_half_bit7 of column 0 in cycle 121 (expected); the marker proof on the RTL passes by k-induction at depth 4"
+eco-before-1,f31f9d4,sic_top,timed,40.8,0,12.1,,,5694.2,43081,88,"base routed top (8_final) on its own extraction under constraints/sic_top_eco.sdc: func_eco setup slow +40.8 (u_mon.square), hold fast +12.1; rx_ at 50% +101.2, cx_ at 55% +57.1, dl_out +49.1; shift_eco +4839.9/+12.1; no failing path in either mode, so nothing to fix ahead of the pin move"
+eco-route-1,f31f9d4,sic_top,routed,25.4,0,12.1,0,0,5694.2,43081,88,"ECO revision on the base 8_final: 256 dl_out pins 40 um north (M4 39.984 um on its tracks), order kept; 259 nets rewired (256 dl_out, 3 neighbours), 14636 um of dl_out wire against 4447; repair stage found nothing failing; 0 cells added, resized, moved or removed (own DEF comparison, and eco-share 0.00%, clock tree unchanged); func_eco setup slow +25.4 (dl_out[249]), hold fast +12.1; shift_eco +4839.9/+12.1; 0 router markers, 0 antenna violations; 37 s on 4 threads"
+eco-repair-trial,f31f9d4,sic_top,routed,40.8,0,15.4,0,0,,44019,,"repair stage exercised on a scratch copy of eco-route-1's 9_2_route with margins of 40 ps setup and 15 ps hold: 1 threshold swap, 938 hold buffers added, 127 cells resized, 0 unchanged cells moved, no clock cell changed, routed clean; not the ECO layout"
+eco-fault-pins,f31f9d4,sic_top,check,,,,,,,,,"deliberate faults on copies of eco/dl_out_pins.csv: dl_out[102] 8 nm off its M4 track, bits 102 and 180 swapped, dl_out[180] on dl_out[102]'s place; the pins stage failed on each (off the M4 tracks; order differs from the base; closer than 24 nm on M4) (expected)"
+column-fault-sram-slew,469c7d0,sic_column,check,,,,,,,,,"deliberate fault: make column-sram-clock on the routed layout of column-route-2 (each SRAM clock pin driven over 87 um of channel wire): exit 2, TT FAIL with 12 of 12 SRAM clock pins over 60 ps (94.7 to 102.4 ps), SS and FF each read 12 pins; the script alone also exits 1 on a missing SPEF and on a SPEF without the net of sram_clock_pin1 (run on column-route-3) (expected)"
+column-route-3,469c7d0,sic_column,routed,0,0,12.4,0,0,6551,38025,52.63,"SRAM clock driver (BUFx12f) beside each SRAM clock pin in a row piece at the top of each channel; SRAM branch in SLVT, trunk held to M5 and M6; SRAM clock slew at TT 17.0 to 17.6 ps, make column-sram-clock PASS; SRAM clocks 28 to 41 ps ahead of the flops' mean at SS, 4 to 16 ps at FF; signoff --only slack,clocks,electrical,parasitics,placement,routing,antenna: 6 passed, antenna N/A, setup +53.1 ps SS, hold +12.4 ps FF, skew 16.1 ps; SLVT 8.0%; routed netlist equivalent; scan shift and floorplan check pass"
+eco-equiv-base,f31f9d4,sic_top,equiv,,,,,,,,,"make eco-equiv on the base routed netlist (8_final.v given as ECO_NETLIST) against the frozen RTL: equivalent (exit 0) with core_clk and hclk listed, scan_en and test_mode held at 0 and the scan outputs off both sides; the eight sic_column instances are compared at their pins as cells of the partition's slow view; 4 s on 4 threads"
+eco-fault-equiv,f31f9d4,sic_top,equiv,,,,,,,,,"deliberate fault: the output buffer of dl_out[5] swapped for an inverter in a copy of 8_final.v; make eco-equiv exit 1, NOT-EQUIVALENT at dl_out[5] (expected). An AND2 to OR2 swap tried first sat on a scan-out path gated by scan_en and was proved equal, since the scan outputs are off and scan_en is held at 0; scan paths are left to the scan shift simulation"
+eco-share-trial,f31f9d4,sic_top,check,,,,,,,43081,,"trial ECO DEF from a copy of the base 8_final.def (300 BUFx2 and INVx1 cells one size up, 200 cells one site east, 256 dl_out pins 40 um north): eco_share.py 1.16% of 43081 standard cells, clock tree unchanged, exit 0. Sign-off --only frozen,placement,goals on the same pair: cells_resized 300, cells_moved 200, placed_cells 43081, goal eco_disturbed_pct 1.1606; frozen passes with dl_out* excepted (256 pin changes, pin_order 0 changes); placement fails on the trial's overlaps (expected of the trial)"
+eco-fault-share-clock,f31f9d4,sic_top,check,,,,,,,,,deliberate fault: clock buffer clkbuf_leaf_0__08301_ resized BUFx4 to BUFx6f in a copy of the trial DEF; make eco-share exit 1 on 1 clock cell changed (expected)
+eco-fault-share-pct,f31f9d4,sic_top,check,,,,,,,,,deliberate fault: 1723 standard cells moved one site east in a copy of the base DEF; make eco-share exit 1 at 4.00% against 3% (expected)
+eco-fault-share-sink,f31f9d4,sic_top,check,,,,,,,,,deliberate fault: the clock pin of u_regs_core.status_word[255] moved from leaf net clknet_leaf_0__08301_ to clknet_leaf_0__08345_ in a copy of the base DEF; make eco-share exit 1 on 2 clock nets with other connections (expected)
+eco-fault-share-input,f31f9d4,sic_top,check,,,,,,,,,"deliberate faults: a DEF with a line that is no DEF statement in its COMPONENTS section, and a DEF path that does not exist; eco_share.py exit 2 on each, naming the line or the file (expected)"
+eco-sdc-1,f31f9d4,sic_top,check,,,,,,,,,"signoff run signoff/sic_top_eco.toml --only sdc on the base routed DEF with constraints/sic_top_eco.sdc: 21 of 21 items pass, input_delay and output_delay of func_eco and shift_eco hold at 3 corners against rx_ 50%, bs_ 45%, cx_ 55%, dl_in, dl_out and ahb_ 40%; notes: the limits' entries for mode func match no mode, and the design file names constraints/sic_top.sdc; --only lock passes; 346 s"
+eco-checks-1,f31f9d4,sic_top,routed,,,,,,5694.2,43081,,"ECO layout of eco-route-1 (9_eco.def, 9_eco.v): make eco-share 0 cells added, removed, resized or moved (0.00% of 43081), 426 clock cells and 428 clock nets unchanged; 9_eco.v is byte for byte the base 8_final.v, and make eco-equiv proves it equal to the frozen RTL (exit 0, 8 partitions at their pins); no register moved, so the combinational match needs no strengthened induction. Sign-off --only lock,frozen,placement,goals: frozen 7 of 7 (256 dl_out pin changes excepted, nets_rerouted 259), placement clean, eco_disturbed_pct 0 and die_area_um2 426680 pass; the bench goals need a whole run"
+eco-signoff-only-1,f31f9d4,sic_top,signoff,40.8,0,11.9,,0,,,,"sign-off --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna on the layout of eco-route-1: 7 PASS, antenna N/A (kit has no antenna rules), PARTIAL by design; worst setup u_mon.square (+40.8 ps), port output setup worst dl_out[160] +100.9 ps (the flow's own report, stricter, gives +25.4 on dl_out[249]); 8 min on 4 cores"
+top-route-4,dcf5e41,sic_top,routed,59.8,0,12.0,0,0,,41132,88,"rebuilt on the partition of column-route-3; first build stopped at global route (setup -68.6 ps, registers' arrivals spread 80 ps on trunks routed on M4); clock trunks held to M6 and M7: spread 15.6 ps, router markers 0; flat timing PASS (slow func +43.2/+24.1, fast func +306.5/+8.8); channels 10.8 um; SLVT 22.5%; scan shift of chains 16 and 17 PASS"

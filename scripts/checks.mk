@@ -7,7 +7,7 @@ BREAKDOWN_TOP ?= $(BUILD)/sic_top/8_final
 .PHONY: cell-breakdown
 
 # Placed cells of each level by kind, from the final DEF and netlist
-cell-breakdown:
+cell-breakdown: $(BREAKDOWN_COLUMN).odb $(BREAKDOWN_TOP).odb
 	mkdir -p $(REPORTS)
 	python3 scripts/cell_breakdown.py --level sic_column --def $(BREAKDOWN_COLUMN).def \
 	    --netlist $(BREAKDOWN_COLUMN).v --csv $(REPORTS)/cell_breakdown_sic_column.csv
