@@ -98,6 +98,7 @@ $(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow
 $(eval $(call top_stage,6_groute,flow/sic_top/groute.tcl,$(TOP_BUILD)/5_cts.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb,,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
+$(addprefix $(TOP_BUILD)/8_final.,def v): $(TOP_BUILD)/8_final.odb ;
 
 # GDS
 # The final DEF with the kit's cell layouts and the partition's own GDS,
