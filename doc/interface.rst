@@ -40,7 +40,7 @@ port                   dir  width   clock      description
 ``ahb_hwdata``         in   32      hclk       write data
 ``ahb_hready``         in   1       hclk       previous transfer done
 ``ahb_hreadyout``      out  1       hclk       this slave's ready
-``ahb_hrdata``         out  32     hclk       read data
+``ahb_hrdata``         out  32      hclk       read data
 ``ahb_hresp``          out  1       hclk       error response
 ``scan_en``            in   1       shift      scan enable
 ``test_mode``          in   1       static     test mode
@@ -134,14 +134,14 @@ cycle the violation is seen and stays set until software clears it.
 =============  ===========================================================  ===============================================
 flag           violation                                                    what happens to the streams
 =============  ===========================================================  ===============================================
-``RX_PACE``    two receive beats of one column less than 4T cycles apart,  beats are processed as usual; a beat whose
+``RX_PACE``    two receive beats of one column less than 4T cycles apart,   beats are processed as usual; a beat whose
                or of one column and half less than 8T apart                 estimate is not ready passes uncancelled
 ``BS_PACE``    the same for basis beats                                     as above
 ``BS_LATE``    a receive beat of tone t less than 32 cycles after the       as above
                last basis beat of tone t, or before it
 ``BS_AHEAD``   a basis beat more than 6 tones ahead of the receive stream   the basis beat is dropped; the receive beats
                                                                             that need it pass uncancelled
-``GAP``        the first basis beat of a symbol less than 32 cycles after  the new symbol starts; its first applies wait
+``GAP``        the first basis beat of a symbol less than 32 cycles after   the new symbol starts; its first applies wait
                the previous symbol's last receive beat                      for pending updates (interlock)
 ``RX_MARKER``  ``rx_sos`` before the receive symbol's last beat, or a       a marker restarts the count at beat 0; a beat
                receive beat with no symbol open                             with no symbol open is dropped
@@ -164,30 +164,30 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every register is 32 bits and
 must be accessed as a word. Unused bits read 0.
 
-=======  ===========  ======  ===========  ==================================================
-offset   name         access  reset        fields
-=======  ===========  ======  ===========  ==================================================
-0x000    ``ID``       RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
-0x004    ``CTRL``     RW      0            [0] FREEZE: adaptation frozen;
-                                           [1] CLEAR: write 1 to clear the coefficients at
-                                           the next symbol; reads 1 until that symbol has
-                                           started; writing 0 has no effect
-0x008    ``TONES``    RW      1020         [9:0] N, the tones of a symbol
-0x00C    ``MU``       RW      0x1000       [15:0] step size, mu = MU / 2^16
-0x010    ``ALPHA``    RW      1            [3:0] blend shift a, alpha = 2^-a
-0x014    ``DELTA``    RW      0x00010000   [31:0] regularization, in units of
-                                           |B|^2 with full scale 2^30
-0x018    ``STATUS``   RO      0            [0] READY: the core is out of reset, cleared
-                                           and configured;
-                                           [1] CFG_BUSY: a configuration transfer is pending
-0x01C    ``ERROR``    W1C     0            [0] RX_PACE, [1] BS_PACE, [2] BS_LATE,
-                                           [3] BS_AHEAD, [4] GAP, [5] RX_MARKER,
-                                           [6] BS_MARKER, [7] LATE
-0x020    ``SYMBOLS``  RO      0            [31:0] receive symbols completed
-0x040+4c ``POWER``\c  RO      0            [31:0] residual power of column c (0 to 7)
-                                           over the last completed symbol: the sum of
-                                           I^2 + Q^2 over its cancelled tones, >> 12
-=======  ===========  ======  ===========  ==================================================
+========  ===========  ======  ===========  ==================================================
+offset    name         access  reset        fields
+========  ===========  ======  ===========  ==================================================
+0x000     ``ID``       RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
+0x004     ``CTRL``     RW      0            [0] FREEZE: adaptation frozen;
+                                            [1] CLEAR: write 1 to clear the coefficients at
+                                            the next symbol; reads 1 until that symbol has
+                                            started; writing 0 has no effect
+0x008     ``TONES``    RW      1020         [9:0] N, the tones of a symbol
+0x00C     ``MU``       RW      0x1000       [15:0] step size, mu = MU / 2^16
+0x010     ``ALPHA``    RW      1            [3:0] blend shift a, alpha = 2^-a
+0x014     ``DELTA``    RW      0x00010000   [31:0] regularization, in units of
+                                            ``|B|^2`` with full scale 2^30
+0x018     ``STATUS``   RO      0            [0] READY: the core is out of reset, cleared
+                                            and configured;
+                                            [1] CFG_BUSY: a configuration transfer is pending
+0x01C     ``ERROR``    W1C     0            [0] RX_PACE, [1] BS_PACE, [2] BS_LATE,
+                                            [3] BS_AHEAD, [4] GAP, [5] RX_MARKER,
+                                            [6] BS_MARKER, [7] LATE
+0x020     ``SYMBOLS``  RO      0            [31:0] receive symbols completed
+0x040+4c  ``POWER``\c  RO      0            [31:0] residual power of column c (0 to 7)
+                                            over the last completed symbol: the sum of
+                                            I^2 + Q^2 over its cancelled tones, >> 12
+========  ===========  ======  ===========  ==================================================
 
 A write of ``TONES`` is checked on the whole word, which must be an even value
 from 2 to 1020. Any other value is answered with an ERROR response and changes
@@ -212,16 +212,16 @@ phase from the pins into the registers that drive ``ahb_hreadyout`` and
 ``ahb_hresp``, so every AHB output comes from a register. ``ahb_hburst`` and
 ``ahb_hprot`` are not used.
 
-=====================================  ===========  ==========================================
-transfer                               wait states  response
-=====================================  ===========  ==========================================
-IDLE or BUSY                           0            OKAY
-write to CTRL, MU, ALPHA, DELTA, ERROR 0            OKAY
-write to TONES, value accepted         1            OKAY
-write to TONES, value refused          1            ERROR
-read                                   1            OKAY
-refused address, size or direction    0            ERROR
-=====================================  ===========  ==========================================
+=======================================  ===========  ==========================================
+transfer                                 wait states  response
+=======================================  ===========  ==========================================
+IDLE or BUSY                             0            OKAY
+write to CTRL, MU, ALPHA, DELTA, ERROR   0            OKAY
+write to TONES, value accepted           1            OKAY
+write to TONES, value refused            1            ERROR
+read                                     1            OKAY
+refused address, size or direction       0            ERROR
+=======================================  ===========  ==========================================
 
 An ERROR response takes the usual two cycles (``ahb_hreadyout`` 0 then 1,
 with ``ahb_hresp`` 1 in both), after the wait state where there is one.
