@@ -437,6 +437,12 @@ rows (0.27 um) and the SRAMs' M4 pin tracks (0.048 um) in step, since the SRAM
 row is flush with the north edge. The outline moves with the RTL until it is
 frozen.
 
+At RTL freeze the outline became a limit of its own, the die area goal. The
+frozen design has 6,655 um2 of standard cells and twelve SRAMs of
+1,404.5 um2, so at 52% utilization the partition may take
+(6,655 + 16,854) / 0.52 = 45,210 um2. The outline above is
+263.952 x 168.480 um = 44,471 um2, 1.6% inside the goal.
+
 SRAM row
 ~~~~~~~~
 
@@ -539,7 +545,11 @@ Top outline
 
 The top's outline follows from the partition's outline, which the floorplan
 script reads from the partition's abstract, so the numbers below move with
-it. They are those of run ``top-route-3``, on the abstract of the routed
+it. Its die area goal follows from the partition's goal: a partition of
+45,210 um2 at 1.6:1 is 268.96 x 168.09 um, and two rows of four such
+partitions with 12 um channels, a 40 um spine and the edge margins below
+need about 1,126 x 386 um, so the top may take at most 435,000 um2. The top
+as built is 1,102.032 x 387.180 um = 426,685 um2. They are those of run ``top-route-3``, on the abstract of the routed
 partition.
 
 Every partition x position is a multiple of 1.728 um, the least common

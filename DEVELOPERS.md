@@ -29,7 +29,9 @@ three such makes side by side on a 15-core machine.
 rebuilds both levels and the ECO revision to GDS and views, runs `signoff run`
 on `sic_column`, then `sic_top`, then `sic_top_eco` (the top reads the
 partition's run, so the order matters), and then the project's own checks.
-It takes about two and a half hours and up to 40 GB. Add
+It takes about two hours and up to 40 GB. Run it without `-j`: the top's
+stages hash the partition's views, which a parallel make would read before
+the partition's flow has written them. Add
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
 commit `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars.
 The design is signed off only when one such run ends in `SIGNOFF PASS` at
