@@ -65,7 +65,7 @@ router violations                         0               0
 cells (no fill or taps)                   38,748          39,559
 utilization (own script)                                  53.00%
 SLVT share                                                8.2%
-power, workload of ``u_column0``, typical                 85.2 mW
+power, ``u_column0`` workload, typical                    85.2 mW
 static drop, sign-off (limit 1%)                          0.36%
 SRAM clock against flops' mean, slow                      -38 to -21 ps
 SRAM clock against flops' mean, fast                      -7 to +9 ps

@@ -15,7 +15,7 @@ a1bbd3f     blend step rounded half up                                  referenc
 5654bcb     monitor sums a beat in two stages; partition status          placement of the top,
             registered on the spine                                     ``top-place-1``
 7e1aeb6     partition scan outputs gated by ``scan_en``                 placement of the top
-2b8e721     ``cx_valid`` and ``cx_sos`` cleared as the reset pin falls   testbench runs
+2b8e721     ``cx_valid``, ``cx_sos`` cleared as the reset pin falls      testbench runs
                                                                         ``core_reset``,
                                                                         ``both_resets``, ``freeze``
 30131bd     merge collision check waits for the reset pin               sign-off gate simulation

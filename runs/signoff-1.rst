@@ -1,5 +1,5 @@
 signoff-1: first whole sign-off runs of both levels
-==================================================
+===================================================
 
 The partition was run whole on the layout of ``column-route-2`` and the top
 on the layout of ``top-route-3``, one run at a time, each with ``--record``.
