@@ -2,7 +2,7 @@
 
 FORMAL_DIR := $(BUILD)/formal
 
-.PHONY: mutant-proof mutant-proof-fault
+.PHONY: mutant-proof mutant-proof-fault reset-window-proof reset-window-proof-fault
 
 # Basis marker at the partitions (the equivalence of mutant 26), then the
 # reach check that keeps it from passing vacuously. A run passes only when
@@ -27,3 +27,21 @@ mutant-proof-fault:
 	  sby -f -d $(FORMAL_DIR)/sos_marker_fault tests/formal/sos_marker.sby fault > $(FORMAL_DIR)/sos_marker_fault.log 2>&1; \
 	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/sos_marker_fault.log; \
 	  test $$status = 2 && test -f $(FORMAL_DIR)/sos_marker_fault/FAIL
+
+# A partition's cancelled-beat register without its reset against the merge's
+# reset (the equivalence of the partition's mutant 4), then its reach check.
+reset-window-proof:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/reset_window_proof tests/formal/reset_window.sby proof > $(FORMAL_DIR)/reset_window_proof.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/reset_window_proof.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/reset_window_proof/PASS
+	sby -f -d $(FORMAL_DIR)/reset_window_reach tests/formal/reset_window.sby reach > $(FORMAL_DIR)/reset_window_reach.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/reset_window_reach.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/reset_window_reach/PASS
+
+# Without the two-edge core reset in test mode the same check must end in FAIL.
+reset-window-proof-fault:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/reset_window_fault tests/formal/reset_window.sby fault > $(FORMAL_DIR)/reset_window_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/reset_window_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/reset_window_fault/FAIL
