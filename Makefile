@@ -24,7 +24,7 @@ BUILD ?= build
 
 .PHONY: test ci signoff signoff-column signoff-top signoff-eco own-checks own-checks-base own-checks-eco release
 
-test: model-test unit bench mutant-proof
+test: model-test unit bench mutant-proof reset-window-proof
 
 ci:
 	.ci/run
@@ -50,7 +50,7 @@ signoff-eco: signoff-top eco-route eco-gds
 
 own-checks: own-checks-base own-checks-eco
 
-own-checks-base: xcheck mutant-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column \
+own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column \
                  slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing

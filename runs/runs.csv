@@ -45,3 +45,8 @@ eco-sdc-1,f31f9d4,sic_top,check,,,,,,,,,"signoff run signoff/sic_top_eco.toml --
 eco-checks-1,f31f9d4,sic_top,routed,,,,,,5694.2,43081,,"ECO layout of eco-route-1 (9_eco.def, 9_eco.v): make eco-share 0 cells added, removed, resized or moved (0.00% of 43081), 426 clock cells and 428 clock nets unchanged; 9_eco.v is byte for byte the base 8_final.v, and make eco-equiv proves it equal to the frozen RTL (exit 0, 8 partitions at their pins); no register moved, so the combinational match needs no strengthened induction. Sign-off --only lock,frozen,placement,goals: frozen 7 of 7 (256 dl_out pin changes excepted, nets_rerouted 259), placement clean, eco_disturbed_pct 0 and die_area_um2 426680 pass; the bench goals need a whole run"
 eco-signoff-only-1,f31f9d4,sic_top,signoff,40.8,0,11.9,,0,,,,"sign-off --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna on the layout of eco-route-1: 7 PASS, antenna N/A (kit has no antenna rules), PARTIAL by design; worst setup u_mon.square (+40.8 ps), port output setup worst dl_out[160] +100.9 ps (the flow's own report, stricter, gives +25.4 on dl_out[249]); 8 min on 4 cores"
 top-route-4,dcf5e41,sic_top,routed,59.8,0,12.0,0,0,,41132,88,"rebuilt on the partition of column-route-3; first build stopped at global route (setup -68.6 ps, registers' arrivals spread 80 ps on trunks routed on M4); clock trunks held to M6 and M7: spread 15.6 ps, router markers 0; flat timing PASS (slow func +43.2/+24.1, fast func +306.5/+8.8); channels 10.8 um; SLVT 22.5%; scan shift of chains 16 and 17 PASS"
+column-mutants-2,95fedd4,sic_column,check,,,,,,,,,"signoff run signoff/sic_column.toml --only lock,design,bench,coverage,mutants --out /var/cache/kb-mut2/so -j 4: SIGNOFF PARTIAL, 5 of 5 checks pass; mutants all 27 of 30 caught (survivors 4, 19, 26), control 16 of 20 (survivors 94, 96, 100, 101), 278 s; bench 15 of 15 items, coverage 3 of 3; bench unchanged, since no survivor can change the top's pins (tb/README.rst, The partition's draw)"
+top-mutants-3,95fedd4,sic_top,check,,,,,,,,,"signoff run signoff/sic_top.toml --only lock,design,bench,coverage,mutants --out /var/cache/kb-mut2/so-top -j 4: SIGNOFF PARTIAL, 5 of 5 checks pass; mutants all 29 of 30 caught, 1 set aside by rule (mutant 5), survivor 26 (proved equivalent by make mutant-proof); control 20 of 20; 537 s"
+column-reset-window-proof,95fedd4,sic_column,formal,,,,,,,,,"make reset-window-proof: the partition's mutant 4 (cancelled-beat register without reset) leaves the merge outputs unchanged; rstgen and two merges, k-induction at depth 6 (smtbmc z3) PASS in 0.7 s; cover PASS, changed beat in the window after a release in test mode (cycle 5) and functional mode (cycle 6)"
+column-fault-reset-window-proof,95fedd4,sic_column,formal,,,,,,,,,"deliberate fault: make reset-window-proof-fault drops the two-edge core reset in test mode; bounded check FAIL, merge_valid and merge_sos in cycle 4 on a one-cycle core reset in test mode (expected)"
+column-cbank-release-probe,95fedd4,sic_column,check,,,,,,,,,"probe for mutants 26, 94, 100, 101 on a copy of sic_cbank under the build folder (not kept): assertions at every non-discarded release that the sweep has passed the pair and that a clean slot equals its SRAM words; make bench (twelve runs, Verilator) all BENCH PASS, no assertion failed, 56699 releases, 12982 clean, 5320 during a sweep; deliberate faults: sweep_active in place of !swept fails test=small_n (slot 0 pair 0 released ahead of the sweep at 113), SRAM word of the next address fails test=small_n (clean slot 2 tap 0 pair 1 differs)"
