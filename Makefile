@@ -45,7 +45,7 @@ signoff-column: column-gds column-views
 signoff-top: signoff-column top-gds
 	signoff run signoff/sic_top.toml $(SIGNOFF_FLAGS)
 
-signoff-eco: signoff-top eco-route eco-gds
+signoff-eco: signoff-top eco-before eco-route eco-gds
 	signoff run signoff/sic_top_eco.toml $(SIGNOFF_FLAGS)
 
 own-checks: own-checks-base own-checks-eco

@@ -120,10 +120,10 @@ These cases were raised later, by reading the plan and the requirements.
        of its own, so each of the eight copies counts with the power of the
        partition's own sign-off run (its 12 SRAMs at 3 mW and its cells on the
        workload).
-     - The top's sign-off power and IR checks on the routed top (run
-       ``top-route-3`` and the whole run in ``signoff/reports/``): each
-       ``u_column`` copy counts at its own run's 85 mW, and the drop reads
-       1.83% against the top's 2%.
+     - The top's sign-off power and IR checks in the clean-checkout run
+       ``signoff-2`` (excerpt in ``signoff/reports/``): each ``u_column``
+       copy counts at its own run's 85.7 mW, and the drop reads 1.84%
+       against the top's 2%.
    * - S2
      - In the ECO revision's mode ``func_eco`` the basis-tone ports match only
        the general 40% port budget, so a basis path could pass sign-off at
@@ -133,9 +133,9 @@ These cases were raised later, by reading the plan and the requirements.
        budget of mode ``func_eco``: ``rx_`` 50%, ``bs_`` 45%, ``cx_`` 55%,
        ``dl_in``, ``dl_out`` and ``ahb_`` 40%.
      - Sign-off check sdc of the ECO revision's configuration on its
-       constraints (run ``eco-sdc-1``): input and output delays of
-       ``func_eco`` hold at all three corners. The ECO revision's whole
-       sign-off run has not been made yet.
+       constraints (run ``eco-sdc-1``), and the revision's whole run in
+       ``signoff-2``: sdc 21 of 21, slack and the port budgets of
+       ``func_eco`` pass at every corner, SIGNOFF PASS.
    * - S3
      - ``hresetn`` releases the AHB slave directly, yet a false path on it as
        an asynchronous reset would remove the check of its release, and a
@@ -192,3 +192,28 @@ Findings from the design work
      - Model self-check ``test_blend`` and ``test_update_one_tone`` (hand
        values); every case regenerated; partition unit runs and
        ``test=config`` (``ALPHA`` 15)
+   * - D3
+     - Each SRAM clock pin was driven over 87 um of channel wire into its
+       25 fF pin, so the edge at the pin was 95 to 102 ps at the typical
+       corner, against the 60 ps that sign-off holds register clock pins to.
+       Sign-off does not judge macro clock pins, and a slow edge there also
+       slows the SRAM read cycle, the partition's known critical loop.
+     - serious
+     - A row piece at the top of each SRAM pin channel holds a BUFx12f
+       driver beside each SRAM clock pin, fed by the existing leaf, and the
+       whole SRAM branch is SLVT so that it stays ahead of the register
+       tree. The slew at the pins is 17 to 18 ps at the typical corner.
+     - ``make column-sram-clock`` in ``make signoff``, which fails above
+       60 ps at the typical corner (seen to fail on ``column-route-2``);
+       run ``column-route-3``; hold at the SRAM inputs +27.7 ps.
+   * - D4
+     - The top's clock tree is built on placement estimates with M5's wire
+       values, but global routing may put a trunk on M4. Rebuilt on the
+       partition of ``column-route-3``, the registers' arrivals spread from
+       15 ps after the tree to 80 ps on the global routes, and setup fell to
+       -68.6 ps.
+     - serious
+     - The top's trunks (clock nets that reach no register or macro pin) are
+       held to M6 and M7.
+     - Run ``top-route-4``: 15.6 ps of spread on the final routes, setup
+       +59.8 ps.

@@ -163,14 +163,15 @@ Power and IR drop
 -----------------
 
 Power is that of the testbench's full-rate workload at the typical corner,
-with every SRAM counted at 3 mW. The top's figure holds all eight partitions,
+with every SRAM counted at 3 mW. The ECO revision reads the same (720 mW,
+1.84%), since it changes no cell. The top's figure holds all eight partitions,
 each at the power of the partition's own run.
 
 ==============  ======================================  ====================
 level           power                                   run
 ==============  ======================================  ====================
-``sic_column``  85.2 mW per copy, 36 mW of it SRAMs     ``signoff-column-1``
-``sic_top``     717 mW in all, partitions included      ``signoff-top-1``
+``sic_column``  85.7 mW per copy, 36 mW of it SRAMs     ``signoff-2``
+``sic_top``     720 mW in all, partitions included      ``signoff-2``
 ==============  ======================================  ====================
 
 The static drop of 3% per rail is shared between the levels, since their
@@ -181,8 +182,8 @@ its supply pins.
 ==============  ==========  ==========  ====================
 level           allocation  measured    run
 ==============  ==========  ==========  ====================
-``sic_top``     2%          1.83%       ``signoff-top-1``
-``sic_column``  1%          0.36%       ``signoff-column-1``
+``sic_top``     2%          1.84%       ``signoff-2``
+``sic_column``  1%          0.67%       ``signoff-2``
 ==============  ==========  ==========  ====================
 
 The figures hold for ideal supplies at the bumps. Drop in the bumps, the

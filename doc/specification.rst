@@ -549,8 +549,8 @@ it. Its die area goal follows from the partition's goal: a partition of
 45,210 um2 at 1.6:1 is 268.96 x 168.09 um, and two rows of four such
 partitions with 12 um channels, a 40 um spine and the edge margins below
 need about 1,126 x 386 um, so the top may take at most 435,000 um2. The top
-as built is 1,102.032 x 387.180 um = 426,685 um2. They are those of run ``top-route-3``, on the abstract of the routed
-partition.
+as built is 1,102.032 x 387.180 um = 426,685 um2. The numbers below are
+those of run ``top-route-4``, on the abstract of the routed partition.
 
 Every partition x position is a multiple of 1.728 um, the least common
 multiple of the vertical routing pitches (36, 48 and 64 nm on M3, M5 and M7)
@@ -651,11 +651,13 @@ Clock tree
 ``core_clk`` rises from its pin up the middle channel of the south row and
 is balanced over the spine's 6,724 registers and the eight partitions' clock
 pins, each pin counted with the insertion delay of the partition's timing
-view (about 184 ps at the slow corner). The tree's skew is bounded at 30 ps.
-On the extracted routes of run ``top-route-3`` the spine's registers spread
-over 22 ps at both corners, and the partitions' registers sit 16 to 19 ps
-ahead of the spine's mean at the slow corner and 1 to 12 ps ahead at the
-fast one. ``hclk`` reaches the
+view (about 160 ps at the slow corner). The tree's skew is bounded at 30 ps.
+The trunks, the clock nets that reach no register or macro pin, are held
+to M6 and M7, because on M4 they came out up to 70 ps slower than the tree
+builder's estimate (run ``top-route-4``). On the extracted routes of that
+run the spine's registers spread over 15.6 ps at the slow corner and 13.4 ps
+at the fast one, and the partitions' registers sit 7 to 14 ps ahead of the
+spine's mean at the slow corner and within 5 ps of it at the fast one. ``hclk`` reaches the
 477 registers of the register block alone.
 
 Supply grid
@@ -677,7 +679,7 @@ the spine's cells toggling 0.2 times a cycle at the slow corner, the flow's
 own estimate gives 0.67% at the spine's cells and 0.52% at the partitions'
 supply pins (``make top-ir``). Sign-off, at the typical corner on the
 workload's activity with each partition at the 85 mW of its own run, read
-1.83% (run ``top-route-3``); the own estimate serves only to compare bump
+1.84% (run ``signoff-2``); the own estimate serves only to compare bump
 maps.
 
 Budgets
@@ -785,27 +787,28 @@ less area. The counts of the built design are in the README's table.
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
 
-The built block has 359,553 placed cells, 1.55 times the planned 232,000:
-eight partitions of 39,559 and 43,081 cells of the top's own. The table below
-splits them by what each cell does, as read from the final layouts of runs
-``column-route-2`` (the partition's routed DEF and netlist) and
-``top-route-3`` (the top's final DEF and netlist). ``make cell-breakdown``
-runs ``scripts/cell_breakdown.py`` on both levels and writes one CSV a level
-to ``build/reports/``. The block column is eight partitions plus the top.
+The built block has 345,332 placed cells, 1.49 times the planned 232,000:
+eight partitions of 38,025 and 41,132 cells of the top's own. The table below
+splits them by what each cell does, as read from the final layouts of the
+clean-checkout sign-off run ``signoff-2`` (the partition's routed DEF and
+netlist of ``column-route-3``, the top's final DEF and netlist of
+``top-route-4``). ``make cell-breakdown`` runs ``scripts/cell_breakdown.py``
+on both levels and writes one CSV a level to ``build/reports/``. The block
+column is eight partitions plus the top.
 
 ================================  ==========  =====  ==========  =====  ===========  =====
 kind                              sic_column  share  sic_top     share  block        share
 ================================  ==========  =====  ==========  =====  ===========  =====
-registers                         8,394       21.2%  7,201       16.7%  74,353       20.7%
-clock gates                       417         1.1%   78          0.2%   3,414        0.9%
-clock tree                        247         0.6%   348         0.8%   2,324        0.6%
-hold buffers                      5,137       13.0%  4,870       11.3%  45,966       12.8%
-port buffers                      96          0.2%   719         1.7%   1,487        0.4%
-setup repair buffers              2,454       6.2%   7,693       17.9%  27,325       7.6%
-slew and length repair buffers    90          0.2%   9,596       22.3%  10,316       2.9%
-polarity inverters                1,447       3.7%   5,590       13.0%  17,166       4.8%
-functional logic                  21,277      53.8%  6,986       16.2%  177,202      49.3%
-placed cells                      39,559      100%   43,081      100%   359,553      100%
+registers                         8,394       22.1%  7,201       17.5%  74,353       21.5%
+clock gates                       417         1.1%   78          0.2%   3,414        1.0%
+clock tree                        305         0.8%   313         0.8%   2,753        0.8%
+hold buffers                      3,368       8.9%   3,185       7.7%   30,129       8.7%
+port buffers                      90          0.2%   718         1.7%   1,438        0.4%
+setup repair buffers              2,605       6.9%   7,835       19.0%  28,675       8.3%
+slew and length repair buffers    85          0.2%   9,206       22.4%  9,886        2.9%
+polarity inverters                1,418       3.7%   5,585       13.6%  16,929       4.9%
+functional logic                  21,343      56.1%  7,011       17.0%  177,755      51.5%
+placed cells                      38,025      100%   41,132      100%   345,332      100%
 ================================  ==========  =====  ==========  =====  ===========  =====
 
 The total is the figure ``placed_cells`` of sign-off's placement check, to
@@ -815,9 +818,9 @@ fillers, decaps and macros, none of which is in any row:
 ==========================  ==========  =======
 not counted                 sic_column  sic_top
 ==========================  ==========  =======
-tap cells                   2,138       3,333
-fillers                     23,797      31,641
-decaps                      58,232      127,479
+tap cells                   2,144       3,333
+fillers                     22,259      30,976
+decaps                      58,357      127,554
 SRAMs and partitions        12          8
 ==========================  ==========  =======
 
@@ -844,8 +847,7 @@ found by the names it gives them, and checked on the netlist:
 * A polarity inverter is an inverter fed by a register's QN output, directly
   or through buffers. Most registers need none, since synthesis takes the
   inverted output straight into the gates that follow. The partition also
-  has 165 setup repair inverters on register outputs, counted as setup
-  repair.
+  has setup repair inverters on register outputs, counted as setup repair.
 * Functional logic is the rest, the synthesized gates with their few tie
   cells (2 in the partition, 10 at the top).
 
@@ -892,15 +894,15 @@ ports             input          output         base revision
 
 The tone ports are registered next to their pins, so the tighter budgets
 cost only the wire between pin and register. On the base layout the
-receive ports keep 101 ps and the cancelled-tone ports 57 ps of setup at the
-new budgets (run ``eco-route-1``).
+receive ports keep 116.5 ps and the cancelled-tone ports 138.0 ps of setup at
+the new budgets (run ``eco-route-2``).
 
 Downlink pins
 ~~~~~~~~~~~~~
 
 The 256 ``dl_out`` pins move 40 um north on the east edge, into the band
 that the base floorplan keeps free above them (see the top's pin table under
-Top outline). Each pin keeps its layer (150 on M4, 106 on M6), its shape
+Top outline). Each pin keeps its layer (146 on M4, 110 on M6), its shape
 and its place in the order along the edge. The M6 pins move exactly 40 um,
 625 tracks of 64 nm. The M4 pins move 39.984 um, the nearest whole number of
 48 nm tracks, which keeps every pin on its own layer's tracks and does not
@@ -967,7 +969,8 @@ once their wires are routed.
 Limits
 ~~~~~~
 
-The figures are those of run ``eco-route-1``.
+The figures are those of run ``eco-route-2``, made in the clean-checkout
+sign-off run ``signoff-2``.
 
 =================================  ==========================================
 limit                              how it is met
@@ -986,10 +989,11 @@ no logic across a port register    Nothing moves across a register, so the
                                    equivalence check needs no induction.
 =================================  ==========================================
 
-The moved pins cost the downlink output 24 ps. In the flow's own timing
-its worst bit, ``dl_out[249]``, keeps 25.4 ps of setup (49.1 ps on the base
-layout), the least of any path in ``func_eco``. Hold stays at 12.1 ps at the
-fast corner in both modes, and ``shift_eco`` keeps 4.8 ns of setup. The
-sign-off command's timing, clock, constraint and routing checks pass on the
-same layout, with 40.8 ps of setup and 11.9 ps of hold (run
-``eco-signoff-only-1``).
+The moved pins cost the downlink output 22.6 ps. In the flow's own timing
+the worst ``dl_out`` bit keeps 97.3 ps of setup (119.9 ps on the base
+layout), and the worst path of ``func_eco`` stays the monitor's square at
++59.8 ps. Hold stays at 12.0 ps at the fast corner in both modes, and
+``shift_eco`` keeps 4.8 ns of setup. The whole sign-off run of the revision
+(``signoff-2``) passes with 70.6 ps of setup and 12.1 ps of hold, and its
+frozen check finds no cell added, removed, resized or moved, the clock tree
+unchanged, and only the 256 ``dl_out`` pins changed.

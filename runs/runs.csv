@@ -50,3 +50,7 @@ top-mutants-3,95fedd4,sic_top,check,,,,,,,,,"signoff run signoff/sic_top.toml --
 column-reset-window-proof,95fedd4,sic_column,formal,,,,,,,,,"make reset-window-proof: the partition's mutant 4 (cancelled-beat register without reset) leaves the merge outputs unchanged; rstgen and two merges, k-induction at depth 6 (smtbmc z3) PASS in 0.7 s; cover PASS, changed beat in the window after a release in test mode (cycle 5) and functional mode (cycle 6)"
 column-fault-reset-window-proof,95fedd4,sic_column,formal,,,,,,,,,"deliberate fault: make reset-window-proof-fault drops the two-edge core reset in test mode; bounded check FAIL, merge_valid and merge_sos in cycle 4 on a one-cycle core reset in test mode (expected)"
 column-cbank-release-probe,95fedd4,sic_column,check,,,,,,,,,"probe for mutants 26, 94, 100, 101 on a copy of sic_cbank under the build folder (not kept): assertions at every non-discarded release that the sweep has passed the pair and that a clean slot equals its SRAM words; make bench (twelve runs, Verilator) all BENCH PASS, no assertion failed, 56699 releases, 12982 clean, 5320 during a sweep; deliberate faults: sweep_active in place of !swept fails test=small_n (slot 0 pair 0 released ahead of the sweep at 113), SRAM word of the next address fails test=small_n (clean slot 2 tap 0 pair 1 differs)"
+signoff-2-column,967f7eb,sic_column,signoff,53.1,0,12.4,0,0,6488.2,38025,52.63,"make signoff from a clean checkout, --record: SIGNOFF PASS, 28 checks; 85.7 mW, static drop 0.67%; SRAM clock slew 17.6 ps at TT; layout equal to column-route-3"
+signoff-2-top,967f7eb,sic_top,signoff,70.6,0,12.1,0,0,5517.5,41132,,"make signoff from a clean checkout, --record: SIGNOFF PASS, 29 checks; 720 mW, static drop 1.84%; flat timing PASS; channels 10.8 um; SLVT 22.5%; layout equal to top-route-4"
+signoff-2-eco,967f7eb,sic_top,signoff,70.6,0,12.1,0,0,5517.5,41132,,"ECO revision in the same make signoff, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 259 nets rerouted; clock tree unchanged) and the disturbed-share goal 0.00%; eco-share and eco-equiv PASS"
+eco-route-2,967f7eb,sic_top,routed,59.8,0,12.0,0,0,5517.5,41132,88,"ECO stage in make signoff on the base of top-route-4: no failing path before; 256 dl_out pins 40 um north, 256 nets rerouted; repair found nothing to fix; dl_out setup 119.9 -> 97.3 ps; 0 cells changed"
