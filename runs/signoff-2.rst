@@ -76,10 +76,17 @@ figure                                 signoff-1       signoff-2
 =====================================  ==============  ==============
 
 The partition's static drop rose from 0.36% to 0.67% of its 1%, with
-power almost unchanged. The new SRAM clock drivers are the only cells that
-sit outside the logic band, in row pieces of their own at the top of the pin
-channels, and the worst drop may lie there, but the drop map was not
-examined, so the cause is open.
+power almost unchanged. Sign-off's voltage map of the release run
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) puts the worst points on
+the new SRAM clock drivers in their row pieces at the top of the pin
+channels::
+
+    VDD  sram_clock_pin11_buffer  M1  239.274  168.210  0.695734 V
+    VSS  sram_clock_pin9_buffer   M1  195.318  167.940  0.004683 V
+
+Each piece is fed only through its own short rails from the channel's M5
+straps, and each BUFx12f switches a 25 fF pin every cycle. The drop stays
+within the partition's 1%; more straps into the pieces would lower it.
 
 What was not run
 ----------------
