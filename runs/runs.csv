@@ -54,3 +54,6 @@ signoff-2-column,967f7eb,sic_column,signoff,53.1,0,12.4,0,0,6488.2,38025,52.63,"
 signoff-2-top,967f7eb,sic_top,signoff,70.6,0,12.1,0,0,5517.5,41132,,"make signoff from a clean checkout, --record: SIGNOFF PASS, 29 checks; 720 mW, static drop 1.84%; flat timing PASS; channels 10.8 um; SLVT 22.5%; layout equal to top-route-4"
 signoff-2-eco,967f7eb,sic_top,signoff,70.6,0,12.1,0,0,5517.5,41132,,"ECO revision in the same make signoff, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 259 nets rerouted; clock tree unchanged) and the disturbed-share goal 0.00%; eco-share and eco-equiv PASS"
 eco-route-2,967f7eb,sic_top,routed,59.8,0,12.0,0,0,5517.5,41132,88,"ECO stage in make signoff on the base of top-route-4: no failing path before; 256 dl_out pins 40 um north, 256 nets rerouted; repair found nothing to fix; dl_out setup 119.9 -> 97.3 ps; 0 cells changed"
+release-1.0,967f7eb,sic_column,release,53.1,0,12.4,0,0,6488.2,38025,52.63,"signoff run --release in the clean checkout of signoff-2: SIGNOFF PASS, 29 checks, record 18 of 18 within tolerance"
+release-1.0,967f7eb,sic_top,release,70.6,0,12.1,0,0,5517.5,41132,,"signoff run --release: SIGNOFF PASS, 30 checks, levels and record 19 of 19 pass"
+release-1.0,967f7eb,sic_top,release-eco,70.6,0,12.1,0,0,5517.5,41132,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 4 of 4 (disturbed share 0.00%), record 20 of 20"
