@@ -37,7 +37,7 @@ Own checks, all passing::
     FLAT TIMING PASS: corner fast, mode func: setup 306.5 ps, hold 8.8 ps
     FLAT TIMING PASS: corner fast, mode func_eco: setup 282.7 ps, hold 8.8 ps
     ECO SHARE PASS: 0.00% of 41132 standard cells disturbed, clock tree unchanged
-    eqcheck Verdict: EQUIVALENT (exit 0)     partition routed netlist, ECO netlist
+    equivalence job: EQUIVALENT (exit 0)     partition routed netlist, ECO netlist
 
 The proof of the partition's mutant 4 (``make reset-window-proof``) came in
 after this run and is part of ``make signoff`` from ``95fedd4`` on; it was
