@@ -29,3 +29,13 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 45210
+
+# Release 1.1: power and inserted cells recovered. Power counts each SRAM at
+# 3 mW plus its Liberty energy, on the workload's activity.
+[[goal]]
+figure = "power_mw"
+max = 60
+
+[[goal]]
+figure = "placed_cells"
+max = 35500

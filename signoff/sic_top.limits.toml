@@ -97,3 +97,13 @@ max = 24492
 [[goal]]
 figure = "die_area_um2"
 max = 435000
+
+# Release 1.1: power of the block, each partition at its own run, and the
+# top's own placed cells.
+[[goal]]
+figure = "power_mw"
+max = 520
+
+[[goal]]
+figure = "placed_cells"
+max = 34000
