@@ -6,10 +6,12 @@
 // the pair's odd tone and its last update is in. A clear writes zeros to every address
 // on free port cycles, and reads of addresses the sweep has not reached load zeros.
 // Port accesses are decided a cycle ahead and leave from registers, because the SRAM
-// pins are far from this logic.
+// pins are far from this logic. The same registers open each SRAM's clock gate, so
+// an SRAM is clocked only on the edges that access it.
 module sic_cbank #(parameter NUM_TAPS = 3) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   // symbol control
   input  wire        symbol_start,
@@ -183,12 +185,13 @@ module sic_cbank #(parameter NUM_TAPS = 3) (
       // released, since the slot is not refilled before the access is done
       for (k = 0; k < NUM_TAPS; k = k + 1) begin : g_tap
         sic_sram u_sram (
-          .clk        (clk),
-          .enable     (port_enable[s]),
-          .write      (port_write[s]),
-          .address    (port_address[s]),
-          .write_data (slot_data[s*NUM_TAPS+k] & {128{!port_sweep[s]}}),
-          .read_data  (read_data[s*NUM_TAPS+k])
+          .clk         (clk),
+          .test_enable (test_mode),
+          .enable      (port_enable[s]),
+          .write       (port_write[s]),
+          .address     (port_address[s]),
+          .write_data  (slot_data[s*NUM_TAPS+k] & {128{!port_sweep[s]}}),
+          .read_data   (read_data[s*NUM_TAPS+k])
         );
       end
     end

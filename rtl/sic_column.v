@@ -329,6 +329,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   sic_cbank #(.NUM_TAPS(NUM_TAPS)) u_cbank (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .symbol_start         (staged_sos),
     .symbol_clear         (basis_clear),
     .receive_next         (receive_next),
