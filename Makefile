@@ -50,7 +50,7 @@ signoff-eco: signoff-top eco-before eco-route eco-gds
 
 own-checks: own-checks-base own-checks-eco
 
-own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column \
+own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column-final \
                  slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing

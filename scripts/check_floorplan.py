@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold the placed sic_column to its floorplan and scan targets.
+"""Hold the placed or routed sic_column to its floorplan and scan targets.
 
-Reads the placed DEF, the cell sizes from the kit's LEF files, the chain
+Reads the DEF, the cell sizes from the kit's LEF files, the chain
 order written by the stitching step and the flow's settings. Prints one
 line per check and exits 1 if any fails, or if anything can't be read.
 """
