@@ -86,22 +86,28 @@ module sic_bcast (
 
   // Column stages. Synthesis must keep each column's copy, since every copy
   // is placed at its own column's pins.
+  // Half, tone, data, mu, alpha and delta are held as their complement, so
+  // the flops' inverted outputs drive the partition pins and read the shared
+  // stage with no inverter between. They carry no keep attribute, since a
+  // kept net holds the stored value and would put two inverters before each
+  // pin. The synthesis script keeps equal registers apart, which holds the
+  // eight copies.
   genvar c;
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_column
       (* keep *) reg         rx_valid_q;
       (* keep *) reg         rx_sos_q;
-      (* keep *) reg         rx_half_q;
-      (* keep *) reg [9:0]   rx_tone_q;
-      (* keep *) reg [127:0] rx_data_q;
+                 reg         rx_half_q;
+                 reg [9:0]   rx_tone_q;
+                 reg [127:0] rx_data_q;
       (* keep *) reg         bs_valid_q;
       (* keep *) reg         bs_sos_q;
-      (* keep *) reg         bs_half_q;
-      (* keep *) reg [9:0]   bs_tone_q;
-      (* keep *) reg [127:0] bs_data_q;
-      (* keep *) reg [15:0]  mu_q;
-      (* keep *) reg [3:0]   alpha_q;
-      (* keep *) reg [31:0]  delta_q;
+                 reg         bs_half_q;
+                 reg [9:0]   bs_tone_q;
+                 reg [127:0] bs_data_q;
+                 reg [15:0]  mu_q;
+                 reg [3:0]   alpha_q;
+                 reg [31:0]  delta_q;
       (* keep *) reg         freeze_q;
       (* keep *) reg         clear_q;
 
@@ -122,19 +128,19 @@ module sic_bcast (
       end
 
       always @(posedge core_clk) begin
-        rx_half_q <= rx_half_shared;
-        rx_tone_q <= rx_tone_shared;
-        rx_data_q <= rx_data_shared;
-        bs_half_q <= bs_half_shared;
-        bs_tone_q <= bs_tone_shared;
-        bs_data_q <= bs_data_shared;
+        rx_half_q <= ~rx_half_shared;
+        rx_tone_q <= ~rx_tone_shared;
+        rx_data_q <= ~rx_data_shared;
+        bs_half_q <= ~bs_half_shared;
+        bs_tone_q <= ~bs_tone_shared;
+        bs_data_q <= ~bs_data_shared;
       end
 
       always @(posedge core_clk) begin
         if (bs_first_beat) begin
-          mu_q <= mu_shared;
-          alpha_q <= alpha_shared;
-          delta_q <= delta_shared;
+          mu_q <= ~mu_shared;
+          alpha_q <= ~alpha_shared;
+          delta_q <= ~delta_shared;
           freeze_q <= freeze_shared;
           clear_q <= clear_shared;
         end
@@ -142,17 +148,17 @@ module sic_bcast (
 
       assign column_rx_valid[c] = rx_valid_q;
       assign column_rx_sos[c] = rx_sos_q;
-      assign column_rx_half[c] = rx_half_q;
-      assign column_rx_tone[10*c +: 10] = rx_tone_q;
-      assign column_rx_data[128*c +: 128] = rx_data_q;
+      assign column_rx_half[c] = ~rx_half_q;
+      assign column_rx_tone[10*c +: 10] = ~rx_tone_q;
+      assign column_rx_data[128*c +: 128] = ~rx_data_q;
       assign column_bs_valid[c] = bs_valid_q;
       assign column_bs_sos[c] = bs_sos_q;
-      assign column_bs_half[c] = bs_half_q;
-      assign column_bs_tone[10*c +: 10] = bs_tone_q;
-      assign column_bs_data[128*c +: 128] = bs_data_q;
-      assign column_cfg_mu[16*c +: 16] = mu_q;
-      assign column_cfg_alpha[4*c +: 4] = alpha_q;
-      assign column_cfg_delta[32*c +: 32] = delta_q;
+      assign column_bs_half[c] = ~bs_half_q;
+      assign column_bs_tone[10*c +: 10] = ~bs_tone_q;
+      assign column_bs_data[128*c +: 128] = ~bs_data_q;
+      assign column_cfg_mu[16*c +: 16] = ~mu_q;
+      assign column_cfg_alpha[4*c +: 4] = ~alpha_q;
+      assign column_cfg_delta[32*c +: 32] = ~delta_q;
       assign column_cfg_freeze[c] = freeze_q;
       assign column_cfg_clear[c] = clear_q;
     end

@@ -214,6 +214,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   end
 
   // output register, zero between beats for the merge
+  // out_data holds the complement, so the flops' inverted outputs drive the pins.
   reg         out_valid;
   reg         out_sos;
   reg [127:0] out_data;
@@ -229,12 +230,12 @@ module sic_column #(parameter NUM_TAPS = 3) (
   end
 
   always @(posedge core_clk) begin
-    out_data <= residual & {128{residual_valid}};
+    out_data <= ~(residual & {128{residual_valid}});
   end
 
   assign cx_valid = out_valid;
   assign cx_sos = out_sos;
-  assign cx_data = out_data;
+  assign cx_data = ~out_data;
   assign st_late = late;
   assign st_ready = ready;
   assign scan_out = 2'b00;

@@ -150,6 +150,8 @@ module sic_mon (
   endgenerate
 
   // Latch at symbol end
+  // The latch holds the complement of the sum, so that it and the status
+  // register behind it read their inputs from inverted flop outputs.
   reg        latch_pending;
   reg [31:0] power_latch [0:7];
 
@@ -167,11 +169,11 @@ module sic_mon (
     for (c = 0; c < 8; c = c + 1) begin : g_latch
       always @(posedge core_clk) begin
         if (latch_pending) begin
-          power_latch[c] <= column_sum[c][43:12];
+          power_latch[c] <= ~column_sum[c][43:12];
         end
       end
 
-      assign power[32*c +: 32] = power_latch[c];
+      assign power[32*c +: 32] = ~power_latch[c];
     end
   endgenerate
 

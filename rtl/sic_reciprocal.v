@@ -85,23 +85,38 @@ module sic_reciprocal #(parameter TAG_WIDTH = 1) (
   end
 
   // two bits per stage
+  // Odd stages hold the complement of tag, divisor and quotient. The flops
+  // have only an inverted output, so each stage then reads the one before
+  // with no inverter.
   genvar stage;
   generate
     for (stage = 1; stage < STAGES; stage = stage + 1) begin : g_stage
-      wire [17:0] step = radix4_step(remainder[stage-1], divisor[stage-1]);
+      if (stage % 2 == 1) begin : g_odd
+        wire [17:0] step = radix4_step(remainder[stage-1], divisor[stage-1]);
 
-      always @(posedge core_clk) begin
-        tag[stage] <= tag[stage-1];
-        divisor[stage] <= divisor[stage-1];
-        remainder[stage] <= step[15:0];
-        quotient[stage] <= {quotient[stage-1][12:0], step[17:16]};
+        always @(posedge core_clk) begin
+          tag[stage] <= ~tag[stage-1];
+          divisor[stage] <= ~divisor[stage-1];
+          remainder[stage] <= step[15:0];
+          quotient[stage] <= ~{quotient[stage-1][12:0], step[17:16]};
+        end
+      end else begin : g_even
+        wire [17:0] step = radix4_step(remainder[stage-1], ~divisor[stage-1]);
+
+        always @(posedge core_clk) begin
+          tag[stage] <= ~tag[stage-1];
+          divisor[stage] <= ~divisor[stage-1];
+          remainder[stage] <= step[15:0];
+          quotient[stage] <= {~quotient[stage-1][12:0], step[17:16]};
+        end
       end
     end
   endgenerate
 
   // m = 2^15 gives all ones, which is the clamp to 65535
+  // The last stage is odd and holds the complement.
   assign out_valid = valid[STAGES-1];
-  assign out_tag = tag[STAGES-1];
-  assign out_quotient = {1'b1, quotient[STAGES-1]};
+  assign out_tag = ~tag[STAGES-1];
+  assign out_quotient = {1'b1, ~quotient[STAGES-1]};
 
 endmodule

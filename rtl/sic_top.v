@@ -176,16 +176,20 @@ module sic_top (
   wire         snap_freeze;
   wire         snap_clear;
 
+  // The sequencer passes the beats through unchanged, and here carries their
+  // complement. With the port register, the shared and the column stage of
+  // the broadcast, each of the four stages holds the complement of the one
+  // before, so the flops' inverted outputs connect with no inverter.
   sic_seq u_seq (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .core_ready      (core_ready),
     .rx_valid        (rx_valid_q),
     .rx_sos          (rx_sos_q),
-    .rx_data         (rx_data_q),
+    .rx_data         (~rx_data_q),
     .bs_valid        (bs_valid_q),
     .bs_sos          (bs_sos_q),
-    .bs_data         (bs_data_q),
+    .bs_data         (~bs_data_q),
     .cfg_tones       (cfg_tones),
     .cfg_mu          (cfg_mu),
     .cfg_alpha       (cfg_alpha),
@@ -238,12 +242,12 @@ module sic_top (
     .rx_first          (seq_rx_first),
     .rx_half           (seq_rx_half),
     .rx_tone           (seq_rx_tone),
-    .rx_beat           (seq_rx_beat),
+    .rx_beat           (~seq_rx_beat),
     .bs_column_valid   (seq_bs_valid),
     .bs_first          (seq_bs_first),
     .bs_half           (seq_bs_half),
     .bs_tone           (seq_bs_tone),
-    .bs_beat           (seq_bs_beat),
+    .bs_beat           (~seq_bs_beat),
     .snap_mu           (snap_mu),
     .snap_alpha        (snap_alpha),
     .snap_delta        (snap_delta),
@@ -559,13 +563,14 @@ module sic_top (
     end
   end
 
+  // Held as the complement, so the flops' inverted outputs drive the pins
   always @(posedge core_clk) begin
-    cx_data_q <= merge_data;
+    cx_data_q <= ~merge_data;
   end
 
   assign cx_valid = cx_valid_q;
   assign cx_sos = cx_sos_q;
-  assign cx_data = cx_data_q;
+  assign cx_data = ~cx_data_q;
 
   // Power monitor
   sic_mon u_mon (
