@@ -38,7 +38,7 @@ endef
 define column_stage
 @mkdir -p $(COLUMN)/logs $(COLUMN)/reports
 rm -f $(3).odb
-$(4) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(COLUMN)/reports FLOW_CHAINS=$(COLUMN)/scan_chains.txt \
+$(4) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(COLUMN)/reports \
 $(call place_and_route,$(COLUMN_FLOW)/$(1).tcl,$(COLUMN)/logs/$(1).log)
 endef
 
@@ -76,12 +76,12 @@ $(COLUMN)/stamps/place.sha: $(COLUMN)/2_scan.odb FORCE
 $(COLUMN)/3_place.odb: $(COLUMN)/stamps/place.sha
 	$(call column_stage,place,$(COLUMN)/2_scan.odb,$(COLUMN)/3_place)
 
-# Scan chains by location
+# Scan chains by location, stitched again in clock order with the tree
 $(COLUMN)/stamps/stitch.sha: $(COLUMN)/3_place.odb FORCE
 	$(call content_stamp,$< $(COLUMN_SESSION) flow/lib/scan.tcl $(COLUMN_FLOW)/scan_stitch.tcl)
 
 $(COLUMN)/4_stitch.odb: $(COLUMN)/stamps/stitch.sha
-	$(call column_stage,scan_stitch,$(COLUMN)/3_place.odb,$(COLUMN)/4_stitch)
+	$(call column_stage,scan_stitch,$(COLUMN)/3_place.odb,$(COLUMN)/4_stitch,FLOW_CHAINS=$(COLUMN)/scan_chains_placed.txt)
 
 # Repair, detailed placement and timing with ideal clocks
 $(COLUMN)/stamps/placed.sha: $(COLUMN)/4_stitch.odb FORCE
@@ -91,12 +91,12 @@ $(COLUMN)/5_placed.odb: $(COLUMN)/stamps/placed.sha
 	$(call column_stage,detail,$(COLUMN)/4_stitch.odb,$(COLUMN)/5_placed)
 	@cat $(COLUMN)/reports/placed_wns.txt $(COLUMN)/reports/placed_tns.txt $(COLUMN)/reports/placed_hold.txt
 
-# Clock tree, then repair at the slow and fast corners
+# Clock tree and scan chains in clock order, then repair at the slow and fast corners
 $(COLUMN)/stamps/cts.sha: $(COLUMN)/5_placed.odb FORCE
-	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/cts.tcl)
+	$(call content_stamp,$< $(COLUMN_SESSION) flow/lib/scan.tcl $(COLUMN_FLOW)/cts.tcl)
 
 $(COLUMN)/6_cts.odb: $(COLUMN)/stamps/cts.sha
-	$(call column_stage,cts,$(COLUMN)/5_placed.odb,$(COLUMN)/6_cts,FLOW_CORNERS="SS FF")
+	$(call column_stage,cts,$(COLUMN)/5_placed.odb,$(COLUMN)/6_cts,FLOW_CORNERS="SS FF" FLOW_CHAINS=$(COLUMN)/scan_chains.txt)
 	@cat $(COLUMN)/reports/cts_wns.txt $(COLUMN)/reports/cts_tns.txt
 
 # Global route, judged before the detailed route
@@ -196,7 +196,7 @@ column-equiv-routed: $(COLUMN)/8_route.odb
 
 # Floorplan and scan targets on the placed DEF
 check-floorplan-column: $(COLUMN)/5_placed.odb
-	python3 scripts/check_floorplan.py --def $(COLUMN)/5_placed.def --chains $(COLUMN)/scan_chains.txt \
+	python3 scripts/check_floorplan.py --def $(COLUMN)/5_placed.def --chains $(COLUMN)/scan_chains_placed.txt \
 	  --flow $(COLUMN_FLOW) --lef $(FLOW_HOME)/platforms/asap7/lef
 
 # SRAM clock slew and arrival on the routed partition, a session a corner

@@ -3,9 +3,9 @@
 #        FLOW_KIT, COLUMN_DB, COLUMN_SPEF, COLUMN_SDC
 #
 # The session ends with 1 when a corner does not give exactly 12 SRAM clock
-# pins with an arrival and a slew each, and at the typical corner when a pin
-# is slower than the limit below. The slew judged is the worse of rise and
-# fall.
+# pins with an arrival and a slew each, and at the typical corner when a pin,
+# or the clock input of a gate that drives one, is slower than the limit
+# below. The slew judged is the worse of rise and fall.
 
 proc sram_clock_fail {message} {
     puts "SRAM CLOCK FAIL: $message"
@@ -50,6 +50,7 @@ set_propagated_clock [all_clocks]
 set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $kit(sram)" *] -filter "name == clk"]
 if {[llength $pins] != $sram_count} { sram_clock_fail "$corner: [llength $pins] SRAM clock pins, expected $sram_count" }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set gate_pins {}
 foreach pin $pins {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} { sram_clock_fail "$corner: [get_full_name $pin] has no net" }
@@ -57,6 +58,15 @@ foreach pin $pins {
     if {![llength $driver]} { sram_clock_fail "$corner: the net of [get_full_name $pin] has no driver" }
     foreach line [split $annotation \n] {
         if {[string trim $line] eq [get_full_name $driver]} { sram_clock_fail "$corner: [get_full_name $driver] has no parasitics" }
+    }
+
+    # A clock gate in front of the pin ends the SRAM branch, so its clock
+    # input is held to the same limit.
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_clock_gate]} {
+        set gate_clock [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $gate_clock] != 1} { sram_clock_fail "$corner: [get_full_name $cell] has no clock pin CLK" }
+        lappend gate_pins $gate_clock
     }
 }
 
@@ -90,8 +100,27 @@ foreach pin $pins {
     puts $report [format "  %-44s %9.1f %9.1f %+9.1f %9.1f %9.1f" $name $early $late $offset $rise $fall]
 }
 
-set summary [format "%s: %d SRAM clock pins, %+.1f to %+.1f ps from the flops' mean, worst slew %.1f ps at %s" \
-    $corner [llength $pins] [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] $worst $worst_pin]
+puts $report [format "  %-62s %9s %9s" "SRAM clock gate pin" "rise" "fall"]
+foreach pin $gate_pins {
+    set name [get_full_name $pin]
+    set values {}
+    foreach property {slew_max_rise slew_max_fall} {
+        if {[catch {get_property $pin $property} value] || ![string is double -strict $value] || $value <= 0 || $value > 1e6} {
+            sram_clock_fail "$corner: no $property at $name ($value)"
+        }
+        lappend values $value
+    }
+    set slew [tcl::mathfunc::max {*}$values]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+    }
+    if {$corner eq $judged_corner && $slew > $slew_limit} { lappend over $name }
+    puts $report [format "  %-62s %9.1f %9.1f" $name {*}$values]
+}
+
+set summary [format "%s: %d SRAM clock pins behind %d gates, %+.1f to %+.1f ps from the flops' mean, worst slew %.1f ps at %s" \
+    $corner [llength $pins] [llength $gate_pins] [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] $worst $worst_pin]
 if {[llength $over]} {
     sram_clock_fail "$summary; [llength $over] over $slew_limit ps"
 }

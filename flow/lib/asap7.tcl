@@ -51,6 +51,13 @@ set kit(dont_use) {
     SDF*
 }
 
+# Hold cells
+# The delay buffers fall under the *xp* bar. HB3xp67 and HB4xp67 give 28
+# and 35 ps at the fast corner for the area of a BUFx3 and a BUFx4, twice
+# a buffer's delay, so a layout frees them for hold repair. The smaller
+# two stay barred: repair strings them by the handful where one HB4 does.
+set kit(hold_cells) {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Scan twins
 set kit(scan_twin) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

@@ -147,3 +147,137 @@ proc scan_chain {order in_port out_port buffer_master} {
     $buffer setPlacementStatus PLACED
     lmap inst $order { $inst getName }
 }
+
+# Scan flops grouped by the cell that drives their clock pin: a leaf
+# buffer of the tree or a clock gate. Returns a dict of driver name to
+# flops; a flop whose clock pin has no driver stops the flow.
+proc scan_clock_leaves {flops} {
+    set leaves {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+            }
+        }
+        if {$driver eq ""} { flow_fail "the clock pin of [$inst getName] has no driver" }
+        dict lappend leaves $driver $inst
+    }
+    return $leaves
+}
+
+# Order flops so that each leaf's mean clock arrival comes at most
+# tolerance (ps) after that of the leaf before it, at the arrivals given
+# (a dict of flop name to early clock arrival). Leaves are taken whole,
+# the latest first; among the leaves within tolerance of the latest left,
+# the nearest to the last flop comes next. Inside a leaf the flops follow
+# their own arrivals, latest first.
+proc scan_leaf_order {leaves arrivals tolerance x_start y_start} {
+    set entries {}
+    dict for {leaf flops} $leaves {
+        set sum 0.0
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            set sum [expr {$sum + [dict get $arrivals [$inst getName]]}]
+            lassign [inst_centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $flops]
+        set keyed [lmap inst $flops { list [dict get $arrivals [$inst getName]] [$inst getName] $inst }]
+        set inside [lmap entry [lsort -real -decreasing -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
+        lappend entries [list [expr {$sum / $count}] [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf $inside]
+    }
+    set left [lsort -real -decreasing -index 0 [lsort -index 3 $entries]]
+
+    set order {}
+    set x $x_start
+    set y $y_start
+    while {[llength $left]} {
+        set latest [lindex $left 0 0]
+        set best -1
+        set best_distance 0
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [lindex $left $index] arrival leaf_x leaf_y
+            if {$arrival < $latest - $tolerance} break
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set inside [lindex $left $best 4]
+        set left [lreplace $left $best $best]
+        lappend order {*}$inside
+        lassign [inst_centre [lindex $inside end]] x y
+    }
+    return $order
+}
+
+# Stitch an existing chain again in a new order: the scan inputs are
+# moved, and the cell that drives the output port takes the new last flop.
+# Buffers left driving nothing (repair's, on the old chain wires) are
+# removed. Returns the order as a list of names.
+proc scan_restitch {order in_port out_port} {
+    set block [ord::get_db_block]
+    set old_nets {}
+    foreach inst $order {
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set old_nets [$net getName] $net }
+        $iterm disconnect
+    }
+
+    set previous [[$block findBTerm $in_port] getNet]
+    if {$previous eq "NULL"} { flow_fail "$in_port drives no net" }
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set out_driver ""
+    foreach iterm [[[$block findBTerm $out_port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set out_driver [$iterm getInst] }
+    }
+    if {$out_driver eq "" || [$out_driver findITerm A] eq "NULL"} { flow_fail "$out_port is not driven by a buffer" }
+    set input [$out_driver findITerm A]
+    set net [$input getNet]
+    if {$net ne "NULL"} { dict set old_nets [$net getName] $net }
+    $input disconnect
+    $input connect $previous
+
+    # Dead buffers, back along each old chain wire
+    set removed 0
+    set destroyed {}
+    set pending [dict values $old_nets]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $destroyed $net]} continue
+        set loads 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+        if {$loads || [llength [$net getBTerms]]} continue
+        foreach driver $drivers {
+            if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            incr removed
+            if {$input_net ne "NULL"} { lappend pending $input_net }
+        }
+        if {![llength [$net getITerms]]} {
+            dict set destroyed $net 1
+            odb::dbNet_destroy $net
+        }
+    }
+    set ::scan_buffers_removed $removed
+    lmap inst $order { $inst getName }
+}

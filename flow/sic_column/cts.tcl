@@ -1,19 +1,30 @@
 # sic_column clock tree, repair against the built tree, detailed placement
-#   env: FLOW_INPUT (placed database), FLOW_OUTPUT, FLOW_REPORTS, FLOW_CORNERS (SS FF)
+#   env: FLOW_INPUT (placed database), FLOW_OUTPUT, FLOW_REPORTS, FLOW_CORNERS (SS FF), FLOW_CHAINS
 
 source flow/sic_column/setup.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 
-# SRAM clock pins off the register tree
-# The tree builder would put the SRAMs on a macro tree that arrives late at
-# the far end of the partition. They get a branch of their own below.
+# SRAM clock gates off the register tree
+# Each SRAM clock pin is driven by its own clock gate. The tree builder
+# would hang the gates on the register tree and the SRAMs behind them would
+# arrive late at the far end of the partition, so the gates' clock pins
+# are taken off here and get a branch of their own below.
 set sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match $kit(clock_gate) [[$gate getMaster] getName]]} {
+        flow_fail "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
     lappend sram_clock_pins $pin
-    $pin disconnect
+    lappend sram_gates $gate
+    [$gate findITerm CLK] disconnect
 }
 
 # Register tree
@@ -27,14 +38,17 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $tree_buffers -root_buf $tree
 # SRAM branch
 # From the clock pin straight up to the SRAM row: a root beside the pin, a
 # trunk at the top of the logic band, a leaf below each channel for each
-# SRAM and a driver beside each SRAM clock pin, in the row piece that the
-# floorplan left at the top of the channel. A leaf drives 87 um of wire up
-# the channel into the driver's 2.4 fF, not into the 25 fF of the SRAM
-# pin, which keeps the SRAM clock slew under 60 ps. The leaf nets are kept
-# to M4 and M5, since M3 has twice M5's resistance.
-# The branch is built of SLVT buffers, to stay ahead of the register tree's
-# six or seven levels: in LVT the extra driver put the SRAMs up to 24 ps
-# behind the flops' mean at the slow corner.
+# SRAM, and the SRAM's clock gate beside its clock pin, in the row piece
+# that the floorplan left at the top of the channel. A leaf drives 87 um of
+# wire up the channel into the gate's 2.4 fF, not into the 25 fF of the
+# SRAM pin, and the gate drives the pin over 2 um, which keeps the SRAM
+# clock slew under 60 ps. The leaf nets are kept to M4 and M5, since M3 has
+# twice M5's resistance.
+# The branch is built of SLVT cells, to stay ahead of the register tree's
+# six or seven levels. The gate is resized to ICGx5, whose clock input
+# takes no more than the ICGx1 that synthesis chose but whose output drives
+# the pin with an edge of about 40 ps at the typical corner; the DC sizes
+# drive harder but load the leaf with 6.4 fF.
 proc sram_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -50,7 +64,7 @@ proc sram_clock_buffer {name master input x y} {
 set sram_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_trunk_buffer BUFx24_ASAP7_75t_SL
 set sram_leaf_buffer BUFx6f_ASAP7_75t_SL
-set sram_driver_buffer BUFx12f_ASAP7_75t_SL
+set sram_gate_master ICGx5_ASAP7_75t_SL
 set clock_pin [[$block findBTerm core_clk] getBBox]
 set centre [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set sram_bottom [ord::dbu_to_microns [[[[lindex $sram_clock_pins 0] getInst] getBBox] yMin]]
@@ -80,16 +94,17 @@ set trunk [sram_clock_buffer sram_clock_trunk $sram_trunk_buffer $root $centre $
 # leaves M4, which has 1.7 times M6's resistance, and the far SRAMs were
 # clocked 10 ps earlier on the global routes.
 hold_net_layers M5-M6 [get_nets [$trunk getName]]
-set driver_width [[[ord::get_db] findMaster $sram_driver_buffer] getWidth]
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
+set driver_width [$gate_master getWidth]
 set leaf 0
-foreach pin $sram_clock_pins {
+foreach pin $sram_clock_pins gate $sram_gates {
     set box [[$pin getInst] getBBox]
     set facing_east [expr {[[$pin getInst] getOrient] eq "MY"}]
     set pin_edge [expr {$facing_east ? [$box xMax] : [$box xMin]}]
     set net [sram_clock_buffer sram_clock_leaf[incr leaf] $sram_leaf_buffer $trunk [ord::dbu_to_microns $pin_edge] $band_top]
     hold_net_layers M4-M5 [get_nets [$net getName]]
 
-    # Driver at the end of the row piece next to the pin
+    # Gate at the end of the row piece next to the pin
     set row ""
     foreach candidate $driver_rows {
         set piece [$candidate getBBox]
@@ -99,21 +114,75 @@ foreach pin $sram_clock_pins {
     if {$row eq ""} { flow_fail "no driver row beside [[$pin getInst] getName]" }
     set piece [$row getBBox]
     set x [expr {$facing_east ? [$piece xMin] : [$piece xMax] - $driver_width}]
-    set net [sram_clock_buffer sram_clock_pin$leaf $sram_driver_buffer $net [ord::dbu_to_microns $x] [ord::dbu_to_microns [$piece yMin]]]
-    set driver [$block findInst sram_clock_pin${leaf}_buffer]
-    $driver setOrient [$row getOrient]
-    $driver setPlacementStatus FIRM
-    $pin connect $net
+    $gate swapMaster $gate_master
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x [$piece yMin]
+    $gate setPlacementStatus FIRM
+    [$gate findITerm CLK] connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
 }
 detailed_placement
 check_placement -verbose
 
 # Constraints again, against the built tree
 # Port delays count from the registers' mean clock arrival, which exists
-# only once the tree is built.
+# only once the tree is built. The wires are estimated first: read before
+# them, the mean came some 16 ps early at the fast corner against clock
+# pins timed with wires, which made every input port look that much worse
+# for hold.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/sic_column.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan chains in clock order
+# Chains were stitched by place, so a hop often went from an early leaf to
+# a late one and needed hold buffers. They are stitched again, leaf by
+# leaf, so that each flop is clocked no later than the tolerance below
+# after the flop that feeds it. Leaves are split into a west and an east
+# chain by their centre. The shift clock of 100 MHz leaves the longer
+# hops between leaves ample setup time.
+source flow/lib/scan.tcl
+set scan_tolerance 4.0
+set arrivals {}
+set flops [scan_flops {}]
+foreach inst $flops {
+    dict set arrivals [$inst getName] [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min_rise]
+}
+set leaves [scan_clock_leaves $flops]
+set by_x {}
+dict for {leaf members} $leaves {
+    set sum 0
+    foreach inst $members { incr sum [lindex [inst_centre $inst] 0] }
+    lappend by_x [list [expr {$sum / [llength $members]}] $leaf]
+}
+set west {}
+set east {}
+set west_count 0
+foreach entry [lsort -integer -index 0 [lsort -index 1 $by_x]] {
+    set leaf [lindex $entry 1]
+    if {$west_count < [llength $flops] / 2} {
+        dict set west $leaf [dict get $leaves $leaf]
+        incr west_count [llength [dict get $leaves $leaf]]
+    } else {
+        dict set east $leaf [dict get $leaves $leaf]
+    }
+}
+set scan_pin [[$block findBTerm scan_in\[0\]] getBBox]
+set start_x [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2}]
+set start_y [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2}]
+set chains [open $::env(FLOW_CHAINS) w]
+set removed 0
+foreach chain {0 1} members [list $west $east] {
+    set order [scan_leaf_order $members $arrivals $scan_tolerance $start_x $start_y]
+    set names [scan_restitch $order scan_in\[$chain\] scan_out\[$chain\]]
+    incr removed $::scan_buffers_removed
+    puts $chains "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
+    foreach name $names { puts $chains "  $name" }
+}
+close $chains
+puts "scan chains in clock order: [dict size $west] and [dict size $east] leaves, $removed buffers removed"
 estimate_parasitics -placement
 
 # Tree as built
@@ -124,8 +193,11 @@ report_sram_clock $corners [file join $reports cts_sram_arrival.txt]
 # Repair
 # Setup only: on placement estimates the SRAM branch's long channel runs read
 # some 60 ps slower than once routed, which would pad thousands of SRAM
-# inputs for hold. Hold is repaired on the global routes.
+# inputs for hold. Hold is repaired on the global routes. Setup repair
+# still pads the worst hold misses (input ports with their minimum delay of
+# 0), so the hold cells are freed for it.
 repair_design
+unset_dont_use $kit(hold_cells)
 repair_timing -setup -skip_last_gasp
 detailed_placement
 global_connect

@@ -21,14 +21,19 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # Repair on the global routes
 # Setup at the slow corner, and hold at the fast one for the first time, with
 # a margin for what flat timing at the top finds worse than the partition
-# alone; the SRAMs' 50 ps of input hold is in their view. The routes of the
-# nets that change are updated at the end.
+# alone; the SRAMs' 50 ps of input hold is in their view. The constraints
+# are read again on the estimated wires, so that the port delays count from
+# the mean arrival over the same clock wires as the registers they reach.
+# The routes of the nets that change are updated at the end.
 set hold_margin 10
 estimate_parasitics -global_routing
+read_sdc constraints/sic_column.sdc
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $kit(hold_cells)
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -34,8 +34,32 @@ read_sdc constraints/sic_column.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+unset_dont_use $kit(hold_cells)
 repair_on_routes $hold_margin [list -ext_model_file $kit(rcx_rules)] \
     [concat $route_args [list -output_drc $drc_report]]
+
+# SRAM inputs, 8 ps more in hand
+# Sign-off's extraction reads each SRAM clock gate about 4 ps slower and
+# the write data about 3 ps faster than the flow's, so the SRAM inputs keep
+# 8 ps more than the other ends. An HB3 goes in front of each pin still
+# short of that; its wires are routed with the fill below.
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+set sram_hold_margin [expr {$hold_margin + 8}]
+set sram_hold_cell HB3xp67_ASAP7_75t_R
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $kit(sram)" *] -filter "direction == input"]
+set sram_short [lmap pin $sram_inputs { if {[get_property $pin slack_min] < $sram_hold_margin} { set pin } else continue }]
+global_route -start_incremental
+foreach pin $sram_short {
+    insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+}
+detailed_placement
+set congestion_report [file join $reports route_congestion.rpt]
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    flow_fail "global route overflow after the SRAM input pads, see $congestion_report"
+}
+puts "SRAM inputs padded for hold: [llength $sram_short]"
 
 # Fill
 # Every row is filled and the taps stay. The router then runs once more

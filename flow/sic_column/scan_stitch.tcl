@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Two chains, west and east of the scan pins
 # Each chain winds outward in columns of 10 um through the flops farther
 # from the pin edge and back through the nearer ones, so that it starts and
-# ends near the scan pins and its wires stay short.
+# ends near the scan pins and its wires stay short. This order serves
+# placement and repair only: the clock tree stage stitches the chains again
+# in clock order and writes the chain file that the scan test reads.
 set scan_exclude {}
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set flops [scan_flops $scan_exclude]
