@@ -28,7 +28,7 @@ INVERTERS = {"INV", "CKINVDC"}
 
 # Names the place-and-route tool gives to the cells it inserts
 TREE_NAME = re.compile(r"^(clkbuf_|clkload\d|sram_clock_)")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|sram_hold\w*)$")
 PORT_NAME = re.compile(r"^(input\d+|output\d+|port_\w+)$")
 SETUP_NAME = re.compile(r"^(rebuffer|split)\d+$")
 DRV_NAME = re.compile(r"^(load_slew|max_length|max_cap|wire|fanout)\d+$")

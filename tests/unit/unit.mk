@@ -5,9 +5,10 @@ UNIT_THREADS ?= 3
 UNIT_BENCHES := stage:sic_stage_tb:tests/unit/stage/files.f \
                 regs:sic_regs_tb:tests/unit/top/regs_files.f \
                 seq:sic_seq_tb:tests/unit/top/seq_files.f \
-                top:sic_top_unit_tb:tests/unit/top/top_files.f
+                top:sic_top_unit_tb:tests/unit/top/top_files.f \
+                sram:sic_sram_tb:tests/unit/sram/files.f
 
-.PHONY: unit unit-column
+.PHONY: unit unit-column unit-sram-fault
 
 # A bench passes when its last verdict line is BENCH PASS.
 unit: unit-column
@@ -23,3 +24,8 @@ unit: unit-column
 
 unit-column:
 	tests/unit/column/run.sh $(UNIT_THREADS)
+
+# The SRAM wrapper's bench on three broken copies of the wrapper, each of
+# which it must catch
+unit-sram-fault:
+	tests/unit/sram/fault.sh $(UNIT_DIR) $(UNIT_THREADS)
