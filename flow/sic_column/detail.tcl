@@ -24,6 +24,19 @@ foreach port [get_ports -filter "direction == input" *] {
     set_dont_touch $buffer
 }
 
+# An output that a register drives straight from its flop (cx_data, whose
+# register holds the complement) gets a buffer at its pin too, so that the
+# flop does not drive the wire and load outside the partition.
+foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || ![get_property [get_cells -of_objects $driver] is_sequential]} continue
+    set stem [regsub -all {\W} $name _]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name port_$stem -net_name port_$stem]
+    set_dont_touch $buffer
+}
+
 # Repair
 # scan_en and the chain wires are buffered here, with the rest of the
 # nets, since stitching comes after global placement.

@@ -3,11 +3,12 @@
 FORMAL_DIR := $(BUILD)/formal
 
 .PHONY: mutant-proof mutant-proof-fault reset-window-proof reset-window-proof-fault
+.PHONY: reciprocal-reset-proof reciprocal-reset-proof-fault stage-count-proof stage-count-proof-fault
 
-# Basis marker at the partitions (the equivalence of mutant 26), then the
-# reach check that keeps it from passing vacuously. A run passes only when
-# SymbiYosys ends in PASS.
-mutant-proof:
+# Basis marker at the partitions (the equivalence of the top's mutant 26), then
+# the reach check that keeps it from passing vacuously. A run passes only when
+# SymbiYosys ends in PASS. The proofs of the partition's mutants run first.
+mutant-proof: reciprocal-reset-proof stage-count-proof
 	mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/sos_marker_proof tests/formal/sos_marker.sby proof > $(FORMAL_DIR)/sos_marker_proof.log 2>&1; \
 	  status=$$?; tail -n 3 $(FORMAL_DIR)/sos_marker_proof.log; \
@@ -45,3 +46,55 @@ reset-window-proof-fault:
 	sby -f -d $(FORMAL_DIR)/reset_window_fault tests/formal/reset_window.sby fault > $(FORMAL_DIR)/reset_window_fault.log 2>&1; \
 	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/reset_window_fault.log; \
 	  test $$status = 2 && test -f $(FORMAL_DIR)/reset_window_fault/FAIL
+
+# The stage's reciprocal pipeline without its reset against the design, behind
+# the top's reset generation (the equivalence of the partition's mutant 96),
+# then its reach check.
+reciprocal-reset-proof:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/reciprocal_reset_proof tests/formal/reciprocal_reset.sby proof > $(FORMAL_DIR)/reciprocal_reset_proof.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/reciprocal_reset_proof.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/reciprocal_reset_proof/PASS
+	sby -f -d $(FORMAL_DIR)/reciprocal_reset_reach tests/formal/reciprocal_reset.sby reach > $(FORMAL_DIR)/reciprocal_reset_reach.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/reciprocal_reset_reach.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/reciprocal_reset_reach/PASS
+
+# With core resets of 4 cycles after the first the same check must end in FAIL.
+reciprocal-reset-proof-fault:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/reciprocal_reset_fault tests/formal/reciprocal_reset.sby fault > $(FORMAL_DIR)/reciprocal_reset_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/reciprocal_reset_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/reciprocal_reset_fault/FAIL
+
+# The stage against its copy with the element counter running while idle (the
+# equivalence of the partition's mutant 19), then its reach check. The copy is
+# written from the patch, which must apply to the current stage.
+STAGE_MUTANT_DIR := $(FORMAL_DIR)/stage_mutant_rtl
+
+stage-count-proof:
+	rm -rf $(STAGE_MUTANT_DIR)
+	mkdir -p $(STAGE_MUTANT_DIR)
+	cp rtl/sic_stage.v $(STAGE_MUTANT_DIR)/
+	patch -s $(STAGE_MUTANT_DIR)/sic_stage.v tests/formal/stage_read_count.patch
+	MUTANT_RTL=$(abspath $(STAGE_MUTANT_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/stage_count_proof tests/formal/stage_read_count.sby proof > $(FORMAL_DIR)/stage_count_proof.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/stage_count_proof.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/stage_count_proof/PASS
+	MUTANT_RTL=$(abspath $(STAGE_MUTANT_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/stage_count_reach tests/formal/stage_read_count.sby reach > $(FORMAL_DIR)/stage_count_reach.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/stage_count_reach.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/stage_count_reach/PASS
+
+# A copy whose counter also keeps its idle count when a half starts must end in FAIL.
+STAGE_FAULT_DIR := $(FORMAL_DIR)/stage_fault_rtl
+
+stage-count-proof-fault:
+	rm -rf $(STAGE_FAULT_DIR)
+	mkdir -p $(STAGE_FAULT_DIR)
+	cp rtl/sic_stage.v $(STAGE_FAULT_DIR)/
+	patch -s $(STAGE_FAULT_DIR)/sic_stage.v tests/formal/stage_read_count.patch
+	patch -s $(STAGE_FAULT_DIR)/sic_stage.v tests/formal/stage_read_count_fault.patch
+	FAULT_RTL=$(abspath $(STAGE_FAULT_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/stage_count_fault tests/formal/stage_read_count.sby fault > $(FORMAL_DIR)/stage_count_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/stage_count_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/stage_count_fault/FAIL
