@@ -202,7 +202,19 @@ module sic_top_unit_tb;
         check(dut.u_regs.power[32*c +: 32] == 32'(column_power[c] >> 12), $sformatf("POWER%0d %h, expected %h", c, dut.u_regs.power[32*c +: 32], column_power[c] >> 12));
       end
     end
-    check(received == 3 * 64 && sent.size() == 0, $sformatf("%0d beats came out", received));
+    // A long symbol at full scale takes each column's sum past 2^39, so the
+    // top bits of POWER are driven too
+    ahb_write(12'h008, 32'd40);
+    repeat (100) @(negedge core_clk);
+    send_symbol(40, 1'b1);
+    repeat (100) @(negedge core_clk);
+    check(dut.u_regs.symbols == 4, $sformatf("SYMBOLS %0d", dut.u_regs.symbols));
+    for (int c = 0; c < 8; c++) begin
+      check(column_power[c] >= 64'h80_0000_0000, $sformatf("column %0d sum %h stays under 2^39", c, column_power[c]));
+      check(dut.u_regs.power[32*c +: 32] == 32'(column_power[c] >> 12), $sformatf("POWER%0d %h, expected %h", c, dut.u_regs.power[32*c +: 32], column_power[c] >> 12));
+    end
+
+    check(received == 3 * 64 + 640 && sent.size() == 0, $sformatf("%0d beats came out", received));
     check(dut.u_regs.error_flags == 8'd0, $sformatf("ERROR %h", dut.u_regs.error_flags));
     $display("FIGURE latency_cycles %0d", latency_seen);
 
@@ -221,7 +233,7 @@ module sic_top_unit_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
