@@ -83,7 +83,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS,MORE SETTINGS)
 define top_stage
-$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES)))
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) $(5) \

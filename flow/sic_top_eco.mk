@@ -39,7 +39,7 @@ $(TOP_BUILD)/8_final.spef: $(TOP_BUILD)/8_final.odb ;
 
 ECO_STAGE_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(ECO_SDC) \
 	TOP_REPORTS=$(ECO_REPORTS) TOP_COLUMN_LEF=$(TOP_ABSTRACT) STAGE_CLOCK_TREE=1
-ECO_COMMON := flow/sic_top/setup.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/top_paths.tcl \
+ECO_COMMON := flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/top_paths.tcl \
 	flow/lib/top_regions.tcl flow/sic_top_eco/eco.tcl constraints/sic_top.sdc $(ECO_SDC)
 
 # Timing of a routed top in one mode

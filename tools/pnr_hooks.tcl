@@ -20,3 +20,10 @@ proc repair_on_routes {hold_margin extract_args route_args} {
     repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
         -extract_args $extract_args -route_args $route_args
 }
+
+# Noise cures of the repair
+# The repair's own crosstalk cure sharpens the edges of every net among and
+# over hardened blocks; no limit of the SDC or Liberty asks for it.
+proc skip_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}

@@ -31,6 +31,115 @@ set_propagated_clock [all_clocks]
 keep_regions_to_registers
 detailed_placement
 
+# Scan chains in clock-leaf order
+# Placement stitched the chains by location before the tree existed, so
+# that neighbours in a chain often hang on different leaf buffers, and at
+# the fast corner the skew between leaves made most scan links need hold
+# padding. Each chain is stitched again leaf by leaf: the leaves follow the
+# old order of their first flops, and the flops of one leaf keep theirs.
+# Buffers that served only a scan link go with it. The chain list is
+# written anew in the new order.
+proc leaf_order {order} {
+    set leaves [dict create]
+    foreach inst $order {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    concat {*}[dict values $leaves]
+}
+
+# A chain's flops in their stitched order, followed from its scan input
+# through buffers and inverter pairs to the gate at its scan output. The
+# database is read, not the chain list, which this stage rewrites and a
+# rerun would find changed.
+proc chain_order {chain} {
+    set block [ord::get_db_block]
+    set gate [$block findInst scan_out_gate_$chain]
+    set nets [list [[$block findBTerm scan_in\[$chain\]] getNet]]
+    set order {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {$inst eq $gate} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend order $inst
+                lappend nets [[$inst findITerm QN] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $order
+}
+
+proc restitch_chain {chain length} {
+    set block [ord::get_db_block]
+    set order [chain_order $chain]
+    if {[llength [lsort -unique $order]] != $length} {
+        flow_fail "chain $chain: [llength $order] flops followed from its scan input, $length stitched"
+    }
+    set previous [[[lindex $order 0] findITerm SI] getNet]
+    set tail [[[lindex $order end] findITerm QN] getNet]
+    set gate [$block findInst scan_out_gate_$chain]
+    set order [leaf_order $order]
+    if {[string match *_sync.stage1* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Repair may have swapped the gate's inputs: the one on the old tail moves.
+    foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] eq $tail} {
+            $pin disconnect
+            $pin connect $previous
+        }
+    }
+    return $order
+}
+
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+set lengths [dict create]
+set channel [open $::env(TOP_CHAINS)]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^chain (\d+) \S+ \S+ (\d+)} $line -> chain length]} { dict set lengths $chain $length }
+}
+close $channel
+set channel [open $::env(TOP_CHAINS) w]
+dict for {chain length} $lengths {
+    set order [restitch_chain $chain $length]
+    puts $channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+    foreach inst $order { puts $channel "  [$inst getName]" }
+}
+close $channel
+puts "cts: chains stitched in leaf order, [remove_idle_buffers] idle buffers removed"
+keep_regions_to_registers
+detailed_placement
+
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -46,7 +155,7 @@ stage_summary $reports/5_cts_before_repair.txt
 # setup repair leaves out its last steps, which would move clock cells and
 # spend the skew that the scan links depend on.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 keep_regions_to_registers
 detailed_placement
 check_placement -verbose

@@ -17,8 +17,17 @@ set setup_margin 20
 read_spef [file rootname $::env(STAGE_INPUT_DB)].spef
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Inputs and slews after repair
+# Setup repair takes out a buffer that does not pay, also one that stood
+# alone at an input (ahb_hwdata[17] lost its own), and may size a cell up
+# beyond what its driver can turn within the slew limit. An input without
+# a buffer gets one again (outputs would all get a second), and the slews
+# are repaired on the extracted wires.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_design
 keep_regions_to_registers
 detailed_placement
 global_route -end_incremental

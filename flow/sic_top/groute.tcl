@@ -34,7 +34,7 @@ stage_summary $reports/6_groute_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 keep_regions_to_registers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_final.rpt

@@ -112,6 +112,7 @@ puts "place: scan chains of [llength $core_order] and [llength $hclk_order] flop
 # Port buffers
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+puts "place: [hold_long_nets $long_net_span] long nets held to M4 and M5"
 
 # Electrical repair and setup timing
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_KIT)
 source [file join [file dirname $::env(FLOW_KIT)] checks.tcl]
+source tools/pnr_hooks.tcl
 set_thread_count $::env(TOOL_THREADS)
 
 # Corners
@@ -46,13 +47,35 @@ relax_scan_paths
 
 # Wire values
 # Clock nets are estimated with M5's values, where they are routed, not
-# with the platform's clock average.
+# with the platform's clock average. Signal nets are estimated with the
+# mean of M4 and M6 across the spine and of M5 and M7 along it (16 ohm/um),
+# the layers of the spine's long wires. With the platform's signal average
+# (32 ohm/um) placement repeated wires that global routing then found to
+# need fewer repeaters.
 source $kit(rc_script)
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+
+# Repair answers the SDC's and Liberty's limits only, not the router's own
+# crosstalk cure, which buffered 7,311 spine nets at global route.
+skip_noise_cures
 
 # Scan flops may be resized; synthesis kept them out only until the swap.
 set_dont_use $kit(dont_use)
 unset_dont_use SDF*
+
+# Hold repair with the kit's delay cells
+# The kit's bar on *xp* sizes also keeps out the hold cells HB1xp67 to
+# HB4xp67, which give up to 65 ps at the slow corner in one cell, where
+# BUFx2 gives 26. They are freed for hold repair alone, so that setup
+# repair never picks a slow cell.
+set hold_cells [lmap size {1 2 3 4} { string cat HB ${size}xp67_ASAP7_75t_* }]
+proc repair_hold_with_delay_cells {margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
+}
 
 # Routing layers
 # The top routes up to M7. A netlist has no tracks before the floorplan,
@@ -63,4 +86,42 @@ unset_dont_use SDF*
 proc top_routing_layers {} {
     set_routing_layers -signal M2-M7 -clock M6-M7
 }
-if {[info exists ::env(STAGE_INPUT_DB)]} { top_routing_layers }
+
+# Long nets of the spine
+# A placed signal net whose pins span more than 300 um is held to M4 and M5
+# so that it never drops to M2 or M3, which have twice their resistance;
+# the repeaters that repair puts on it inherit the layers. Clock nets and
+# distribution nets of more than 16 pins (scan enable, resets) are left
+# free, since their trees would carry the layers down to every leaf pin.
+# M6 and M7 are left to the router and the clock trunks: long nets held
+# there from 100 um on turned the trunks aside and spread the registers'
+# arrivals by 100 ps, and from 400 um on they left detailed routing with
+# 128,028 markers.
+proc hold_long_nets {span} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $span]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+        if {$pins < 2 || $pins > 16} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= $reach} continue
+        set free 0
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getMTerm]
+            if {![[$iterm getInst] isPlaced] || [$pin getSigType] eq "CLOCK" || [$pin getName] in {CLK core_clk}} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} { lappend nets $net }
+    }
+    if {[llength $nets]} { hold_net_layers M4-M5 [lmap net $nets { sta::find_net [$net getName] }] }
+    return [llength $nets]
+}
+set long_net_span 300
+if {[info exists ::env(STAGE_INPUT_DB)]} {
+    top_routing_layers
+    hold_long_nets $long_net_span
+}
