@@ -217,3 +217,116 @@ Findings from the design work
        held to M6 and M7.
      - Run ``top-route-4``: 15.6 ps of spread on the final routes, setup
        +59.8 ps.
+
+SRAM clock gating
+-----------------
+
+Release 1.1 gates the clock of each SRAM with the register that decides its
+access, which changes the partition's clock structure. The change was
+reviewed before layout against the requirements and the specification,
+looking for faults at reset, at a clear, in scan shift and at the first
+access after an idle stretch, and for what the layout and sign-off make of
+it. The rows below are its findings, including the areas where none was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The layout's clock tree stage took every SRAM clock pin off its net
+       and hung it on the SRAM branch straight from ``core_clk``. With the
+       gate in the RTL, that bypasses the gate: the SRAMs run ungated, the
+       twelve gates drive nothing, and the routed netlist no longer equals
+       the RTL. CI stops before the tree and would not see it.
+     - blocker
+     - The tree stage finds the gate that drives each SRAM clock pin (and
+       stops if there is none), takes the gate's clock pin off the register
+       tree and ends the SRAM branch there.
+     - ``make column-equiv-routed`` and sign-off ``rtl`` and ``equiv`` (both
+       failed on the 12 SRAM clock pins of a routed build with the old tree
+       stage); sign-off power on ``column-route-4h``, 53.85 mW.
+   * - G2
+     - The wrapper's gate is an ICGx1 in LVT. Driving the 25 fF SRAM pin, it
+       gives about 140 ps of slew at the typical corner and clocks the SRAMs
+       75 to 88 ps after the flops at the slow corner, which costs hold
+       buffers on up to 1,656 SRAM inputs. Put ahead of the old BUFx12f
+       driver, it adds 14 to 28 ps and the SRAMs are no longer early.
+     - serious
+     - The tree stage resizes each gate to ICGx5 in SLVT and places it where
+       the driver stood, in the row piece beside the SRAM clock pin. The
+       driver is gone.
+     - ``make column-sram-clock``, which fails on a copy with ICGx1 LVT gates
+       (151 ps); ``column-route-4h``: 31.8 ps at the SRAM pins, SRAMs 14.6 to
+       26.3 ps ahead of the flops' mean at the slow corner.
+   * - G3
+     - First access after an idle stretch, glitches: the enable and the
+       SRAM's ``ce_in`` come from the same port register, decided a cycle
+       ahead, and the gate's latch is open while the clock is low, so the
+       gate passes exactly the edges at which ``ce_in`` is 1.
+     - none found
+     - None needed.
+     - Unit bench ``sram`` (``make unit``): 100,000 cycles of random
+       accesses, idle stretches and test-mode windows against an SRAM
+       clocked on every edge, edges and read data compared in every cycle;
+       ``make unit-sram-fault`` catches three broken wrappers.
+   * - G4
+     - Reset, power-up, clear and forwarding: the port registers reset to
+       idle, so the gates are closed until the sweep's first write; the
+       sweep writes through the same registers; forwarding reads only slot
+       registers; ``rd_out`` is read only in the cycle after an access, so
+       its value between accesses does not matter.
+     - none found
+     - None needed.
+     - ``test=core_reset``, ``test=both_resets``, ``test=config``, the
+       four-state run ``make xcheck`` and sign-off ``gatesim`` (random starts
+       and all ones) on the final netlist.
+   * - G5
+     - Setup and hold of the gate's enable, with the gate's clock early.
+     - none found
+     - None needed.
+     - Sign-off slack, gating checks: +391.7 ps setup and +108.5 ps hold on
+       ``column-route-4d``.
+   * - G6
+     - Scan: ``test_mode`` opens every gate in shift and capture, so the
+       SRAMs are clocked on every cycle, as before the change. The twelve
+       enable pins cannot be tested by scan, as the SRAMs' ``ce_in`` could
+       not be before.
+     - note
+     - None. No ATPG is run on the block.
+     - ``make column-scan-sim``; ``test=downlink`` (a core reset with
+       ``test_mode`` set); sign-off crossings and slack in mode ``shift``.
+   * - G7
+     - The power saving is an estimate until sign-off measures the gated
+       layout: about 31.7 mW of SRAM clock-pin energy, of which about 2%
+       stays.
+     - note
+     - Power goal of 60 mW a partition in the locked limits.
+     - Sign-off power on ``column-route-4h``: 53.85 mW, macros 38.37 mW;
+       static drop 0.402%.
+   * - G8
+     - Equivalence, mutants and coverage of the new instance.
+     - none found
+     - None needed.
+     - Sign-off ``equiv``, ``rtl``, ``coverage`` and ``mutants`` (the
+       partition's draw keeps the survivors of release 1.0; the two mutants
+       that now land on the gates are caught).
+   * - G9
+     - The specification described the ungated SRAMs, the old drivers and
+       the cell table of release 1.0.
+     - serious
+     - Specification sections Coefficient banks, Clock gates, Clock tree,
+       Scan and Sizes rewritten for the gated SRAMs.
+     - This review.
+   * - G10
+     - The own SRAM clock check read only the SRAM pins, not the gates' clock
+       pins, where a slow edge from the leaf would start.
+     - note
+     - ``make column-sram-clock`` holds each gate's clock pin to 60 ps too.
+     - Seen to fail on a copy with the leaf buffers swapped to BUFx2 (11
+       gate clock pins over 60 ps).

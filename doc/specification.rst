@@ -230,6 +230,17 @@ registers, because the SRAMs stand up to about 230 um from cbank. The read
 data (218 ps after the SRAM clock) goes straight into its slot in the next
 cycle, through one AND for the clear.
 
+Each SRAM is clocked only on the edges that access it. Its wrapper holds a
+clock gate whose enable is the slot's port enable register, the same register
+that drives the SRAM's ``ce_in``. The gate's latch is open while the clock is
+low, so an access decided at edge c opens the gate for edge c + 1 and for no
+other. Between accesses the SRAM sees no edge and ``rd_out`` holds, which
+nothing reads, since a slot loads ``rd_out`` only in the cycle after its read.
+An SRAM holds every other pair, so it is clocked on about 2 of every 96
+cycles in a symbol (one read and at most one write), plus the sweep's writes.
+That takes the SRAMs' clock-pin energy, 31.7 mW a partition when every edge
+reached them, to well under a milliwatt.
+
 ==============  ======================================================
 cycle           read of slot (b, h)
 ==============  ======================================================
@@ -311,8 +322,8 @@ set of estimates is in the queue one cycle before its beat. The beats of one
 column and half are at least 8T cycles apart, so update never has two beats
 of one pair in flight.
 
-Clock gate
-~~~~~~~~~~
+Clock gates
+~~~~~~~~~~~
 
 The whole update unit (residual copy, scaling, update pipeline and blend
 state) is behind one clock gate whose enable is: adaptation enabled in the
@@ -321,6 +332,12 @@ pipeline busy. Its registers therefore see their reset, and the pipeline
 drains before the gate closes. The gate's test enable is ``test_mode``.
 The blend state of a receive symbol starts at zero at its ``rx_sos``, by a flag
 for each antenna and tap that the first update clears.
+
+The twelve SRAM gates (Coefficient banks) have ``test_mode`` as their test
+enable too. In reset the port registers are cleared, so the gates stay closed
+until the clear sweep's first write, and in test mode every gate is open and
+the SRAMs are clocked on every cycle, as the scan flops that drive their
+inputs shift.
 
 Top
 ---
@@ -486,36 +503,46 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters at the centre of the south edge and drives two trees. The
-register tree reaches the 8,394 flops, directly or behind the 417 clock
-gates, and is built with a skew limit of 30 ps on M5's wire values. The
-twelve SRAM clock pins are taken off it before it is built, because they sit
-at the top of the SRAMs' pin edges, 165 um from the clock pin, and the tree
-builder would clock them last. They get a branch of their own, four levels
-of SLVT buffers against the register tree's six or seven: a root buffer
-beside the clock pin, a trunk buffer at the top of the logic band, one leaf
-buffer below each channel for each SRAM, and a driver beside each SRAM clock
-pin. The drivers stand in a short row piece that the floorplan keeps at the
-top of each channel, with a tap of its own. A leaf thus drives its 87 um of
-wire up the channel into a 2.4 fF buffer input, not into the 25 fF SRAM pin,
-and the SRAM clock pins are held to 60 ps of slew at the typical corner, the
-limit that sign-off sets for register clock pins (``make column-sram-clock``
-checks it on the routed partition). The leaves are kept to M4 and M5, since
-M3 has twice M5's resistance, and the trunk to M5 and M6.
+register tree reaches the flops, directly or behind the clock gates that
+synthesis infers, and is built with a skew limit of 30 ps on M5's wire
+values. The twelve SRAMs are clocked through their own gates (Coefficient
+banks), whose clock pins are taken off the register tree before it is
+built, because the SRAMs sit at the top of their pin edges, 165 um from the
+clock pin, and the tree builder would clock them last. The gates get a
+branch of their own, three levels of SLVT buffers against the register
+tree's six or seven: a root buffer beside the clock pin, a trunk buffer at
+the top of the logic band and one leaf buffer below each channel for each
+SRAM. Each gate is resized to an SLVT ICGx5 and stands in a short row piece
+that the floorplan keeps at the top of each channel, with a tap of its own,
+2 um from its SRAM's clock pin. A leaf thus drives its 87 um of wire up the
+channel into the gate's clock input, about the load of a small buffer, and
+the gate drives the 25 fF SRAM pin. The larger DC sizes of the gate would
+drive harder, but load the leaf with 6.4 fF and slow the edge at their own
+clock pin. The SRAM clock pins and the gates' clock pins are held to 60 ps of
+slew at the typical corner, the limit that sign-off sets for register clock
+pins (``make column-sram-clock`` checks both on the routed partition). The
+leaves are kept to M4 and M5, since M3 has twice M5's resistance, and the
+trunk to M5 and M6.
 
 With the SRAMs clocked ahead of the flops, their 50 ps of input hold costs
 few buffers, and the read cycle gains the same time. The figures are those of
-run ``column-route-3``, on the extracted wires of the routed partition:
+run ``column-route-5``, on the extracted wires of the routed partition:
 
 ===============================================  ===========  ===========  ==========
 quantity                                         slow         typical      fast
 ===============================================  ===========  ===========  ==========
-flops' mean clock arrival                        187 ps       139 ps       113 ps
-SRAM clock arrival, against the flops' mean      -41 to -28   -25 to -13   -16 to -4
+flops' mean clock arrival                        203 ps       150 ps       120 ps
+SRAM clock arrival, against the flops' mean      -42 to -25   -25 to -9    -16 to 0
                                                  ps           ps           ps
-SRAM clock slew                                  23 to 24 ps  17 to 18 ps  14 to 15 ps
-register tree skew, as built                     16 ps
-worst hold slack at an SRAM input                                          +28 ps
+SRAM clock slew                                  45 to 46 ps  31 to 32 ps  24 ps
+gate clock pin slew                              41 to 49 ps  35 to 43 ps  up to 41 ps
 ===============================================  ===========  ===========  ==========
+
+In release 1.0 an SLVT BUFx12f drove each SRAM pin from the same row piece,
+and the SRAMs stood 28 to 41 ps ahead of the flops' mean at the slow corner
+with 17 to 18 ps of slew at the typical one. The gate is slower than that
+buffer, so the SRAMs are up to 7 ps less early, and at the fast corner the
+latest one is level with the mean.
 
 Setup is repaired after the tree, and hold from the global routes on, at the
 fast corner with 10 ps in hand, since flat timing at the top can read a
@@ -531,9 +558,30 @@ Every flop is swapped to its scan twin after the floorplan and stitched after
 global placement into two ``core_clk`` chains: chain 0 takes the west half of
 the flops and chain 1 the east half. Each chain winds outward through 10 um
 columns of the flops farther from the pin edge and back through the nearer
-ones, so it starts and ends near the scan pins. The stitching step writes the
-chain order to ``scan_chains.txt`` in the build folder. The partition has no reset
+ones, so it starts and ends near the scan pins. That order is what placement
+and the first repair see, and the stitching step writes it to
+``scan_chains_placed.txt`` in the build folder. The partition has no reset
 synchronizer, so no flop is left out.
+
+Once the clock tree is built, the chains are stitched again in clock order,
+because a hop from a flop on an early clock leaf to one on a late leaf needs
+hold buffers: a direct QN-to-SI hop has only 10 to 13 ps of hold slack at the
+fast corner. The flops are grouped by the cell that drives their clock pin,
+and the leaves are split west and east by their centre. Each chain takes
+whole leaves, the latest first, and among the leaves within 4 ps of the
+latest one left it takes the nearest. A hop thus never goes to a leaf clocked
+much later than its own. The shift clock of 100 MHz leaves the longer hops
+between leaves ample setup time. The tree stage writes this order to
+``scan_chains.txt``, which the scan shift simulation reads. In release 1.0
+the chains kept their placement order, and 1,759 of the partition's 2,360
+hold buffer chains ended at a scan input; in run ``column-route-4h`` 31 do.
+
+Hold repair pads only the ends under its 10 ps margin, with the kit's delay
+cells HB3xp67 and HB4xp67 (28 and 35 ps at the fast corner) next to the
+buffers. HB1 and HB2 stay barred, since repair chained them by the handful.
+Sign-off's extraction reads the SRAM write-data pins a few picoseconds
+worse than the flow, so the route stage puts an HB3 in front of any SRAM
+input with less than 18 ps of hold slack.
 
 Synthesis leaves the test enable of the clock gates it infers tied low. The
 scan swap finds every clock gate by its cell and ties that pin to
@@ -699,7 +747,38 @@ throughput          24,480 cycles a symbol      at most 24,492 from first
                                                 beat
 utilization         52% in the partition        (cells + macros) / core
 channels            at most 12 um               between partitions
+power               60 mW a partition, 520 mW   goals from release 1.1, below
+                    the block
+placed cells        35,500 a partition, 34,000  goals from release 1.1, below
+                    the top's own
 ==================  ==========================  ================================
+
+
+Power and placed cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds both levels to a power goal and a placed-cell goal, set
+against the figures of release 1.0 (run ``signoff-2``, typical corner, the
+workload's activity).
+
+The partition used 85.66 mW: 69.31 mW in the macros, 4.17 mW of clock,
+5.54 mW in registers and 6.64 mW of logic. The macros' share is the 3 mW
+that each SRAM is budgeted at, 36 mW for twelve, plus the energy that the
+SRAM's Liberty gives its clock pin, 1.345 pJ an edge on both edges whether
+or not the SRAM is accessed. At 983.04 MHz that is 12 x 2 x 1.345 pJ x
+983.04 MHz = 31.7 mW. An SRAM holds every other pair, so it sees one read
+and at most one write in 96 cycles, about 2%, and a clock that reaches it
+only on those edges leaves about 0.7 mW of the 31.7. The partition then
+comes to about 54 mW, and the goal of 60 mW leaves 5 mW for the gates themselves, the
+clear sweep's accesses and workload spread. The block's goal of 520 mW is
+eight partitions at 60 mW and 40 mW for the top's own cells, which used
+34.8 mW.
+
+The partition had 38,025 placed cells and the top 41,132. The goals of
+35,500 and 34,000 ask for 2,525 and 7,132 fewer. In the partition that is
+about three quarters of its 3,368 hold buffers, which the scan chains need
+mostly because neighbouring flops sit on different clock leaves. At the top
+the 17,041 repair buffers and 5,585 polarity inverters give room for it.
 
 Partition budgets
 -----------------
@@ -783,6 +862,30 @@ The hold multiplexers are removed by clock gating in synthesis (registers
 that share an enable of at least 16 bits get one gate), which took the
 partition from 41,228 to 31,652 cells in a trial run with 416 gates, for 3%
 less area. The counts of the built design are in the README's table.
+
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+The kit's flip-flops, and the scan flops that replace them, have only an
+inverted output (QN). Synthesis keeps every register of the RTL under its own
+name and storing its own value, because sign-off's RTL check and the
+equivalence job pair registers one to one. A register whose reader needs the
+true value then gets an inverter on its output, a polarity inverter. Where
+such an inverter would only restore a value that the next register stores
+unchanged, or that a pin carries out, the RTL stores the complement in every
+second stage. For example, the downlink's second stage holds ``~stage1`` and
+drives ``dl_out`` through its inverted output, so neither stage needs an
+inverter. The same holds for the tone beats from the port registers through
+the sequencer and both broadcast stages, the broadcast's configuration
+copies, the monitor's latched powers, both levels' cancelled-tone output
+registers and the tag, divisor and quotient of the reciprocal's pipeline.
+Every such register keeps its name, and since the complement is written in
+the RTL, both checks still pair it with itself. In release 1.0 there were
+1,418 polarity inverters in the partition and 5,585 at the top.
+
+A register that now drives an output pin from its flop, such as the
+partition's ``out_data``, gets a port buffer from the layout flow, since
+sign-off wants a buffer between every switching port and its logic.
 
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
