@@ -693,6 +693,70 @@ The downlink's stages stand a little outward of the thirds. Each port segment
 keeps only 60% of the period after its 40% budget, while the middle segment
 has the whole period. Of the 1,102 um, 331 um then fall to each port segment.
 
+Long nets of the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spine carries the buses that cross the top from one end to the other.
+The broadcast's shared stage drives eight column registers over about
+850 um, each downlink stage drives the next over about 330 to 440 um, and
+the merge brings every column's cancelled beat back to the west edge. We
+plan these wires on the upper horizontal layers, where the spine has most of
+its tracks: M4 and M6 run east and west, M5 and M7 north and south. The
+extraction rules give them these values per micron:
+
+=====  ===========  ============
+layer  r (ohm/um)   c (fF/um)
+=====  ===========  ============
+M4     20.3         0.189
+M5     19.3         0.172
+M6     11.9         0.176
+M7     12.5         0.147
+=====  ===========  ============
+
+The router shares M6 between these buses and the clock trunks, which are held
+to M6 and M7. Placement therefore estimates every signal wire with the mean
+of M4 and M6 across the spine and of M5 and M7 along it (r = 16 ohm/um,
+c = 0.18 fF/um). This is half the resistance of the kit's signal average
+(32 ohm/um), with which placement repeated wires that global routing then
+found to need fewer repeaters: in the trials of ``top-route-5`` the lower
+value ended global route with about 2,200 fewer repair cells. A net whose
+pins still span more than 300 um after placement (25 nets, since
+timing-driven placement has buffered most long wires by then) is held to M4
+and M5, so that it never drops to M2 or M3 (36 to 46 ohm/um).
+
+The repeater is BUFx4 (LVT). At the slow corner it drives with about
+1.15 kOhm, has 0.53 fF of input capacitance and 35 ps of delay at no load.
+For a repeated line the delay per micron is least at the spacing
+
+    L = sqrt((t0 + R Cin) / (0.38 r c)) = sqrt(35.9 ps / (0.38 x 16 x 0.18 fs/um^2)) = 180 um,
+
+where each segment takes about 110 ps (0.62 ps/um). In the spine the global
+routes see about 1.5 times this capacitance, because every wire has
+neighbours and turns, so the spacing there is nearer 150 um (0.8 ps/um). A
+kit buffer's input (0.5 to 1.2 fF) is small against a segment's 30 fF, so
+the spacing hardly depends on the repeater's size, and a larger buffer only
+buys delay. BUFx4 keeps the 850 um broadcast wire within about 550 to 700 ps,
+which leaves 130 ps or more of the 1,017 ps period after the register's
+clock-to-output (about 75 ps), the scan flop's setup time (up to 80 ps) and
+the 30 ps of uncertainty. Repair sizes up only where a path is short of
+that. The placement's wire length limit of 200 um is this spacing, rounded
+up.
+
+A broadcast net thus needs five or six repeaters along its trunk, and a short
+stub to each pair of column registers that face each other across the spine.
+A downlink segment needs two. In ``top-route-5`` each broadcast net carries
+9 repair cells on average (against 14.6 in ``top-route-4``): the repeaters
+are often inverter pairs, and some stubs are buffered on their own. The
+routed nets of 150 to 400 um lie 28% on M6, 25% on M7, 24% on M4 and 18% on
+M5, and those of 50 to 150 um 38% on M6, 36% on M4 and 21% on M2.
+
+Two stronger plans were tried and dropped in the trials of
+``top-route-5``. Holding every net longer than 100 um to M4 to M7 filled M6 and
+turned the clock trunks aside, which spread the registers' clock arrivals by
+100 ps at global route. Holding only the nets longer than 400 um to M6 and M7
+left 1.1% of the die over what detailed routing can fill, and detailed
+routing stopped with 128,028 markers.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -890,29 +954,30 @@ sign-off wants a buffer between every switching port and its logic.
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
 
-The built block has 345,332 placed cells, 1.49 times the planned 232,000:
-eight partitions of 38,025 and 41,132 cells of the top's own. The table below
+The built block has 311,706 placed cells, 1.34 times the planned 232,000:
+eight partitions of 34,873 and 32,722 cells of the top's own. The table below
 splits them by what each cell does, as read from the final layouts of the
-clean-checkout sign-off run ``signoff-2`` (the partition's routed DEF and
-netlist of ``column-route-3``, the top's final DEF and netlist of
-``top-route-4``). ``make cell-breakdown`` runs ``scripts/cell_breakdown.py``
+clean-checkout sign-off run ``signoff-3`` (the partition's routed DEF and
+netlist of ``column-route-5``, the top's final DEF and netlist of
+``top-route-6``). ``make cell-breakdown`` runs ``scripts/cell_breakdown.py``
 on both levels and writes one CSV a level to ``build/reports/``. The block
-column is eight partitions plus the top.
+column is eight partitions plus the top, and the last column gives the block
+in release 1.0 (``signoff-2``).
 
-================================  ==========  =====  ==========  =====  ===========  =====
-kind                              sic_column  share  sic_top     share  block        share
-================================  ==========  =====  ==========  =====  ===========  =====
-registers                         8,394       22.1%  7,201       17.5%  74,353       21.5%
-clock gates                       417         1.1%   78          0.2%   3,414        1.0%
-clock tree                        305         0.8%   313         0.8%   2,753        0.8%
-hold buffers                      3,368       8.9%   3,185       7.7%   30,129       8.7%
-port buffers                      90          0.2%   718         1.7%   1,438        0.4%
-setup repair buffers              2,605       6.9%   7,835       19.0%  28,675       8.3%
-slew and length repair buffers    85          0.2%   9,206       22.4%  9,886        2.9%
-polarity inverters                1,418       3.7%   5,585       13.6%  16,929       4.9%
-functional logic                  21,343      56.1%  7,011       17.0%  177,755      51.5%
-placed cells                      38,025      100%   41,132      100%   345,332      100%
-================================  ==========  =====  ==========  =====  ===========  =====
+================================  ==========  ======  ==========  ======  ===========  ======  ===========
+kind                              sic_column  share   sic_top     share   block        share   release 1.0
+================================  ==========  ======  ==========  ======  ===========  ======  ===========
+registers                         8,394       24.1%   7,201       22.0%   74,353       23.9%   74,353
+clock gates                       429         1.2%    110         0.3%    3,542        1.1%    3,414
+clock tree                        269         0.8%    265         0.8%    2,417        0.8%    2,753
+hold buffers                      597         1.7%    2,846       8.7%    7,622        2.4%    30,129
+port buffers                      199         0.6%    1,022       3.1%    2,614        0.8%    1,438
+setup repair buffers              2,560       7.3%    11,662      35.6%   32,142       10.3%   28,675
+slew and length repair buffers    75          0.2%    2,003       6.1%    2,603        0.8%    9,886
+polarity inverters                1,103       3.2%    891         2.7%    9,715        3.1%    16,929
+functional logic                  21,247      60.9%   6,722       20.5%   176,698      56.7%   177,755
+placed cells                      34,873      100%    32,722      100%    311,706      100%    345,332
+================================  ==========  ======  ==========  ======  ===========  ======  ===========
 
 The total is the figure ``placed_cells`` of sign-off's placement check, to
 the cell, at both levels. Like sign-off, the table leaves out tap cells,
@@ -940,7 +1005,8 @@ found by the names it gives them, and checked on the netlist:
   registers and gates. The tree found this way is exactly the set of cells
   named by the tree builder and the partition's SRAM branch, and it reaches
   the clock pins of all 12 SRAMs and all eight partitions.
-* Hold buffers are named ``hold*`` by hold repair. Port buffers are named
+* Hold buffers are named ``hold*`` by hold repair, and ``sram_hold*`` at
+  the partition's SRAM inputs. Port buffers are named
   ``input*`` and ``output*`` at the top and ``port_*`` in the partition, and
   each must touch a port net, directly or through buffers that a later repair
   put in between. A hold buffer on a pin counts as a hold buffer.
@@ -958,11 +1024,14 @@ The script fails on a missing file, a line it cannot parse, a DEF cut short,
 a cell that is in only one of the DEF and the netlist, or rows that do not
 add up to the placed cells.
 
-For area recovery, note where the two levels differ. The partition is mostly
-functional logic and registers, and its largest inserted share is the
-5,137 hold buffers (13%), 41,096 over the block. The top's own cells are
-40% repair buffers, which drive the long wires of the spine, and another 11%
-are hold buffers.
+For area recovery, note where the two levels differ. The partition is
+mostly functional logic and registers, and its largest inserted share is now
+the 2,560 setup repair buffers (7.3%). Its hold buffers fell from 3,368
+(8.9%) in release 1.0 to 597 (1.7%), and over the block from 30,129 to
+7,622, once the scan chains followed the clock leaves (Scan). The top's own
+cells are 42% repair buffers, which drive the long wires of the spine
+(Long nets of the spine), and another 8.7% are hold buffers, most of them at
+the merge registers that take the partitions' outputs.
 
 ECO revision
 ------------
