@@ -233,3 +233,39 @@ Not checked
   inside the top (``u_merge.stream_data`` to ``u_mon.square``). We did not
   look into why.
 - The top's own sign-off and its scan shift test were not run.
+
+column-route-5: the same scripts on the RTL with the complement pipelines
+-------------------------------------------------------------------------
+
+``column-route-5`` is the partition built by the scripts above on the RTL of
+``02ee101``, whose ``out_data`` and reciprocal stages hold the complement
+(``runs/rtl-freeze.rst``). Sign-off's electrical check then failed on 94
+``cx_data`` pins, which a flop's inverted output now drove with no buffer
+between::
+
+    fail port_buffers: 94 ports meet logic with no buffer or pad between: cx_data[0], ...
+
+The placement stage now gives such an output a port buffer, as it does an
+input that meets logic. The sign-off groups placement, electrical, slack,
+clocks, power and ir then passed on the routed partition (``signoff run
+signoff/sic_column.toml --only ... --out`` a folder of its own):
+
+=============================================  ==============  ==============
+figure                                         column-route-4h column-route-5
+=============================================  ==============  ==============
+placed cells                                   35,370          34,873
+hold buffers                                   703             597
+polarity inverters                             1,117           1,103
+power                                          53.85 mW        54.12 mW
+setup, slow corner, sign-off                   +46.0 ps        +43.6 ps
+hold, fast corner, sign-off                    +9.3 ps         +8.3 ps
+static drop                                    0.402%          0.365%
+utilization, own script, routed DEF            52.17%          52.20%
+=============================================  ==============  ==============
+
+The top built on this partition's views (``top-route-6``) read hold 1.7 ps
+at the fast corner and 3.1 ps at the slow one in flat timing, on the same
+path inside every partition (``u_stage.square_lower_i`` to
+``u_stage.power``, across two clock leaves). Both are positive, but thinner
+than release 1.0's 8.8 ps, because hold repair now pads only the ends under
+its 10 ps margin.

@@ -57,3 +57,7 @@ eco-route-2,967f7eb,sic_top,routed,59.8,0,12.0,0,0,5517.5,41132,88,"ECO stage in
 release-1.0,967f7eb,sic_column,release,53.1,0,12.4,0,0,6488.2,38025,52.63,"signoff run --release in the clean checkout of signoff-2: SIGNOFF PASS, 29 checks, record 18 of 18 within tolerance"
 release-1.0,967f7eb,sic_top,release,70.6,0,12.1,0,0,5517.5,41132,,"signoff run --release: SIGNOFF PASS, 30 checks, levels and record 19 of 19 pass"
 release-1.0,967f7eb,sic_top,release-eco,70.6,0,12.1,0,0,5517.5,41132,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 4 of 4 (disturbed share 0.00%), record 20 of 20"
+column-route-4h,0b60e5a,sic_column,routed,46.0,0,9.3,0,0,,35370,52.17,"SRAM clock gates in the SRAM branch (ICGx5 SLVT), chains re-stitched in clock order, HB3/HB4, SRAM input pads; sign-off subsets: 53.85 mW, drop 0.402%, SRAM clock slew 31.8 ps TT; hold buffers 695+8"
+top-route-5,0b60e5a,sic_top,final,63.9,0,11.7,0,0,,32637,,"crosstalk cure off, spine wire estimate, long nets on M4-M5, HB hold cells, chains 16/17 in clock order; on the release 1.0 partition views; sign-off slack/electrical/clocks PASS; top's own 33.5 mW"
+column-route-5,8e0c55b,sic_column,routed,43.6,0,8.3,0,0,,34873,52.20,"scripts of column-route-4h on the complement-pipeline RTL, cx_data port buffers; sign-off subsets PASS: 54.12 mW, drop 0.365%; hold buffers 597"
+top-route-6,1be1207,sic_top,final,43.3,0,12.0,0,0,,32722,,"scripts of top-route-5 on column-route-5; sign-off slack/electrical/clocks/placement PASS; flat timing slow +33.8/+3.1, fast +253.8/+1.7 ps"
