@@ -20,7 +20,12 @@ when only their dates do.
 
 Every tool call takes its thread count from `TOOL_THREADS` (4 unless set), so
 that runs repeat exactly. Give it on make's command line, and run at most
-three such makes side by side on a 15-core machine.
+three such makes side by side on a 15-core machine, each in a checkout and
+build folder of its own. Two makes in one build folder race on the stamps:
+one may read a stamp half written by the other and rebuild a level from its
+floorplan, with whatever thread count it was given. The stamps hold the
+inputs' content, not the thread count, so after such a mix-up delete
+`build/*/stamps/` and rebuild with the pinned count.
 
 ## Sign-off from a clean checkout
 
@@ -47,6 +52,11 @@ detail. Between layouts, `signoff run CONFIG --only slack,electrical --out
 build/signoff/NAME-try` gives the timing in a few minutes; give every `--only`
 run an `--out` of its own, since a run empties its folder first. Run one
 whole sign-off at a time.
+
+The ECO revision moves the base's `dl_out` pins by a file,
+`eco/dl_out_pins.csv`, made from the base's final DEF. Whenever the base's
+pins move (a new top netlist can move them), its pins stage stops on the
+mismatch: run `make eco-pin-order` and commit the new file.
 
 ## Records
 
