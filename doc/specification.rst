@@ -432,21 +432,23 @@ sums the synthesized standard cells, adds what the scan swap will add to each
 flop, and allows 7% more for the taps, buffers and resizing that placement
 brings. With the twelve SRAMs that area is 52% of the core, and the core is cut
 at 1.6:1. Synthesis turns every register enable of 16 bits or more into an
-``ICGx2`` clock gate (416 of them), which takes the partition from 41,207 to
-31,652 cells. The figures are those of run ``column-place-3``:
+``ICGx2`` clock gate (416 of them), which took the partition from 41,207 to
+31,652 cells in run ``column-place-3``. The figures below are those of run
+``column-route-5``, on the netlist of release 1.1:
 
 =============================  ============  ======================================
 quantity                       value         rule
 =============================  ============  ======================================
-standard cells, synthesized    5,215 um2     measured
+standard cells, synthesized    5,198 um2     measured
 scan swap                      612 um2       each DFFHQN becomes its SDFH twin
 placement allowance            7%            taps and repair, from ``column-place-0``
-planned cells                  6,235 um2
+planned cells                  6,216 um2
 SRAMs                          16,854 um2    12 x 16.72 x 84 um
-core at 52%                    44,402 um2    (cells + SRAMs) / 0.52
+core at 52%                    44,366 um2    (cells + SRAMs) / 0.52
 height                         168.480 um    rounded up to 2.16 um steps
-width                          263.952 um    rounded up to 0.432 um steps
-placed utilization             51.6%         measured on the placed DEF
+width                          263.520 um    rounded up to 0.432 um steps
+placed utilization             51.8%         measured on the placed DEF
+routed utilization             52.2%         measured on the routed DEF
 =============================  ============  ======================================
 
 Die and core are the same rectangle. The height steps of 2.16 um keep both the
@@ -458,14 +460,18 @@ At RTL freeze the outline became a limit of its own, the die area goal. The
 frozen design has 6,655 um2 of standard cells and twelve SRAMs of
 1,404.5 um2, so at 52% utilization the partition may take
 (6,655 + 16,854) / 0.52 = 45,210 um2. The outline above is
-263.952 x 168.480 um = 44,471 um2, 1.6% inside the goal.
+263.520 x 168.480 um = 44,398 um2, 1.8% inside the goal. In release 1.0 it
+was one step wider, 263.952 um (44,471 um2). The registers that hold the
+complement (Register polarity) took 17 um2 of inverters out of the
+synthesized netlist, and the width came down one 0.432 um step with it. The
+utilization stayed at 52%, so the outline was not derived again by hand.
 
 SRAM row
 ~~~~~~~~
 
 The twelve SRAMs stand in name order along the north edge, in six pairs. In
 each pair the first is placed MY and the second R0, so their pin edges face
-each other across a channel of (263.952 - 12 x 16.72) / 6 = 10.55 um, and the
+each other across a channel of (263.520 - 12 x 16.72) / 6 = 10.48 um, and the
 backs of neighbouring pairs touch. The first and last SRAMs are flush with the
 west and east edges. The channels carry the SRAMs' pin wires on M4 and the
 vertical wires on M3 and M5, and M5 and M6 also run over the SRAMs. A channel is
@@ -597,8 +603,10 @@ it. Its die area goal follows from the partition's goal: a partition of
 45,210 um2 at 1.6:1 is 268.96 x 168.09 um, and two rows of four such
 partitions with 12 um channels, a 40 um spine and the edge margins below
 need about 1,126 x 386 um, so the top may take at most 435,000 um2. The top
-as built is 1,102.032 x 387.180 um = 426,685 um2. The numbers below are
-those of run ``top-route-4``, on the abstract of the routed partition.
+as built is 1,101.600 x 387.180 um = 426,518 um2. The numbers below are
+those of run ``top-route-6``, on the abstract of the routed partition. In
+release 1.0 the partition was 0.432 um wider, the channels 10.8 um and the
+die 1,102.032 um wide (426,685 um2).
 
 Every partition x position is a multiple of 1.728 um, the least common
 multiple of the vertical routing pitches (36, 48 and 64 nm on M3, M5 and M7)
@@ -608,16 +616,16 @@ step they also lie on the top's. Heights are whole rows of 0.27 um.
 ==================  =============================================  ===========
 quantity            rule                                           value (um)
 ==================  =============================================  ===========
-partition           from its abstract                              263.952 x
+partition           from its abstract                              263.520 x
                                                                    168.480
 column pitch        largest multiple of 1.728 up to the partition  274.752
                     width plus 12
-channel             pitch less the partition width                 10.800
+channel             pitch less the partition width                 11.232
 east, west margin   7 um on the 1.728 um step                      6.912
 north, south        5 um in whole rows                             5.130
 margin
 spine               40 um in whole rows                            39.960
-die width           two margins, three pitches and one partition   1102.032
+die width           two margins, three pitches and one partition   1101.600
 die height          two margins, two partitions and the spine      387.180
 ==================  =============================================  ===========
 
@@ -633,7 +641,7 @@ and the global route has no overflow with every layer at its full capacity.
 The margins keep the partitions clear of the die's edge, where the pins and
 the mesh's outer straps are.
 
-Standard cells go into the spine only: the row pieces in the 10.8 um
+Standard cells go into the spine only: the row pieces in the 11.2 um
 channels are too narrow for a well tap and are dropped. The north row of
 partitions is placed R0 and the south row MX, which puts every partition's
 pin edge on the spine. ``u_column0`` to ``u_column3`` stand west to east in
@@ -1074,7 +1082,8 @@ Downlink pins
 
 The 256 ``dl_out`` pins move 40 um north on the east edge, into the band
 that the base floorplan keeps free above them (see the top's pin table under
-Top outline). Each pin keeps its layer (146 on M4, 110 on M6), its shape
+Top outline). Each pin keeps its layer (145 on M4 and 111 on M6 in release
+1.1, 146 and 110 in release 1.0), its shape
 and its place in the order along the edge. The M6 pins move exactly 40 um,
 625 tracks of 64 nm. The M4 pins move 39.984 um, the nearest whole number of
 48 nm tracks, which keeps every pin on its own layer's tracks and does not
