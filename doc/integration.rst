@@ -163,15 +163,19 @@ Power and IR drop
 -----------------
 
 Power is that of the testbench's full-rate workload at the typical corner,
-with every SRAM counted at 3 mW. The ECO revision reads the same (720 mW,
-1.84%), since it changes no cell. The top's figure holds all eight partitions,
-each at the power of the partition's own run.
+with every SRAM counted at 3 mW. The ECO revision reads the same
+(466.7 mW), since it changes no cell. The top's figure holds all eight
+partitions, each at the power of the partition's own run. Release 1.1 clocks
+each SRAM only on the cycles that access it, which took a partition from
+85.7 mW to 54.1 mW. The SRAMs are clocked on most cycles only during the
+clear sweep (about 256 cycles after a reset or a clear) and in test mode,
+where every gate is open.
 
 ==============  ======================================  ====================
 level           power                                   run
 ==============  ======================================  ====================
-``sic_column``  85.7 mW per copy, 36 mW of it SRAMs     ``signoff-2``
-``sic_top``     720 mW in all, partitions included      ``signoff-2``
+``sic_column``  54.1 mW per copy, 38.4 mW of it SRAMs   ``signoff-3``
+``sic_top``     466.7 mW in all, partitions included    ``signoff-3``
 ==============  ======================================  ====================
 
 The static drop of 3% per rail is shared between the levels, since their
@@ -182,8 +186,8 @@ its supply pins.
 ==============  ==========  ==========  ====================
 level           allocation  measured    run
 ==============  ==========  ==========  ====================
-``sic_top``     2%          1.84%       ``signoff-2``
-``sic_column``  1%          0.67%       ``signoff-2``
+``sic_top``     2%          1.16%       ``signoff-3``
+``sic_column``  1%          0.36%       ``signoff-3``
 ==============  ==========  ==========  ====================
 
 The figures hold for ideal supplies at the bumps. Drop in the bumps, the

@@ -250,18 +250,18 @@ input that meets logic. The sign-off groups placement, electrical, slack,
 clocks, power and ir then passed on the routed partition (``signoff run
 signoff/sic_column.toml --only ... --out`` a folder of its own):
 
-=============================================  ==============  ==============
-figure                                         column-route-4h column-route-5
-=============================================  ==============  ==============
-placed cells                                   35,370          34,873
-hold buffers                                   703             597
-polarity inverters                             1,117           1,103
-power                                          53.85 mW        54.12 mW
-setup, slow corner, sign-off                   +46.0 ps        +43.6 ps
-hold, fast corner, sign-off                    +9.3 ps         +8.3 ps
-static drop                                    0.402%          0.365%
-utilization, own script, routed DEF            52.17%          52.20%
-=============================================  ==============  ==============
+===================================  ===============  ==============
+figure                               column-route-4h  column-route-5
+===================================  ===============  ==============
+placed cells                         35,370           34,873
+hold buffers                         703              597
+polarity inverters                   1,117            1,103
+power                                53.85 mW         54.12 mW
+setup, slow corner, sign-off         +46.0 ps         +43.6 ps
+hold, fast corner, sign-off          +9.3 ps          +8.3 ps
+static drop                          0.402%           0.365%
+utilization, own script, routed DEF  52.17%           52.20%
+===================================  ===============  ==============
 
 The top built on this partition's views (``top-route-6``) read hold 1.7 ps
 at the fast corner and 3.1 ps at the slow one in flat timing, on the same

@@ -61,3 +61,6 @@ column-route-4h,0b60e5a,sic_column,routed,46.0,0,9.3,0,0,,35370,52.17,"SRAM cloc
 top-route-5,0b60e5a,sic_top,final,63.9,0,11.7,0,0,,32637,,"crosstalk cure off, spine wire estimate, long nets on M4-M5, HB hold cells, chains 16/17 in clock order; on the release 1.0 partition views; sign-off slack/electrical/clocks PASS; top's own 33.5 mW"
 column-route-5,8e0c55b,sic_column,routed,43.6,0,8.3,0,0,,34873,52.20,"scripts of column-route-4h on the complement-pipeline RTL, cx_data port buffers; sign-off subsets PASS: 54.12 mW, drop 0.365%; hold buffers 597"
 top-route-6,1be1207,sic_top,final,43.3,0,12.0,0,0,,32722,,"scripts of top-route-5 on column-route-5; sign-off slack/electrical/clocks/placement PASS; flat timing slow +33.8/+3.1, fast +253.8/+1.7 ps"
+signoff-3,fedbf0b,sic_column,signoff,43.6,0,8.3,0,0,6257.8,34873,52.20,"make signoff from a clean checkout, --record: SIGNOFF PASS, 28 checks, goals 3 of 3 (54.12 mW, 34,873 placed cells, die 44,398 um2); drop 0.36%; own checks PASS; DEF byte-identical to column-route-5"
+signoff-3,fedbf0b,sic_top,signoff,43.3,0,12.0,0,0,5007.2,32722,,"same make signoff: SIGNOFF PASS, 29 checks, goals 5 of 5 (block 466.69 mW, top's own 32,722 placed cells); drop 1.16%; flat timing slow +33.8/+3.1, fast +253.8/+1.7 ps; DEF byte-identical to top-route-6"
+signoff-3-eco,fedbf0b,sic_top,signoff,43.3,0,12.0,0,0,5007.2,32722,,"ECO revision in the same make signoff, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 260 nets rerouted; clock tree unchanged), goals 6 of 6; eco-share and eco-equiv PASS"
