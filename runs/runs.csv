@@ -64,3 +64,6 @@ top-route-6,1be1207,sic_top,final,43.3,0,12.0,0,0,,32722,,"scripts of top-route-
 signoff-3,fedbf0b,sic_column,signoff,43.6,0,8.3,0,0,6257.8,34873,52.20,"make signoff from a clean checkout, --record: SIGNOFF PASS, 28 checks, goals 3 of 3 (54.12 mW, 34,873 placed cells, die 44,398 um2); drop 0.36%; own checks PASS; DEF byte-identical to column-route-5"
 signoff-3,fedbf0b,sic_top,signoff,43.3,0,12.0,0,0,5007.2,32722,,"same make signoff: SIGNOFF PASS, 29 checks, goals 5 of 5 (block 466.69 mW, top's own 32,722 placed cells); drop 1.16%; flat timing slow +33.8/+3.1, fast +253.8/+1.7 ps; DEF byte-identical to top-route-6"
 signoff-3-eco,fedbf0b,sic_top,signoff,43.3,0,12.0,0,0,5007.2,32722,,"ECO revision in the same make signoff, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 260 nets rerouted; clock tree unchanged), goals 6 of 6; eco-share and eco-equiv PASS"
+release-1.1,fedbf0b,sic_column,release,43.6,0,8.3,0,0,6257.8,34873,52.20,"signoff run --release in the clean checkout of signoff-3: SIGNOFF PASS, 29 checks, goals 3 of 3, record 18 of 18 within tolerance"
+release-1.1,fedbf0b,sic_top,release,43.3,0,12.0,0,0,5007.2,32722,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass"
+release-1.1,fedbf0b,sic_top,release-eco,43.3,0,12.0,0,0,5007.2,32722,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20"
