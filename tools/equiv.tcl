@@ -36,6 +36,27 @@ foreach port $opt(-remove_ports) {
     regsub "\\(\[ \t\n\]*$port\[ \t\n\]*,\[ \t\n\]*" $head "(" head
     set text $head[string range $text [expr {$head_end + 1}] end]
 }
+# Registers that a metal-only ECO built on spare flops take the names that
+# synthesis gave them in the patched RTL's netlist, so that the hints pair
+# them. Each line of the file: the netlist's instance, the RTL register.
+if {[info exists opt(-rename)] && $opt(-rename) ne ""} {
+    set channel [open [file join [file dirname $opt(-stages)] $opt(-top).v]]
+    set mapped [read $channel]
+    close $channel
+    set channel [open $opt(-rename)]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] != 2} continue
+        lassign $line instance register
+        set prefix "\\\\[string map {[ \\[ ] \\] . \\.} $register]\\$"
+        if {![regexp "($prefix\\S+) " $mapped -> name]} { puts stderr "equiv.tcl: no register $register in the reference netlist"; exit 4 }
+        set replacement "\\1[string map {\\ \\\\ & \\&} $name]  ("
+        if {[regsub -all "(\[ \t\])$instance \\(" $text $replacement text] != 1} {
+            puts stderr "equiv.tcl: instance $instance is not in the netlist exactly once"
+            exit 4
+        }
+    }
+    close $channel
+}
 set channel [open [file join $inputs net.v] w]
 puts -nonewline $channel $text
 close $channel

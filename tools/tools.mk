@@ -33,13 +33,14 @@ $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 2>&1 || { grep -h "^\[ERROR\|^Err
 endef
 
 # Equivalence of a netlist to its RTL
-# $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT[,CLOCKS])
+# $(call prove_equal,TOP,RTL FILES,NETLIST,STAGES,FOLDER,KIT SCRIPT[,CLOCKS[,RENAME FILE]])
 # Scan outputs come off both sides; scan_en and test_mode are held at 0.
-# CLOCKS defaults to core_clk.
+# CLOCKS defaults to core_clk. RENAME lists spare flops that took registers
+# of the RTL, as instance and register.
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_WALL_S ?= 1800
 define prove_equal
-tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) $(if $(7),-clocks "$(7)") \
+tclsh $(EQUIV_SCRIPT) -top $(1) -rtl "$(2)" -netlist $(3) -stages $(4) -folder $(5) -kit $(6) $(if $(7),-clocks "$(7)") $(if $(8),-rename $(8)) \
   -threads $(TOOL_THREADS) -wall $(EQUIV_WALL_S) -ref_tool "$(SYNTH)" -tool "$(EQUIV)"
 endef
 
