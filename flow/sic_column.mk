@@ -71,7 +71,7 @@ $(COLUMN)/2_scan.odb: $(COLUMN)/stamps/scan.sha
 
 # Global placement
 $(COLUMN)/stamps/place.sha: $(COLUMN)/2_scan.odb FORCE
-	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/place.tcl)
+	$(call content_stamp,$< $(COLUMN_SESSION) flow/lib/spares.tcl $(COLUMN_FLOW)/place.tcl)
 
 $(COLUMN)/3_place.odb: $(COLUMN)/stamps/place.sha
 	$(call column_stage,place,$(COLUMN)/2_scan.odb,$(COLUMN)/3_place)

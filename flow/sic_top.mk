@@ -93,7 +93,7 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/sic_top/floorplan.tcl,,$(TOP_NETLIST) $(TOP_ABSTRACT)))
 $(eval $(call top_stage,3_pdn,flow/sic_top/pdn.tcl,$(TOP_BUILD)/2_floorplan.odb))
-$(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb))
+$(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb,flow/lib/spares.tcl))
 $(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow/sic_top/clock_report.tcl))
 $(eval $(call top_stage,6_groute,flow/sic_top/groute.tcl,$(TOP_BUILD)/5_cts.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb,,STAGE_CLOCK_TREE=1))

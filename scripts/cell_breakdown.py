@@ -17,6 +17,7 @@ CATEGORIES = [
     ("drv_buffer", "slew and length repair buffers"),
     ("polarity_inverter", "polarity inverters"),
     ("logic", "functional logic"),
+    ("spare", "spare cells"),
 ]
 
 KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(?:L|R|SL)$")
@@ -32,6 +33,7 @@ HOLD_NAME = re.compile(r"^(hold\d+|sram_hold\w*)$")
 PORT_NAME = re.compile(r"^(input\d+|output\d+|port_\w+)$")
 SETUP_NAME = re.compile(r"^(rebuffer|split)\d+$")
 DRV_NAME = re.compile(r"^(load_slew|max_length|max_cap|wire|fanout)\d+$")
+SPARE_NAME = re.compile(r"^spare_")
 
 
 class Fault(Exception):
@@ -278,7 +280,7 @@ def classify(components, netlist):
         master, pins = netlist.instances[name]
         if master != components[name]:
             raise Fault(f"{name} is {components[name]} in the DEF and {master} in the netlist")
-        if name in cells and not OUTPUT_PINS & set(pins):
+        if name in cells and not SPARE_NAME.match(name) and not OUTPUT_PINS & set(pins):
             raise Fault(f"{name} ({master}) has no output pin that this script knows")
 
     # Drivers and loads
@@ -361,8 +363,8 @@ def classify(components, netlist):
             net = single_input(driver[0])[0]
         return False
 
-    # A port buffer touches a port net, directly or through buffers that
-    # later repairs put between them
+    # A port buffer touches a port net, directly or through the buffers and
+    # inverters that later repairs put between them
     def at_port(name):
         start, end = single_input(name)
         net, seen = start, set()
@@ -371,7 +373,7 @@ def classify(components, netlist):
             if net in netlist.ports:
                 return True
             driver = drivers.get(net)
-            if driver is None or kinds[driver[0]] not in BUFFERS:
+            if driver is None or (kinds[driver[0]] not in BUFFERS and kinds[driver[0]] not in INVERTERS):
                 break
             net = single_input(driver[0])[0]
         queue, seen = deque([end]), set()
@@ -382,14 +384,17 @@ def classify(components, netlist):
             seen.add(net)
             if net in netlist.ports:
                 return True
-            queue.extend(single_input(load)[1] for load, pin in loads[net] if kinds[load] in BUFFERS)
+            queue.extend(single_input(load)[1] for load, pin in loads[net]
+                         if kinds[load] in BUFFERS or kinds[load] in INVERTERS)
         return False
 
     category = {}
     notes = []
     for name, kind in kinds.items():
         buffer_like = kind in BUFFERS or kind in INVERTERS
-        if REGISTER.match(kind):
+        if SPARE_NAME.match(name):
+            category[name] = "spare"
+        elif REGISTER.match(kind):
             category[name] = "register"
         elif kind == "ICG":
             category[name] = "clock_gate"

@@ -190,6 +190,25 @@ report_clock_skew > [file join $reports cts_skew.txt]
 report_clock_latency > [file join $reports cts_latency.txt]
 report_sram_clock $corners [file join $reports cts_sram_arrival.txt]
 
+# Buffers of the repairs before the tree
+# They were sized for ideal clocks. Setup repair below took out more or
+# fewer of them by the path it met first, and the fanout trees of
+# u_cbank.port_sweep alone changed by some 90 buffers from one build to the
+# next, so they are removed here and built again against the tree. The list
+# must not be empty, since remove_buffers without names strips every
+# buffer, the clock tree too.
+set placed_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(rebuffer|split|load_slew|max_length|max_cap|wire|fanout)[0-9]+$} $name]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend placed_buffers $name
+    }
+}
+if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
+puts "placement repair buffers removed: [llength $placed_buffers]"
+estimate_parasitics -placement
+
 # Repair
 # Setup only: on placement estimates the SRAM branch's long channel runs read
 # some 60 ps slower than once routed, which would pad thousands of SRAM

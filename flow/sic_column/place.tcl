@@ -12,6 +12,16 @@ set placement_seed 1
 set routing_target 0.7
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed \
     -routability_target_rc_metric $routing_target
+
+# Spares beside each unit, fixed before legalization and the clock tree
+source flow/lib/spares.tcl
+set spares {}
+foreach {group unit} {stage u_stage apply u_apply update u_update cbank u_cbank} {
+    lassign [spare_unit_centre [list $unit.]] x y
+    dict set spares $group [spare_group $group core_clk $x $y]
+}
+global_connect
+spare_report [file join $::env(FLOW_REPORTS) spares.txt] $spares
 estimate_parasitics -placement
 
 check_macros {R0 MY}

@@ -31,6 +31,57 @@ set_propagated_clock [all_clocks]
 keep_regions_to_registers
 detailed_placement
 
+# Partition clock pins against the top's registers
+# The tree builder places a partition's clock pin as if its latest register
+# (the view's max_clock_tree_path) were its only sink, but the partition's
+# registers are clocked near the middle of the view's range. Left so, the
+# partitions were clocked 15 to 30 ps before the merge registers that take
+# their outputs, and hold repair padded those paths. Each partition pin that
+# is early against the top's mean at the fast corner, where hold is
+# repaired, is given clock buffers in front of it until it is not.
+set column_delay_buffer BUFx4_ASAP7_75t_L
+set column_early_limit 6
+set column_delay_buffers_max 3
+
+proc top_register_mean {corner} {
+    set block [ord::get_db_block]
+    set times {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend times [pin_clock_arrival [get_full_name $pin] core_clk $corner]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc column_offset {column insertion mean} {
+    expr {[pin_clock_arrival $column/core_clk core_clk fast] + $insertion - $mean}
+}
+
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set columns [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+set slew [get_property [get_pins [lindex $columns 0]/core_clk] slew_max_rise]
+set insertion [tcl::mathop::+ {*}[view_insertion $::env(TOP_COLUMN_LIB_FAST) core_clk $slew]]
+set insertion [expr {$insertion / 2}]
+set mean [top_register_mean fast]
+foreach column $columns {
+    set before [column_offset $column $insertion $mean]
+    set offset $before
+    set added 0
+    while {$offset < -$column_early_limit && $added < $column_delay_buffers_max} {
+        insert_buffer -buffer_cell $column_delay_buffer -load_pins [get_pins $column/core_clk] \
+            -buffer_name clkbuf_column_delay -net_name clknet_column_delay
+        estimate_parasitics -placement
+        set offset [column_offset $column $insertion $mean]
+        incr added
+    }
+    puts [format "cts: %s clock %+.1f ps from the top's mean at the fast corner, %d buffers added, now %+.1f ps" \
+        $column $before $added $offset]
+}
+keep_regions_to_registers
+detailed_placement
+
 # Scan chains in clock-leaf order
 # Placement stitched the chains by location before the tree existed, so
 # that neighbours in a chain often hang on different leaf buffers, and at
@@ -148,6 +199,25 @@ estimate_parasitics -placement
 set reports $::env(TOP_REPORTS)
 report_clock_arrivals $reports/5_cts_clock.txt
 stage_summary $reports/5_cts_before_repair.txt
+
+# Buffers of the repairs before the tree
+# They were sized for ideal clocks, and setup repair below kept or took out
+# a share of them that swung by thousands of cells between like builds once
+# the spares were in. They go, and the repair builds the spine's repeaters
+# again against the tree. An empty list must not reach remove_buffers, which
+# would strip every buffer, the tree too.
+set placed_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(rebuffer|split|load_slew|max_length|max_cap|wire|fanout)[0-9]+$} $name]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend placed_buffers $name
+    }
+}
+if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
+puts "placement repair buffers removed: [llength $placed_buffers]"
+estimate_parasitics -placement
+repair_design
 
 # Repair
 # Setup is worst at the slow corner and hold at the fast one; the scan

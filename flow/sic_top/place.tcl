@@ -24,6 +24,24 @@ set_opt_config -close_reachable 1
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
 
+# Spares beside each unit and at the spine's quarter points, fixed before
+# legalization, the scan chains and the clock trees
+source [file join [file dirname $::env(FLOW_KIT)] spares.tcl]
+set spares {}
+foreach {group unit clock} {regs u_regs hclk seq u_seq core_clk bcast u_bcast core_clk merge u_merge core_clk mon u_mon core_clk} {
+    lassign [spare_unit_centre [list $unit.]] x y
+    dict set spares $group [spare_group $group $clock $x $y]
+}
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+set spine_y [expr {([tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]) / 2}]
+set core [$block getCoreArea]
+foreach {group quarter} {spine_w 0.25 spine_e 0.75} {
+    set x [expr {round([$core xMin] + $quarter * ([$core xMax] - [$core xMin]))}]
+    dict set spares $group [spare_group $group core_clk $x $spine_y]
+}
+global_connect
+spare_report [file join $::env(TOP_REPORTS) spares.txt] $spares
+
 # Scan chains by location
 # Chain 16 takes the core_clk flops in a loop from its pins at the south
 # centre: west along the spine's lower half, back along the upper half, on
