@@ -2,9 +2,9 @@
 #
 # make test          reference model checks, the testbench on the RTL, proofs
 # make ci            what CI runs
-# make signoff       both levels and the ECO revision to GDS, sign-off and own checks
+# make signoff       both levels and both ECO revisions to GDS, sign-off and own checks
 # make release       the release bars on every sign-off configuration
-# make handoff       views of both revisions for chip integration
+# make handoff       views of the three revisions for chip integration
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -17,27 +17,29 @@ BUILD ?= build
 -include flow/sic_top.mk
 -include flow/sic_top_eco.mk
 -include flow/sic_top_eco_checks.mk
+-include flow/sic_top_eco2_rtl.mk
+-include flow/sic_top_eco2.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include tests/formal/formal.mk
 
-.PHONY: test ci signoff signoff-column signoff-top signoff-eco own-checks own-checks-base own-checks-eco release
+.PHONY: test ci signoff signoff-column signoff-top signoff-eco signoff-eco2 own-checks own-checks-base own-checks-eco own-checks-eco2 release
 
-test: model-test unit bench mutant-proof reset-window-proof
+test: model-test unit bench eco2-bench mutant-proof reset-window-proof
 
 ci:
 	.ci/run
 
-# Sign-off: both levels and the ECO revision to GDS, then the sign-off
+# Sign-off: both levels and both ECO revisions to GDS, then the sign-off
 # command on each (the partition first, since the top reads its run) and
 # the project's own checks. Each report lands in build/signoff/NAME/.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco
+SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco sic_top_eco2
 
-signoff: signoff-column signoff-top signoff-eco own-checks
+signoff: signoff-column signoff-top signoff-eco signoff-eco2 own-checks
 
 signoff-column: column-gds column-views
 	signoff run signoff/sic_column.toml $(SIGNOFF_FLAGS)
@@ -48,12 +50,17 @@ signoff-top: signoff-column top-gds
 signoff-eco: signoff-top eco-before eco-route eco-gds
 	signoff run signoff/sic_top_eco.toml $(SIGNOFF_FLAGS)
 
-own-checks: own-checks-base own-checks-eco
+signoff-eco2: signoff-eco eco2-src eco2-synth eco2-route eco2-gds
+	signoff run signoff/sic_top_eco2.toml $(SIGNOFF_FLAGS)
+
+own-checks: own-checks-base own-checks-eco own-checks-eco2
 
 own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column-final \
                  slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing
+
+own-checks-eco2: eco2-bench eco2-share eco2-equiv eco2-scan-sim slvt-eco2 eco2-flat-timing
 
 # Release: the release bars on every configuration, after make signoff
 release:

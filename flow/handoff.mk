@@ -2,7 +2,8 @@
 #
 # make handoff-base    base revision: sic_column and sic_top
 # make handoff-eco     ECO revision: sic_top from the ECO database, sic_column as in the base
-# make handoff         both
+# make handoff-eco2    second ECO revision: sic_top from its database, sic_column as in the base
+# make handoff         all three
 #
 # Each level's folder, $(BUILD)/handoff/REVISION/LEVEL, gets GDS, LEF,
 # Liberty and SPEF at three corners, the final netlist, SDC per mode, the
@@ -19,15 +20,17 @@ HANDOFF_CORNER_fast := FF
 HANDOFF_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 HANDOFF_TITLE_base := base revision
 HANDOFF_TITLE_eco := ECO revision
+HANDOFF_TITLE_eco2 := second ECO revision
 HANDOFF_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS)
 
 ECO_BUILD ?= $(BUILD)/sic_top_eco
 ECO_SDC ?= constraints/sic_top_eco.sdc
 
-.PHONY: handoff handoff-base handoff-eco handoff-force
-handoff: handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-eco2 handoff-force
+handoff: handoff-base handoff-eco handoff-eco2
 handoff-base: $(HANDOFF)/base/sic_column/MANIFEST.txt $(HANDOFF)/base/sic_top/MANIFEST.txt
 handoff-eco: $(HANDOFF)/eco/sic_column/MANIFEST.txt $(HANDOFF)/eco/sic_top/MANIFEST.txt
+handoff-eco2: $(HANDOFF)/eco2/sic_column/MANIFEST.txt $(HANDOFF)/eco2/sic_top/MANIFEST.txt
 handoff-force:
 
 # Views common to every level
@@ -122,3 +125,14 @@ $(addprefix $(HANDOFF)/eco/sic_column/,$(HANDOFF_COLUMN_FILES)): $(HANDOFF)/eco/
 # ECO revision: the top
 $(eval $(call handoff_level,eco,sic_top,$(ECO_BUILD)/9_eco.odb,$(ECO_BUILD)/sic_top_eco.gds,$(ECO_SDC),func_eco shift_eco,$(TOP_COLUMN_LIB_SLOW),$(TOP_COLUMN_LIB_FAST)))
 $(eval $(call handoff_top,eco,$(ECO_BUILD)/9_eco.odb,sic_top_eco,func_eco))
+
+# Second ECO revision: the partition, linked to the base's files, and the top
+$(HANDOFF)/eco2/sic_column/MANIFEST.txt: handoff-force $(addprefix $(HANDOFF)/eco2/sic_column/,$(HANDOFF_COLUMN_FILES))
+	python3 flow/handoff/manifest.py $(@D) --commit "$(HANDOFF_COMMIT)" --title "sic_column, second ECO revision (the base revision's files, linked)"
+
+$(addprefix $(HANDOFF)/eco2/sic_column/,$(HANDOFF_COLUMN_FILES)): $(HANDOFF)/eco2/sic_column/%: $(HANDOFF_COLUMN)/%
+	@mkdir -p $(@D)
+	ln -sfn ../../base/sic_column/$* $@
+
+$(eval $(call handoff_level,eco2,sic_top,$(ECO2_BUILD)/10_eco2.odb,$(ECO2_BUILD)/sic_top_eco2.gds,$(ECO_SDC),func_eco shift_eco,$(TOP_COLUMN_LIB_SLOW),$(TOP_COLUMN_LIB_FAST)))
+$(eval $(call handoff_top,eco2,$(ECO2_BUILD)/10_eco2.odb,sic_top_eco,func_eco))

@@ -5,12 +5,13 @@ source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
 source [file join [file dirname [info script]] .. sic_top clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
+set stage [file rootname [file tail $::env(STAGE_OUTPUT_DB)]]
 
 # Checks of the layout as routed
 global_connect
 check_placement -verbose
 check_supplies
-set antennas [check_antennas -report_file $reports/9_eco_antennas.txt]
+set antennas [check_antennas -report_file $reports/${stage}_antennas.txt]
 if {$antennas} { flow_fail "$antennas antenna violations" }
 
 set stem [file rootname $::env(STAGE_OUTPUT_DB)]
@@ -26,6 +27,6 @@ extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $stem.spef
 foreach corner {slow fast} { read_spef -corner $corner $stem.spef }
 read_sdc $::env(TOP_SDC)
-report_clock_arrivals $reports/9_eco_clock.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_electrical.txt
-stage_summary $reports/9_eco_summary.txt [list "antenna violations $antennas"]
+report_clock_arrivals $reports/${stage}_clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+stage_summary $reports/${stage}_summary.txt [list "antenna violations $antennas"]
