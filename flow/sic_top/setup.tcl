@@ -120,8 +120,40 @@ proc hold_long_nets {span} {
     if {[llength $nets]} { hold_net_layers M4-M5 [lmap net $nets { sta::find_net [$net getName] }] }
     return [llength $nets]
 }
+
+# Port nets across a channel
+# A pin at the die's edge in a channel between partitions is joined to its
+# port buffer at the spine by a wire of up to 180 um, since the channels
+# hold no rows. Such a wire on M5, among the channel's other port nets, gave
+# sign-off a slew of 397 ps at the buffer against the limit of 320 ps. The
+# nets between a pin and its one cell that span more than the given length
+# are held to M6 and M7, which have about half M5's resistance, at twice the
+# usual spacing, which takes most of the coupling off them.
+proc hold_port_nets {span} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $span]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getITermCount] != 1} continue
+        if {![[[lindex [$net getITerms] 0] getInst] isPlaced]} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= $reach} continue
+        lappend nets $net
+    }
+    if {![llength $nets]} { return 0 }
+    hold_net_layers M6-M7 [lmap net $nets { sta::find_net [$net getName] }]
+    if {[$block findNonDefaultRule port_spacing] eq "NULL"} {
+        create_ndr -name port_spacing -spacing {M6:0.064 M7:0.064} -width {M6:0.032 M7:0.032}
+    }
+    foreach net $nets { assign_ndr -ndr port_spacing -net [$net getName] }
+    return [llength $nets]
+}
 set long_net_span 300
+set port_net_span 120
 if {[info exists ::env(STAGE_INPUT_DB)]} {
     top_routing_layers
     hold_long_nets $long_net_span
+    hold_port_nets $port_net_span
 }
