@@ -330,3 +330,171 @@ found.
      - ``make column-sram-clock`` holds each gate's clock pin to 60 ps too.
      - Seen to fail on a copy with the leaf buffers swapped to BUFx2 (11
        gate clock pins over 60 ps).
+
+Spare cells and the error mask
+------------------------------
+
+Release 1.2 puts spare cells into both levels and makes a functional change
+(``ERROR_MASK`` at 0x024 and ``STATUS.ERROR``) on them with metal only, as
+the second ECO revision. The spare plan and the change were reviewed before
+layout against the requirements, the specification and the register
+block's RTL and routed netlist, looking at reset, scan shift and capture,
+the decode at 0x024 and beside it, and flags that are set and cleared while
+the mask is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The first form of the read path moved the read multiplexer's loads of
+       ``phase_select`` to a remapped copy. Synthesis shares every gate on
+       ``phase_select[1:0]`` between the read multiplexer and the write
+       decode, so a write to 0x024 would have cleared the ERROR flags.
+     - serious
+     - ``phase_select`` is left alone. The read data's reset leg (the loads
+       of the ``hresetn`` tree that reach only ``ahb_hrdata``) is forced at
+       9, and bits 7 to 0 take the mask in its place. The script stops on a
+       load that reaches both ``ahb_hrdata`` and other registers.
+     - ``error_mask`` step "a mask write leaves ERROR"; equivalence of the
+       ECO netlist with the patched RTL (sign-off ``equiv``).
+   * - E2
+     - The group's mix had too few two-input gates for even one change of
+       the corrected form.
+     - serious
+     - The mix is derived from the change as built (specification, Spare
+       cells): 8 flops and 50 gates a change, two changes a group.
+     - ``eco2-route-1`` takes 57 spares of one group and its neighbour.
+   * - E3
+     - An OR of the STATUS term into ``ahb_hrdata[2]``'s next state would
+       load 1 at a reset edge, since the register's gate opens in reset.
+     - serious
+     - The term is ANDed with ``hresetn`` before it joins, as is the
+       mask's read path.
+     - Sign-off ``equiv`` and ``rtl`` on ``sic_top_eco2``; the bench's
+       reset rounds in ``error_mask``.
+   * - E4
+     - The interface did not say what happens when a flag is set and
+       cleared, or the mask written, in the cycle of a read.
+     - note
+     - The RTL answers as for ERROR: a set wins over a clear, a read returns
+       the registers as they stand in its wait state. The test checks STATUS
+       directly after each mask write and each clear.
+     - ``error_mask``.
+   * - E5
+     - At ``phase_select`` 9 the base's read multiplexer takes its default
+       branch, the power word of column 1, so any bit that the change misses
+       reads that power.
+     - note
+     - Every bit's reset leg is forced at 9.
+     - ``error_mask`` reads 0x024 with the power words loaded; sign-off
+       ``equiv``.
+   * - E6
+     - One tie cell a group drives about 340 pins, and every spare a change
+       takes touches that net, so it is routed again across the group.
+     - note
+     - Kept: the router reroutes it with the other touched nets, metal only.
+       A tie cell a spare would cost 124 placed cells a group.
+     - ``eco2-route-1``: 0 router markers, nets rerouted recorded.
+   * - E7
+     - The taken spare flops keep their spare names, while synthesis names
+       the new registers ``u_regs.error_mask``.
+     - note
+     - Sign-off's equivalence pairs them by function. The equivalence
+       tool's own proof reads a copy of the netlist in which the eight
+       taken flops carry the RTL's names, from the ECO stage's list.
+     - Sign-off ``equiv`` on ``sic_top_eco2``; ``make eco2-equiv``.
+   * - E8
+     - The base netlists hold flops with no counterpart in the RTL (64 a
+       partition, 112 at the top).
+     - note
+     - None needed: their data pins are tied and only scan reads them.
+     - Sign-off ``structure``, ``equiv`` and ``rtl`` on every configuration.
+   * - E9
+     - The spare clock gate can take no sink without changing a clock net,
+       which a metal-only change must leave.
+     - note
+     - Kept in the mix, and the limit is stated in the specification.
+     - None.
+   * - E10
+     - With spares the partition's placed cells came to 35,678, over the
+       goal of 35,500.
+     - serious
+     - The partition's tree stage removes the buffers of the repairs before
+       the tree and repairs again against it; the top's does the same.
+     - Cell table of ``signoff-4``.
+   * - E11
+     - Spare flops change each chain's length and so its inversion parity.
+     - note
+     - The shift runs read the chain files of the build.
+     - ``make column-scan-sim``, ``top-scan-sim``, ``eco2-scan-sim``.
+   * - E12
+     - The gates are marked so that repair leaves them, so a change cannot
+       size a taken spare; the small sizes are weak for long core_clk wires.
+     - note
+     - The change clears the mark on the spares it takes. The second ECO
+       revision is on hclk, with hundreds of ps to spare.
+     - ``eco2-route-1``, worst slack of the change's paths.
+   * - E13
+     - The remap of ``ahb_haddr[5]`` for the refused decode was checked:
+       other sizes, 0x025 to 0x027, the alias 0x0A4, 0x028 and the power
+       window keep their answers. A buffer that repair puts on the net can
+       mix the two cones.
+     - note
+     - The script follows buffers and inverters behind the pin and sorts
+       their loads again.
+     - ``error_mask`` (every size and direction at 0x024 and beside it);
+       sign-off ``equiv``.
+   * - E14
+     - The mask's reset value and the first access after a reset were
+       checked.
+     - none found
+     - None needed.
+     - ``error_mask`` reset rounds.
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Flat hold read +1.7 ps in every partition while the partition's
+       sign-off read +8.3 ps.
+     - note
+     - The two figures come from two timers. The clock the top delivers
+       changes only the common part of launch and capture. The layout
+       tool times the path at +1.7 ps both flat and alone, sign-off's timer
+       at +17.9 ps; the partition's worst sign-off hold is an input path.
+     - ``hold-flat-1``.
+   * - H2
+     - The top's hold buffers sat at the merge registers, clocked after the
+       partitions, and their count moved from build to build.
+     - serious
+     - Partitions that come early at the fast corner against the top's
+       registers get up to three delay buffers at their clock pin after the
+       tree.
+     - ``top-hold-1``; cell table of ``signoff-4``.
+   * - H3
+     - The top's crosstalk cure was off without its flagged nets on record.
+     - note
+     - Two trials with the cure on: it adds over 8,000 buffers and still
+       leaves thousands of pins flagged. It stays off and the README gives
+       the count, the worst edge and the classes of nets.
+     - ``top-xtalk-1``, ``top-xtalk-2``.
+   * - H4
+     - The hand-off views came from the working build folder.
+     - note
+     - ``make handoff`` runs in the clean checkout of the sign-off run.
+     - ``release-1.2``.

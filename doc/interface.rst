@@ -164,36 +164,49 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every register is 32 bits and
 must be accessed as a word. Unused bits read 0.
 
-========  ===========  ======  ===========  ==================================================
-offset    name         access  reset        fields
-========  ===========  ======  ===========  ==================================================
-0x000     ``ID``       RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
-0x004     ``CTRL``     RW      0            [0] FREEZE: adaptation frozen;
-                                            [1] CLEAR: write 1 to clear the coefficients at
-                                            the next symbol; reads 1 until that symbol has
-                                            started; writing 0 has no effect
-0x008     ``TONES``    RW      1020         [9:0] N, the tones of a symbol
-0x00C     ``MU``       RW      0x1000       [15:0] step size, mu = MU / 2^16
-0x010     ``ALPHA``    RW      1            [3:0] blend shift a, alpha = 2^-a
-0x014     ``DELTA``    RW      0x00010000   [31:0] regularization, in units of
-                                            ``|B|^2`` with full scale 2^30
-0x018     ``STATUS``   RO      0            [0] READY: the core is out of reset, cleared
-                                            and configured;
-                                            [1] CFG_BUSY: a configuration transfer is pending
-0x01C     ``ERROR``    W1C     0            [0] RX_PACE, [1] BS_PACE, [2] BS_LATE,
-                                            [3] BS_AHEAD, [4] GAP, [5] RX_MARKER,
-                                            [6] BS_MARKER, [7] LATE
-0x020     ``SYMBOLS``  RO      0            [31:0] receive symbols completed
-0x040+4c  ``POWER``\c  RO      0            [31:0] residual power of column c (0 to 7)
-                                            over the last completed symbol: the sum of
-                                            I^2 + Q^2 over its cancelled tones, >> 12
-========  ===========  ======  ===========  ==================================================
+========  ==============  ======  ===========  ==================================================
+offset    name            access  reset        fields
+========  ==============  ======  ===========  ==================================================
+0x000     ``ID``          RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
+0x004     ``CTRL``        RW      0            [0] FREEZE: adaptation frozen;
+                                               [1] CLEAR: write 1 to clear the coefficients at
+                                               the next symbol; reads 1 until that symbol has
+                                               started; writing 0 has no effect
+0x008     ``TONES``       RW      1020         [9:0] N, the tones of a symbol
+0x00C     ``MU``          RW      0x1000       [15:0] step size, mu = MU / 2^16
+0x010     ``ALPHA``       RW      1            [3:0] blend shift a, alpha = 2^-a
+0x014     ``DELTA``       RW      0x00010000   [31:0] regularization, in units of
+                                               ``|B|^2`` with full scale 2^30
+0x018     ``STATUS``      RO      0            [0] READY: the core is out of reset, cleared
+                                               and configured;
+                                               [1] CFG_BUSY: a configuration transfer is pending;
+                                               [2] ERROR: a flag of ``ERROR`` whose mask bit is
+                                               1 is set (second ECO revision only)
+0x01C     ``ERROR``       W1C     0            [0] RX_PACE, [1] BS_PACE, [2] BS_LATE,
+                                               [3] BS_AHEAD, [4] GAP, [5] RX_MARKER,
+                                               [6] BS_MARKER, [7] LATE
+0x020     ``SYMBOLS``     RO      0            [31:0] receive symbols completed
+0x024     ``ERROR_MASK``  RW      0x000000FF   [7:0] one mask bit for each flag of ``ERROR``,
+                                               in its bit order (second ECO revision only)
+0x040+4c  ``POWER``\c     RO      0            [31:0] residual power of column c (0 to 7)
+                                               over the last completed symbol: the sum of
+                                               I^2 + Q^2 over its cancelled tones, >> 12
+========  ==============  ======  ===========  ==================================================
 
 A write of ``TONES`` is checked on the whole word, which must be an even value
 from 2 to 1020. Any other value is answered with an ERROR response and changes
 nothing. An access to an unmapped offset or to an address that is not a
 multiple of 4, a write to a read-only register, and a transfer of any size but
 a word are answered with an ERROR response and change nothing.
+
+``ERROR_MASK`` and ``STATUS.ERROR`` exist only in the second ECO revision
+(``sic_top_eco2``). In the base and first ECO revisions 0x024 is unmapped and
+``STATUS`` bit 2 reads 0. The mask only selects which flags raise
+``STATUS.ERROR``. It changes neither how the flags of ``ERROR`` are set nor
+how they are cleared. It is set by hresetn alone, and the core never sees
+it. For example, with ``ERROR_MASK`` at 0x00000080 a
+BS_PACE flag reads 1 in ``ERROR`` while ``STATUS.ERROR`` stays 0, and a LATE
+flag sets ``STATUS.ERROR``.
 
 Writing 1 to ``CTRL.CLEAR`` while it still reads 1 has no further effect.
 ``ERROR``, ``SYMBOLS`` and ``POWER``\c are updated by the status transfers
@@ -217,6 +230,7 @@ transfer                                 wait states  response
 =======================================  ===========  ==========================================
 IDLE or BUSY                             0            OKAY
 write to CTRL, MU, ALPHA, DELTA, ERROR   0            OKAY
+write to ERROR_MASK (sic_top_eco2)       0            OKAY
 write to TONES, value accepted           1            OKAY
 write to TONES, value refused            1            ERROR
 read                                     1            OKAY
@@ -235,11 +249,12 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every write to ``CTRL``, ``TONES``, ``MU``, ``ALPHA`` or ``DELTA`` marks the
-configuration image for sending. When no transfer is in flight, the register
+configuration image for sending. A write to ``ERROR_MASK`` does not, since the
+mask is not part of the image. When no transfer is in flight, the register
 block loads the whole image into a held register and raises a request. The
 core sees the request through a two-flop synchronizer, copies the image whole
-and acknowledges, and the request and acknowledge then return to 0 in turn
-(a four-phase handshake). Only the request and the acknowledge cross through
+and acknowledges, and the request and acknowledge then return to 0 in turn (a
+four-phase handshake). Only the request and the acknowledge cross through
 synchronizers. The image is held unchanged from the request until the
 acknowledge has returned to 0, so the core always holds an image that the
 registers held at some moment. Writes made while a transfer is in flight are

@@ -1041,15 +1041,112 @@ cells are 42% repair buffers, which drive the long wires of the spine
 (Long nets of the spine), and another 8.7% are hold buffers, most of them at
 the merge registers that take the partitions' outputs.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional change can be made
+in metal alone once the base layers are fixed. The spares come in by the
+layout scripts only, after global placement and before the clock tree, and
+the RTL does not change for them.
+
+Late changes in a block like this one are small: a register field, an
+address decode, a status bit, a term in a control equation, or a fix in a
+state machine. We size a group of spares from the largest of these that we
+know in detail, the error mask of the second ECO revision (below). Built on
+the kit's cells from the register block's nets, it takes 8 scan flops and
+about 50 gates:
+
+=========================================  =====  ==========================
+part of the change                         gates  kinds
+=========================================  =====  ==========================
+address 0x024 in the refused decode        5      NOR4 x2, NOR2, NAND4, AND2
+phase_select at 9 and at 6                 6      NOR2 x2, AND3 x2, AND2, INV
+mask register's next state                 11     NOR2, INV x2, AO221 x8
+mask read back (the flops' true value)     8      INV x8
+read data at 9 and in STATUS bit 2         10     OR2 (one for each net of
+                                           to 13  the reset tree, 1 to 4),
+                                                  AND2, AO22 x7, AO221
+masked flags                               7      OAI22 x4, OR4, AND2, AND3
+=========================================  =====  ==========================
+
+Each group holds two such changes, 16 scan flops and 100 gates of these
+kinds, and one or two of each other common kind (buffer, NAND2, XOR2, AOI21,
+OAI21, AOI22, a clock gate), which a change in a datapath unit or a state
+machine reaches for first:
+
+=====================================  ======  =====================================
+kind                                   count   for
+=====================================  ======  =====================================
+scan flop (SDFHx1)                     16      two 8-bit fields
+inverter (INVx1)                       22      polarities, flop read back
+AO221x1 / AO22x1                       18/14   next state, read multiplexers
+NOR2xp33 / AND2x2 / OR2x2              8/8/8   decodes, gating of a net
+OAI22xp5                               8       masked flags
+AND3x1                                 6       decodes
+NOR4xp25 / NAND4xp25 / OR4x1           4/2/2   address compares, wide OR
+BUFx2, NAND2xp5, XOR2xp5               2 each
+AOI21, OAI21, AOI22                    1 each
+clock gate (ICGx1)                     1
+tie-low cell (TIELOx1)                 1       ties every input of the group
+=====================================  ======  =====================================
+
+That is 127 cells a group. The partition has four groups, one beside each of
+its units that hold registers (tone staging, apply, update, and the
+coefficient bank controller with its write buffer), 508 cells. The top has
+seven: beside the register block, the sequencer, broadcast, merge and the
+monitors, and two along the spine at its quarter points, 889 cells. A group
+is placed on the free sites nearest the mean place of its unit's cells, with
+half a micron kept free on each side, and fixed, so that legalization and
+repair leave it.
+
+Every input of a spare gate, a spare flop's data pin and the clock gate's
+enable go to the group's tie-low cell. Outputs stay unconnected. The spare
+flops take ``scan_en`` and the clock of their unit (``core_clk``, and
+``hclk`` beside the register block), so they are sinks of the clock tree
+like any other register and a change never touches the tree. The scan
+stitch takes them into the chains like any other scan flop, so a flop that a
+change takes keeps its scan path. The clock gate takes ``test_mode`` on its
+test enable, as the other gates do, and its clock from the tree. The gates
+and tie cells are marked so that repair neither removes nor resizes them.
+The flops and the clock gate are not, since the tree builder refuses a sink
+so marked, and repair has no reason to size a flop whose data pin is tied.
+
+The spares count as what they are: a kind of their own in the cell table
+(Placed cells by kind), and within the placed cells, the SLVT share (they are
+all LVT), the utilization and the power.
+
+A change takes a spare by query: the nearest free spare of the kind it
+needs to the cells that drive its inputs. A spare is free while its output
+drives nothing, or for a flop, while its data pin is still tied. The
+limits of the scheme are these. The clock gate can only take sinks that
+are not on a clock net already, which no metal-only change gives it. A
+change in a partition would need a new revision of ``sic_column``, since the
+top reads the partition's views. The groups sit where their units' cells sit
+at global placement, so a change in a unit whose logic spreads far from its
+centre has long wires.
+
 ECO revision
 ------------
 
-The ECO revision answers a revision of the chip floorplan that moves the
-uplink beamformer farther away and the front end's downlink pins north. It
-is built by a script on the base revision's routed top, as ``make`` rebuilds
-it, so the base RTL, constraints and layout scripts stay as they are and the
-base database can always be made again. No RTL or testbench change is
-needed, so ``eco/`` holds no patch.
+The block is delivered in three revisions. Each ECO revision is a script on
+the routed top of the revision before it, as ``make`` rebuilds that top, so
+the base RTL, constraints and layout scripts stay as they are and every
+earlier database can always be made again.
+
+================  ==================  ==============================================
+revision          top                 content
+================  ==================  ==============================================
+base              ``sic_top``         the design as specified here
+first ECO         ``sic_top_eco``     the chip floorplan's tone budgets and the
+                                      ``dl_out`` pins moved 40 um north
+second ECO        ``sic_top_eco2``    register ``ERROR_MASK`` and ``STATUS.ERROR``,
+                                      made with metal only on spare cells
+================  ==================  ==============================================
+
+The first ECO revision answers a revision of the chip floorplan that moves
+the uplink beamformer farther away and the front end's downlink pins north.
+It needs no RTL or testbench change. The rest of this section describes it,
+and the second ECO revision follows at the end.
 
 Budgets
 ~~~~~~~
@@ -1178,3 +1275,50 @@ layout), and the worst path of ``func_eco`` stays the monitor's square at
 (``signoff-2``) passes with 70.6 ps of setup and 12.1 ps of hold, and its
 frozen check finds no cell added, removed, resized or moved, the clock tree
 unchanged, and only the 256 ``dl_out`` pins changed.
+
+Second ECO revision
+~~~~~~~~~~~~~~~~~~~
+
+The second ECO revision adds the error mask at offset 0x024 and the
+``STATUS.ERROR`` bit, as *KOLGUYEV-SIC interface* gives them under
+Registers. The RTL change is the patch ``eco/error_mask/rtl.patch``, and a
+testbench patch beside it when there is one. ``make eco2-src`` applies them
+to copies of ``rtl/`` and ``tb/`` under ``build/sic_top_eco2/src`` and stops
+if a patch does not apply exactly, so the frozen RTL and testbench stay as
+they are. ``make eco2-synth`` synthesizes the patched top with the base
+top's script, constraints and settings, as the reference for the
+equivalence check, and ``make eco2-bench`` runs the testbench on the patched
+RTL with the base runs and the run ``error_mask``. The design file for
+sign-off (``designs/sic_top_eco2.json``) names these copies, so
+``make eco2-src`` must run before sign-off reads it, and it joins
+``error_mask`` to the run ``ahb`` (``+test=ahb,error_mask``) because
+sign-off takes at most twelve runs.
+
+The layout change is a scripted stage on the routed first ECO revision, as
+``make`` rebuilds it (``make eco2-route``). The netlist is flat, so the
+stage works from the registers of the RTL and the port nets, which keep
+their names, and takes every cell it needs from the spares (Spare cells):
+
+* The refused decode's loads of ``ahb_haddr[5]`` move to a copy that is 0
+  at 0x024, so the decode answers 0x024 as it answers 0x004 (mapped,
+  writable, not TONES), while ``phase_select`` takes the pin itself and
+  holds 9. The stage follows buffers and inverters that repair put on the
+  net, and stops on any load that reaches both kinds of register.
+* Eight spare flops on the hclk tree hold ``error_mask``. Each takes
+  ``~hresetn | (write ? hwdata : mask)``, the write being ``write_phase``
+  at ``phase_select`` 9.
+* The loads of the ``hresetn`` tree that reach only ``ahb_hrdata`` take the
+  reset asserted at ``phase_select`` 9, so a read there returns zero, and
+  bits 7 to 0 take the mask in its place. This also hides the default
+  branch of the base's read multiplexer, which returns a power word at 9.
+* ``ahb_hrdata[2]`` takes the masked flags at ``phase_select`` 6, ANDed
+  with ``hresetn``, since the register's gate also opens in reset.
+
+Each function takes the nearest free spare of its kind to the cells that
+drive it, flops only among those on the hclk tree. The stage reports which
+spare took which function, where it stands and the half perimeter of its
+new net, routes the touched nets again (incremental global route, then
+detailed route of the open nets) and checks that no cell was added,
+removed, moved or resized. ``make eco2-equiv`` proves the ECO netlist equal
+to the patched RTL with the equivalence tool, and sign-off's frozen check
+compares the layout with the first ECO revision's.

@@ -79,3 +79,17 @@ partition: reciprocal divisor                           100       83
 The testbench passes unchanged after both changes. The new expressions moved
 the mutant draws a little; ``tb/README.rst`` lists the draws and survivors at
 ``02ee101``.
+
+Release 1.2
+-----------
+
+The base RTL is unchanged in release 1.2: ``rtl/`` is as at ``02ee101``.
+The spare cells of both levels came in by the layout scripts alone, after
+global placement (specification, Spare cells), so the synthesized netlists
+of both levels are those of release 1.1 and sign-off's ``equiv`` and ``rtl``
+checks compare them, spares and all, with the same RTL.
+
+The second ECO revision's change (``ERROR_MASK`` and ``STATUS.ERROR``) is a
+patch, ``eco/error_mask/rtl.patch``, that ``make eco2-src`` applies to a copy
+of ``rtl/``. Its testbench change is a patch beside it, applied to a copy of
+``tb/``, which stays equal to the locked bench.

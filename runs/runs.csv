@@ -67,3 +67,5 @@ signoff-3-eco,fedbf0b,sic_top,signoff,43.3,0,12.0,0,0,5007.2,32722,,"ECO revisio
 release-1.1,fedbf0b,sic_column,release,43.6,0,8.3,0,0,6257.8,34873,52.20,"signoff run --release in the clean checkout of signoff-3: SIGNOFF PASS, 29 checks, goals 3 of 3, record 18 of 18 within tolerance"
 release-1.1,fedbf0b,sic_top,release,43.3,0,12.0,0,0,5007.2,32722,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass"
 release-1.1,fedbf0b,sic_top,release-eco,43.3,0,12.0,0,0,5007.2,32722,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20"
+top-xtalk-1,2b14bf4,sic_top,groute,-98.5,,,,,,35100,,"router's crosstalk cure on (skip_noise_cures call removed), release 1.1 partition views: 6,555 nets and 6,610 pins flagged over 71.263 ps, worst ahb_hrdata[0] 365.6 ps; 8,630 slew buffers at global route against 1,572; 6,266 pins still flagged after repair; stage stopped on its setup floor, cells summed from the repair's counts"
+top-xtalk-2,2b14bf4,sic_top,groute,-21.0,,,,,,36740,,"top-xtalk-1 with the placement's wire length limit at 100 um: 7,246 nets flagged, 8,012 slew buffers at global route, 5,797 pins still flagged, worst ahb_hrdata[7] 336.1 ps; cure kept off"
