@@ -3,12 +3,14 @@ KOLGUYEV-SIC integration
 
 KOLGUYEV-SIC is delivered as one hard block, ``sic_top``, which holds eight
 copies of the hardened partition ``sic_column`` (``u_column0`` to
-``u_column7``). It is built in ASAP7 and closed at the slow corner. Two
+``u_column7``). It is built in ASAP7 and closed at the slow corner. Three
 revisions are delivered. The base revision has the port budgets and pin order
 of the specification. The ECO revision takes the chip floorplan's tighter
 budgets on the receive and cancelled tones and moves ``dl_out`` north, as
-described in *KOLGUYEV-SIC specification*, section "ECO revision". The
-partition is the same in both revisions.
+described in *KOLGUYEV-SIC specification*, section "ECO revision". The second
+ECO revision adds ``ERROR_MASK`` and ``STATUS.ERROR`` on the ECO revision's
+spare cells, with metal only, and has the ECO revision's budgets, modes and
+pins. The partition is the same in all three revisions.
 
 The chip integrates the top level's views. The partition's views are
 delivered too, since the top's GDS and netlist instantiate it and flat timing
@@ -17,9 +19,9 @@ needs its netlist and SPEF.
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions (``make handoff-base`` and
-``make handoff-eco`` build one each) into the build folder, under
-``handoff/REVISION/LEVEL``:
+``make handoff`` builds the three revisions (``make handoff-base``,
+``make handoff-eco`` and ``make handoff-eco2`` build one each) into the build
+folder, under ``handoff/REVISION/LEVEL``:
 
 =============================  ============================================
 folder                         content
@@ -28,14 +30,16 @@ folder                         content
 ``handoff/base/sic_top``       the top of the base revision
 ``handoff/eco/sic_column``     links to the files in ``base/sic_column``
 ``handoff/eco/sic_top``        the top of the ECO revision
+``handoff/eco2/sic_column``    links to the files in ``base/sic_column``
+``handoff/eco2/sic_top``       the top of the second ECO revision
 =============================  ============================================
 
 Each folder has a ``MANIFEST.txt`` that lists every file with its sha256 and
 size, and the commit of the checkout that built the folder. The make targets
 take every view from the final stage of its level, and a stage is rebuilt
 first when its inputs have changed, so the views match that commit. Nothing
-under ``handoff/`` is committed. The ECO's partition folder holds symbolic
-links to the base's files, so it must be copied with the links followed
+under ``handoff/`` is committed. The ECO revisions' partition folders hold
+symbolic links to the base's files, so it must be copied with the links followed
 (``cp -rL``).
 
 ==============================  ===================================================================
@@ -92,6 +96,8 @@ revision   modes                   constraints
 base       ``func``, ``shift``     the top's constraints
 ECO        ``func_eco``,           the ECO's constraints, which read the
            ``shift_eco``           base file and restate the port budgets
+second     ``func_eco``,           the ECO's constraints, unchanged
+ECO        ``shift_eco``
 =========  ======================  ==========================================
 
 The functional mode holds ``scan_en`` and ``test_mode`` at 0, and the shift
@@ -156,8 +162,9 @@ taken from the file.
 
 The ECO revision moves the 256 ``dl_out`` pins 40 um north on the east edge
 into the band that the base floorplan keeps free, and keeps their order. All
-other pins stand where they are in the base revision. The partition's pins are
-all on its spine edge, and they are the same in both revisions.
+other pins stand where they are in the base revision. The second ECO revision
+moves no pin. The partition's pins are all on its spine edge, and they are the
+same in every revision.
 
 Power and IR drop
 -----------------
