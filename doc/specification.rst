@@ -765,6 +765,15 @@ turned the clock trunks aside, which spread the registers' clock arrivals by
 left 1.1% of the die over what detailed routing can fill, and detailed
 routing stopped with 128,028 markers.
 
+The port nets in the middle channels are a case of their own. A pin at the
+die's south or north edge there reaches its port buffer at the spine over
+175 um of channel, which holds no rows, so no repeater can stand on it. With
+BUFx4 as the port's driver and the channel's other port nets beside it, such
+a wire on M5 read 397 ps of slew at sign-off, over the limit of 320 ps
+(``top-ports-1``). Every net from a pin to its one cell that spans more than
+120 um is therefore held to M6 and M7, at twice the usual spacing there, and
+reads at most 213 ps in the layout tool's own timing.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -778,7 +787,18 @@ builder's estimate (run ``top-route-4``). On the extracted routes of that
 run the spine's registers spread over 15.6 ps at the slow corner and 13.4 ps
 at the fast one, and the partitions' registers sit 7 to 14 ps ahead of the
 spine's mean at the slow corner and within 5 ps of it at the fast one. ``hclk`` reaches the
-477 registers of the register block alone.
+477 registers of the register block alone (493 with the spare flops beside
+it).
+
+The tree builder counts each partition pin as if the latest register of the
+view (its ``max_clock_tree_path``) stood behind it, but the partition's
+registers sit near the middle of the view's range. Left so, the partitions
+were clocked up to 20 ps before the merge registers at the fast corner, and
+hold repair padded the merge's inputs (``top-hold-1``). After the tree, a
+partition pin whose registers come more than 6 ps before the top's mean at
+the fast corner, by the view's mid-range insertion, gets up to three BUFx4
+in front of it. The build of release 1.2 has four, one each on columns 1,
+2, 5 and 6, which came 7 to 13 ps early.
 
 Supply grid
 ~~~~~~~~~~~
@@ -962,29 +982,29 @@ sign-off wants a buffer between every switching port and its logic.
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
 
-The built block has 311,706 placed cells, 1.34 times the planned 232,000:
-eight partitions of 34,873 and 32,722 cells of the top's own. The table below
-splits them by what each cell does, as read from the final layouts of the
-clean-checkout sign-off run ``signoff-3`` (the partition's routed DEF and
-netlist of ``column-route-5``, the top's final DEF and netlist of
-``top-route-6``). ``make cell-breakdown`` runs ``scripts/cell_breakdown.py``
-on both levels and writes one CSV a level to ``build/reports/``. The block
-column is eight partitions plus the top, and the last column gives the block
-in release 1.0 (``signoff-2``).
+The built block has 311,991 placed cells, 1.34 times the planned 232,000:
+eight partitions of 35,160 and 30,711 cells of the top's own, spare cells
+included. The table below splits them by what each cell does, as read from
+the final layouts of the clean-checkout sign-off run ``signoff-4`` (release
+1.2). ``make cell-breakdown`` runs ``scripts/cell_breakdown.py`` on both
+levels and writes one CSV a level to ``build/reports/``. The block column is
+eight partitions plus the top, and the last column gives the block in
+release 1.1 (``signoff-3``).
 
 ================================  ==========  ======  ==========  ======  ===========  ======  ===========
-kind                              sic_column  share   sic_top     share   block        share   release 1.0
+kind                              sic_column  share   sic_top     share   block        share   release 1.1
 ================================  ==========  ======  ==========  ======  ===========  ======  ===========
-registers                         8,394       24.1%   7,201       22.0%   74,353       23.9%   74,353
-clock gates                       429         1.2%    110         0.3%    3,542        1.1%    3,414
-clock tree                        269         0.8%    265         0.8%    2,417        0.8%    2,753
-hold buffers                      597         1.7%    2,846       8.7%    7,622        2.4%    30,129
-port buffers                      199         0.6%    1,022       3.1%    2,614        0.8%    1,438
-setup repair buffers              2,560       7.3%    11,662      35.6%   32,142       10.3%   28,675
-slew and length repair buffers    75          0.2%    2,003       6.1%    2,603        0.8%    9,886
-polarity inverters                1,103       3.2%    891         2.7%    9,715        3.1%    16,929
-functional logic                  21,247      60.9%   6,722       20.5%   176,698      56.7%   177,755
-placed cells                      34,873      100%    32,722      100%    311,706      100%    345,332
+registers                         8,394       23.9%   7,201       23.4%   74,353       23.8%   74,353
+clock gates                       429         1.2%    110         0.4%    3,542        1.1%    3,542
+clock tree                        218         0.6%    268         0.9%    2,012        0.6%    2,417
+hold buffers                      728         2.1%    1,809       5.9%    7,633        2.4%    7,622
+port buffers                      199         0.6%    1,028       3.3%    2,620        0.8%    2,614
+setup repair buffers              1,684       4.8%    8,989       29.3%   22,461       7.2%    32,142
+slew and length repair buffers    665         1.9%    2,712       8.8%    8,032        2.6%    2,603
+polarity inverters                1,094       3.1%    862         2.8%    9,614        3.1%    9,715
+functional logic                  21,241      60.4%   6,843       22.3%   176,771      56.7%   176,698
+spare cells                       508         1.4%    889         2.9%    4,953        1.6%    0
+placed cells                      35,160      100%    30,711      100%    311,991      100%    311,706
 ================================  ==========  ======  ==========  ======  ===========  ======  ===========
 
 The total is the figure ``placed_cells`` of sign-off's placement check, to
@@ -995,13 +1015,13 @@ fillers, decaps and macros, none of which is in any row:
 not counted                 sic_column  sic_top
 ==========================  ==========  =======
 tap cells                   2,144       3,333
-fillers                     22,259      30,976
-decaps                      58,357      127,554
+fillers                     20,209      23,005
+decaps                      57,983      125,377
 SRAMs and partitions        12          8
 ==========================  ==========  =======
 
-Every cell is counted once, in the first row of the table that fits it.
-Registers, clock gates, the clock tree and the polarity inverters are found
+Every cell is counted once, in the first row of the table that fits it,
+except the spare cells, which are taken out first. Registers, clock gates, the clock tree and the polarity inverters are found
 from the netlist's structure. The buffers that the layout flow inserts are
 found by the names it gives them, and checked on the netlist:
 
@@ -1016,8 +1036,9 @@ found by the names it gives them, and checked on the netlist:
 * Hold buffers are named ``hold*`` by hold repair, and ``sram_hold*`` at
   the partition's SRAM inputs. Port buffers are named
   ``input*`` and ``output*`` at the top and ``port_*`` in the partition, and
-  each must touch a port net, directly or through buffers that a later repair
-  put in between. A hold buffer on a pin counts as a hold buffer.
+  each must touch a port net, directly or through the buffers and inverters
+  that a later repair put in between. A hold buffer on a pin counts as a
+  hold buffer.
 * Setup repair buffers are named ``rebuffer*`` or ``split*``, slew and length
   repair buffers ``load_slew*``, ``max_length*``, ``max_cap*`` or ``wire*``.
   Setup repair inserts inverters as well as buffers.
@@ -1025,21 +1046,25 @@ found by the names it gives them, and checked on the netlist:
   or through buffers. Most registers need none, since synthesis takes the
   inverted output straight into the gates that follow. The partition also
   has setup repair inverters on register outputs, counted as setup repair.
+* Spare cells are every cell whose name starts with ``spare_``, the groups'
+  tie cells included (Spare cells).
 * Functional logic is the rest, the synthesized gates with their few tie
-  cells (2 in the partition, 10 at the top).
+  cells.
 
 The script fails on a missing file, a line it cannot parse, a DEF cut short,
 a cell that is in only one of the DEF and the netlist, or rows that do not
 add up to the placed cells.
 
 For area recovery, note where the two levels differ. The partition is
-mostly functional logic and registers, and its largest inserted share is now
-the 2,560 setup repair buffers (7.3%). Its hold buffers fell from 3,368
-(8.9%) in release 1.0 to 597 (1.7%), and over the block from 30,129 to
-7,622, once the scan chains followed the clock leaves (Scan). The top's own
-cells are 42% repair buffers, which drive the long wires of the spine
-(Long nets of the spine), and another 8.7% are hold buffers, most of them at
-the merge registers that take the partitions' outputs.
+mostly functional logic and registers, and its largest inserted share is the
+1,684 setup repair buffers (4.8%). The top's own cells are 38% repair
+buffers, which drive the long wires of the spine (Long nets of the spine),
+and another 5.9% are hold buffers, most of them at the merge registers that
+take the partitions' outputs. Both levels' tree stages remove the repair
+buffers placed for ideal clocks and repair again against the tree. With the
+spares in, that took the top's repair buffers from 15,029 to 11,701 and the
+partition's from 2,782 to 2,349 (runs ``column-spares-1`` and
+``top-spares-1``).
 
 Spare cells
 -----------

@@ -69,3 +69,13 @@ release-1.1,fedbf0b,sic_top,release,43.3,0,12.0,0,0,5007.2,32722,,"signoff run -
 release-1.1,fedbf0b,sic_top,release-eco,43.3,0,12.0,0,0,5007.2,32722,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20"
 top-xtalk-1,2b14bf4,sic_top,groute,-98.5,,,,,,35100,,"router's crosstalk cure on (skip_noise_cures call removed), release 1.1 partition views: 6,555 nets and 6,610 pins flagged over 71.263 ps, worst ahb_hrdata[0] 365.6 ps; 8,630 slew buffers at global route against 1,572; 6,266 pins still flagged after repair; stage stopped on its setup floor, cells summed from the repair's counts"
 top-xtalk-2,2b14bf4,sic_top,groute,-21.0,,,,,,36740,,"top-xtalk-1 with the placement's wire length limit at 100 um: 7,246 nets flagged, 8,012 slew buffers at global route, 5,797 pins still flagged, worst ahb_hrdata[7] 336.1 ps; cure kept off"
+hold-flat-1,2b14bf4,sic_column,analysis,,,1.7,,,,34873,,"release 1.1 build: the path u_stage.square_lower_i to u_stage.power reads +1.7 ps at FF both flat and alone in the layout tool (+17.9 ps in sign-off's timer); the top's clock at the partition pin changes only the common part; constraints left as they are"
+top-hold-1,2b14bf4,sic_top,groute,34.5,0,10.0,0,,,,,"clock buffers at the pins of partitions early at FF after the tree (5 added): merge-register hold buffers 262 -> 24 at the tree stage, 1,931 -> 1,252 at global route; total 2,775 -> 2,103 at global route"
+column-spares-1,97482db,sic_column,route,40.4,0,10.1,0,0,,35160,52.28,"508 spares; first try 35,678 (35,566 with the final mix): the tree stage's repair kept a varying share of the ideal-clock buffers; tree stage now removes them and repairs against the tree: 35,160; sign-off setup +46.0 hold +9.9 ps"
+top-spares-1,97482db,sic_top,final,54.7,0,9.2,0,0,,31774,,"889 spares; first try 34,597 (setup margin 10 ps trial 35,026); tree stage removes the placement's repair buffers and repairs against the tree: 31,774; sign-off slack and placement pass, electrical fails on the slew at the port buffers of scan_in[5] (397 ps) and scan_in[14]"
+top-ports-1,c51dadc,sic_top,final,57.7,0,12.3,0,0,,30711,,"nets from a pin to one cell spanning more than 120 um held to M6-M7 (worst port slew 229 ps in the layout tool, sign-off 335 ps, fail) and at twice the spacing (213 ps, sign-off electrical pass; setup +68.0 hold +11.9 ps)"
+eco2-route-1,c51dadc,sic_top,eco2,26.4,0,9.3,0,0,,30711,,"second ECO revision: 56 spares taken (51 regs group, 5 bcast), 103 nets touched, 383.3 um of new nets, 0 router markers, no cell changed; change's paths setup +779.6, hold +44.4 ps; eco2-equiv EQUIVALENT"
+signoff-4,7b42f38,sic_column,signoff,46.0,0,9.9,0,0,6294.8,35160,52.28,"make signoff from a clean checkout, --record: SIGNOFF PASS, 28 checks, goals 3 of 3 (53.65 mW, 35,160 placed cells incl. 508 spares); drop 0.41%; own checks PASS; DEF byte-identical to the stage-by-stage build"
+signoff-4,7b42f38,sic_top,signoff,68.0,0,11.9,0,0,5092.6,30711,,"same make signoff: SIGNOFF PASS, 29 checks, goals 5 of 5 (block 463.93 mW, top's own 30,711 placed cells incl. 889 spares); drop 1.15%; flat timing slow +40.4/+25.2, fast +257.5/+4.2 ps"
+signoff-4-eco,7b42f38,sic_top,signoff,38.6,0,11.9,0,0,5092.6,30711,,"ECO revision, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 289 nets rerouted; clock tree unchanged), goals 6 of 6"
+signoff-4-eco2,7b42f38,sic_top,signoff,38.6,0,11.9,0,0,5092.6,30711,,"second ECO revision, --record: SIGNOFF PASS, 30 checks incl. frozen 6 of 6 (base_layers, clock_tree, outline, ports, pins, pin_order unchanged; 146 nets rerouted), goals 6 of 6 (464.14 mW, 0 cells changed); eco2-share, eco2-equiv, eco2-scan-sim, eco2-bench PASS"

@@ -3,50 +3,68 @@ sic_column,bench_activity_end_ns,50495
 sic_column,bench_activity_start_ns,421
 sic_column,bench_latency_cycles,10
 sic_column,bench_symbol_cycles,24488
-sic_column,cell_area_um2,6257.79
+sic_column,cell_area_um2,6294.84
 sic_column,core_area_um2,44326.7
 sic_column,die_area_um2,44397.8
 sic_column,excepted_endpoints,0
 sic_column,exceptions,2
-sic_column,hold_slack_ns,0.008295
+sic_column,hold_slack_ns,0.009934
 sic_column,period_ns,1.01725
-sic_column,power_mw,54.1216
-sic_column,setup_slack_ns,0.04356
+sic_column,power_mw,53.6489
+sic_column,setup_slack_ns,0.045995
 sic_column,synth_cells,31311
-sic_column,timed_endpoints,38010
-sic_column,wire_length_um,479101
+sic_column,timed_endpoints,38138
+sic_column,wire_length_um,471586
 sic_top,bench_activity_end_ns,50495
 sic_top,bench_activity_start_ns,421
 sic_top,bench_latency_cycles,10
 sic_top,bench_symbol_cycles,24488
-sic_top,cell_area_um2,5007.22
+sic_top,cell_area_um2,5092.63
 sic_top,core_area_um2,41117.9
 sic_top,die_area_um2,426517
 sic_top,excepted_endpoints,1544
 sic_top,exceptions,11
-sic_top,hold_slack_ns,0.012023
+sic_top,hold_slack_ns,0.011858
 sic_top,max_delays_ns,13.5173
 sic_top,period_ns,1.01725
-sic_top,power_mw,466.691
-sic_top,setup_slack_ns,0.04331
-sic_top,synth_cells,14881
-sic_top,timed_endpoints,35271
-sic_top,wire_length_um,1.11522e+06
+sic_top,power_mw,463.931
+sic_top,setup_slack_ns,0.068016
+sic_top,synth_cells,14896
+sic_top,timed_endpoints,35495
+sic_top,wire_length_um,1.10462e+06
 sic_top_eco,bench_activity_end_ns,50495
 sic_top_eco,bench_activity_start_ns,421
 sic_top_eco,bench_latency_cycles,10
 sic_top_eco,bench_symbol_cycles,24488
-sic_top_eco,cell_area_um2,5007.22
+sic_top_eco,cell_area_um2,5092.63
 sic_top_eco,core_area_um2,41117.9
 sic_top_eco,die_area_um2,426517
 sic_top_eco,eco_disturbed_pct,0
 sic_top_eco,excepted_endpoints,1544
 sic_top_eco,exceptions,11
-sic_top_eco,hold_slack_ns,0.012023
+sic_top_eco,hold_slack_ns,0.011858
 sic_top_eco,max_delays_ns,13.5173
 sic_top_eco,period_ns,1.01725
-sic_top_eco,power_mw,466.899
-sic_top_eco,setup_slack_ns,0.04331
-sic_top_eco,synth_cells,14881
-sic_top_eco,timed_endpoints,35271
-sic_top_eco,wire_length_um,1.12543e+06
+sic_top_eco,power_mw,464.14
+sic_top_eco,setup_slack_ns,0.038641
+sic_top_eco,synth_cells,14896
+sic_top_eco,timed_endpoints,35495
+sic_top_eco,wire_length_um,1.11479e+06
+sic_top_eco2,bench_activity_end_ns,50495
+sic_top_eco2,bench_activity_start_ns,421
+sic_top_eco2,bench_latency_cycles,10
+sic_top_eco2,bench_symbol_cycles,24488
+sic_top_eco2,cell_area_um2,5092.63
+sic_top_eco2,core_area_um2,41117.9
+sic_top_eco2,die_area_um2,426517
+sic_top_eco2,eco_changed_cells,0
+sic_top_eco2,excepted_endpoints,1544
+sic_top_eco2,exceptions,11
+sic_top_eco2,hold_slack_ns,0.011858
+sic_top_eco2,max_delays_ns,13.5173
+sic_top_eco2,period_ns,1.01725
+sic_top_eco2,power_mw,464.144
+sic_top_eco2,setup_slack_ns,0.038568
+sic_top_eco2,synth_cells,14913
+sic_top_eco2,timed_endpoints,35511
+sic_top_eco2,wire_length_um,1.11574e+06

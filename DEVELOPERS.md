@@ -31,10 +31,10 @@ inputs' content, not the thread count, so after such a mix-up delete
 
     make signoff TOOL_THREADS=4
 
-rebuilds both levels and the ECO revision to GDS and views, runs `signoff run`
-on `sic_column`, then `sic_top`, then `sic_top_eco` (the top reads the
-partition's run, so the order matters), and then the project's own checks.
-It takes about two hours and up to 40 GB. Run it without `-j`: the top's
+rebuilds both levels and both ECO revisions to GDS and views, runs `signoff
+run` on `sic_column`, then `sic_top`, `sic_top_eco` and `sic_top_eco2` (the top
+reads the partition's run, so the order matters), and then the project's own
+checks. It takes about two and a half hours and up to 40 GB. Run it without `-j`: the top's
 stages hash the partition's views, which a parallel make would read before
 the partition's flow has written them. Add
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
@@ -52,6 +52,14 @@ detail. Between layouts, `signoff run CONFIG --only slack,electrical --out
 build/signoff/NAME-try` gives the timing in a few minutes; give every `--only`
 run an `--out` of its own, since a run empties its folder first. Run one
 whole sign-off at a time.
+
+The second ECO revision starts from the first one's routed database. Its RTL
+and testbench changes are patches in `eco/error_mask/`, which `make eco2-src`
+applies to copies under `build/sic_top_eco2/src`; sign-off's design file for
+the revision names those copies, so run `make eco2-src` before any `signoff
+run` on it. Its layout stage picks spares by query, so a new base needs no
+edit of the change's script, but it stops where a load it must move reaches
+registers of both sides.
 
 The ECO revision moves the base's `dl_out` pins by a file,
 `eco/dl_out_pins.csv`, made from the base's final DEF. Whenever the base's
