@@ -79,3 +79,7 @@ signoff-4,7b42f38,sic_column,signoff,46.0,0,9.9,0,0,6294.8,35160,52.28,"make sig
 signoff-4,7b42f38,sic_top,signoff,68.0,0,11.9,0,0,5092.6,30711,,"same make signoff: SIGNOFF PASS, 29 checks, goals 5 of 5 (block 463.93 mW, top's own 30,711 placed cells incl. 889 spares); drop 1.15%; flat timing slow +40.4/+25.2, fast +257.5/+4.2 ps"
 signoff-4-eco,7b42f38,sic_top,signoff,38.6,0,11.9,0,0,5092.6,30711,,"ECO revision, --record: SIGNOFF PASS, 30 checks incl. frozen (0 added, removed, resized, moved; 289 nets rerouted; clock tree unchanged), goals 6 of 6"
 signoff-4-eco2,7b42f38,sic_top,signoff,38.6,0,11.9,0,0,5092.6,30711,,"second ECO revision, --record: SIGNOFF PASS, 30 checks incl. frozen 6 of 6 (base_layers, clock_tree, outline, ports, pins, pin_order unchanged; 146 nets rerouted), goals 6 of 6 (464.14 mW, 0 cells changed); eco2-share, eco2-equiv, eco2-scan-sim, eco2-bench PASS"
+release-1.2,7b42f38,sic_column,release,46.0,0,9.9,0,0,6294.8,35160,52.28,"signoff run --release: SIGNOFF PASS, 29 checks, goals 3 of 3 and record 18 of 18 pass"
+release-1.2,7b42f38,sic_top,release,68.0,0,11.9,0,0,5092.6,30711,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass"
+release-1.2,7b42f38,sic_top,release-eco,38.6,0,11.9,0,0,5092.6,30711,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20"
+release-1.2,7b42f38,sic_top,release-eco2,38.6,0,11.9,0,0,5092.6,30711,,"signoff run --release on sic_top_eco2: SIGNOFF PASS, 31 checks, frozen 6 of 6, goals 6 of 6, record 20 of 20; make handoff of the three revisions in the same checkout, exit 0"
