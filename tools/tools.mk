@@ -26,10 +26,12 @@ grep -h "FLOW-040" $(4)/synth.log
 endef
 
 # Place and route
-# $(call place_and_route,SCRIPT,LOG) with the stage's settings in the environment
+# $(call place_and_route,SCRIPT,LOG) with the stage's settings in the environment.
+# Where GRADE_SESSION names a session script, the tool runs that script, and
+# it runs SCRIPT (GRADE_STAGE) once it has set up the grade's own files.
 PNR_FLAGS ?= -threads $(TOOL_THREADS) -no_splash -exit
 define place_and_route
-$(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 2>&1 || { grep -h "^\[ERROR\|^Error" $(2) | tail -5; exit 1; }
+$(if $(GRADE_SESSION),GRADE_STAGE=$(1) )$(PNR) $(PNR_FLAGS) -log $(2) $(or $(GRADE_SESSION),$(1)) > /dev/null 2>&1 || { grep -h "^\[ERROR\|^Error" $(2) | tail -5; exit 1; }
 endef
 
 # Equivalence of a netlist to its RTL
