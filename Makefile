@@ -2,9 +2,10 @@
 #
 # make test          reference model checks, the testbench on the RTL, proofs
 # make ci            what CI runs
-# make signoff       both levels and both ECO revisions to GDS, sign-off and own checks
+# make signoff       both levels, both ECO revisions and the speed grade to GDS,
+#                    sign-off and own checks
 # make release       the release bars on every sign-off configuration
-# make handoff       views of the three revisions for chip integration
+# make handoff       views of the three revisions and of the speed grade
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -20,6 +21,7 @@ BUILD ?= build
 -include flow/sic_top_eco2_rtl.mk
 -include flow/sic_top_eco2.mk
 -include flow/handoff.mk
+-include flow/speed_grade.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include tests/formal/formal.mk
@@ -33,13 +35,14 @@ ci:
 
 # Sign-off: both levels and both ECO revisions to GDS, then the sign-off
 # command on each (the partition first, since the top reads its run) and
-# the project's own checks. Each report lands in build/signoff/NAME/.
+# the project's own checks, then the same for the speed grade
+# (flow/speed_grade.mk). Each report lands in build/signoff/NAME/.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco sic_top_eco2
+SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco sic_top_eco2 sic_column_hs sic_top_hs
 
-signoff: signoff-column signoff-top signoff-eco signoff-eco2 own-checks
+signoff: signoff-column signoff-top signoff-eco signoff-eco2 own-checks signoff-hs
 
 signoff-column: column-gds column-views
 	signoff run signoff/sic_column.toml $(SIGNOFF_FLAGS)

@@ -19,3 +19,16 @@ cell-breakdown: $(BREAKDOWN_COLUMN).odb $(BREAKDOWN_TOP).odb
 check-floorplan-column-final: $(BREAKDOWN_COLUMN).odb
 	python3 scripts/check_floorplan.py --def $(BREAKDOWN_COLUMN).def --chains $(BUILD)/sic_column/scan_chains.txt \
 	  --flow flow/sic_column --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# Worst setup path by unit at the slow corner, one table a level
+.PHONY: unit-paths-column unit-paths-top
+unit_paths_column = UNIT_DB=$(COLUMN)/8_route.odb UNIT_SPEF=$(COLUMN)/8_route.spef UNIT_SDC=$(COLUMN_SDC)
+unit_paths_top = UNIT_DB=$(TOP_BUILD)/8_final.odb UNIT_SPEF=$(TOP_BUILD)/8_final.spef UNIT_SDC=$(TOP_SDC) \
+	UNIT_COLUMN_LIB=$(TOP_COLUMN_LIB_SLOW)
+unit-paths-column: $(COLUMN)/8_route.odb
+unit-paths-top: $(TOP_BUILD)/8_final.odb
+unit-paths-column unit-paths-top: unit-paths-%:
+	@mkdir -p $(REPORTS)
+	FLOW_KIT=flow/lib/asap7.tcl UNIT_TABLE=$(REPORTS)/unit_paths_$*.txt $(unit_paths_$*) $(PNR) $(PNR_FLAGS) \
+	  -log $(REPORTS)/unit_paths_$*.log scripts/unit_paths.tcl > /dev/null 2>&1 || { grep -h FAIL $(REPORTS)/unit_paths_$*.log; exit 1; }
+	@cat $(REPORTS)/unit_paths_$*.txt

@@ -10,9 +10,22 @@ set spare_mix [dict create \
 set spare_flavour L
 set spare_tie TIELOx1
 
+# Tie cell fanout
+# Zero gives a group one tie cell. A grade that sets a bound gets a tie
+# cell for each run of spares whose inputs reach it, placed just ahead of
+# them, so that a change reroutes only a short tie net.
+if {![info exists spare_tie_fanout]} { set spare_tie_fanout 0 }
+
+# Order of placement
+# Cells are placed one by one on the free site nearest the centre, in the
+# order of the mix, so the flops, which come first, stand in one column
+# there. A grade that sets spare_mixed takes one of each kind in turn, which
+# spreads the flops' pins through the group.
+if {![info exists spare_mixed]} { set spare_mixed 0 }
+
 # Free room kept on each side of a spare, so that a group stays open for
 # the unit's own cells and for the wires of a later change
-set spare_gap 0.5
+if {![info exists spare_gap]} { set spare_gap 0.5 }
 set spare_search 40.0
 
 # Centre of the placed cells whose names start with one of the prefixes
@@ -121,7 +134,7 @@ proc spare_site {rows width gap x y} {
 # Flops take scan_en and the clock, and the scan stitch gives them a place
 # in a chain. Returns the cells, tie cell first.
 proc spare_group {group clock_net x y} {
-    global spare_mix spare_flavour spare_tie spare_gap spare_search
+    global spare_mix spare_flavour spare_tie spare_tie_fanout spare_mixed spare_gap spare_search
     set block [ord::get_db_block]
     set db [ord::get_db]
     set clock [$block findNet $clock_net]
@@ -134,9 +147,33 @@ proc spare_group {group clock_net x y} {
     set rows [spare_rows $x $y [ord::microns_to_dbu $spare_search]]
 
     set low [odb::dbNet_create $block spare_${group}_low]
+    set tie_nets [list $low]
     set cells [list $spare_tie 0]
-    dict for {kind count} $spare_mix {
-        for {set n 0} {$n < $count} {incr n} { lappend cells $kind $n }
+    set order {}
+    if {$spare_mixed} {
+        set left $spare_mix
+        for {set n 0} {[dict size $left] > 0} {incr n} {
+            dict for {kind count} $left {
+                lappend order $kind $n
+                if {$n + 1 >= $count} { dict unset left $kind }
+            }
+        }
+    } else {
+        dict for {kind count} $spare_mix {
+            for {set n 0} {$n < $count} {incr n} { lappend order $kind $n }
+        }
+    }
+    set ties 1
+    set tied 0
+    foreach {kind n} $order {
+        set inputs [spare_tied_inputs ${kind}_ASAP7_75t_$spare_flavour]
+        if {$spare_tie_fanout > 0 && $tied + $inputs > $spare_tie_fanout} {
+            lappend cells $spare_tie $ties
+            incr ties
+            set tied 0
+        }
+        incr tied $inputs
+        lappend cells $kind $n
     }
 
     set placed {}
@@ -152,6 +189,10 @@ proc spare_group {group clock_net x y} {
             if {[$mterm getSigType] in {POWER GROUND}} continue
             set pin [$mterm getName]
             if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$kind eq $spare_tie && $n > 0} {
+                    set low [odb::dbNet_create $block spare_${group}_low_$n]
+                    lappend tie_nets $low
+                }
                 if {$kind eq $spare_tie} { $iterm connect $low }
                 continue
             }
@@ -180,8 +221,21 @@ proc spare_group {group clock_net x y} {
         if {![string match SDF* $kind] && $kind ne "ICGx1"} { $inst setDoNotTouch 1 }
         lappend placed $inst
     }
-    $low setDoNotTouch 1
+    foreach net $tie_nets { $net setDoNotTouch 1 }
     return $placed
+}
+
+# Inputs of a spare that go to the tie cell
+proc spare_tied_inputs {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { flow_fail "spares: no cell $master_name" }
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getName] in {CLK SI SE}} continue
+        incr count
+    }
+    return $count
 }
 
 # Group report: cell count and centre, one line a group
