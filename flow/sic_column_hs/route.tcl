@@ -1,5 +1,5 @@
-# sic_column_hs detailed route: the standard grade's stage, with the SRAM
-# input pads limited to pins with the setup slack for them
+# sic_column_hs detailed route: the standard grade's stage, with each SRAM
+# input pad chosen by the setup slack of its pin
 #   env: FLOW_INPUT (global route database), FLOW_OUTPUT, FLOW_REPORTS, FLOW_CORNERS (SS FF)
 
 source flow/sic_column/setup.tcl
@@ -42,29 +42,37 @@ repair_on_routes $hold_margin [list -ext_model_file $kit(rcx_rules)] \
 # SRAM inputs, 8 ps more in hand
 # Sign-off's extraction reads each SRAM clock gate about 4 ps slower and
 # the write data about 3 ps faster than the flow's, so the SRAM inputs keep
-# 8 ps more than the other ends. An HB3 goes in front of each pin still
-# short of that; its wires are routed with the fill below. At the grade's
-# clock a pin is padded only where it has the setup slack for the pad: an
-# HB3 behind the weak clear gate of the write data took 293 ps at the slow
-# corner. The others keep the repair's 10 ps.
+# 8 ps more than the other ends. A delay cell goes in front of each pin
+# still short of that; its wires are routed with the fill below. At the
+# grade's clock a pin gets a pad only where it has the setup slack for it:
+# an HB3 behind the weak clear gate of the write data took 293 ps at the
+# slow corner, so such a pin gets an HB1, or keeps the repair's 10 ps where
+# even that does not fit.
 extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 set sram_hold_margin [expr {$hold_margin + 8}]
-set sram_hold_cell HB3xp67_ASAP7_75t_R
-set sram_pad_setup 350
+set sram_pads {HB3xp67_ASAP7_75t_R 350 HB1xp67_ASAP7_75t_R 150}
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $kit(sram)" *] -filter "direction == input"]
 set sram_short {}
 set sram_tight 0
 foreach pin $sram_inputs {
     if {[get_property $pin slack_min] >= $sram_hold_margin} continue
-    if {[get_property $pin slack_max] < $sram_pad_setup} {
+    set setup [get_property $pin slack_max]
+    set pad {}
+    foreach {cell need} $sram_pads {
+        if {$setup >= $need} {
+            set pad $cell
+            break
+        }
+    }
+    if {$pad eq ""} {
         incr sram_tight
         continue
     }
-    lappend sram_short $pin
+    lappend sram_short $pin $pad
 }
 global_route -start_incremental
-foreach pin $sram_short {
-    insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+foreach {pin pad} $sram_short {
+    insert_buffer -buffer_cell $pad -load_pins $pin -buffer_name sram_hold -net_name sram_hold
 }
 detailed_placement
 set congestion_report [file join $reports route_congestion.rpt]
@@ -73,7 +81,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     flow_fail "global route overflow after the SRAM input pads, see $congestion_report"
 }
-puts "SRAM inputs padded for hold: [llength $sram_short], left unpadded for setup: $sram_tight"
+puts "SRAM inputs padded for hold: [expr {[llength $sram_short] / 2}], left unpadded for setup: $sram_tight"
 
 # Fill
 # Every row is filled and the taps stay. The router then runs once more
