@@ -498,3 +498,97 @@ Review of release 1.1
      - note
      - ``make handoff`` runs in the clean checkout of the sign-off run.
      - ``release-1.2``.
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The router's crosstalk cure was tried twice on the standard grade's
+       top, both times before the middle channels' port nets were held to
+       M6 and M7, and the spine's buses run long and parallel at minimum
+       spacing.
+     - serious
+     - A third attempt on the speed grade's top designs the spine's routing
+       for the cure (track budget, spacing rule, repeater length, drivers)
+       and reports the flagged pins by class before and after.
+     - ``top-xtalk-3``.
+   * - M1
+     - One tie cell a spare group drives about 340 pins, so any change
+       reroutes a tie net across its whole group.
+     - note
+     - In the speed grade a tie cell serves at most 16 inputs and stands
+       just ahead of the spares it ties (specification, Speed grade). The
+       standard grade's spares stay as released.
+     - Spare reports of ``speed-grade-1``; sign-off ``structure`` of
+       ``sic_column_hs`` and ``sic_top_hs``.
+   * - N1
+     - The hand-off manifests of release 1.2 named a dirty commit, since
+       the record run rewrote ``runs/signoff.csv`` before the views were
+       built.
+     - note
+     - The record is committed first and the views are built in a clean
+       checkout of that commit.
+     - Manifests of release 1.3.
+   * - O1
+     - The README said that the spares add leakage and no switching, but
+       the spare flops and clock gates are sinks of the clock tree.
+     - note
+     - The README and the specification give what the spares draw, read
+       from sign-off's power report: 81.0 uW a partition and 131.2 uW at
+       the top in ``signoff-4``, nearly all at those clock pins.
+     - ``spare-power-1``.
+
+Speed grade
+-----------
+
+The speed grade changes no pipeline, interlock or latency, so it had no
+review of its architecture. These findings came from its first builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The route stage puts an HB3 hold pad in front of every SRAM input
+       under 18 ps of hold without timing setup again. At 904.22 ps 50 pins
+       were under, and behind the clear gate's slow edge a pad took 293 ps:
+       -33.8 ps of setup.
+     - blocker
+     - The grade's route stage chooses the pad by the pin's setup slack
+       (HB3 at 350 ps, HB1 at 150 ps, none below).
+     - ``speed-grade-1``; sign-off ``slack`` of ``sic_column_hs``.
+   * - G2
+     - The spare flops of a group stood in one column beside cbank, over an
+       M5 strap's vias, and put M2 one to two tracks over capacity at the
+       partition's global route.
+     - serious
+     - The grade takes the spares' kinds in turn and keeps a micron free on
+       each side of a spare.
+     - ``speed-grade-1`` (global route without overflow).
+   * - G3
+     - The top's make rules export the partition's views, so the grade's
+       top, made from a make that had read them, was built and timed
+       against the standard partition's views.
+     - blocker
+     - The grade's rules give the three views on the command line, which
+       the environment cannot override.
+     - ``speed-grade-1``; ``make hs-unit-paths``.
+   * - G4
+     - The grade's faster paths could lower hold at the fast corner.
+     - note
+     - Hold is repaired with the same margins as in the standard grade.
+     - Sign-off ``slack`` and flat timing of both levels of the grade.

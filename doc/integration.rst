@@ -19,9 +19,10 @@ needs its netlist and SPEF.
 Hand-off views
 --------------
 
-``make handoff`` builds the three revisions (``make handoff-base``,
-``make handoff-eco`` and ``make handoff-eco2`` build one each) into the build
-folder, under ``handoff/REVISION/LEVEL``:
+``make handoff`` builds the three revisions and the speed grade (``make
+handoff-base``, ``make handoff-eco``, ``make handoff-eco2`` and ``make
+handoff-hs`` build one each) into the build folder, under
+``handoff/REVISION/LEVEL``:
 
 =============================  ============================================
 folder                         content
@@ -32,7 +33,16 @@ folder                         content
 ``handoff/eco/sic_top``        the top of the ECO revision
 ``handoff/eco2/sic_column``    links to the files in ``base/sic_column``
 ``handoff/eco2/sic_top``       the top of the second ECO revision
+``handoff/hs/sic_column``      the partition of the speed grade
+``handoff/hs/sic_top``         the top of the speed grade
 =============================  ============================================
+
+The speed grade is the base revision's function at 1,105.92 MHz, in the
+same outlines and with the same pins, pin order and port shares, so the
+chip floorplan takes either grade unchanged. Its cells keep the names
+``sic_column`` and ``sic_top``, and its views must not be mixed with the
+standard grade's: the top's GDS, netlist and timing views are built with
+its own partition.
 
 Each folder has a ``MANIFEST.txt`` that lists every file with its sha256 and
 size, and the commit of the checkout that built the folder. The make targets
@@ -98,6 +108,9 @@ ECO        ``func_eco``,           the ECO's constraints, which read the
            ``shift_eco``           base file and restate the port budgets
 second     ``func_eco``,           the ECO's constraints, unchanged
 ECO        ``shift_eco``
+speed      ``func``, ``shift``     the grade's constraints, which read the
+grade                              base file and define ``core_clk`` again
+                                   at 904.22 ps
 =========  ======================  ==========================================
 
 The functional mode holds ``scan_en`` and ``test_mode`` at 0, and the shift
@@ -114,21 +127,23 @@ The budgets are the external share of a period, counted from the mean clock
 arrival at the block's registers. Minimum delays are 0 everywhere. The
 picosecond values are those of the SDC, which rounds each share up to whole
 picoseconds. In the shift modes every port keeps its share, taken of 10 ns.
+The speed grade keeps the base revision's shares of its own period,
+904.22 ps.
 
-=====================================  ==============  ==============  ===============
-ports                                  base            ECO             clock
-=====================================  ==============  ==============  ===============
-``rx_`` in                             40% (407 ps)    50% (509 ps)    ``core_clk``
-``bs_`` in                             45% (458 ps)    45% (458 ps)    ``core_clk``
-``cx_`` out                            45% (458 ps)    55% (560 ps)    ``core_clk``
-``dl_in`` in                           40% (407 ps)    40% (407 ps)    ``core_clk``
-``dl_out`` out                         40% (407 ps)    40% (407 ps)    ``core_clk``
-``ahb_`` in and out, ``hresetn`` in    40% (1000 ps)   40% (1000 ps)   ``hclk``
-``core_rst_n`` in                      40% (407 ps)    40% (407 ps)    ``core_clk``
-scan chains 0 to 16, ``scan_en``,      40% (407 ps)    40% (407 ps)    ``core_clk``
+=====================================  ==============  ==============  ==============  ===============
+ports                                  base            ECO             speed grade     clock
+=====================================  ==============  ==============  ==============  ===============
+``rx_`` in                             40% (407 ps)    50% (509 ps)    40% (362 ps)    ``core_clk``
+``bs_`` in                             45% (458 ps)    45% (458 ps)    45% (407 ps)    ``core_clk``
+``cx_`` out                            45% (458 ps)    55% (560 ps)    45% (407 ps)    ``core_clk``
+``dl_in`` in                           40% (407 ps)    40% (407 ps)    40% (362 ps)    ``core_clk``
+``dl_out`` out                         40% (407 ps)    40% (407 ps)    40% (362 ps)    ``core_clk``
+``ahb_`` in and out, ``hresetn`` in    40% (1000 ps)   40% (1000 ps)   40% (1000 ps)   ``hclk``
+``core_rst_n`` in                      40% (407 ps)    40% (407 ps)    40% (362 ps)    ``core_clk``
+scan chains 0 to 16, ``scan_en``,      40% (407 ps)    40% (407 ps)    40% (362 ps)    ``core_clk``
 ``test_mode``
-scan chain 17                          40% (1000 ps)   40% (1000 ps)   ``hclk``
-=====================================  ==============  ==============  ===============
+scan chain 17                          40% (1000 ps)   40% (1000 ps)   40% (1000 ps)   ``hclk``
+=====================================  ==============  ==============  ==============  ===============
 
 ``core_rst_n`` is asserted asynchronously, so its path is bounded to one
 core clock period and has no hold check. In the functional modes the scan

@@ -391,3 +391,26 @@ clear or configuration change in mid-symbol        takes effect at the next acce
 clear sweep against an apply read                  the read of an address the sweep has not reached returns 0
 next symbol's apply against pending updates        the apply waits until the entry's update is written
 =================================================  ============================================================
+
+Speed grade
+-----------
+
+The speed grade (``sic_column_hs``, ``sic_top_hs``) runs ``core_clk`` at
+1,105.92 MHz (0.90422 ns) with the same RTL, so every port, register, reset
+and rule above holds in cycles as written. Only the times that count in
+core_clk periods change:
+
+============================================  ================  ===========
+bound                                         standard grade    speed grade
+============================================  ================  ===========
+written value in the core's copy, idle        6.6 ns            6.1 ns
+written value in the core's copy, in flight   32.2 ns           30.9 ns
+``SYMBOLS`` and ``POWER`` after the last      25.3 ns           23.6 ns
+beat, idle
+the same with a status in flight              53.4 ns           50.8 ns
+a configuration write that ends this long     32.2 ns           30.9 ns
+before ``bs_sos`` is in that symbol
+============================================  ================  ===========
+
+The port budgets keep their shares of the period (KOLGUYEV-SIC integration,
+Port budgets).

@@ -1347,3 +1347,332 @@ detailed route of the open nets) and checks that no cell was added,
 removed, moved or resized. ``make eco2-equiv`` proves the ECO netlist equal
 to the patched RTL with the equivalence tool, and sign-off's frozen check
 compares the layout with the first ECO revision's.
+
+Speed grade
+-----------
+
+The speed grade runs the base revision's function at 1,105.92 MHz
+(0.90422 ns), nine times 122.88 Msps, for a chip that runs the radio at that
+rate. It keeps the standard grade's outlines, pins, pin order and port
+budgets as fractions of the period, so that the chip floorplan can take
+either grade unchanged. The modules keep their names, ``sic_column`` and
+``sic_top``, and the grade is built and signed off as the configurations
+``sic_column_hs`` and ``sic_top_hs``. Its constraints read the standard
+grade's and define ``core_clk`` again at the grade's period, with every
+delay that counts in that period given again. The standard grade's RTL,
+constraints and layout scripts are not changed.
+
+=========================  ======================  ======================
+item                       standard grade          speed grade
+=========================  ======================  ======================
+core clock                 983.04 MHz, 1017.25 ps  1,105.92 MHz, 904.22 ps
+partition pins             35% (356 ps)            35% (316.5 ps)
+pin to register inside     631 ps                  557.7 ps
+placed cells, partition    35,500                  37,500
+power, outlines, SLVT      as in Budgets           the same
+=========================  ======================  ======================
+
+The top's port budgets keep their shares, rounded up to the next whole ps
+as in the base revision:
+
+==========  =========  =============  =============
+ports       direction  share          904.22 ps
+==========  =========  =============  =============
+``rx_``     input      40%            362 ps
+``bs_``     input      45%            407 ps
+``dl_in``   input      40%            362 ps
+``cx_``     output     45%            407 ps
+``dl_out``  output     40%            362 ps
+``ahb_``    both       40% of hclk    1000 ps
+==========  =========  =============  =============
+
+Budget at 904.22 ps
+~~~~~~~~~~~~~~~~~~~
+
+We took the budget from the standard grade's routed layouts, the partition's
+routed database and the top's final database of release 1.2 (commit
+``17fd7eb``, whose layout scripts are those of ``7b42f38``) as built in the
+team's build folder, timed at the slow corner in mode ``func`` on the
+flow's own extraction. ``scripts/unit_paths.tcl`` reads a layout, its SPEF
+and a set of constraints and prints the worst setup path of each unit, port
+bus, SRAM path and partition pin, with its data path and the clock latency
+at both ends. A unit is the endpoint's instance prefix, and the level's own
+registers outside the units (port, residual and output registers) form a
+row of their own. We ran it on each layout twice, with the standard
+constraints and with the grade's, so the second run is the same layout
+judged at 904.22 ps. Sign-off's own extraction reads these layouts better
+than the flow's: +46.0 and +68.0 ps in run ``signoff-4``, against +40.4 and
++57.7 ps here.
+
+The allowed data path below is the data path plus its slack at 904.22 ps,
+so it holds for the clock tree as built. On the partition's worst paths the
+launch clock arrives 211 to 223 ps after the edge (late) and the capture
+clock 177 to 184 ps (early), so the tree's skew and the 5% derates take
+35 to 45 ps of every period.
+
+=============  ===============================  ======  ========  ========  =======  ========
+partition      worst path on the standard       data    slack at  slack at  allowed  trial,
+               layout                           (ps)    1017.25   904.22    (ps)     routed
+=============  ===============================  ======  ========  ========  =======  ========
+apply          ``operand_b`` to ``qi_low``      894.1   +40.4     -72.6     821.5    +25.9
+stage          ``element`` to                   884.2   +48.2     -64.8     819.4    +34.9
+               ``square_upper_q``
+update         ``fetch_basis`` to               877.9   +54.9     -58.1     819.8    +26.3
+               ``si_bi_high``
+cbank          apply ``next_index`` to          817.0   +127.0    +14.0     831.0    +82.3
+               ``sweep_address``
+own registers  apply ``read_pointer`` to        836.2   +107.9    -5.1      831.1    +82.8
+               ``residual``
+SRAM read      ``rd_out`` to ``slot_data``      298.5   +636.0    +523.0    821.5    +515.7
+SRAM inputs    ``port_sweep`` to ``wd_in``      721.4   +180.2    +67.1     788.5    +71.5
+=============  ===============================  ======  ========  ========  =======  ========
+
+apply, stage and update must each lose 58 to 73 ps (6.4 to 8.0% of the
+period) against the standard layout, and the residual register 5 ps. These
+are multiply and add trees, with no long wire on them. The last column is
+the speed grade trial: the grade's partition synthesized at 904.22 ps and
+built to its routed database by the grade's scripts (run ``speed-grade-1``),
+and timed the same way. Synthesis
+met the clock with 3 ps to spare by its own estimate, placement ended with
+no negative slack on ideal clocks, and the routed units keep +25.9 to
++34.9 ps, with the launch clock at 199 to 204 ps and the capture clock at
+168 to 175 ps.
+
+The trial's first routed run failed on one path kind only, the clear
+sweep's write data into one SRAM (``u_cbank.g_slot[0].g_tap[0]``, four
+``wd_in`` pins, worst -33.8 ps). The sweep's select leaves ``port_sweep``
+through a buffer tree to the NOR2x1 that zeroes each data bit, and that gate
+drives the wire to the SRAM pin (18.6 fF, 290 ps of slew). The standard
+route stage puts an HB3 hold pad in front of every SRAM input with less than
+18 ps of hold slack, after setup repair and without timing setup again, and
+on that slow edge the pad took 293 ps. That run had 50 such pads, the
+standard partition 5. The grade's route stage chooses each pad by the setup
+slack of its pin: an HB3 where the pin keeps 350 ps, an HB1 where it keeps
+150 ps, and none below that. The routed partition has 7 HB3 and 43 HB1
+pads, the SRAM inputs keep +71.5 ps of setup, and sign-off's timing reads
++37.1 ps setup and +7.7 ps hold for the whole partition. With no pad on the
+43 pins sign-off had read +4.1 ps of hold at those pins.
+
+The SRAM read path starts at the SRAM clock, which its early branch brings
+187 ps after the edge at the slow corner. The SRAM's 218 ps access, 240 ps
+with its 10% derate, and up to 190 um of ``rd_out`` wire through the clear
+AND into the slot take 298.5 ps, and the slot register's setup follows. The
+path keeps 523 ps at 904.22 ps. The SRAMs' input pins stand up to 230 um
+from cbank, and the worst path from the port registers that drive them,
+through the hold pads in front of the SRAM inputs, keeps 67 ps (write data
+of the clear sweep). These figures rest on the SRAM's typical-only model and
+are estimates.
+
+Partition pins, 35% of the period (316.5 ps) outside, on the standard
+partition with the grade's constraints and on the trial:
+
+=========  =========  ===========  ========  ========
+pins       direction  inside (ps)  slack at  trial,
+                                   904.22    routed
+=========  =========  ===========  ========  ========
+``rx_``    input      141.7        +356.3    +350.8
+``bs_``    input      414.0        +82.8     +65.8
+``cfg_``   input      151.0        +346.8    +355.4
+``rst_n``  input      361.7        +119.0    +136.6
+``cx_``    output     236.6        +299.1    +298.9
+``st_``    output     215.4        +323.6    +236.1
+=========  =========  ===========  ========  ========
+
+At the top the same pins, timed against the standard partition's slow view
+with the grade's constraints, keep +92.9 ps (``rx_``), +55.5 ps (``bs_``),
++316.7 ps (``cfg_``), +125.1 ps (``rst_n``), +45.3 ps (``cx_``) and
++124.6 ps (``st_``). Note that the top's side of the receive pins does not
+keep to its 35%. The column registers of ``u_column3`` and ``u_column7``
+stand up to 322 and 352 um from their pins, and the worst of them reaches
+its pin 537 ps after its clock, through a BUFx2 and inverters that repair
+left on the wire, where the budget plans 316.5 ps. The top's check against
+the partition's view passes because the receive pins' own path inside the
+partition is short (141.7 ps). The same holds in the standard grade.
+
+Top units and ports, on the standard top with the grade's constraints, and
+on the grade's routed top (``sic_top_hs``, built on the grade's partition
+views, run ``speed-grade-1``):
+
+================  ====================================  ======  ========  ========  ========
+row               worst path on the standard layout     data    slack at  slack at  grade,
+                                                        (ps)    1017.25   904.22    routed
+================  ====================================  ======  ========  ========  ========
+seq               ``bs_sos_q`` to ``slot_age``          732.4   +199.6    +86.6     +108.6
+bcast             ``delta_shared`` to a column copy     728.8   +128.5    +15.5     +104.2
+merge             ``pair_data`` to ``stream_data``      708.2   +204.7    +91.7     +142.9
+mon               ``stream_data`` to ``square``         892.4   +57.7     -55.4     +33.4
+regs_core         ``bs_valid_q`` to ``cfg_clear``       589.4   +337.3    +224.3    +259.8
+dlpipe            stage 1 to stage 2                    701.4   +184.4    +71.4     +119.9
+rstgen            synchronizer to ``column_rst_q``      397.3   +488.4    +375.4    +410.0
+own registers     ``bs_valid_shared`` to a clock gate   549.2   +200.7    +87.6     +148.7
+``rx_`` in        pin to port register                  365.0   +129.8    +61.8     +123.6
+``bs_`` in        pin to port register                  304.2   +128.9    +66.9     +83.9
+``dl_in`` in      pin to stage 1                        331.7   +143.2    +75.2     +110.2
+``cx_`` out       port register to pin                  241.9   +223.4    +161.4    +89.3
+``dl_out`` out    stage 2 to pin                        429.6   +135.3    +67.3     +60.3
+================  ====================================  ======  ========  ========  ========
+
+On the grade's top the partition pins keep +140.8 ps (``rx_``), +98.5 ps
+(``bs_``), +212.0 ps (``cfg_``), +226.2 ps (``rst_n``), +47.3 ps (``cx_``)
+and +129.0 ps (``st_``). The worst cancelled-tone pin drives its wire to the
+merge's ``pair_data`` register through the partition's own output driver,
+which the partition's constraints size for 10 fF, and keeps +47.3 ps.
+
+The register block (``hclk``) and the AHB ports keep their figures, since
+``hclk`` does not change. The port rows' data path counts from the pin. On
+``rx_sos`` it is almost all hold padding, five delay cells (HB1 to HB4)
+that take 365 ps, because the input delay's minimum of 0 counts from the
+mean clock arrival, taken early, while the port register's clock is taken
+late (Placement regions).
+
+The spine's segments, measured on the standard top's final layout from
+each register's centre to the next register or pin shape, as the sum of
+the distances in x and y, with the row whose worst path covers the segment:
+
+==========================================  =============  ======================
+segment                                     longest        slack at 904.22
+==========================================  =============  ======================
+``rx_`` and ``bs_`` pins to port registers  29 um          +61.8 (``rx_``)
+port registers to the shared stage          64 um (rx),    bcast +15.5 or better
+                                            333 um (bs)
+shared stage to the farthest column copy    838 um (rx),   bcast +15.5
+                                            862 um (bs)
+column copy to partition pin                352 um (rx),   +92.9 (rx), +55.5 (bs)
+                                            328 um (bs)
+partition ``cx_`` pin to pair register      342 um         +45.3
+pair register to stream register            306 um         merge +91.7
+stream register to ``cx_`` port register    404 um         +87.6 or better
+``cx_`` port register to pin                33 um          +161.4
+``dl_in`` pins to stage 1                   343 um         +75.2
+stage 1 to stage 2                          446 um         +71.4
+stage 2 to ``dl_out`` pins                  343 um         +67.3
+==========================================  =============  ======================
+
+The grade's routed top has the same segments within 25 um.
+
+With repeaters every 150 um the spine's wires cost about 0.8 ps/um (Long
+nets of the spine). The broadcast's 862 um from the shared stage to the
+farthest copy then takes about 690 ps, which with the register's
+clock-to-output, the scan flop's setup and the uncertainty fills the period
+but for the 15.5 ps measured. No register-to-register segment of the spine
+may therefore grow beyond its present length, and none needs to shrink.
+
+The critical loop and the latency are not changed: s + d + m = 11 cycles
+against 4T = 12 (The critical loop), and 10 cycles of the 12 allowed from
+receive pin to cancelled pin (Latency).
+
+Hold, power and placed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, but SLVT cells and larger drivers
+shorten the early paths too. In ``signoff-4`` the standard partition kept
++9.9 ps of hold at the fast corner, the top +11.9 ps, and flat timing
++4.2 ps. The grade's routed partition has 9.6% SLVT cells against 7.4%, and
+keeps +10.1 ps of hold at the fast corner in the flow's own timing and
++7.7 ps in sign-off's. The top's port registers carry the most hold
+padding, and every SLVT cell placed on their short paths adds to it. Hold
+is repaired from the global routes on with 10 ps in hand, as in the
+standard grade.
+
+Power is projected from ``signoff-4`` (typical corner, the workload's
+activity): the SRAMs' fixed 3 mW each stays, and every other part grows
+with the clock, by 1105.92 / 983.04 = 1.125. Leakage is counted in with
+the switching, which overstates the projection a little. The SRAM figures
+come from its typical-only model, so the whole table is an estimate.
+
+==========================  ==============  =============  ======
+power (mW)                  standard grade  speed grade    goal
+                            ``signoff-4``   projected
+==========================  ==============  =============  ======
+partition                   53.65           55.9           60
+  SRAMs at 3 mW             36.00           36.00
+  SRAMs' own energy         2.37            2.67
+  clock                     3.53            3.97
+  sequential                5.56            6.26
+  combinational             6.19            6.96
+top's own cells             34.7            39.0
+block                       463.93          485.9          520
+==========================  ==============  =============  ======
+
+The grade's sign-off figures for power, placed cells and SLVT share are in
+the README, from the clean-checkout sign-off run. The first routed
+partition had 35,933 placed cells against the goal of 37,500, 773 more than
+the standard partition's 35,160, of which 88 are the extra spare tie cells.
+
+Decisions
+~~~~~~~~~
+
+===============  ===========================================================
+area             decision
+===============  ===========================================================
+RTL              Unchanged. The trial's synthesis meets the clock with the
+                 present pipelines, and its routed units keep +25.9 ps or
+                 more, so sizing and SLVT cells give the 6 to 8% that apply,
+                 stage and update lacked on the standard layout. A stage in
+                 apply or update would take the critical loop to 12 of 12
+                 cycles. If one is ever needed, it goes first into stage's
+                 normalization or the monitor's square, which lie outside
+                 the loop and the receive path.
+placement        The SRAM row and the logic band stay as they are. The SRAM
+                 read keeps over 500 ps, so the SRAM to cbank distance
+                 needs no region. At the top the regions and both downlink
+                 stages stay, and no spine segment may grow.
+cell choice      Setup repair may use SLVT on the multipliers of apply,
+                 stage and update, and on the monitor's square at the top.
+                 The trial has 9.6% SLVT cells in the partition and 21.5%
+                 at the top, against 28%, so the top's repair must not be
+                 given more SLVT room. Repeaters stay LVT BUFx4, and hold
+                 is repaired with HB3 and HB4.
+partition pins   Unchanged. The cancelled-tone pins keep +47.3 ps at the
+                 top with the partition's own drivers.
+SRAM input pads  The grade's route stage chooses each SRAM input's hold
+                 pad by the setup slack of its pin (HB3 at 350 ps, HB1 at
+                 150 ps, none below), so that a slow pad never stands
+                 behind the clear gate's slow edge.
+===============  ===========================================================
+
+The monitor's square (-55.4 ps on the standard layout) was the top's only
+unit short of the grade's clock. Its path is a squaring adder tree with
+little wire, and the grade's top synthesis, which maps it for the new
+clock, took it to +33.4 ps, so it needs no RTL change. Since neither the
+pipelines, the interlock nor the latency change, the grade needed no design
+review of its architecture. Its findings are in the design review's table
+for the speed grade.
+
+Spare tie cells
+~~~~~~~~~~~~~~~
+
+In the standard grade one TIELOx1 ties every input of its group, 335 by the
+mix, so a change that takes a spare reroutes a tie net of 335 pins that
+reaches every spare of the group. In the speed grade every group gets one
+TIELOx1 for each run of spares whose tied inputs reach 16, placed just
+ahead of them, so a change reroutes only a net of at most 16 pins. The grade's
+placement of both levels sets ``spare_tie_fanout`` to 16, takes the spares'
+kinds in turn (``spare_mixed``) and keeps a micron free on each side of a
+spare (``spare_gap``), because the cbank group's pins, with the flops in
+one column and half a micron between spares, put M2 over capacity at
+global route. The standard grade leaves the bound at 0, one tie cell a
+group.
+
+A group's 126 spares have 2.7 tied inputs each on average, so a run of 16
+inputs holds about six spares. A run ends before the spare that would take
+it past 16, and with the kinds in turn the runs hold 12 to 16 inputs, so a
+group needs 23 tie cells where 335 / 16 would give 21. In the grade's
+first routed partition the 92 tie nets span 9.9 um on average and at most
+16.0 um (half perimeter), against 12.8 to 13.4 um for the standard grade's
+four nets of 335 pins. A bounded net is thus a short tree of a few pins,
+but it reaches across most of its group, because consecutive spares are
+placed on the free sites nearest the group's centre and not in a line.
+
+===========  ======  ===========  ==========  ======================
+level        groups  cells a      spare       standard grade
+                     group        cells
+===========  ======  ===========  ==========  ======================
+partition    4       149          596         508 (127 a group)
+top          7       149          1,043       889
+===========  ======  ===========  ==========  ======================
+
+The counts are those of the grade's spare reports at both levels. A build
+with the flops first in one column had runs of exactly 16 and 22 tie cells
+a group (148 cells), and stopped at the partition's global route with one
+track of overflow beside the cbank group (run ``speed-grade-1``).
