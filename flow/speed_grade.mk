@@ -43,7 +43,7 @@ HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_SDC=constrain
 .PHONY: hs-column-synth hs-column-placed hs-column-route hs-column-views hs-column-gds hs-column-ci \
 	hs-top-synth hs-top-place hs-top-cts hs-top-route hs-top-gds \
 	signoff-column-hs signoff-top-hs signoff-hs own-checks-hs own-checks-column-hs own-checks-top-hs \
-	hs-column-picture hs-top-picture hs-unit-paths handoff-hs release-hs
+	hs-column-picture hs-top-picture hs-unit-paths hs-xtalk-classes handoff-hs release-hs
 
 hs-column-synth:
 	$(HS_COLUMN_MAKE) column-synth
@@ -101,6 +101,15 @@ own-checks-top-hs: hs-top-route
 hs-unit-paths: hs-top-route
 	$(HS_COLUMN_MAKE) REPORTS=$(BUILD)/reports_hs -o $(HS_COLUMN)/8_route.odb unit-paths-column
 	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb unit-paths-top
+
+# Pins that the router's crosstalk cure would flag on the top's global
+# route, by class (the cure itself is off in the build)
+hs-xtalk-classes: hs-top-route
+	@mkdir -p $(BUILD)/reports_hs
+	XTALK_DB=$(HS_TOP)/6_groute.odb XTALK_REPORT=$(BUILD)/reports_hs/xtalk_classes.txt \
+	TOP_COLUMN_LIB_SLOW=$(HS_TOP_COLUMN_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(HS_TOP_COLUMN_VIEWS)/sic_column_fast.lib \
+	$(call place_and_route,scripts/xtalk_classes.tcl,$(BUILD)/reports_hs/xtalk_classes.log)
+	@cat $(BUILD)/reports_hs/xtalk_classes.txt
 
 # Pictures of the grade's routed levels
 hs-column-picture: hs-column-route
