@@ -34,7 +34,8 @@ inputs' content, not the thread count, so after such a mix-up delete
 rebuilds both levels and both ECO revisions to GDS and views, runs `signoff
 run` on `sic_column`, then `sic_top`, `sic_top_eco` and `sic_top_eco2` (the top
 reads the partition's run, so the order matters), and then the project's own
-checks. It takes about two and a half hours and up to 40 GB. Run it without `-j`: the top's
+checks, and then the same for the speed grade (`sic_column_hs`,
+`sic_top_hs`). It takes about three hours and up to 40 GB. Run it without `-j`: the top's
 stages hash the partition's views, which a parallel make would read before
 the partition's flow has written them. Add
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
@@ -71,3 +72,15 @@ mismatch: run `make eco-pin-order` and commit the new file.
 `runs/runs.csv` has a row for every run that decided something, and a short
 record in `runs/` for each of them. Figures in the documents name the run
 that made them.
+
+## The speed grade
+
+`flow/speed_grade.mk` builds `sic_column_hs` and `sic_top_hs` with the
+standard grade's make rules, run by make again with the grade's folders
+(`build/sic_column_hs`, `build/sic_top_hs`), constraints and session script.
+The session (`flow/sic_column_hs/session.tcl`, `flow/sic_top_hs/session.tcl`)
+lists the standard files that the grade replaces; every other stage script
+is the standard grade's, unchanged. Use the `hs-` targets (`make
+hs-column-route`, `make hs-top-route`, `make own-checks-hs`), never the
+standard targets with the grade's folders by hand: the top's rules export the
+partition's views, and only the grade's rules give the grade's own.
