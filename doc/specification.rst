@@ -1411,32 +1411,32 @@ clock 177 to 184 ps (early), so the tree's skew and the 5% derates take
 35 to 45 ps of every period.
 
 =============  ===============================  ======  ========  ========  =======  ========
-partition      worst path on the standard       data    slack at  slack at  allowed  trial,
-               layout                           (ps)    1017.25   904.22    (ps)     routed
+partition      worst path on the standard       data    slack at  slack at  allowed  routed
+               layout                           (ps)    1017.25   904.22    (ps)     grade
 =============  ===============================  ======  ========  ========  =======  ========
-apply          ``operand_b`` to ``qi_low``      894.1   +40.4     -72.6     821.5    +25.9
-stage          ``element`` to                   884.2   +48.2     -64.8     819.4    +34.9
+apply          ``operand_b`` to ``qi_low``      894.1   +40.4     -72.6     821.5    +37.2
+stage          ``element`` to                   884.2   +48.2     -64.8     819.4    +35.6
                ``square_upper_q``
-update         ``fetch_basis`` to               877.9   +54.9     -58.1     819.8    +26.3
+update         ``fetch_basis`` to               877.9   +54.9     -58.1     819.8    +34.1
                ``si_bi_high``
-cbank          apply ``next_index`` to          817.0   +127.0    +14.0     831.0    +82.3
+cbank          apply ``next_index`` to          817.0   +127.0    +14.0     831.0    +102.5
                ``sweep_address``
-own registers  apply ``read_pointer`` to        836.2   +107.9    -5.1      831.1    +82.8
+own registers  apply ``read_pointer`` to        836.2   +107.9    -5.1      831.1    +60.5
                ``residual``
-SRAM read      ``rd_out`` to ``slot_data``      298.5   +636.0    +523.0    821.5    +515.7
-SRAM inputs    ``port_sweep`` to ``wd_in``      721.4   +180.2    +67.1     788.5    +71.5
+SRAM read      ``rd_out`` to ``slot_data``      298.5   +636.0    +523.0    821.5    +535.6
+SRAM inputs    ``port_sweep`` to ``wd_in``      721.4   +180.2    +67.1     788.5    +145.8
 =============  ===============================  ======  ========  ========  =======  ========
 
 apply, stage and update must each lose 58 to 73 ps (6.4 to 8.0% of the
 period) against the standard layout, and the residual register 5 ps. These
 are multiply and add trees, with no long wire on them. The last column is
-the speed grade trial: the grade's partition synthesized at 904.22 ps and
-built to its routed database by the grade's scripts (run ``speed-grade-1``),
-and timed the same way. Synthesis
-met the clock with 3 ps to spare by its own estimate, placement ended with
-no negative slack on ideal clocks, and the routed units keep +25.9 to
-+34.9 ps, with the launch clock at 199 to 204 ps and the capture clock at
-168 to 175 ps.
+the speed grade: the grade's partition synthesized at 904.22 ps and built
+to its routed database by the grade's scripts in the standard grade's
+outline (commit ``86b8171``, run ``speed-grade-1``), and timed the same
+way. Synthesis met the clock with 3 ps to spare by its own estimate,
+placement ended with no negative slack on ideal clocks, and the routed
+units keep +34.1 to +37.2 ps, with the launch clock at 217 to 225 ps and
+the capture clock at 186 to 192 ps.
 
 The trial's first routed run failed on one path kind only, the clear
 sweep's write data into one SRAM (``u_cbank.g_slot[0].g_tap[0]``, four
@@ -1448,10 +1448,10 @@ route stage puts an HB3 hold pad in front of every SRAM input with less than
 on that slow edge the pad took 293 ps. That run had 50 such pads, the
 standard partition 5. The grade's route stage chooses each pad by the setup
 slack of its pin: an HB3 where the pin keeps 350 ps, an HB1 where it keeps
-150 ps, and none below that. The routed partition has 7 HB3 and 43 HB1
-pads, the SRAM inputs keep +71.5 ps of setup, and sign-off's timing reads
-+37.1 ps setup and +7.7 ps hold for the whole partition. With no pad on the
-43 pins sign-off had read +4.1 ps of hold at those pins.
+150 ps, and none below that. With no pad on the 43 pins under 150 ps,
+sign-off had read +4.1 ps of hold at them; with HB1 pads, +7.7 ps for the
+whole partition. The partition in the standard grade's outline needed a
+pad on one pin only, and its SRAM inputs keep +145.8 ps of setup.
 
 The SRAM read path starts at the SRAM clock, which its early branch brings
 187 ps after the edge at the slow corner. The SRAM's 218 ps access, 240 ps
@@ -1464,18 +1464,18 @@ of the clear sweep). These figures rest on the SRAM's typical-only model and
 are estimates.
 
 Partition pins, 35% of the period (316.5 ps) outside, on the standard
-partition with the grade's constraints and on the trial:
+partition with the grade's constraints and on the grade's partition:
 
 =========  =========  ===========  ========  ========
-pins       direction  inside (ps)  slack at  trial,
+pins       direction  inside (ps)  slack at  grade,
                                    904.22    routed
 =========  =========  ===========  ========  ========
-``rx_``    input      141.7        +356.3    +350.8
-``bs_``    input      414.0        +82.8     +65.8
-``cfg_``   input      151.0        +346.8    +355.4
-``rst_n``  input      361.7        +119.0    +136.6
-``cx_``    output     236.6        +299.1    +298.9
-``st_``    output     215.4        +323.6    +236.1
+``rx_``    input      141.7        +356.3    +353.5
+``bs_``    input      414.0        +82.8     +91.5
+``cfg_``   input      151.0        +346.8    +347.3
+``rst_n``  input      361.7        +119.0    +175.6
+``cx_``    output     236.6        +299.1    +289.7
+``st_``    output     215.4        +323.6    +292.4
 =========  =========  ===========  ========  ========
 
 At the top the same pins, timed against the standard partition's slow view
@@ -1491,32 +1491,32 @@ partition is short (141.7 ps). The same holds in the standard grade.
 
 Top units and ports, on the standard top with the grade's constraints, and
 on the grade's routed top (``sic_top_hs``, built on the grade's partition
-views, run ``speed-grade-1``):
+views, commit ``86b8171``):
 
 ================  ====================================  ======  ========  ========  ========
 row               worst path on the standard layout     data    slack at  slack at  grade,
                                                         (ps)    1017.25   904.22    routed
 ================  ====================================  ======  ========  ========  ========
-seq               ``bs_sos_q`` to ``slot_age``          732.4   +199.6    +86.6     +108.6
-bcast             ``delta_shared`` to a column copy     728.8   +128.5    +15.5     +104.2
-merge             ``pair_data`` to ``stream_data``      708.2   +204.7    +91.7     +142.9
-mon               ``stream_data`` to ``square``         892.4   +57.7     -55.4     +33.4
-regs_core         ``bs_valid_q`` to ``cfg_clear``       589.4   +337.3    +224.3    +259.8
-dlpipe            stage 1 to stage 2                    701.4   +184.4    +71.4     +119.9
-rstgen            synchronizer to ``column_rst_q``      397.3   +488.4    +375.4    +410.0
-own registers     ``bs_valid_shared`` to a clock gate   549.2   +200.7    +87.6     +148.7
-``rx_`` in        pin to port register                  365.0   +129.8    +61.8     +123.6
-``bs_`` in        pin to port register                  304.2   +128.9    +66.9     +83.9
-``dl_in`` in      pin to stage 1                        331.7   +143.2    +75.2     +110.2
-``cx_`` out       port register to pin                  241.9   +223.4    +161.4    +89.3
-``dl_out`` out    stage 2 to pin                        429.6   +135.3    +67.3     +60.3
+seq               ``bs_sos_q`` to ``slot_age``          732.4   +199.6    +86.6     +120.6
+bcast             ``delta_shared`` to a column copy     728.8   +128.5    +15.5     +113.3
+merge             ``pair_data`` to ``stream_data``      708.2   +204.7    +91.7     +144.2
+mon               ``stream_data`` to ``square``         892.4   +57.7     -55.4     +31.8
+regs_core         ``bs_valid_q`` to ``cfg_clear``       589.4   +337.3    +224.3    +279.7
+dlpipe            stage 1 to stage 2                    701.4   +184.4    +71.4     +154.5
+rstgen            synchronizer to ``column_rst_q``      397.3   +488.4    +375.4    +374.0
+own registers     ``bs_valid_shared`` to a clock gate   549.2   +200.7    +87.6     +157.2
+``rx_`` in        pin to port register                  365.0   +129.8    +61.8     +73.6
+``bs_`` in        pin to port register                  304.2   +128.9    +66.9     +75.0
+``dl_in`` in      pin to stage 1                        331.7   +143.2    +75.2     +89.0
+``cx_`` out       port register to pin                  241.9   +223.4    +161.4    +191.0
+``dl_out`` out    stage 2 to pin                        429.6   +135.3    +67.3     +76.2
 ================  ====================================  ======  ========  ========  ========
 
-On the grade's top the partition pins keep +140.8 ps (``rx_``), +98.5 ps
-(``bs_``), +212.0 ps (``cfg_``), +226.2 ps (``rst_n``), +47.3 ps (``cx_``)
-and +129.0 ps (``st_``). The worst cancelled-tone pin drives its wire to the
-merge's ``pair_data`` register through the partition's own output driver,
-which the partition's constraints size for 10 fF, and keeps +47.3 ps.
+On the grade's top the partition pins keep +140.9 ps (``rx_``), +131.0 ps
+(``bs_``), +245.4 ps (``cfg_``), +251.6 ps (``rst_n``), +114.4 ps (``cx_``)
+and +199.7 ps (``st_``). The cancelled-tone pins drive their wires to the
+merge's ``pair_data`` registers through the partition's own output drivers,
+which the partition's constraints size for 10 fF.
 
 The register block (``hclk``) and the AHB ports keep their figures, since
 ``hclk`` does not change. The port rows' data path counts from the pin. On
@@ -1567,9 +1567,8 @@ Hold, power and placed cells
 Hold does not depend on the period, but SLVT cells and larger drivers
 shorten the early paths too. In ``signoff-4`` the standard partition kept
 +9.9 ps of hold at the fast corner, the top +11.9 ps, and flat timing
-+4.2 ps. The grade's routed partition has 9.6% SLVT cells against 7.4%, and
-keeps +10.1 ps of hold at the fast corner in the flow's own timing and
-+7.7 ps in sign-off's. The top's port registers carry the most hold
++4.2 ps. The grade's routed partition keeps +10.0 ps of hold at the fast
+corner in the flow's own timing and +9.2 ps in sign-off's. The top's port registers carry the most hold
 padding, and every SLVT cell placed on their short paths adds to it. Hold
 is repaired from the global routes on with 10 ps in hand, as in the
 standard grade.
@@ -1595,9 +1594,9 @@ block                       463.93          485.9          520
 ==========================  ==============  =============  ======
 
 The grade's sign-off figures for power, placed cells and SLVT share are in
-the README, from the clean-checkout sign-off run. The first routed
-partition had 35,933 placed cells against the goal of 37,500, 773 more than
-the standard partition's 35,160, of which 88 are the extra spare tie cells.
+the README, from the clean-checkout sign-off run. Power grows less than the
+projection: sign-off reads 56.2 mW for the grade's partition and 489.4 mW
+for its block before that run.
 
 Decisions
 ~~~~~~~~~
@@ -1605,8 +1604,8 @@ Decisions
 ===============  ===========================================================
 area             decision
 ===============  ===========================================================
-RTL              Unchanged. The trial's synthesis meets the clock with the
-                 present pipelines, and its routed units keep +25.9 ps or
+RTL              Unchanged. The grade's synthesis meets the clock with the
+                 present pipelines, and its routed units keep +34.1 ps or
                  more, so sizing and SLVT cells give the 6 to 8% that apply,
                  stage and update lacked on the standard layout. A stage in
                  apply or update would take the critical loop to 12 of 12
@@ -1619,11 +1618,11 @@ placement        The SRAM row and the logic band stay as they are. The SRAM
                  stages stay, and no spine segment may grow.
 cell choice      Setup repair may use SLVT on the multipliers of apply,
                  stage and update, and on the monitor's square at the top.
-                 The trial has 9.6% SLVT cells in the partition and 21.5%
-                 at the top, against 28%, so the top's repair must not be
-                 given more SLVT room. Repeaters stay LVT BUFx4, and hold
-                 is repaired with HB3 and HB4.
-partition pins   Unchanged. The cancelled-tone pins keep +47.3 ps at the
+                 The grade's repair chose SLVT for 9.6% of the
+                 partition's cells and 15.5% of the top's, against 28%.
+                 Repeaters and hold cells are chosen as in the standard
+                 grade.
+partition pins   Unchanged. The cancelled-tone pins keep +114.4 ps at the
                  top with the partition's own drivers.
 SRAM input pads  The grade's route stage chooses each SRAM input's hold
                  pad by the setup slack of its pin (HB3 at 350 ps, HB1 at
@@ -1634,7 +1633,7 @@ SRAM input pads  The grade's route stage chooses each SRAM input's hold
 The monitor's square (-55.4 ps on the standard layout) was the top's only
 unit short of the grade's clock. Its path is a squaring adder tree with
 little wire, and the grade's top synthesis, which maps it for the new
-clock, took it to +33.4 ps, so it needs no RTL change. Since neither the
+clock, took it to +31.8 ps, so it needs no RTL change. Since neither the
 pipelines, the interlock nor the latency change, the grade needed no design
 review of its architecture. Its findings are in the design review's table
 for the speed grade.
