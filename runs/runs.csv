@@ -83,3 +83,8 @@ release-1.2,7b42f38,sic_column,release,46.0,0,9.9,0,0,6294.8,35160,52.28,"signof
 release-1.2,7b42f38,sic_top,release,68.0,0,11.9,0,0,5092.6,30711,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass"
 release-1.2,7b42f38,sic_top,release-eco,38.6,0,11.9,0,0,5092.6,30711,,"signoff run --release on sic_top_eco: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20"
 release-1.2,7b42f38,sic_top,release-eco2,38.6,0,11.9,0,0,5092.6,30711,,"signoff run --release on sic_top_eco2: SIGNOFF PASS, 31 checks, frozen 6 of 6, goals 6 of 6, record 20 of 20; make handoff of the three revisions in the same checkout, exit 0"
+speed-grade-1,48a3bf3,sic_column_hs,route,-33.8,,10.1,0,0,,35933,,"first routed speed grade partition (904.22 ps, flow timing): 50 SRAM inputs padded with HB3 behind the clear gate's slow edge; earlier global routes overflowed beside the cbank spare group until the spares' kinds went in turn with 1 um gaps"
+speed-grade-1,96a6037,sic_column_hs,route,25.9,0,10.1,0,0,,35976,,"pads chosen by setup slack (7 HB3, 43 HB1); sign-off slack check +37.1 / +7.7 ps; outline still sized from the netlist (264.816 um wide)"
+speed-grade-1,86b8171,sic_column_hs,route,34.1,0,10.0,0,0,,35852,,"in the standard grade's outline (263.520 x 168.480 um); one SRAM pad"
+speed-grade-1,86b8171,sic_top_hs,final,31.8,0,11.9,0,0,,30538,,"on the grade's partition views given on the command line (the first build had taken the standard views from the environment)"
+top-xtalk-3,48a3bf3,sic_top_hs,groute,43.7,,10.5,0,,,37299,,"crosstalk cure on, run 2 of 3: repeaters every 70 um on BUFx6f and larger, reset trunk kept; 3,124 pins flagged (7,918 in the baseline), 3,299 cells over the goal of 34,000; not landed"

@@ -15,6 +15,22 @@ sic_column,setup_slack_ns,0.045995
 sic_column,synth_cells,31311
 sic_column,timed_endpoints,38138
 sic_column,wire_length_um,471586
+sic_column_hs,bench_activity_end_ns,44895
+sic_column_hs,bench_activity_start_ns,380
+sic_column_hs,bench_latency_cycles,10
+sic_column_hs,bench_symbol_cycles,24488
+sic_column_hs,cell_area_um2,6401.39
+sic_column_hs,core_area_um2,44326.7
+sic_column_hs,die_area_um2,44397.8
+sic_column_hs,excepted_endpoints,0
+sic_column_hs,exceptions,2
+sic_column_hs,hold_slack_ns,0.009234
+sic_column_hs,period_ns,0.90422
+sic_column_hs,power_mw,56.1794
+sic_column_hs,setup_slack_ns,0.039348
+sic_column_hs,synth_cells,32338
+sic_column_hs,timed_endpoints,38138
+sic_column_hs,wire_length_um,478631
 sic_top,bench_activity_end_ns,50495
 sic_top,bench_activity_start_ns,421
 sic_top,bench_latency_cycles,10
@@ -68,3 +84,20 @@ sic_top_eco2,setup_slack_ns,0.038568
 sic_top_eco2,synth_cells,14913
 sic_top_eco2,timed_endpoints,35511
 sic_top_eco2,wire_length_um,1.11574e+06
+sic_top_hs,bench_activity_end_ns,44895
+sic_top_hs,bench_activity_start_ns,380
+sic_top_hs,bench_latency_cycles,10
+sic_top_hs,bench_symbol_cycles,24488
+sic_top_hs,cell_area_um2,5159.21
+sic_top_hs,core_area_um2,41117.9
+sic_top_hs,die_area_um2,426517
+sic_top_hs,excepted_endpoints,1624
+sic_top_hs,exceptions,13
+sic_top_hs,hold_slack_ns,0.011735
+sic_top_hs,max_delays_ns,13.4042
+sic_top_hs,period_ns,0.90422
+sic_top_hs,power_mw,489.361
+sic_top_hs,setup_slack_ns,0.042568
+sic_top_hs,synth_cells,14918
+sic_top_hs,timed_endpoints,35495
+sic_top_hs,wire_length_um,1.12401e+06
