@@ -185,32 +185,36 @@ Power and IR drop
 -----------------
 
 Power is that of the testbench's full-rate workload at the typical corner,
-with every SRAM counted at 3 mW. The ECO revision reads the same
-(466.7 mW), since it changes no cell. The top's figure holds all eight
+with every SRAM counted at 3 mW. The ECO revisions read 464.1 mW against
+the base's 463.9 mW, since they change no cell. The top's figure holds all eight
 partitions, each at the power of the partition's own run. Release 1.1 clocks
 each SRAM only on the cycles that access it, which took a partition from
 85.7 mW to 54.1 mW. The SRAMs are clocked on most cycles only during the
 clear sweep (about 256 cycles after a reset or a clear) and in test mode,
 where every gate is open.
 
-==============  ======================================  ====================
-level           power                                   run
-==============  ======================================  ====================
-``sic_column``  54.1 mW per copy, 38.4 mW of it SRAMs   ``signoff-3``
-``sic_top``     466.7 mW in all, partitions included    ``signoff-3``
-==============  ======================================  ====================
+=================  ======================================  ====================
+level              power                                   run
+=================  ======================================  ====================
+``sic_column``     53.6 mW per copy, 38.4 mW of it SRAMs   ``signoff-4``
+``sic_top``        463.9 mW in all, partitions included    ``signoff-4``
+``sic_column_hs``  56.2 mW per copy, 38.5 mW of it SRAMs   ``signoff-5``
+``sic_top_hs``     489.4 mW in all, partitions included    ``signoff-5``
+=================  ======================================  ====================
 
 The static drop of 3% per rail is shared between the levels, since their
 drops add. The partition was analysed with ideal supplies at its M6 pins, and
 the top with ideal supplies at its bumps and each partition's power drawn at
 its supply pins.
 
-==============  ==========  ==========  ====================
-level           allocation  measured    run
-==============  ==========  ==========  ====================
-``sic_top``     2%          1.16%       ``signoff-3``
-``sic_column``  1%          0.36%       ``signoff-3``
-==============  ==========  ==========  ====================
+=================  ==========  ==========  ====================
+level              allocation  measured    run
+=================  ==========  ==========  ====================
+``sic_top``        2%          1.15%       ``signoff-4``
+``sic_column``     1%          0.41%       ``signoff-4``
+``sic_top_hs``     2%          1.21%       ``signoff-5``
+``sic_column_hs``  1%          0.43%       ``signoff-5``
+=================  ==========  ==========  ====================
 
 The figures hold for ideal supplies at the bumps. Drop in the bumps, the
 package and the chip's own grid is not included.

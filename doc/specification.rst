@@ -1140,6 +1140,14 @@ The spares count as what they are: a kind of their own in the cell table
 (Placed cells by kind), and within the placed cells, the SLVT share (they are
 all LVT), the utilization and the power.
 
+Their power is almost all at the clock pins of the spare flops and the
+clock gate, which switch with their clock although nothing else in the
+group does. In the clean-checkout sign-off run ``signoff-4`` the spares drew
+81.0 uW of a partition's 53.65 mW and 131.2 uW of the top's own 34.7 mW. The
+power report books the clock buffers that drive them to the tree, and we
+estimate their part at about 33 uW a partition and 31 uW at the top (run
+``spare-power-1``).
+
 A change takes a spare by query: the nearest free spare of the kind it
 needs to the cells that drive its inputs. A spare is free while its output
 drives nothing, or for a flop, while its data pin is still tied. The
