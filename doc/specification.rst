@@ -1394,6 +1394,11 @@ ports       direction  share          904.22 ps
 ``ahb_``    both       40% of hclk    1000 ps
 ==========  =========  =============  =============
 
+.. image:: images/sic_top_hs_routed.png
+   :width: 640
+
+The speed grade's routed top, in the standard grade's outline.
+
 Budget at 904.22 ps
 ~~~~~~~~~~~~~~~~~~~
 
