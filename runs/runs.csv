@@ -88,3 +88,5 @@ speed-grade-1,96a6037,sic_column_hs,route,25.9,0,10.1,0,0,,35976,,"pads chosen b
 speed-grade-1,86b8171,sic_column_hs,route,34.1,0,10.0,0,0,,35852,,"in the standard grade's outline (263.520 x 168.480 um); one SRAM pad"
 speed-grade-1,86b8171,sic_top_hs,final,31.8,0,11.9,0,0,,30538,,"on the grade's partition views given on the command line (the first build had taken the standard views from the environment)"
 top-xtalk-3,48a3bf3,sic_top_hs,groute,43.7,,10.5,0,,,37299,,"crosstalk cure on, run 2 of 3: repeaters every 70 um on BUFx6f and larger, reset trunk kept; 3,124 pins flagged (7,918 in the baseline), 3,299 cells over the goal of 34,000; not landed"
+release-1.3,b8228ca,sic_column_hs,release,39.3,0,9.2,0,0,6401.4,35852,52.52,"signoff run --release: SIGNOFF PASS, 29 checks, goals 3 of 3 and record 18 of 18 pass"
+release-1.3,b8228ca,sic_top_hs,release,42.6,0,11.7,0,0,5159.2,30538,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass; make handoff of all four revisions in the same checkout, every manifest naming b8228ca"

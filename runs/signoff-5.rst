@@ -172,8 +172,8 @@ utilization, partition                 52.28%          52.52%
 What was not run
 ----------------
 
-The speed grade's release runs (``make release-hs``) were not run in this
-session; the standard grade's stand on ``release-1.2``. DRC ran on the
+The speed grade's release runs followed in the same checkout
+(``release-1.3``); the standard grade's stand on ``release-1.2``. DRC ran on the
 windows that the sign-off command draws, as in every run. Sign-off's
 routing check holds the port nets of the middle channels to the LEF's
 spacing, not to their own rule of twice the spacing. The crosstalk cure is
