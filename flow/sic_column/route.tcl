@@ -41,16 +41,36 @@ repair_on_routes $hold_margin [list -ext_model_file $kit(rcx_rules)] \
 # SRAM inputs, 8 ps more in hand
 # Sign-off's extraction reads each SRAM clock gate about 4 ps slower and
 # the write data about 3 ps faster than the flow's, so the SRAM inputs keep
-# 8 ps more than the other ends. An HB3 goes in front of each pin still
-# short of that; its wires are routed with the fill below.
+# 8 ps more than the other ends. A delay cell goes in front of each pin
+# still short of that; its wires are routed with the fill below. The pads
+# are tried in order, each where the pin has at least the setup slack
+# given (ps); a pin without room for any keeps the repair's margin. By
+# default every short pin takes an HB3.
 extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 set sram_hold_margin [expr {$hold_margin + 8}]
-set sram_hold_cell HB3xp67_ASAP7_75t_R
+if {![info exists sram_pads]} { set sram_pads {HB3xp67_ASAP7_75t_R -Inf} }
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $kit(sram)" *] -filter "direction == input"]
-set sram_short [lmap pin $sram_inputs { if {[get_property $pin slack_min] < $sram_hold_margin} { set pin } else continue }]
+set sram_short {}
+set sram_tight 0
+foreach pin $sram_inputs {
+    if {[get_property $pin slack_min] >= $sram_hold_margin} continue
+    set setup [get_property $pin slack_max]
+    set pad {}
+    foreach {cell need} $sram_pads {
+        if {$setup >= $need} {
+            set pad $cell
+            break
+        }
+    }
+    if {$pad eq ""} {
+        incr sram_tight
+        continue
+    }
+    lappend sram_short $pin $pad
+}
 global_route -start_incremental
-foreach pin $sram_short {
-    insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+foreach {pin pad} $sram_short {
+    insert_buffer -buffer_cell $pad -load_pins $pin -buffer_name sram_hold -net_name sram_hold
 }
 detailed_placement
 set congestion_report [file join $reports route_congestion.rpt]
@@ -59,7 +79,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     flow_fail "global route overflow after the SRAM input pads, see $congestion_report"
 }
-puts "SRAM inputs padded for hold: [llength $sram_short]"
+puts "SRAM inputs padded for hold: [expr {[llength $sram_short] / 2}], left unpadded for setup: $sram_tight"
 
 # Fill
 # Every row is filled and the taps stay. The router then runs once more
