@@ -4,7 +4,10 @@
 // receive beat picks them up. A beat starts once its basis is staged, its slot holds
 // the pair, and, for an odd tone, the even tone's update has written its first
 // coefficient. Beats that the receive stream has already passed are skipped.
-module sic_apply #(parameter NUM_TAPS = 3) (
+module sic_apply #(
+  parameter NUM_TAPS = 3,
+  parameter ESTIMATE_BITS = (NUM_TAPS > 3) ? 20 : 19
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         symbol_start,
@@ -28,11 +31,13 @@ module sic_apply #(parameter NUM_TAPS = 3) (
   // estimate queue head
   output wire         head_valid,
   output wire [10:0]  head_index,
-  output wire [151:0] head_estimate,
+  output wire [8*ESTIMATE_BITS-1:0] head_estimate,
   input  wire         pop
 );
 
   localparam [1:0] LAST_TAP = NUM_TAPS - 1;
+  localparam SUM_BITS = ESTIMATE_BITS + 15;
+  localparam signed [SUM_BITS-1:0] ROUNDING = 16384;
 
   // beat sequencing
   reg  [10:0] next_index;
@@ -45,7 +50,7 @@ module sic_apply #(parameter NUM_TAPS = 3) (
   // estimate queue
   reg  [1:0]   entry_valid;
   reg  [10:0]  entry_index [0:1];
-  reg  [151:0] entry_estimate [0:1];
+  reg  [8*ESTIMATE_BITS-1:0] entry_estimate [0:1];
   reg          write_pointer;
   reg          read_pointer;
 
@@ -228,15 +233,15 @@ module sic_apply #(parameter NUM_TAPS = 3) (
   end
 
   // accumulate, starting from the rounding constant 2^14
-  reg  signed [33:0] sum_i;
-  reg  signed [33:0] sum_q;
+  reg  signed [SUM_BITS-1:0] sum_i;
+  reg  signed [SUM_BITS-1:0] sum_q;
 
-  wire signed [33:0] product_i_x = product_i;
-  wire signed [33:0] product_q_x = product_q;
-  wire signed [33:0] base_i = product_first ? 34'sd16384 : sum_i;
-  wire signed [33:0] base_q = product_first ? 34'sd16384 : sum_q;
-  wire signed [33:0] total_i = base_i + product_i_x;
-  wire signed [33:0] total_q = base_q + product_q_x;
+  wire signed [SUM_BITS-1:0] product_i_x = product_i;
+  wire signed [SUM_BITS-1:0] product_q_x = product_q;
+  wire signed [SUM_BITS-1:0] base_i = product_first ? ROUNDING : sum_i;
+  wire signed [SUM_BITS-1:0] base_q = product_first ? ROUNDING : sum_q;
+  wire signed [SUM_BITS-1:0] total_i = base_i + product_i_x;
+  wire signed [SUM_BITS-1:0] total_q = base_q + product_q_x;
 
   always @(posedge clk) begin
     sum_i <= total_i;
@@ -252,7 +257,7 @@ module sic_apply #(parameter NUM_TAPS = 3) (
   always @(posedge clk) begin
     for (antenna_index = 0; antenna_index < 4; antenna_index = antenna_index + 1) begin
       if (estimate_write && product_antenna == antenna_index)
-        entry_estimate[write_pointer][38*antenna_index +: 38] <= {total_q[33:15], total_i[33:15]};
+        entry_estimate[write_pointer][2*ESTIMATE_BITS*antenna_index +: 2*ESTIMATE_BITS] <= {total_q[SUM_BITS-1:15], total_i[SUM_BITS-1:15]};
     end
   end
 

@@ -39,6 +39,9 @@ module sic_column #(parameter NUM_TAPS = 3) (
 
   localparam [3:0] UPDATE_SPACING = 4 * NUM_TAPS - 1;
 
+  // E = A >>> 15 of T products of up to 2^31 each, 20 bits at T = 4
+  localparam ESTIMATE_BITS = (NUM_TAPS > 3) ? 20 : 19;
+
   wire ready;
   wire basis_valid = bs_valid && ready;
   wire basis_start = basis_valid && bs_sos;
@@ -133,7 +136,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
 
   wire         head_valid;
   wire [10:0]  head_index;
-  wire [151:0] head_estimate;
+  wire [8*ESTIMATE_BITS-1:0] head_estimate;
 
   // the beat takes its estimate only if the update can take the beat as well
   wire [10:0] beat = {in_tone, in_half};
@@ -183,7 +186,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_component
       wire signed [19:0] y = $signed(in_data[16*i+15:16*i]);
-      wire signed [19:0] e = $signed(head_estimate[19*i+18:19*i]);
+      wire signed [19:0] e = $signed(head_estimate[ESTIMATE_BITS*i +: ESTIMATE_BITS]);
       wire signed [19:0] difference = y - e;
 
       assign cancelled[16*i+15:16*i] = (difference > 20'sd32767) ? 16'h7fff
@@ -249,7 +252,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   wire [1:0]  apply_coefficient_tap;
   wire [31:0] apply_coefficient;
 
-  sic_apply #(.NUM_TAPS(NUM_TAPS)) u_apply (
+  sic_apply #(.NUM_TAPS(NUM_TAPS), .ESTIMATE_BITS(ESTIMATE_BITS)) u_apply (
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .symbol_start        (staged_sos),

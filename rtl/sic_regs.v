@@ -5,7 +5,7 @@
 // the image for sending, and the whole image then crosses to the core through
 // a request and acknowledge handshake with the data held. The core's status
 // comes back the same way and is merged into ERROR, SYMBOLS and POWER.
-module sic_regs (
+module sic_regs #(parameter NUM_TAPS = 3) (
   input  wire         hclk,
   input  wire         hresetn,
 
@@ -31,7 +31,7 @@ module sic_regs (
   input  wire         core_ready
 );
 
-  localparam [31:0] BLOCK_ID = 32'h51C00003;
+  localparam [31:0] BLOCK_ID = 32'h51C00000 + NUM_TAPS;
 
   localparam [4:0] REG_ID      = 5'd0;
   localparam [4:0] REG_CTRL    = 5'd1;

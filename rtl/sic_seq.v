@@ -4,7 +4,7 @@
 // cycle checks the pacing, the basis lead and the markers, drops what the
 // contract says to drop, and takes the configuration snapshot at each
 // accepted bs_sos. The tagged beats leave through one register stage.
-module sic_seq (
+module sic_seq #(parameter NUM_TAPS = 3) (
   input  wire         core_clk,
   input  wire         rst_n,
   input  wire         core_ready,
@@ -49,8 +49,10 @@ module sic_seq (
   output reg  [6:0]   events
 );
 
-  localparam [4:0]  COLUMN_SPACING = 5'd12;
-  localparam [4:0]  HALF_SPACING = 5'd24;
+  localparam AGE_BITS = $clog2(8 * NUM_TAPS + 1);
+  localparam [AGE_BITS-1:0] COLUMN_SPACING = 4 * NUM_TAPS;
+  localparam [AGE_BITS-1:0] HALF_SPACING = 8 * NUM_TAPS;
+  localparam [AGE_BITS-1:0] AGE_ONE = 1;
   localparam [10:0] AHEAD_TONES = 11'd6;
 
   // Stream state
@@ -181,8 +183,8 @@ module sic_seq (
   wire       basis_late = rx_tagged & (!slot_ready | slot_rewritten);
 
   // Pacing, per column and half: cycles since the last beat, saturating
-  reg [4:0] rx_age [0:15];
-  reg [4:0] bs_age [0:15];
+  reg [AGE_BITS-1:0] rx_age [0:15];
+  reg [AGE_BITS-1:0] bs_age [0:15];
   wire [3:0] rx_lane = rx_index[3:0];
   wire [3:0] bs_lane = bs_index[3:0];
 
@@ -193,9 +195,9 @@ module sic_seq (
         if (!rst_n) begin
           rx_age[l] <= HALF_SPACING;
         end else if (rx_tagged & (rx_lane == l)) begin
-          rx_age[l] <= 5'd1;
+          rx_age[l] <= AGE_ONE;
         end else if (rx_age[l] < HALF_SPACING) begin
-          rx_age[l] <= rx_age[l] + 5'd1;
+          rx_age[l] <= rx_age[l] + AGE_ONE;
         end
       end
 
@@ -203,9 +205,9 @@ module sic_seq (
         if (!rst_n) begin
           bs_age[l] <= HALF_SPACING;
         end else if (bs_tagged & (bs_lane == l)) begin
-          bs_age[l] <= 5'd1;
+          bs_age[l] <= AGE_ONE;
         end else if (bs_age[l] < HALF_SPACING) begin
-          bs_age[l] <= bs_age[l] + 5'd1;
+          bs_age[l] <= bs_age[l] + AGE_ONE;
         end
       end
     end

@@ -3,7 +3,7 @@
 // sequencer, broadcast to the columns and merged back into the cancelled
 // stream, ten core_clk cycles from pin to pin. The register block runs on
 // hclk and passes the configuration and the status across by handshakes.
-module sic_top (
+module sic_top #(parameter NUM_TAPS = 3) (
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         hclk,
@@ -94,7 +94,7 @@ module sic_top (
   wire [255:0] power;
   wire         power_done;
 
-  sic_regs u_regs (
+  sic_regs #(.NUM_TAPS(NUM_TAPS)) u_regs (
     .hclk               (hclk),
     .hresetn            (hresetn),
     .ahb_hsel           (ahb_hsel),
@@ -180,7 +180,7 @@ module sic_top (
   // complement. With the port register, the shared and the column stage of
   // the broadcast, each of the four stages holds the complement of the one
   // before, so the flops' inverted outputs connect with no inverter.
-  sic_seq u_seq (
+  sic_seq #(.NUM_TAPS(NUM_TAPS)) u_seq (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .core_ready      (core_ready),
