@@ -1,5 +1,5 @@
 // The hclk register block cut out of the marker proof: every output is free.
-module sic_regs (
+module sic_regs #(parameter NUM_TAPS = 3) (
   input  wire         hclk,
   input  wire         hresetn,
 
