@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the test vectors in tests/cases from the reference model."""
+"""Write the test vectors in tests/cases, or tests/cases_t4 with --taps 4, from the reference model."""
 
 import random
 import sys
@@ -16,6 +16,9 @@ BASIS_AMPLITUDE = 8192
 WANTED_AMPLITUDE = 512
 TONE_SPAN = 1024
 
+# Leakage amplitude of each tap, own element first
+LEAK_AMPLITUDES = (12000, 5000, 5000, 3000)
+
 
 def random_tone(rng, amplitude):
     return (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
@@ -28,9 +31,9 @@ def random_gain(rng, amplitude):
     return start, drift
 
 
-def leakage_channel(rng, amplitudes):
+def leakage_channel(rng, taps, amplitudes=LEAK_AMPLITUDES):
     """Per column and antenna, a list of (element, gain) on the antenna's own neighbours."""
-    e = sic_model.tap_map()
+    e = sic_model.tap_map(taps)
     return [[[(element, random_gain(rng, amplitude)) for element, amplitude in zip(e[r], amplitudes)]
              for r in range(ELEMENTS)]
             for c in range(COLUMNS)]
@@ -91,18 +94,18 @@ def leakage_symbols(rng, configs, channel):
 
 # Cases
 
-def smoke(rng):
-    channel = leakage_channel(rng, (12000, 5000, 5000))
+def smoke(rng, taps):
+    channel = leakage_channel(rng, taps)
     return leakage_symbols(rng, [Config(8)] * 3, channel)
 
 
-def workload(rng):
-    channel = leakage_channel(rng, (12000, 5000, 5000))
+def workload(rng, taps):
+    channel = leakage_channel(rng, taps)
     return leakage_symbols(rng, [Config(1020)] * 2, channel)
 
 
-def config(rng):
-    channel = leakage_channel(rng, (12000, 5000, 5000))
+def config(rng, taps):
+    channel = leakage_channel(rng, taps)
     configs = [
         Config(16, 0x1000, 1, 0x00010000, 0, 0),
         Config(64, 0x4000, 0, 0x00001000, 0, 0),
@@ -114,18 +117,24 @@ def config(rng):
     return leakage_symbols(rng, configs, channel)
 
 
-def edge_taps(rng):
+def edge_taps(rng, taps):
     # Leakage into the end antennas from their second and third taps only,
-    # which a tap map that wraps around the column would miss.
+    # which a tap map that wraps around the column would miss. With four taps
+    # every antenna also leaks from its fourth tap, which the column's edge
+    # decides for antennas 0, 1, 6 and 7 and the tie at distance two for
+    # antennas 2 to 5.
     channel = [[[] for r in range(ELEMENTS)] for c in range(COLUMNS)]
     for c in range(COLUMNS):
         channel[c][0] = [(1, random_gain(rng, 12000)), (2, random_gain(rng, 8000))]
         channel[c][7] = [(6, random_gain(rng, 12000)), (5, random_gain(rng, 8000))]
+        if taps == 4:
+            for r, fourth in enumerate(sic_model.tap_map(4)):
+                channel[c][r].append((fourth[3], random_gain(rng, 8000)))
     return leakage_symbols(rng, [Config(32, mu=0x4000)] * 3, channel)
 
 
-def small_n(rng):
-    channel = leakage_channel(rng, (12000, 5000, 5000))
+def small_n(rng, taps):
+    channel = leakage_channel(rng, taps)
     return leakage_symbols(rng, [Config(2), Config(4)] * 4, channel)
 
 
@@ -136,13 +145,19 @@ def saturation_tone(rng, kind):
         return random_tone(rng, 32767)
     if kind == 'small':
         return random_tone(rng, 48)
+    if kind == 'lowest':
+        return (-32768, -32768)
     return (0, 0)
 
 
-def saturation(rng):
+def saturation(rng, taps):
     # Full-scale receive tones against full-scale, small and zero basis
     # tones, with DELTA 0 so that the normalization sees D = 0 and D < 2^14.
+    # With four taps a fourth symbol has DELTA 0xFFFFFFFF, so D reaches its
+    # largest value, 3 * 2^32 - 1, where every tap element is (-32768, -32768).
     configs = [Config(16, 0xFFFF, 0, 0, 0, 0)] * 3
+    if taps == 4:
+        configs.append(Config(16, 0xFFFF, 0, 0xFFFFFFFF, 0, 0))
     symbols = []
     for config in configs:
         B = []
@@ -152,6 +167,8 @@ def saturation(rng):
             Y_columns = []
             for c in range(COLUMNS):
                 kind = rng.choice(('corner', 'full', 'small', 'zero'))
+                if config.delta == 0xFFFFFFFF and c == t % COLUMNS:
+                    kind = 'lowest'
                 B_columns.append([saturation_tone(rng, kind) for r in range(ELEMENTS)])
                 Y_columns.append([saturation_tone(rng, rng.choice(('corner', 'full')))
                                   for r in range(ELEMENTS)])
@@ -159,6 +176,49 @@ def saturation(rng):
             Y.append(Y_columns)
         symbols.append((config, beats(Y), beats(B)))
     return symbols
+
+
+# Cases of the four-tap derivative alone
+
+def strong_tone(rng):
+    return tuple(rng.choice((-1, 1)) * rng.randint(BASIS_AMPLITUDE // 2, BASIS_AMPLITUDE) for part in range(2))
+
+
+def single_element(rng, taps):
+    # Symbol s drives the basis of element s alone, in every column, and every
+    # antenna receives that element's leakage. Only the antennas with element
+    # s among their taps can cancel it; every other antenna's estimate is zero.
+    # MU 0xFFFF and ALPHA 0 let the odd tone of each pair apply what the even
+    # tone learnt, and the basis is never small, so that the odd tones cancel.
+    symbols = []
+    for s in range(ELEMENTS):
+        config = Config(16, 0xFFFF, 0, 0x10000, 0, 0)
+        channel = [[[(s, random_gain(rng, 12000))] for r in range(ELEMENTS)] for c in range(COLUMNS)]
+        B = [[[strong_tone(rng) if r == s else (0, 0) for r in range(ELEMENTS)]
+              for c in range(COLUMNS)] for t in range(config.tones)]
+        Y = receive_tones(rng, channel, B, WANTED_AMPLITUDE // 8)
+        symbols.append((config, beats(Y), beats(B)))
+    return symbols
+
+
+def interlock(rng, taps):
+    # MU 0xFFFF and ALPHA 0 make every update a large step, so the odd tone of
+    # each pair applies coefficients far from those that the even tone applied.
+    channel = leakage_channel(rng, taps)
+    return leakage_symbols(rng, [Config(64, 0xFFFF, 0, 0x10000, 0, 0)] * 2, channel)
+
+
+def pace_symbols(rng, taps):
+    # A 2-tone symbol to adapt on, then one for each column and half (lane)
+    channel = leakage_channel(rng, taps)
+    return leakage_symbols(rng, [Config(2, 0x8000, 0, 0x10000, 0, 0)] * 17, channel)
+
+
+def pace_short(rng, taps):
+    # In symbol 1 + l the beat after lane l's beat of tone 0 in the same column
+    # comes one cycle short of 4T, so it passes uncancelled and skips its update.
+    return [(config, rx, bs, [] if s == 0 else [s - 1 + 8])
+            for s, (config, rx, bs) in enumerate(pace_symbols(rng, taps))]
 
 
 CASES = {
@@ -170,11 +230,21 @@ CASES = {
     'saturation': (saturation, 'full-scale tones, MU 0xFFFF and DELTA 0'),
 }
 
+FOUR_TAP_CASES = {
+    'single_element': (single_element, 'eight 16-tone symbols, each with the basis of one element alone'),
+    'interlock': (interlock, 'two 64-tone symbols at MU 0xFFFF and ALPHA 0, for the interlock at full rate'),
+    'pace_exact': (pace_symbols, 'seventeen 2-tone symbols, every beat cancelled'),
+    'pace_short': (pace_short, 'the symbols of pace_exact, one beat of each but the first uncancelled'),
+}
 
-def normalization_extremes(symbols):
-    """Count antennas and tones whose D is 0 and whose D is below 2^14."""
-    e = sic_model.tap_map()
-    zero = small = 0
+# Cases that share another's stimulus take its seed.
+SEEDS = {'pace_short': 'pace_exact'}
+
+
+def normalization_extremes(symbols, taps):
+    """Count antennas and tones whose D is 0 and whose D is below 2^14, and give the largest D."""
+    e = sic_model.tap_map(taps)
+    zero = small = largest = 0
     for config, rx, bs in symbols:
         if config.freeze:
             continue
@@ -185,19 +255,47 @@ def normalization_extremes(symbols):
                     D = config.delta + sum(I * I + Q * Q for I, Q in (tones[k] for k in e[r]))
                     zero += D == 0
                     small += 0 < D < (1 << 14)
-    return zero, small
+                    largest = max(largest, D)
+    return zero, small, largest
 
 
-def generate(name, folder):
-    build, summary = CASES[name]
+def tone_of(beat_list, j, i):
+    return sic_model.unpack_beat(beat_list[j])[i]
+
+
+def check_single_element(symbols, results):
+    """Antennas without the driven element among their taps pass unchanged, the others cancel it on odd tones."""
+    e = sic_model.tap_map(4)
+    for s, ((config, rx, bs), (cx, power)) in enumerate(zip(symbols, results)):
+        for c in range(COLUMNS):
+            for r in range(ELEMENTS):
+                places = [16 * t + 8 * (r // 4) + c for t in range(config.tones)]
+                odd = places[1::2]
+                received = sum(I * I + Q * Q for I, Q in (tone_of(rx, j, r % 4) for j in odd))
+                residual = sum(I * I + Q * Q for I, Q in (tone_of(cx, j, r % 4) for j in odd))
+                if s in e[r]:
+                    assert 16 * residual < received, f'single_element: element {s} not cancelled on antenna {r}'
+                    assert all(tone_of(rx, j, r % 4) != tone_of(cx, j, r % 4) for j in odd), \
+                        f'single_element: an odd tone of antenna {r} passes element {s} unchanged'
+                else:
+                    assert all(tone_of(rx, j, r % 4) == tone_of(cx, j, r % 4) for j in places), \
+                        f'single_element: element {s} changed antenna {r}, which lacks it'
+
+
+def generate(name, folder, taps):
+    build, summary = {**CASES, **FOUR_TAP_CASES}[name]
     started = time.perf_counter()
-    rng = random.Random(f'kolguyev-sic {name}')
-    symbols = build(rng)
+    rng = random.Random(f'kolguyev-sic {SEEDS.get(name, name)}')
+    symbols = build(rng, taps)
+    uncancelled = [symbol[3] if len(symbol) > 3 else [] for symbol in symbols]
+    symbols = [symbol[:3] for symbol in symbols]
 
     sic_model.saturations.clear()
-    block = Block()
-    results = [block.symbol(config, rx, bs) for config, rx, bs in symbols]
-    sic_model.write_case(folder / name, symbols, results)
+    sic_model.peaks.clear()
+    block = Block(taps)
+    results = [block.symbol(config, rx, bs, passed)
+               for (config, rx, bs), passed in zip(symbols, uncancelled)]
+    sic_model.write_case(folder / name, symbols, results, uncancelled)
 
     counts = dict(sic_model.saturations)
     print(f'{name}: {len(symbols)} symbols, {sum(len(rx) for c, rx, bs in symbols)} beats, '
@@ -207,11 +305,25 @@ def generate(name, folder):
               f'POWER {" ".join(f"{value:8d}" for value in power)}')
 
     if name == 'saturation':
-        zero, small = normalization_extremes(symbols)
-        print(f'  D = 0 at {zero}, 0 < D < 2^14 at {small} antenna tones')
+        zero, small, largest = normalization_extremes(symbols, taps)
+        print(f'  D = 0 at {zero}, 0 < D < 2^14 at {small} antenna tones, largest D {largest:#x}, '
+              f'largest |A| {sic_model.peaks["A"]:#x}')
         for label in ('R', 'g', 'C'):
             assert counts.get(label, 0) > 0, f'saturation case never clamps {label}'
         assert zero > 0 and small > 0, 'saturation case misses D = 0 or D < 2^14'
+        if taps == 4:
+            assert largest == 3 * (1 << 32) - 1, 'saturation case misses the largest D'
+            assert sic_model.peaks['A'] > 3 * ((1 << 31) - (1 << 15)) + (1 << 14), \
+                'saturation case keeps |A| within the reach of three taps'
+    elif name == 'single_element':
+        check_single_element(symbols, results)
+    elif name == 'pace_short':
+        # Each uncancelled beat must differ from its cancelled value, or the bench could not tell.
+        block = Block(taps)
+        exact = [block.symbol(*symbol) for symbol in symbols]
+        for s, ((config, rx, bs), (cx, power), passed) in enumerate(zip(symbols, results, uncancelled)):
+            for j in passed:
+                assert cx[j] == rx[j] != exact[s][0][j], f'pace_short: beat {j} of symbol {s} cannot be told apart'
     elif name in ('smoke', 'workload', 'edge_taps'):
         first = sum(results[0][1])
         last = sum(results[-1][1])
@@ -220,10 +332,17 @@ def generate(name, folder):
 
 
 def main():
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).parent.parent / 'tests' / 'cases'
-    names = sys.argv[2:] or list(CASES)
+    arguments = sys.argv[1:]
+    taps = sic_model.NUM_TAPS
+    if arguments[:1] == ['--taps']:
+        taps = int(arguments[1])
+        arguments = arguments[2:]
+    if taps not in (3, 4):
+        sys.exit(f'no cases for {taps} taps')
+    folder = Path(arguments[0]) if arguments else Path(__file__).parent.parent / 'tests' / 'cases'
+    names = arguments[1:] or list(CASES) + (list(FOUR_TAP_CASES) if taps == 4 else [])
     for name in names:
-        generate(name, folder)
+        generate(name, folder, taps)
 
 
 if __name__ == '__main__':

@@ -11,9 +11,11 @@ ELEMENTS = 8
 PAIRS = 512
 BEATS_PER_TONE = 2 * COLUMNS
 
-# Clamp events by label, read by the vector generator to prove that a case
-# reaches every saturation.
+# Clamp events by label, and the largest magnitude of the apply sum A, read
+# by the vector generator to prove that a case reaches every saturation and
+# the accumulator's range.
 saturations = Counter()
+peaks = Counter()
 
 
 class Config(NamedTuple):
@@ -93,6 +95,7 @@ def apply(C_taps, B_taps, Y):
     for (C_I, C_Q), (B_I, B_Q) in zip(C_taps, B_taps):
         A_I += C_I * B_I - C_Q * B_Q
         A_Q += C_I * B_Q + C_Q * B_I
+    peaks['A'] = max(peaks['A'], abs(A_I), abs(A_Q))
     E = (A_I >> 15, A_Q >> 15)
     R = (sat16(Y[0] - E[0], 'R'), sat16(Y[1] - E[1], 'R'))
     return E, R
@@ -227,7 +230,18 @@ def read_case(folder):
     return symbols
 
 
-def write_case(folder, symbols, results):
+def read_uncancelled(folder, count):
+    """Beats of each symbol that pass uncancelled, from uncancelled.txt where a case has one."""
+    path = Path(folder) / 'uncancelled.txt'
+    if not path.exists():
+        return [[] for index in range(count)]
+    lines = path.read_text().splitlines()
+    if len(lines) != count:
+        raise ValueError(f'{path}: expected a line for each of {count} symbols')
+    return [[int(field) for field in line.split()] for line in lines]
+
+
+def write_case(folder, symbols, results, uncancelled=None):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / 'symbols.txt').write_text(''.join(' '.join(str(field) for field in config) + '\n'
@@ -236,23 +250,32 @@ def write_case(folder, symbols, results):
     write_hex(folder / 'bs.hex', [beat for config, rx, bs in symbols for beat in bs], 32)
     write_hex(folder / 'cx.hex', [beat for cx, power in results for beat in cx], 32)
     write_hex(folder / 'power.hex', [value for cx, power in results for value in power], 8)
+    if uncancelled and any(uncancelled):
+        (folder / 'uncancelled.txt').write_text(''.join(' '.join(str(j) for j in beats) + '\n'
+                                                        for beats in uncancelled))
 
 
-def check_case(folder):
+def check_case(folder, taps=NUM_TAPS):
     """Run a case folder through a fresh block. Returns the mismatching beats and registers."""
-    block = Block()
+    block = Block(taps)
     mismatches = 0
-    for config, rx, bs, cx_expected, power_expected in read_case(folder):
-        cx, power = block.symbol(config, rx, bs)
+    symbols = read_case(folder)
+    for (config, rx, bs, cx_expected, power_expected), passed in zip(symbols, read_uncancelled(folder, len(symbols))):
+        cx, power = block.symbol(config, rx, bs, passed)
         mismatches += sum(a != b for a, b in zip(cx, cx_expected))
         mismatches += sum(a != b for a, b in zip(power, power_expected))
     return mismatches
 
 
 if __name__ == '__main__':
+    arguments = sys.argv[1:]
+    taps = NUM_TAPS
+    if arguments[:1] == ['--taps']:
+        taps = int(arguments[1])
+        arguments = arguments[2:]
     failed = False
-    for folder in sys.argv[1:]:
-        count = check_case(folder)
+    for folder in arguments:
+        count = check_case(folder, taps)
         print(f'{folder}: {"PASS" if count == 0 else f"FAIL, {count} mismatches"}')
         failed |= count != 0
-    sys.exit(1 if failed or len(sys.argv) < 2 else 0)
+    sys.exit(1 if failed or not arguments else 0)

@@ -11,6 +11,8 @@ from sic_model import (BEATS_PER_TONE, COLUMNS, ELEMENTS, Block, Config, apply, 
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 CASE_NAMES = ('smoke', 'workload', 'config', 'edge_taps', 'small_n', 'saturation')
+CASES_T4 = Path(__file__).resolve().parent.parent / 'tests' / 'cases_t4'
+CASE_NAMES_T4 = CASE_NAMES + ('single_element', 'interlock', 'pace_exact', 'pace_short')
 
 
 def test_sat16():
@@ -224,6 +226,114 @@ def test_cases_reproduce():
     for name in CASE_NAMES:
         results, expected = run_case(name)
         assert results == expected, f'{name} differs from the model'
+
+
+# Four taps
+
+def test_tap_map_four():
+    # the fourth tap: the tie at distance two for antennas 2 to 5, the column's edge for 0, 1, 6 and 7
+    assert tap_map(4) == [
+        [0, 1, 2, 3], [1, 0, 2, 3], [2, 1, 3, 0], [3, 2, 4, 1],
+        [4, 3, 5, 2], [5, 4, 6, 3], [6, 5, 7, 4], [7, 6, 5, 4],
+    ]
+    assert [row[:3] for row in tap_map(4)] == tap_map(3)
+
+
+def test_normalize_four():
+    # largest D: 2^32 - 1 + 4 * 2^31 = 3 * 2^32 - 1, x = 33, m = D >> 18 = 49151, q = 43691
+    full = [(-32768, -32768)] * 4
+    assert reciprocal(3 * (1 << 32) - 1) == (33, 43691)
+    assert normalize(full, 0xFFFF, 0xFFFFFFFF) == (43690, 19)
+    assert normalize([(3, -4), (0, 0), (-32768, 0), (0, 0)], 0x1000, 0x10000) == (4095, 16)
+
+
+def test_apply_four_taps():
+    # 0.5 on every tap: A = 2^14 + 16384 * 10000, E = 5000
+    E, R = apply([(16384, 0)] * 4, [(1000, 0), (2000, 0), (3000, 0), (4000, 0)], (6000, -7))
+    assert E == (5000, 0)
+    assert R == (1000, -7)
+
+
+def test_apply_four_tap_range():
+    # Each product is at most 2^31 - 2^15, so |A| < 2^33 and E = 262140 still fits 19 bits signed.
+    E, R = apply([(-32768, -32768)] * 4, [(-32768, 32767)] * 4, (0, 0))
+    assert E == (262140, 4)
+    assert R == (-32768, -4)
+
+
+def element_symbol(N, element, antenna, basis, receive):
+    """Beats of a symbol with basis on one element and receive on one antenna of column 0."""
+    quiet = [(0, 0)] * 4
+    rx = []
+    bs = []
+    for j in range(BEATS_PER_TONE * N):
+        t, h, c = beat_position(j)
+        bs_tones = list(quiet)
+        rx_tones = list(quiet)
+        if c == 0 and h == element // 4:
+            bs_tones[element % 4] = basis
+        if c == 0 and h == antenna // 4:
+            rx_tones[antenna % 4] = receive
+        bs.append(pack_beat(bs_tones))
+        rx.append(pack_beat(rx_tones))
+    return rx, bs
+
+
+def antenna_tones(cx, antenna):
+    return [unpack_beat(beat)[antenna % 4] for j, beat in enumerate(cx)
+            if j % BEATS_PER_TONE == 8 * (antenna // 4)]
+
+
+def test_fourth_tap():
+    # Antenna 0 cancels element 3 with four taps only, as test_pair_order does element 0.
+    config = Config(2, 0x8000, 0, 0, 0, 0)
+    rx, bs = element_symbol(2, 3, 0, (16384, 0), (8192, 0))
+    cx, power = Block(4).symbol(config, rx, bs)
+    assert antenna_tones(cx, 0) == [(8192, 0), (4096, 0)]
+    cx, power = Block(3).symbol(config, rx, bs)
+    assert antenna_tones(cx, 0) == [(8192, 0), (8192, 0)]
+
+
+def test_tie_at_distance_two():
+    # Antenna 3 takes element 1 as its fourth tap and never element 5.
+    config = Config(2, 0x8000, 0, 0, 0, 0)
+    rx, bs = element_symbol(2, 1, 3, (16384, 0), (8192, 0))
+    assert antenna_tones(Block(4).symbol(config, rx, bs)[0], 3) == [(8192, 0), (4096, 0)]
+    rx, bs = element_symbol(2, 5, 3, (16384, 0), (8192, 0))
+    assert antenna_tones(Block(4).symbol(config, rx, bs)[0], 3) == [(8192, 0), (8192, 0)]
+
+
+def run_case_t4(name, e=None, taps=4):
+    block = Block(taps, e)
+    results = []
+    expected = []
+    symbols = sic_model.read_case(CASES_T4 / name)
+    for (config, rx, bs, cx, power), passed in zip(symbols, sic_model.read_uncancelled(CASES_T4 / name, len(symbols))):
+        results.append(block.symbol(config, rx, bs, passed))
+        expected.append((cx, power))
+    return results, expected
+
+
+def test_edge_taps_four_needs_the_tap_map():
+    # ties to the higher index, which moves the fourth tap of antennas 2 to 5
+    higher = [sorted(range(ELEMENTS), key=lambda element: (abs(element - r), -element))[:4] for r in range(ELEMENTS)]
+    assert higher[3] == [3, 4, 2, 5]
+    right, expected = run_case_t4('edge_taps')
+    for wrong, expected in (run_case_t4('edge_taps', higher), run_case_t4('edge_taps', taps=3)):
+        assert right[-1][0] != wrong[-1][0]
+        assert 10 * sum(wrong[-1][1]) > 11 * sum(right[-1][1])
+
+
+def test_pace_short_uncancelled():
+    # symbol s > 0 passes beat s + 7, the beat that follows lane s - 1's beat by 4T - 1 cycles
+    passed = sic_model.read_uncancelled(CASES_T4 / 'pace_short', 17)
+    assert passed == [[]] + [[s + 7] for s in range(1, 17)]
+
+
+def test_cases_t4_reproduce():
+    for name in CASE_NAMES_T4:
+        results, expected = run_case_t4(name)
+        assert results == expected, f'{name} of the four-tap cases differs from the model'
 
 
 def main():

@@ -29,3 +29,24 @@ unit-column:
 # which it must catch
 unit-sram-fault:
 	tests/unit/sram/fault.sh $(UNIT_DIR) $(UNIT_THREADS)
+
+# The four-tap derivative's blend-state ring in lockstep with the indexed
+# store of rtl/, on a copy of the patched unit under its own module name
+UNIT_RING_DIR := $(BUILD)/unit_ring
+UNIT_RING_COPY := $(UNIT_RING_DIR)/sic_update_ring.v
+
+.PHONY: unit-t4-ring unit-t4-ring-fault unit-t4-ring-copy
+
+unit-t4-ring-copy: t4-src
+	mkdir -p $(UNIT_RING_DIR)
+	sed 's/^module sic_update #/module sic_update_ring #/' $(BUILD)/t4/src/rtl/sic_update.v > $(UNIT_RING_COPY).new
+	grep -q '^module sic_update_ring #' $(UNIT_RING_COPY).new
+	mv $(UNIT_RING_COPY).new $(UNIT_RING_COPY)
+
+unit-t4-ring: unit-t4-ring-copy
+	@tests/unit/update_ring/run.sh $(UNIT_RING_COPY) $(UNIT_RING_DIR)/bench $(UNIT_THREADS); status=$$?; \
+	  grep -m 1 'cycles,' $(UNIT_RING_DIR)/bench/run.log 2>/dev/null; exit $$status
+
+# The same bench on broken copies of the ring, each of which it must catch
+unit-t4-ring-fault: unit-t4-ring-copy
+	tests/unit/update_ring/fault.sh $(UNIT_RING_COPY) $(UNIT_RING_DIR) $(UNIT_THREADS)
