@@ -221,6 +221,25 @@ def pace_short(rng, taps):
             for s, (config, rx, bs) in enumerate(pace_symbols(rng, taps))]
 
 
+SUM_CORNERS = ((-32768, -32768), (-32768, 32767), (32767, 32767), (32767, -32768))
+
+
+def sum_corner(rng, taps):
+    # Symbol 0 drives every coefficient of the pairs it uses to (-32768, -32768): a basis of
+    # (-1, -1) with DELTA 0 gives n = 0, and MU 0xFFFF with ALPHA 0 clamps every step. Symbol 1,
+    # frozen, gives each column one of the four corners of the basis on all its elements in turn,
+    # which takes the apply sum to both ends of each part. The imaginary part's top is
+    # 4 x 2^31 + 2^14, one step beyond 34 bits signed.
+    N = 16
+    B = [[[(-1, -1)] * ELEMENTS for c in range(COLUMNS)] for t in range(N)]
+    Y = [[[(0, 32767)] * ELEMENTS for c in range(COLUMNS)] for t in range(N)]
+    symbols = [(Config(N, 0xFFFF, 0, 0, 0, 0), beats(Y), beats(B))]
+    B = [[[SUM_CORNERS[(t + c) % 4]] * ELEMENTS for c in range(COLUMNS)] for t in range(N)]
+    Y = [[[random_tone(rng, 32767) for r in range(ELEMENTS)] for c in range(COLUMNS)] for t in range(N)]
+    symbols.append((Config(N, 0xFFFF, 0, 0, 1, 0), beats(Y), beats(B)))
+    return symbols
+
+
 CASES = {
     'smoke': (smoke, 'three 8-tone symbols at the reset configuration'),
     'workload': (workload, 'two 1,020-tone symbols at the reset configuration, the full-rate run'),
@@ -235,6 +254,7 @@ FOUR_TAP_CASES = {
     'interlock': (interlock, 'two 64-tone symbols at MU 0xFFFF and ALPHA 0, for the interlock at full rate'),
     'pace_exact': (pace_symbols, 'seventeen 2-tone symbols, every beat cancelled'),
     'pace_short': (pace_short, 'the symbols of pace_exact, one beat of each but the first uncancelled'),
+    'sum_corner': (sum_corner, 'coefficients and basis at (-32768, -32768), the apply sum at 2^33 + 2^14'),
 }
 
 # Cases that share another's stimulus take its seed.
@@ -313,8 +333,13 @@ def generate(name, folder, taps):
         assert zero > 0 and small > 0, 'saturation case misses D = 0 or D < 2^14'
         if taps == 4:
             assert largest == 3 * (1 << 32) - 1, 'saturation case misses the largest D'
-            assert sic_model.peaks['A'] > 3 * ((1 << 31) - (1 << 15)) + (1 << 14), \
+            assert sic_model.peaks['A'] > 3 * (1 << 31) + (1 << 14), \
                 'saturation case keeps |A| within the reach of three taps'
+    elif name == 'sum_corner':
+        print(f'  largest |A| {sic_model.peaks["A"]:#x}')
+        assert sic_model.peaks['A'] >= 1 << 33, 'sum_corner keeps |A| within 34 bits signed'
+        assert all(tap == (-32768, -32768) for column in block.C for pair in column[:8]
+                   for antenna in pair for tap in antenna), 'sum_corner leaves a coefficient off the corner'
     elif name == 'single_element':
         check_single_element(symbols, results)
     elif name == 'pace_short':

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-checks of the reference model against hand-worked examples."""
 
+import itertools
 import sys
 import traceback
 from pathlib import Path
@@ -12,7 +13,7 @@ from sic_model import (BEATS_PER_TONE, COLUMNS, ELEMENTS, Block, Config, apply, 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 CASE_NAMES = ('smoke', 'workload', 'config', 'edge_taps', 'small_n', 'saturation')
 CASES_T4 = Path(__file__).resolve().parent.parent / 'tests' / 'cases_t4'
-CASE_NAMES_T4 = CASE_NAMES + ('single_element', 'interlock', 'pace_exact', 'pace_short')
+CASE_NAMES_T4 = CASE_NAMES + ('single_element', 'interlock', 'pace_exact', 'pace_short', 'sum_corner')
 
 
 def test_sat16():
@@ -255,10 +256,34 @@ def test_apply_four_taps():
 
 
 def test_apply_four_tap_range():
-    # Each product is at most 2^31 - 2^15, so |A| < 2^33 and E = 262140 still fits 19 bits signed.
+    # The parts of a product C B are linear in each input part, so their extremes lie where every
+    # part is -32768 or 32767. The real part stays within +-(2^31 - 2^15). The imaginary part runs
+    # from -(2^31 - 2^16) to 2^31, which only C = B = (-32768, -32768) reaches. Four equal taps give
+    # the ends of A and E: A_I within 2^14 +- (2^33 - 2^17), A_Q from 2^14 - 2^33 + 2^18 to
+    # 2^33 + 2^14, so A needs 35 bits signed and E from -2^18 + 4 to 2^18 needs 20.
+    corners = list(itertools.product((-32768, 32767), repeat=2))
+    ends = {}
+    for C in corners:
+        for B in corners:
+            E, R = apply([C] * 4, [B] * 4, (0, 0))
+            ends[C, B] = E
+    assert min(E_I for E_I, E_Q in ends.values()) == -(1 << 18) + 4
+    assert max(E_I for E_I, E_Q in ends.values()) == (1 << 18) - 4
+    assert min(E_Q for E_I, E_Q in ends.values()) == -(1 << 18) + 8
+    assert max(E_Q for E_I, E_Q in ends.values()) == 1 << 18
+    assert [key for key, E in ends.items() if E[1] == 1 << 18] == [((-32768, -32768), (-32768, -32768))]
+
+    # the real part's top: 4 x (2^31 - 2^15) + 2^14
     E, R = apply([(-32768, -32768)] * 4, [(-32768, 32767)] * 4, (0, 0))
-    assert E == (262140, 4)
+    assert E == ((1 << 18) - 4, 4)
     assert R == (-32768, -4)
+
+    # the imaginary part's top: 4 x 2^31 + 2^14 wraps a 34-bit sum to -2^33 + 2^14, and R to 32767
+    sic_model.peaks.clear()
+    E, R = apply([(-32768, -32768)] * 4, [(-32768, -32768)] * 4, (0, 0))
+    assert sic_model.peaks['A'] == (1 << 33) + (1 << 14)
+    assert E == (0, 1 << 18)
+    assert R == (0, -32768)
 
 
 def element_symbol(N, element, antenna, basis, receive):

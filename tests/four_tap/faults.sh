@@ -21,6 +21,7 @@ faults=(
   "half_rule_short^half_rule^sic_seq.v^  localparam [AGE_BITS-1:0] HALF_SPACING = 8 * NUM_TAPS;^  localparam [AGE_BITS-1:0] HALF_SPACING = 8 * NUM_TAPS - 1;"
   "power_bit_27^power_range^sic_mon.v^          power_latch[c] <= ~column_sum[c][43:12];^          power_latch[c] <= ~column_sum[c][43:12] | 32'h0800_0000;"
   "sum_33_bits^saturation^sic_column.v^  localparam ESTIMATE_BITS = (NUM_TAPS > 3) ? 20 : 19;^  localparam ESTIMATE_BITS = (NUM_TAPS > 3) ? 18 : 19;"
+  "sum_34_bits^saturation^sic_column.v^  localparam ESTIMATE_BITS = (NUM_TAPS > 3) ? 20 : 19;^  localparam ESTIMATE_BITS = 19;"
 )
 
 build_copy() {

@@ -496,16 +496,25 @@ module sic_four_tap_tb;
 
   // ------------------------------------------------------------------
   // Saturation at full rate: R, g and C clamp, D reaches 0, below 2^14 and its largest value,
-  // 3 * 2^32 - 1, and the apply sum goes beyond what three taps can reach.
+  // 3 * 2^32 - 1, and the apply sum goes beyond what three taps can reach. Then the apply sum's
+  // ends: every coefficient at (-32768, -32768), and a frozen symbol whose basis takes the
+  // imaginary part to 2^33 + 2^14, which needs 35 bits.
 
   task automatic test_saturation();
     sic_case source = load_case("saturation");
-    if (source == null)
+    sic_case corner = load_case("sum_corner");
+    if (source == null || corner == null)
       return;
     play(source, 0, 2, 72, MIN_GAP, 1);
     play(source, 3, 3, 72, MIN_GAP, 0);
     expect_power(source, 3, 4);
     check_flags(8'h00, 8'h00, "saturation at full rate");
+
+    bench_note("saturation: case sum_corner");
+    play(corner, 0, 0, 72, MIN_GAP, 1);
+    play(corner, 1, 1, 72, MIN_GAP, 0);
+    expect_power(corner, 1, 6);
+    check_flags(8'h00, 8'h00, "sum_corner at full rate");
   endtask
 
   // ------------------------------------------------------------------
