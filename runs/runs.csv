@@ -90,3 +90,6 @@ speed-grade-1,86b8171,sic_top_hs,final,31.8,0,11.9,0,0,,30538,,"on the grade's p
 top-xtalk-3,48a3bf3,sic_top_hs,groute,43.7,,10.5,0,,,37299,,"crosstalk cure on, run 2 of 3: repeaters every 70 um on BUFx6f and larger, reset trunk kept; 3,124 pins flagged (7,918 in the baseline), 3,299 cells over the goal of 34,000; not landed"
 release-1.3,b8228ca,sic_column_hs,release,39.3,0,9.2,0,0,6401.4,35852,52.52,"signoff run --release: SIGNOFF PASS, 29 checks, goals 3 of 3 and record 18 of 18 pass"
 release-1.3,b8228ca,sic_top_hs,release,42.6,0,11.7,0,0,5159.2,30538,,"signoff run --release: SIGNOFF PASS, 30 checks, levels, goals 5 of 5 and record 19 of 19 pass; make handoff of all four revisions in the same checkout, every manifest naming b8228ca"
+t4-synth-1,3d02f2f,sic_column_t4,synth,0,,,,,27628.8,34192,,"T = 4 as first elaborated (the released RTL with NUM_TAPS at 4); estimate met with 0 ps; bench fails pacing and ID"
+t4-synth-2,,sic_column_t4,synth,4,,,,,27627.4,34118,,"35-bit apply sum, pacing 16 and 32, ID 0x51C00004 (rtl of b115986 without the blend rings); bench passes"
+t4-synth-3,b115986,sic_column_t4,synth,1,,,,,27531.5,33309,,"blend state in two rings of 16; 809 cells fewer; bench passes"

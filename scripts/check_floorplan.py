@@ -159,12 +159,45 @@ def check_utilization(design, sizes, classes):
     return abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, text
 
 
-def check_srams(design, sizes):
+def check_band_pairs(band, sizes, row_bottom):
+    """SRAMs beside the logic band: upright facing pairs, MY west of R0, under the row."""
+    faults = []
+    band = sorted(band, key=lambda item: (item[2]["y"], item[0]))
+    if len(band) % 2:
+        faults.append("%d SRAMs beside the band, not in pairs" % len(band))
+    for index in range(0, len(band) - 1, 2):
+        (_, west_name, west), (_, east_name, east) = band[index], band[index + 1]
+        if (west["orient"], east["orient"]) != ("FN", "N"):
+            faults.append("%s and %s stand %s and %s, not MY and R0" % (west_name, east_name, west["orient"], east["orient"]))
+        if abs(west["y"] - east["y"]) > 1e-3:
+            faults.append("%s and %s do not stand level" % (west_name, east_name))
+        channel = box(east, sizes)[0] - box(west, sizes)[2]
+        if channel < 2.0:
+            faults.append("channel of %.2f um between %s and %s" % (channel, west_name, east_name))
+        for name, entry in ((west_name, west), (east_name, east)):
+            if entry["status"] not in ("FIXED", "FIRM", "COVER"):
+                faults.append("%s is not fixed" % name)
+            if box(entry, sizes)[3] > row_bottom + 1e-3:
+                faults.append("%s reaches into the row" % name)
+    return faults
+
+
+def check_srams(design, sizes, count=SRAM_COUNT, row_count=None):
     die = design["die"]
+    if row_count is None:
+        row_count = count
     srams = sorted((entry["x"], name, entry) for name, entry in design["components"].items() if entry["master"] == SRAM)
     faults = []
-    if len(srams) != SRAM_COUNT:
-        faults.append("%d SRAMs, not %d" % (len(srams), SRAM_COUNT))
+    if len(srams) != count:
+        faults.append("%d SRAMs, not %d" % (len(srams), count))
+    band = []
+    if row_count != count:
+        band = [item for item in srams if item[2]["y"] is not None and abs(box(item[2], sizes)[3] - die[3]) > 1e-3]
+        srams = [item for item in srams if item not in band]
+        if len(srams) != row_count:
+            faults.append("%d SRAMs in the row, not %d" % (len(srams), row_count))
+        if srams:
+            faults.extend(check_band_pairs(band, sizes, min(entry["y"] for _, _, entry in srams)))
     rows = {round(entry["y"], 3) for _, _, entry in srams}
     if len(rows) != 1:
         faults.append("SRAMs stand in %d rows" % len(rows))
@@ -185,6 +218,8 @@ def check_srams(design, sizes):
             if abs(right[0] - left[2]) > 0.01:
                 faults.append("backs of %s and %s are %.3f um apart" % (srams[index][1], srams[index + 1][1], right[0] - left[2]))
     text = "SRAMs: %d in one row at the north edge, MY and R0 alternating" % len(srams)
+    if band:
+        text += ", %d in facing pairs beside the band" % len(band)
     return not faults, text if not faults else text + ": " + "; ".join(faults)
 
 
@@ -377,6 +412,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True, help="the partition's flow folder")
     parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--srams", type=int, default=SRAM_COUNT, help="SRAMs in the partition")
+    parser.add_argument("--row", type=int, help="SRAMs in the row; the others stand in pairs beside the band")
     arguments = parser.parse_args()
 
     results = []
@@ -392,7 +429,7 @@ def main():
         results.append(check_utilization(design, sizes, classes))
         results.append(check_keepouts(design, sizes, halo_south))
         results.append(check_pins(design))
-        results.append(check_srams(design, sizes))
+        results.append(check_srams(design, sizes, arguments.srams, arguments.row))
         results.append(check_chains(design, chains, exclude, 2))
         results.append(check_layers(design, arguments.flow))
     except (Fault, OSError, KeyError, ValueError, AttributeError, IndexError) as error:

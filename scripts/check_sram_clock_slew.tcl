@@ -1,9 +1,9 @@
 # Slew and arrival at the SRAM clock pins of the routed sic_column, one corner a session
 #   env: SRAM_CLOCK_CORNER (SS, TT or FF), SRAM_CLOCK_REPORT (file, appended to),
-#        FLOW_KIT, COLUMN_DB, COLUMN_SPEF, COLUMN_SDC
+#        FLOW_KIT, COLUMN_DB, COLUMN_SPEF, COLUMN_SDC; SRAM_CLOCK_COUNT (default 12)
 #
-# The session ends with 1 when a corner does not give exactly 12 SRAM clock
-# pins with an arrival and a slew each, and at the typical corner when a pin,
+# The session ends with 1 when a corner does not give exactly
+# SRAM_CLOCK_COUNT SRAM clock pins with an arrival and a slew each, and at the typical corner when a pin,
 # or the clock input of a gate that drives one, is slower than the limit
 # below. The slew judged is the worse of rise and fall.
 
@@ -32,6 +32,7 @@ foreach name {COLUMN_DB COLUMN_SPEF COLUMN_SDC} {
 set slew_limit 60.0
 set judged_corner TT
 set sram_count 12
+if {[info exists ::env(SRAM_CLOCK_COUNT)]} { set sram_count $::env(SRAM_CLOCK_COUNT) }
 
 # Design, one corner
 source $::env(FLOW_KIT)

@@ -1,6 +1,7 @@
 # Worst setup path of each unit, port bus and SRAM or partition pin at the slow corner
 #   env: UNIT_DB, UNIT_SPEF, UNIT_SDC, UNIT_TABLE (output), FLOW_KIT;
-#        UNIT_COLUMN_LIB (the partition's slow view) for the top
+#        UNIT_COLUMN_LIB (the partition's slow view) for the top,
+#        UNIT_SRAMS (SRAMs a partition, 12 unless given)
 
 proc unit_fail {message} {
     puts "UNIT PATHS FAIL: $message"
@@ -112,7 +113,8 @@ if {$top} {
     }
 } else {
     set srams [get_cells -filter "ref_name == $kit(sram)" *]
-    if {[llength $srams] != 12} { unit_fail "[llength $srams] SRAMs, expected 12" }
+    set expected [expr {[info exists ::env(UNIT_SRAMS)] ? $::env(UNIT_SRAMS) : 12}]
+    if {[llength $srams] != $expected} { unit_fail "[llength $srams] SRAMs, expected $expected" }
     lappend rows "sram read" [list -from $srams -to [unit_cells u_cbank]]
     lappend rows "sram in" [list -to $srams]
 }

@@ -67,7 +67,7 @@ set sram_leaf_buffer BUFx6f_ASAP7_75t_SL
 set sram_gate_master ICGx5_ASAP7_75t_SL
 set clock_pin [[$block findBTerm core_clk] getBBox]
 set centre [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
-set sram_bottom [ord::dbu_to_microns [[[[lindex $sram_clock_pins 0] getInst] getBBox] yMin]]
+set sram_bottom [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap pin $sram_clock_pins { [[$pin getInst] getBBox] yMin }]]]
 set band_top [expr {$sram_bottom - 2.16 - 1.0}]
 
 # Driver rows, opened
@@ -109,7 +109,9 @@ foreach pin $sram_clock_pins gate $sram_gates {
     foreach candidate $driver_rows {
         set piece [$candidate getBBox]
         set gap [expr {$facing_east ? [$piece xMin] - $pin_edge : $pin_edge - [$piece xMax]}]
-        if {$gap > 0 && $gap < [ord::microns_to_dbu 3.0]} { set row $candidate }
+        set pin_y [[$pin getBBox] yMin]
+        set level [expr {$pin_y >= [$piece yMin] && $pin_y < [$piece yMax]}]
+        if {$gap > 0 && $gap < [ord::microns_to_dbu 3.0] && $level} { set row $candidate }
     }
     if {$row eq ""} { flow_fail "no driver row beside [[$pin getInst] getName]" }
     set piece [$row getBBox]
@@ -207,6 +209,68 @@ foreach inst [$block getInsts] {
 }
 if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
 puts "placement repair buffers removed: [llength $placed_buffers]"
+
+# Inverter pairs of the repairs before the tree
+# Setup repair also strings inverters in pairs, which remove_buffers does
+# not take. Where a setting asks for it, each repair inverter whose loads
+# are all repair inverters is taken out with them, and their loads go back
+# on its input net, which keeps every polarity. Rounds repeat until no such
+# inverter is left.
+if {![info exists cts_remove_inverter_pairs]} { set cts_remove_inverter_pairs 0 }
+if {$cts_remove_inverter_pairs} {
+    set repair_name {^(rebuffer|split)[0-9]+$}
+    set removed_inverters 0
+    while 1 {
+        set taken {}
+        set groups {}
+        foreach first [$block getInsts] {
+            if {![regexp $repair_name [$first getName]] || ![string match INV* [[$first getMaster] getName]]} continue
+            if {[dict exists $taken [$first getName]]} continue
+            set middle [[$first findITerm Y] getNet]
+            if {$middle eq "NULL" || [llength [$middle getBTerms]]} continue
+            set seconds {}
+            set plain 1
+            foreach iterm [$middle getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set second [$iterm getInst]
+                if {![regexp $repair_name [$second getName]] || ![string match INV* [[$second getMaster] getName]]
+                    || [dict exists $taken [$second getName]]} {
+                    set plain 0
+                    break
+                }
+                set output [[$second findITerm Y] getNet]
+                if {$output eq "NULL" || [llength [$output getBTerms]]} {
+                    set plain 0
+                    break
+                }
+                lappend seconds $second
+            }
+            if {!$plain || ![llength $seconds]} continue
+            foreach inst [concat [list $first] $seconds] { dict set taken [$inst getName] 1 }
+            lappend groups [concat [list $first] $seconds]
+        }
+        if {![llength $groups]} break
+        foreach group $groups {
+            set first [lindex $group 0]
+            set input [[$first findITerm A] getNet]
+            set middle [[$first findITerm Y] getNet]
+            foreach second [lrange $group 1 end] {
+                set output [[$second findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] eq $second} continue
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+                odb::dbInst_destroy $second
+                odb::dbNet_destroy $output
+            }
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $middle
+            incr removed_inverters [llength $group]
+        }
+    }
+    puts "placement repair inverters removed in pairs: $removed_inverters"
+}
 estimate_parasitics -placement
 
 # Repair
@@ -221,7 +285,7 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 global_connect
 check_placement -verbose
-check_macros {R0 MY}
+check_macros $sram_orientations
 check_supplies
 check_constraints
 

@@ -46,7 +46,7 @@ repair_timing -setup -skip_last_gasp
 
 detailed_placement
 check_placement -verbose
-check_macros {R0 MY}
+check_macros $sram_orientations
 check_supplies
 check_constraints
 

@@ -66,6 +66,22 @@ if {[llength $srams] % 2} { flow_fail "odd number of SRAMs: [llength $srams]" }
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
+
+# SRAM pairs beside the logic band
+# None by default. A derivative names a procedure that takes SRAMs out of
+# the row: given the SRAMs, the outline and the SRAM size, it returns a
+# list of pairs, each as the two SRAMs' name, x, y (um) and orientation,
+# the first of an upright pair standing MY and the second R0.
+if {![info exists sram_band_arrangement]} { set sram_band_arrangement {} }
+set band_pairs {}
+if {$sram_band_arrangement ne ""} {
+    set band_pairs [{*}$sram_band_arrangement $srams $width $height $sram_width $sram_height]
+}
+set band_srams {}
+foreach pair $band_pairs {
+    foreach {name x y orient} $pair { lappend band_srams $name }
+}
+set srams [lmap name $srams { if {$name in $band_srams} continue; set name }]
 set pairs [expr {[llength $srams] / 2}]
 set channel [expr {($width - 2 * $pairs * $sram_width) / $pairs}]
 if {$channel < 2.0} { flow_fail "SRAM channels of [format %.2f $channel] um" }
@@ -76,8 +92,13 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set x [expr {$x + $sram_width + $channel}]
     place_macro -macro_name [lindex $srams [expr {2 * $pair + 1}]] -location [list [format %.3f $x] $sram_y] -orientation R0 -exact
 }
-foreach name $srams { [$block findInst $name] setPlacementStatus FIRM }
-check_macros {R0 MY}
+foreach pair $band_pairs {
+    foreach {name x y orient} $pair {
+        place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
+    }
+}
+foreach name [concat $srams $band_srams] { [$block findInst $name] setPlacementStatus FIRM }
+check_macros $sram_orientations
 
 # Rows, taps and halos
 # The halo across each channel is wider than half of it, so tapcell leaves
@@ -120,6 +141,31 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     lappend driver_pieces [expr {$tap_x + [$tap getWidth]}] $end
 }
 
+# An upright pair beside the band gets a piece at its own clock pins'
+# height in its channel, as a pair of the row does. Rotated pairs get none.
+set band_driver_rows {}
+set band_pair_index $pairs
+foreach pair $band_pairs {
+    lassign $pair left_name left_x left_y left_orient right_name right_x right_y right_orient
+    if {$left_orient ne "MY" || $right_orient ne "R0"} continue
+    set left_box [[$block findInst $left_name] getBBox]
+    set right_box [[$block findInst $right_name] getBBox]
+    set pin_y [expr {[$left_box yMin] + [[[$sram findMTerm clk] getBBox] yMin]}]
+    set row_y [expr {$pin_y / $row_height * $row_height}]
+    set orient [expr {($pin_y / $row_height) % 2 ? "MX" : "R0"}]
+    set start [expr {int(ceil(([$left_box xMax] + $driver_clearance * $dbu) / $site_width)) * $site_width}]
+    set end [expr {int(floor(([$right_box xMin] - $driver_clearance * $dbu) / $site_width)) * $site_width}]
+    set sites [expr {($end - $start) / $site_width}]
+    odb::dbRow_create $block SRAM_CLOCK_ROW_$band_pair_index $site $start $row_y $orient HORIZONTAL $sites $site_width
+    set tap_x [expr {$start + $sites / 2 * $site_width}]
+    set inst [odb::dbInst_create $block $tap SRAM_CLOCK_TAP_$band_pair_index]
+    $inst setOrient $orient
+    $inst setLocation $tap_x $row_y
+    $inst setPlacementStatus FIRM
+    lappend band_driver_rows $row_y [list $start $tap_x [expr {$tap_x + [$tap getWidth]}] $end]
+    incr band_pair_index
+}
+
 # Placement blockages
 # Each SRAM is blocked with its south halo, and half of each channel beside
 # it up to the driver row. The pieces of that row beside the taps get
@@ -137,6 +183,54 @@ foreach name $srams {
 }
 foreach {start end} $driver_pieces {
     create_blockage -region [list [expr {double($start) / $dbu}] $driver_bottom [expr {double($end) / $dbu}] $driver_top]
+}
+
+# Pairs beside the band: each SRAM with its halo above and below, rotated
+# ones all round, and the channel of the pair; an upright pair's channel is
+# open only at its driver row.
+set band_halo $sram_halo_south
+foreach pair $band_pairs {
+    lassign $pair left_name left_x left_y left_orient right_name right_x right_y right_orient
+    set upright [expr {$left_orient eq "MY" && $right_orient eq "R0"}]
+    set side_halo [expr {$upright ? 0.0 : $band_halo}]
+    set boxes [lmap name [list $left_name $right_name] { [$block findInst $name] getBBox }]
+    foreach box $boxes {
+        create_blockage -region [list [expr {max(0.0, double([$box xMin]) / $dbu - $side_halo)}] \
+            [expr {max(0.0, double([$box yMin]) / $dbu - $band_halo)}] [expr {min($width, double([$box xMax]) / $dbu + $side_halo)}] \
+            [expr {min($height, double([$box yMax]) / $dbu + $band_halo)}]]
+    }
+    lassign $boxes left_box right_box
+    set x_low [expr {double(min([$left_box xMax], [$right_box xMax])) / $dbu}]
+    set x_high [expr {double(max([$left_box xMin], [$right_box xMin])) / $dbu}]
+    set y_low [expr {double(min([$left_box yMax], [$right_box yMax])) / $dbu}]
+    set y_high [expr {double(max([$left_box yMin], [$right_box yMin])) / $dbu}]
+    if {!$upright} {
+        set x_low [expr {max(0.0, double(min([$left_box xMin], [$right_box xMin])) / $dbu - $band_halo)}]
+        set x_high [expr {min($width, double(max([$left_box xMax], [$right_box xMax])) / $dbu + $band_halo)}]
+        create_blockage -region [list $x_low $y_low $x_high $y_high]
+
+        # The channel of a rotated pair is too tall for the halo, so it
+        # keeps its rows; their taps go, since no cell may stand there.
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $kit(tap)} continue
+            set box [$inst getBBox]
+            if {[$box xMin] >= $x_low * $dbu && [$box xMax] <= $x_high * $dbu && [$box yMin] >= $y_low * $dbu && [$box yMax] <= $y_high * $dbu} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        continue
+    }
+    set bottom [expr {double([$left_box yMin]) / $dbu - $band_halo}]
+    set top [expr {double([$left_box yMax]) / $dbu + $band_halo}]
+    lassign [lrange $band_driver_rows 0 1] row_y pieces
+    set band_driver_rows [lrange $band_driver_rows 2 end]
+    set row_bottom [expr {double($row_y) / $dbu}]
+    set row_top [expr {double($row_y + $row_height) / $dbu}]
+    create_blockage -region [list $x_low $bottom $x_high $row_bottom]
+    create_blockage -region [list $x_low $row_top $x_high $top]
+    foreach {start end} $pieces {
+        create_blockage -region [list [expr {double($start) / $dbu}] $row_bottom [expr {double($end) / $dbu}] $row_top]
+    }
 }
 
 # Power grid

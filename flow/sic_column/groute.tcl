@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # report is checked as well, since a stage must not go on with any.
 set congestion_report [file join $reports groute_congestion.rpt]
 file delete -force $congestion_report
-set_global_routing_layer_adjustment M2-M6 0.25
+if {![info exists groute_adjustments]} { set groute_adjustments {M2-M6 0.25} }
+foreach {layers adjustment} $groute_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     flow_fail "global route overflow, see $congestion_report"

@@ -29,4 +29,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# A rotated SRAM's M4 rails run parallel to the M5 straps, so they are
+# tied to the M6 straps across them instead.
+set rotated_orientations [lmap orient $sram_orientations { if {$orient in {R0 MY}} continue; set orient }]
+if {[llength $rotated_orientations]} {
+    define_pdn_grid -name sram_rotated -voltage_domains CORE -macro -cells $sram_master -orient $rotated_orientations \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_connect -grid sram_rotated -layers {M4 M6}
+}
+
 pdngen

@@ -24,7 +24,7 @@ global_connect
 spare_report [file join $::env(FLOW_REPORTS) spares.txt] $spares
 estimate_parasitics -placement
 
-check_macros {R0 MY}
+check_macros $sram_orientations
 check_supplies 0
 report_design_area
 

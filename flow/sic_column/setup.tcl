@@ -45,6 +45,9 @@ read_sdc constraints/sic_column.sdc
 source $kit(rc_script)
 set_wire_rc -clock -layer M5
 
+# SRAM orientations that the stages accept
+if {![info exists sram_orientations]} { set sram_orientations {R0 MY} }
+
 set_dont_use $kit(dont_use)
 unset_dont_use SDF*
 
