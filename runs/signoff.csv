@@ -31,6 +31,22 @@ sic_column_hs,setup_slack_ns,0.039348
 sic_column_hs,synth_cells,32338
 sic_column_hs,timed_endpoints,38138
 sic_column_hs,wire_length_um,478631
+sic_column_t4,bench_activity_end_ns,67088
+sic_column_t4,bench_activity_start_ns,421
+sic_column_t4,bench_latency_cycles,10
+sic_column_t4,bench_symbol_cycles,32648
+sic_column_t4,cell_area_um2,6751.09
+sic_column_t4,core_area_um2,55853.6
+sic_column_t4,die_area_um2,55934
+sic_column_t4,excepted_endpoints,0
+sic_column_t4,exceptions,2
+sic_column_t4,hold_slack_ns,0.009009
+sic_column_t4,period_ns,1.01725
+sic_column_t4,power_mw,67.4426
+sic_column_t4,setup_slack_ns,0.059166
+sic_column_t4,synth_cells,33293
+sic_column_t4,timed_endpoints,41954
+sic_column_t4,wire_length_um,611593
 sic_top,bench_activity_end_ns,50495
 sic_top,bench_activity_start_ns,421
 sic_top,bench_latency_cycles,10
