@@ -22,7 +22,8 @@ check-floorplan-column-final: $(BREAKDOWN_COLUMN).odb
 
 # Worst setup path by unit at the slow corner, one table a level
 .PHONY: unit-paths-column unit-paths-top
-unit_paths_column = UNIT_DB=$(COLUMN)/8_route.odb UNIT_SPEF=$(COLUMN)/8_route.spef UNIT_SDC=$(COLUMN_SDC)
+UNIT_SRAMS ?= 12
+unit_paths_column = UNIT_DB=$(COLUMN)/8_route.odb UNIT_SPEF=$(COLUMN)/8_route.spef UNIT_SDC=$(COLUMN_SDC) UNIT_SRAMS=$(UNIT_SRAMS)
 unit_paths_top = UNIT_DB=$(TOP_BUILD)/8_final.odb UNIT_SPEF=$(TOP_BUILD)/8_final.spef UNIT_SDC=$(TOP_SDC) \
 	UNIT_COLUMN_LIB=$(TOP_COLUMN_LIB_SLOW)
 unit-paths-column: $(COLUMN)/8_route.odb
@@ -32,3 +33,28 @@ unit-paths-column unit-paths-top: unit-paths-%:
 	FLOW_KIT=flow/lib/asap7.tcl UNIT_TABLE=$(REPORTS)/unit_paths_$*.txt $(unit_paths_$*) $(PNR) $(PNR_FLAGS) \
 	  -log $(REPORTS)/unit_paths_$*.log scripts/unit_paths.tcl > /dev/null 2>&1 || { grep -h FAIL $(REPORTS)/unit_paths_$*.log; exit 1; }
 	@cat $(REPORTS)/unit_paths_$*.txt
+
+# Top's side of every partition pin against its budget, slow corner, mode func
+# $(call check_pin_budgets,TOP BUILD,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES)
+# The layouts are read as built and never made from here.
+define check_pin_budgets
+@mkdir -p $(dir $(4))
+FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1)/8_final.odb BUDGET_SPEF=$(1)/8_final.spef BUDGET_SDC=$(2) \
+  BUDGET_VIEW=$(3) BUDGET_REPORT=$(4) BUDGET_LISTED="$(5)" $(PNR) $(PNR_FLAGS) -log $(basename $(4)).log \
+  scripts/check_pin_budgets.tcl > /dev/null 2>&1 || { cat $(4) 2>/dev/null; grep -h "PIN BUDGETS FAIL" $(basename $(4)).log | tail -1; exit 1; }
+@cat $(4)
+endef
+
+# The released grades keep their misses, listed here (run pin-budgets-1):
+# the broadcast's column registers, the merge's pair registers and the
+# ready and late registers stand far from the pins of the outer partitions.
+.PHONY: pin-budgets pin-budgets-hs
+PIN_BUDGETS_LISTED := u_column0:bs u_column0:cx u_column0:st u_column3:rx u_column3:cfg u_column3:cx u_column3:st \
+	u_column4:rx u_column4:bs u_column4:cx u_column4:st u_column6:rx u_column7:rx u_column7:cfg u_column7:cx u_column7:st
+PIN_BUDGETS_LISTED_HS := $(foreach column,0 3 4 7,$(foreach group,rx bs cfg cx st,u_column$(column):$(group)))
+
+pin-budgets:
+	$(call check_pin_budgets,$(BUILD)/sic_top,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
+
+pin-budgets-hs:
+	$(call check_pin_budgets,$(BUILD)/sic_top_hs,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))
