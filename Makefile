@@ -2,10 +2,11 @@
 #
 # make test          reference model checks, the testbench on the RTL, proofs
 # make ci            what CI runs
-# make signoff       both levels, both ECO revisions and the speed grade to GDS,
-#                    sign-off and own checks
+# make signoff       both levels, both ECO revisions, the speed grade and the
+#                    four-tap derivative to GDS, sign-off and own checks
 # make release       the release bars on every sign-off configuration
-# make handoff       views of the three revisions and of the speed grade
+# make handoff       views of the three revisions, the speed grade and the
+#                    four-tap derivative
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -22,6 +23,10 @@ BUILD ?= build
 -include flow/sic_top_eco2.mk
 -include flow/handoff.mk
 -include flow/speed_grade.mk
+-include flow/four_tap.mk
+-include flow/four_tap_top.mk
+-include tests/four_tap/four_tap.mk
+-include flow/four_tap_handoff.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include tests/formal/formal.mk
@@ -36,13 +41,13 @@ ci:
 # Sign-off: both levels and both ECO revisions to GDS, then the sign-off
 # command on each (the partition first, since the top reads its run) and
 # the project's own checks, then the same for the speed grade
-# (flow/speed_grade.mk). Each report lands in build/signoff/NAME/.
+# (flow/speed_grade.mk) and the four-tap derivative (flow/four_tap.mk). Each report lands in build/signoff/NAME/.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco sic_top_eco2 sic_column_hs sic_top_hs
+SIGNOFF_CONFIGS := sic_column sic_top sic_top_eco sic_top_eco2 sic_column_hs sic_top_hs sic_column_t4 sic_top_t4
 
-signoff: signoff-column signoff-top signoff-eco signoff-eco2 own-checks signoff-hs
+signoff: signoff-column signoff-top signoff-eco signoff-eco2 own-checks signoff-hs signoff-t4
 
 signoff-column: column-gds column-views
 	signoff run signoff/sic_column.toml $(SIGNOFF_FLAGS)
@@ -59,7 +64,7 @@ signoff-eco2: signoff-eco eco2-src eco2-synth eco2-route eco2-gds
 own-checks: own-checks-base own-checks-eco own-checks-eco2
 
 own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column-final \
-                 slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
+                 slvt-column top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown pin-budgets
 
 own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing
 

@@ -93,6 +93,19 @@ t4-column-ci: t4-src
 	  --flow flow/sic_column --lef $(FLOW_HOME)/platforms/asap7/lef --srams 16 --row 12
 	signoff run signoff/sic_column_t4.toml --early $(T4_COLUMN)/5_placed.def
 
+# Sign-off of both levels, the partition first since the top reads its run,
+# then the own checks: both levels' layouts, the testbench and the
+# derivative's own bench at T = 4, and the blend ring against the indexed
+# store
+.PHONY: signoff-t4 own-checks-t4
+signoff-t4: signoff-column-t4 signoff-top-t4 own-checks-t4
+
+own-checks-t4: own-checks-column-t4 own-checks-top-t4 t4-cases-check t4-bench unit-t4-ring
+
+# Worst setup path by unit of the derivative's routed partition
+t4-unit-paths: t4-column-route
+	$(T4_COLUMN_MAKE) UNIT_SRAMS=16 REPORTS=$(BUILD)/reports_t4 -o $(T4_COLUMN)/8_route.odb unit-paths-column
+
 # Release bars on both levels, after make signoff
 release-t4:
 	@status=0; for config in sic_column_t4 sic_top_t4; do \

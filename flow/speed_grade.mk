@@ -86,7 +86,7 @@ signoff-top-hs: signoff-column-hs hs-top-gds
 # Own checks: the standard grade's, on the grade's databases. The routed
 # databases are taken as built (make -o), so a check never starts a stage.
 # The four-state run is on the RTL, which both grades share.
-own-checks-hs: xcheck own-checks-column-hs own-checks-top-hs
+own-checks-hs: xcheck own-checks-column-hs own-checks-top-hs pin-budgets-hs
 
 own-checks-column-hs: hs-column-route
 	$(HS_COLUMN_MAKE) -o $(HS_COLUMN)/8_route.odb column-scan-sim column-sram-clock column-equiv-routed slvt-column

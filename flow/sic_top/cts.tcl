@@ -17,6 +17,7 @@ set max_skew 30
 set max_slew 60
 set hold_margin 10
 set setup_margin 20
+if {[info exists tree_setup_margin]} { set setup_margin $tree_setup_margin }
 set tree_buffers [lmap size {4 8 12 16f} { expr {"BUFx${size}_ASAP7_75t_L"} }]
 
 # Trees
@@ -196,6 +197,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 relax_scan_paths
 estimate_parasitics -placement
+if {$pin_budget_share > 0} { hold_partition_budgets $pin_budget_share }
 set reports $::env(TOP_REPORTS)
 report_clock_arrivals $reports/5_cts_clock.txt
 stage_summary $reports/5_cts_before_repair.txt

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 set hold_margin 10
 set setup_margin 20
+if {![info exists final_slew_margin]} { set final_slew_margin 0 }
 
 # Repair
 # The routed stage's own extraction is read back, so that this session
@@ -25,9 +26,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # alone at an input (ahb_hwdata[17] lost its own), and may size a cell up
 # beyond what its driver can turn within the slew limit. An input without
 # a buffer gets one again (outputs would all get a second), and the slews
-# are repaired on the extracted wires.
+# are repaired on the extracted wires, with final_slew_margin in hand
+# where it is set.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
-repair_design
+repair_design {*}[expr {$final_slew_margin > 0 ? [list -slew_margin $final_slew_margin] : {}}]
 keep_regions_to_registers
 detailed_placement
 global_route -end_incremental

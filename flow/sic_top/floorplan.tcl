@@ -14,8 +14,10 @@ set tap_distance 25
 set pin_fill 0.75
 set region_density 0.5
 set port_region_density 0.15
-set downlink_stage 0.3
+if {![info exists downlink_stage]} { set downlink_stage 0.3 }
 set eco_pin_gap 40.0
+if {![info exists pin_register_density]} { set pin_register_density 0 }
+if {![info exists shared_stage_density]} { set shared_stage_density 0 }
 
 # Grids
 # Partitions stand on a step that every vertical routing pitch and the site
@@ -214,6 +216,231 @@ spine_region dl_stage2 [port_registers $dl_out_ports] [expr {$die_width * (1 - $
 # its delay counts from the mean clock arrival with the early derate.
 spine_region west_ports [concat [port_registers $rx_ports] [port_registers $cx_ports]] 0 $port_region_density
 spine_region east_ports [port_registers $bs_ports] $die_width $port_region_density
+
+# Partition pin registers
+# Where pin_register_density is set, the registers that drive a partition's
+# input pins or take its output pins stand at those pins: the spine's half
+# beside the partition, across the pins of one bus. A register shared by
+# two partitions (the merge's pair stage) stands midway between their pins.
+# The long wires then lie between the spine's own stages, which have the
+# whole period, and a pin's wire keeps to the partition budget.
+proc pin_edge_registers {iterm} {
+    set found {}
+    set input [expr {[$iterm getIoType] eq "INPUT"}]
+    set todo [list [list [$iterm getNet] 0]]
+    while {[llength $todo]} {
+        set todo [lassign $todo item]
+        lassign $item net gates
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {$other eq $iterm || [$other getIoType] eq ($input ? "INPUT" : "OUTPUT")} continue
+            set inst [$other getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                lappend found $inst
+                continue
+            }
+            set signals [lmap pin [$inst getITerms] { expr {[$pin getSigType] eq "SIGNAL" ? $pin : [continue]} }]
+            set buffer [expr {[llength $signals] == 2}]
+            if {$input && !$buffer} continue
+            if {!$buffer && $gates > 0} continue
+            foreach pin $signals {
+                if {$pin ne $other && [$pin getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
+                    lappend todo [list [$pin getNet] [expr {$gates + !$buffer}]]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+if {$pin_register_density > 0} {
+    set pin_groups {rx_ bs_ cfg_ rst_n cx_ st_}
+    set reached [dict create]
+    foreach name $columns {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set group ""
+            foreach prefix $pin_groups {
+                if {[string match $prefix* $pin]} { set group [string trimright $prefix _] }
+            }
+            if {$group eq ""} continue
+            set box [$iterm getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            foreach register [pin_edge_registers $iterm] {
+                if {[$register getGroup] ne "NULL"} continue
+                dict lappend reached $register [list $name $group $x]
+            }
+        }
+    }
+
+    # One region for each bus and set of partitions. A register that more
+    # than two partitions reach is left free. A pair's registers stand in a
+    # region no wider than they need, midway between their two partitions'
+    # pins, since any point on the way between the pins gives the same
+    # wire length and the placer would not keep to the middle.
+    set regions [dict create]
+    set region_pins [dict create]
+    dict for {register pins} $reached {
+        set names [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+        if {[llength $names] > 2} continue
+        set key [list $names [lsort -unique [lmap pin $pins { lindex $pin 1 }]]]
+        dict lappend regions $key $register
+        foreach pin $pins { dict set region_pins $key [lindex $pin 0] [lindex $pin 2] 1 }
+    }
+
+    # Bands and boxes
+    # Each half of the spine is split in two bands: the input registers take
+    # the one beside the partitions' pins, the output registers the inner
+    # one, so that a pair's region midway between two partitions stays off
+    # their input regions. A region leaves out the x range that an earlier
+    # region of its band, or of the whole spine, already holds.
+    set low [expr {$spine_bottom + $row_halo}]
+    set high [expr {$spine_top - $row_halo}]
+    set quarter [expr {($high - $low) / 4}]
+    set bands [dict create \
+        north,input [list [expr {$high - $quarter}] $high] north,output [list [expr {$high - 2 * $quarter}] [expr {$high - $quarter}]] \
+        south,input [list $low [expr {$low + $quarter}]] south,output [list [expr {$low + $quarter}] [expr {$low + 2 * $quarter}]] \
+        both,input [list $low $high] both,output [list $low $high]]
+    proc held_ranges {low_y high_y} {
+        set ranges {}
+        foreach region [[ord::get_db_block] getRegions] {
+            foreach box [$region getBoundaries] {
+                if {[$box yMax] <= [ord::microns_to_dbu $low_y] || [$box yMin] >= [ord::microns_to_dbu $high_y]} continue
+                lappend ranges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+            }
+        }
+        return $ranges
+    }
+    proc free_ranges {low_x high_x held} {
+        set free [list [list $low_x $high_x]]
+        foreach range $held {
+            lassign $range cut_low cut_high
+            set pieces {}
+            foreach piece $free {
+                lassign $piece piece_low piece_high
+                if {$cut_high <= $piece_low || $cut_low >= $piece_high} {
+                    lappend pieces $piece
+                    continue
+                }
+                if {$cut_low > $piece_low} { lappend pieces [list $piece_low $cut_low] }
+                if {$cut_high < $piece_high} { lappend pieces [list $cut_high $piece_high] }
+            }
+            set free $pieces
+        }
+        lmap piece $free { expr {[lindex $piece 1] - [lindex $piece 0] >= 2.0 ? $piece : [continue]} }
+    }
+
+    set least_width 6.0
+    set region_centres [dict create]
+    set stage_centres [dict create]
+    dict for {key registers} $regions {
+        lassign $key names groups
+        set centres {}
+        set span 0.0
+        foreach name $names {
+            set xs [dict keys [dict get $region_pins $key $name]]
+            set low_pin [tcl::mathfunc::min {*}$xs]
+            set high_pin [tcl::mathfunc::max {*}$xs]
+            lappend centres [expr {($low_pin + $high_pin) / 2}]
+            set span [expr {max($span, $high_pin - $low_pin)}]
+        }
+        set centre [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+        set rows [lsort -unique [lmap name $names { expr {[string index $name end] < 4 ? "north" : "south"} }]]
+        if {[llength $rows] > 1} { set rows both }
+        set side [expr {[lsearch -regexp $groups {^(cx|st)$}] >= 0 ? "output" : "input"}]
+        lassign [dict get $bands $rows,$side] low_y high_y
+
+        set area 0.0
+        foreach register $registers {
+            set master [$register getMaster]
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+        set needed [expr {$area / $pin_register_density / ($high_y - $low_y)}]
+        set width [expr {max([llength $names] > 1 ? 0 : $span, 1.1 * $needed, $least_width)}]
+        set low_x [expr {max($margin_x, $centre - $width / 2)}]
+        set high_x [expr {min($die_width - $margin_x, $centre + $width / 2)}]
+        set pieces [free_ranges $low_x $high_x [held_ranges $low_y $high_y]]
+        set room [tcl::mathop::+ 0.0 {*}[lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0]} }]]
+        if {$room < $needed} {
+            flow_fail [format "pin registers of %s %s: %.1f um of their band free, %.1f um needed" $names $groups $room $needed]
+        }
+
+        set region_name pins_[join [lmap name $names { string index $name end }] _]_[join $groups _]
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType INCLUSIVE
+        foreach piece $pieces {
+            odb::dbBox_create $region [ord::microns_to_dbu [lindex $piece 0]] [ord::microns_to_dbu $low_y] \
+                [ord::microns_to_dbu [lindex $piece 1]] [ord::microns_to_dbu $high_y]
+        }
+        set group [odb::dbGroup_create $region $region_name]
+        foreach register $registers { $group addInst $register }
+        puts [format "floorplan: region %s, %d registers, x %s um, y %.1f to %.1f um" $region_name [llength $registers] \
+            [join [lmap piece $pieces { format "%.1f to %.1f" {*}$piece }] ", "] $low_y $high_y]
+        dict set region_centres $key $centre
+    }
+
+    # Shared stages
+    # Where shared_stage_density is set, a register that feeds the input
+    # registers of four partitions or more (the broadcast's shared stage)
+    # stands in the spine's middle half, at the mean of the regions that it
+    # feeds, so that its hop to the farthest partition is about half the
+    # spine rather than all of it.
+    if {$shared_stage_density > 0} {
+        set fed [dict create]
+        dict for {key registers} $regions {
+            lassign $key names groups
+            if {[lsearch -regexp $groups {^(cx|st)$}] >= 0} continue
+            foreach register $registers {
+                set data [$register findITerm D]
+                if {$data eq "NULL"} continue
+                foreach driver [pin_edge_registers $data] {
+                    if {[$driver getGroup] ne "NULL"} continue
+                    dict lappend fed $driver [list {*}$names [dict get $region_centres $key] $groups]
+                }
+            }
+        }
+        set stages [dict create]
+        dict for {driver loads} $fed {
+            set names [lsort -unique [concat {*}[lmap load $loads { lrange $load 0 end-2 }]]]
+            if {[llength $names] < 4} continue
+            set groups [lsort -unique [concat {*}[lmap load $loads { lindex $load end }]]]
+            dict lappend stages $groups $driver
+            foreach load $loads { dict lappend stage_centres $groups [lindex $load end-1] }
+        }
+        set low_y [expr {$low + $quarter}]
+        set high_y [expr {$high - $quarter}]
+        dict for {groups registers} $stages {
+            set centres [dict get $stage_centres $groups]
+            set centre [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+            set area 0.0
+            foreach register $registers {
+                set master [$register getMaster]
+                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+            }
+            set needed [expr {$area / $shared_stage_density / ($high_y - $low_y)}]
+            set width [expr {max(1.1 * $needed, $least_width)}]
+            set pieces [free_ranges [expr {$centre - $width / 2}] [expr {$centre + $width / 2}] [held_ranges $low_y $high_y]]
+            set room [tcl::mathop::+ 0.0 {*}[lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0]} }]]
+            if {$room < $needed} {
+                flow_fail [format "shared stage of %s: %.1f um of its band free, %.1f um needed" $groups $room $needed]
+            }
+            set region_name shared_[join $groups _]
+            set region [odb::dbRegion_create $block $region_name]
+            $region setRegionType INCLUSIVE
+            foreach piece $pieces {
+                odb::dbBox_create $region [ord::microns_to_dbu [lindex $piece 0]] [ord::microns_to_dbu $low_y] \
+                    [ord::microns_to_dbu [lindex $piece 1]] [ord::microns_to_dbu $high_y]
+            }
+            set group [odb::dbGroup_create $region $region_name]
+            foreach register $registers { $group addInst $register }
+            puts [format "floorplan: region %s, %d registers, x %s um, y %.1f to %.1f um" $region_name [llength $registers] \
+                [join [lmap piece $pieces { format "%.1f to %.1f" {*}$piece }] ", "] $low_y $high_y]
+        }
+    }
+}
 
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)

@@ -21,7 +21,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Mesh over the whole die
 # The M7 straps stop at the core's edge, since the south edge's pins are on
 # M7 in the margin below it; M8 and M9 reach the die's edge.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 4.32
+if {![info exists mesh_m7_offset]} { set mesh_m7_offset 4.32 }
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset $mesh_m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16 -extend_to_boundary
 

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # buses' tracks; a low target density spreads them and their wires.
 set place_density 0.35
 set seed 1
-set max_wire_length 200
+if {![info exists max_wire_length]} { set max_wire_length 200 }
 set chain_column 10
 set scan_out_buffer BUFx2_ASAP7_75t_L
 

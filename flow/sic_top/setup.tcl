@@ -45,6 +45,64 @@ proc relax_scan_paths {} {
 }
 relax_scan_paths
 
+# Partition pin budgets
+# Where pin_budget_share is set, every partition pin path gets a maximum
+# delay that holds the top's side of the pin to that share of the period,
+# counted from the partition's mean register clock as the budget is. The
+# whole path often meets with room to spare because the partition's own
+# side is short, and repair would then leave a long pin wire on slow
+# buffers. The delay is worked out from the pin's present path, so that the
+# top's own part of it is what repair must bring within the budget.
+if {![info exists pin_budget_share]} { set pin_budget_share 0 }
+proc hold_partition_budgets {share} {
+    source [file join [file dirname $::env(FLOW_KIT)] .. sic_top clock_report.tcl]
+    set period [get_property [get_clocks core_clk] period]
+    set budget [expr {$share * $period}]
+    set block [ord::get_db_block]
+    set columns [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
+
+    # A pin held earlier in the session is timed against its own delay, not
+    # the period: the query's slack is taken back to the period's.
+    global partition_budget_delay
+    set held {}
+    foreach column $columns {
+        set slew [get_property [get_pins $column/core_clk] slew_max_rise]
+        lassign [view_insertion $::env(TOP_COLUMN_LIB_SLOW) core_clk $slew] early late
+        set mean [expr {[pin_clock_arrival $column/core_clk core_clk slow] + ($early + $late) / 2}]
+        foreach pin [get_pins -quiet [list $column/rx_* $column/bs_* $column/cfg_* $column/rst_n $column/cx_* $column/st_*]] {
+            set input [expr {[get_property $pin direction] eq "input"}]
+            set option [expr {$input ? "-to" : "-through"}]
+            set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1 $option $pin]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set arrival ""
+            set name [get_full_name $pin]
+            foreach point [get_property $end points] {
+                if {[get_full_name [get_property $point pin]] eq $name} { set arrival [get_property $point arrival] }
+            }
+            if {$arrival eq ""} { flow_fail "[get_full_name $pin] is not on its own worst path" }
+            set slack [get_property $end slack]
+            if {[info exists partition_budget_delay($name)]} {
+                set slack [expr {$slack - $partition_budget_delay($name) + $period}]
+            }
+            if {$input} {
+                set top [expr {$arrival - $mean}]
+            } else {
+                set latency [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
+                set top [expr {[get_property $end arrival] - $arrival + [$end margin] * 1e12 + $mean - $latency - [$end crpr] * 1e12}]
+            }
+            lappend held $option $pin [expr {$period + $budget - $top - $slack}]
+        }
+    }
+
+    # Each exception clears the timing, so they go in after every query.
+    foreach {option pin delay} $held {
+        set_max_delay $option $pin $delay
+        set partition_budget_delay([get_full_name $pin]) $delay
+    }
+    puts [format "partition pins held to %.1f ps on the top's side: %d" $budget [expr {[llength $held] / 3}]]
+}
+
 # Wire values
 # Clock nets are estimated with M5's values, where they are routed, not
 # with the platform's clock average. Signal nets are estimated with the
@@ -59,6 +117,8 @@ set_wire_rc -signal -layers {M4 M5 M6 M7}
 # Repair answers the SDC's and Liberty's limits only, not the router's own
 # crosstalk cure, which buffered 7,311 spine nets at global route.
 skip_noise_cures
+
+if {$pin_budget_share > 0 && [info exists ::env(STAGE_INPUT_DB)]} { hold_partition_budgets $pin_budget_share }
 
 # Scan flops may be resized; synthesis kept them out only until the swap.
 set_dont_use $kit(dont_use)
@@ -128,7 +188,8 @@ proc hold_long_nets {span} {
 # sign-off a slew of 397 ps at the buffer against the limit of 320 ps. The
 # nets between a pin and its one cell that span more than the given length
 # are held to M6 and M7, which have about half M5's resistance, at twice the
-# usual spacing, which takes most of the coupling off them.
+# usual spacing, which takes most of the coupling off them. A taller
+# partition lengthens the channel, and port_net_width then widens them.
 proc hold_port_nets {span} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $span]
@@ -145,13 +206,14 @@ proc hold_port_nets {span} {
     if {![llength $nets]} { return 0 }
     hold_net_layers M6-M7 [lmap net $nets { sta::find_net [$net getName] }]
     if {[$block findNonDefaultRule port_spacing] eq "NULL"} {
-        create_ndr -name port_spacing -spacing {M6:0.064 M7:0.064} -width {M6:0.032 M7:0.032}
+        create_ndr -name port_spacing -spacing {M6:0.064 M7:0.064} -width [list M6:$::port_net_width M7:$::port_net_width]
     }
     foreach net $nets { assign_ndr -ndr port_spacing -net [$net getName] }
     return [llength $nets]
 }
 set long_net_span 300
 set port_net_span 120
+if {![info exists port_net_width]} { set port_net_width 0.032 }
 if {[info exists ::env(STAGE_INPUT_DB)]} {
     top_routing_layers
     hold_long_nets $long_net_span
