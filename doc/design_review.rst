@@ -592,3 +592,186 @@ review of its architecture. These findings came from its first builds.
      - note
      - Hold is repaired with the same margins as in the standard grade.
      - Sign-off ``slack`` and flat timing of both levels of the grade.
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - In both released grades the top's side of the partition pins takes
+       more than its 35%. Counted from the partition's mean register clock,
+       the receive pins of ``u_column7`` take 591.2 ps against 356.0 ps, and
+       16 pin groups of the standard grade and 20 of the speed grade are
+       over, because the broadcast's column registers and the merge's pair
+       registers stand up to 352 um from their pins. Flat timing passes only
+       because the partitions' own pin paths are short.
+     - serious
+     - A check of the project's own measures the top's side of every
+       partition pin against its budget and fails on a group over it. The
+       released grades' misses are listed in its make targets, so the check
+       reports them and fails if one of them should come to meet. The
+       derivative's top puts those registers in regions at their pins and
+       holds the pin paths to the budget in its layout constraints.
+     - ``pin-budgets-1`` (``make pin-budgets``, ``make pin-budgets-hs``, and
+       a bad input that fails); ``make pin-budgets-t4`` gates the
+       derivative's top.
+   * - Q1
+     - The speed grade's route stage was a copy of the standard stage with
+       one rule added, so a change to the standard stage did not reach it.
+     - note
+     - The SRAM input pads became a setting of the standard route stage
+       (``sram_pads``), whose default pads every short pin with an HB3 as
+       before. The speed grade's route stage is now that setting and the
+       standard stage.
+     - Rebuilt in the team's build folder: the standard and speed grade
+       partitions' routed DEF and netlist are byte-identical to those of
+       ``signoff-5``.
+   * - C1
+     - The standard partition's route stage repairs hold to +10 ps on its
+       working parasitics, flat timing reads +4.2 ps on
+       ``u_stage.square_lower_i`` to ``u_stage.power``, and sign-off +17.9 ps.
+     - note
+     - None needed in the route stage. Its working parasitics and the
+       written extraction agree within 0.3 ps on hold, on both partitions.
+       The +4.2 ps comes from the flat session of the layout tool's timer,
+       which gives the full adder's sum pin an arrival earlier than its
+       inputs. Sign-off reads the derivative's partition 1 ps under the
+       flow, on an input port path, within the stage's 10 ps margin.
+     - ``t4-hold-1``.
+
+Four-tap derivative
+-------------------
+
+The derivative's architecture and floorplan were reviewed by one reviewer
+who had no part in their design. The review read the drafts of the
+specification's section Four-tap derivative, the run records of its
+placement, top and hold runs, the RTL at T = 4 with the derivative's patch
+and the stage reports of the built partition and top, and measured the
+built layouts with read-only timing scripts of its own. It worked the
+schedule through the RTL cycle by cycle. Nothing was built, simulated,
+proved or signed off for the review. It found the stage's three basis read
+ports enough at T = 4, the interlock sound at full rate with both halves
+back to back, and the clear sweep unchanged in length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The partitions are 187.92 um tall, so every south-edge port net
+       crosses about 193 um of the middle channel, where no repeater can
+       stand. Sign-off's timing of the top's second build read 14 port cell
+       inputs over the 320 ps slew limit, worst 366.8 ps at the buffer of
+       ``ahb_hwdata[26]``.
+     - blocker
+     - The derivative's port nets get a wider wire (0.064 um) under the
+       rule of twice the spacing, and the final stage repairs slew with a
+       10% margin.
+     - ``t4-top-2``. Sign-off of the top's final build still reads 23 pins
+       over the limit at the slow corner, worst 367 ps, so the miss stays
+       open (README). The wider wire did not lower the extracted
+       capacitance (52.4 fF on ``ahb_hwdata[4]``, 23.0 fF in the standard
+       top), since two M7 mesh straps run along the channel's middle.
+   * - F2
+     - A = 2^14 + four products reaches 2^33 + 2^14 in its imaginary part at
+       C = B = (-32768, -32768), which wraps a 34-bit sum. The verification
+       record's first bound took the real part's 2^31 - 2^15 for both, and no
+       case reached the corner.
+     - serious
+     - The 35-bit sum stays. The model checks the exact bounds, and a case
+       generated from it (``sum_corner``) reaches 2^33 + 2^14.
+     - ``t4-function-1``: ``sum_corner`` passes on the derivative's RTL and
+       fails on a copy with a 34-bit sum (``make t4-bench-faults``).
+   * - F3
+     - The first routed partition placed 38,249 cells against 37,500. The
+       placement repair's inverter pairs stayed after the tree stage took out
+       its buffers.
+     - serious
+     - The derivative's tree stage takes out the inverter pairs too
+       (``cts_remove_inverter_pairs``). The partition then places 37,401,
+       99 under the goal.
+     - ``t4-route-1``; sign-off of ``sic_column_t4`` (goals).
+   * - F4
+     - The broadcast's shared stage stood at the port ends, so one hop
+       spanned the spine (979 um, +64.2 ps) with no crosstalk analysis in
+       sign-off.
+     - serious
+     - The shared stage gets a region in the middle of the copies that it
+       feeds (``shared_stage_density``), so its longest hop is 664 um.
+     - ``t4-top-2`` (segment table): the hop keeps +35.8 ps. No coupled
+       timing run was made, so the crosstalk part stays open.
+   * - F5
+     - The top's SLVT share was 27.0%, 316 cells under the limit; half of
+       its slew and length repair buffers were SLVT.
+     - serious
+     - No SLVT rule of its own. The shorter hops of F4 and F6 took SLVT
+       repair off the spine.
+     - ``t4-top-2``: 26.0% (8,906 of 34,228 cells), by ``make
+       own-checks-top-t4``. The margin is still thin.
+   * - F6
+     - ``dl_in`` to the downlink's first stage was the spine's worst path,
+       +22.5 ps over 385 um, behind a slew buffer and a hold delay cell.
+     - serious
+     - The downlink's stages stand at a quarter and three quarters of the
+       width (``downlink_stage``), so each port segment is 324 um.
+     - ``t4-top-2`` (segment table): ``dl_in`` to stage 1 keeps +157.1 ps
+       over 324 um.
+   * - F7
+     - Since ``b115986`` ``sic_top`` passes ``NUM_TAPS`` to ``sic_regs``, but
+       the marker proof's stand-in for the register block did not declare
+       it, so ``make mutant-proof`` stopped on the released RTL.
+     - serious
+     - The stand-in takes the parameter (``1711aa8``).
+     - ``make mutant-proof`` passes on the released RTL.
+   * - F8
+     - The blend ring is right only if every accepted beat makes exactly 16
+       blends of its half and starts are at least 16 cycles apart. The RTL
+       gives both, but nothing in the repository checked the ring.
+     - note
+     - A lockstep unit bench runs the ring against the indexed store at
+       T = 4 with resets, symbol starts and beats of both halves at full
+       rate. A proof of the two is not written.
+     - ``make unit-t4-ring`` (3,000,000 cycles, no mismatch) and
+       ``make unit-t4-ring-fault`` (ten broken rings, each caught).
+   * - F9
+     - The clear sweep reaches ``wd_in`` through the clear gate and an HB3
+       hold pad of 201 ps, the speed grade's failure mode, with +107.2 ps
+       left.
+     - note
+     - None. The margin holds at 983.04 MHz. A faster grade of the
+       derivative would take the speed grade's pad choice (``sram_pads``).
+     - Sign-off ``slack`` of ``sic_column_t4``.
+   * - F10
+     - No draft projected the partition's power.
+     - note
+     - The specification gives the measured 67.4 mW by group and the block's
+       figure.
+     - Sign-off of ``sic_column_t4`` and ``sic_top_t4`` (power).
+   * - F11
+     - M6 over the band pairs' back SRAMs routes only at an adjustment of
+       0.15, and no usage figure shows how close it is.
+     - note
+     - None. Any change of the outline keeps the strip and the corridor at
+       their heights.
+     - ``t4-route-1`` (global route without overflow, detailed route
+       clean). Usage by region was not recorded.
+   * - F12
+     - The top's figures rested on the first partition's views, which the
+       partition's second build replaced.
+     - note
+     - The top was built again on the second build's views, and every
+       figure of the section comes from that pair of layouts.
+     - ``t4-top-2``; ``make own-checks-top-t4``.

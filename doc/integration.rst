@@ -19,9 +19,10 @@ needs its netlist and SPEF.
 Hand-off views
 --------------
 
-``make handoff`` builds the three revisions and the speed grade (``make
-handoff-base``, ``make handoff-eco``, ``make handoff-eco2`` and ``make
-handoff-hs`` build one each) into the build folder, under
+``make handoff`` builds the three revisions, the speed grade and the
+four-tap derivative (``make handoff-base``, ``make handoff-eco``, ``make
+handoff-eco2``, ``make handoff-hs`` and ``make handoff-t4`` build one each)
+into the build folder, under
 ``handoff/REVISION/LEVEL``:
 
 =============================  ============================================
@@ -35,6 +36,8 @@ folder                         content
 ``handoff/eco2/sic_top``       the top of the second ECO revision
 ``handoff/hs/sic_column``      the partition of the speed grade
 ``handoff/hs/sic_top``         the top of the speed grade
+``handoff/t4/sic_column``      the partition of the four-tap derivative
+``handoff/t4/sic_top``         the top of the four-tap derivative
 =============================  ============================================
 
 The speed grade is the base revision's function at 1,105.92 MHz, in the
@@ -43,6 +46,14 @@ chip floorplan takes either grade unchanged. Its cells keep the names
 ``sic_column`` and ``sic_top``, and its views must not be mixed with the
 standard grade's: the top's GDS, netlist and timing views are built with
 its own partition.
+
+The four-tap derivative is the base revision's function at T = 4, with 16
+SRAMs a partition, in outlines of its own (partition 297.648 x 187.920 um,
+top 1,239.408 x 426.060 um). Its pins, pin order, clocks, modes and port
+budgets are the base revision's, and its cells keep the names too, so its
+views must not be mixed with the other products' either. It is not yet
+released (release 1.4 is under way), and no hand-off views of it have
+been built from a clean checkout.
 
 Each folder has a ``MANIFEST.txt`` that lists every file with its sha256 and
 size, and the commit of the checkout that built the folder. The make targets
@@ -200,6 +211,8 @@ level              power                                   run
 ``sic_top``        463.9 mW in all, partitions included    ``signoff-4``
 ``sic_column_hs``  56.2 mW per copy, 38.5 mW of it SRAMs   ``signoff-5``
 ``sic_top_hs``     489.4 mW in all, partitions included    ``signoff-5``
+``sic_column_t4``  67.4 mW per copy, 50.9 mW of it SRAMs   ``t4-signoff-1``
+``sic_top_t4``     579.0 mW in all, partitions included    ``t4-signoff-1``
 =================  ======================================  ====================
 
 The static drop of 3% per rail is shared between the levels, since their
@@ -214,6 +227,8 @@ level              allocation  measured    run
 ``sic_column``     1%          0.41%       ``signoff-4``
 ``sic_top_hs``     2%          1.21%       ``signoff-5``
 ``sic_column_hs``  1%          0.43%       ``signoff-5``
+``sic_top_t4``     2%          1.37%       ``t4-signoff-1``
+``sic_column_t4``  1%          0.31%       ``t4-signoff-1``
 =================  ==========  ==========  ====================
 
 The figures hold for ideal supplies at the bumps. Drop in the bumps, the
@@ -234,7 +249,9 @@ covers an M9 strap of its net, which gives 176 bumps per rail. ``make top-ir``
 writes the bump centres of each rail to ``ir_VDD.vsrc`` and ``ir_VSS.vsrc`` in
 the top's reports, and the supply points that sign-off reads from them stand
 in ``signoff/sic_top_bumps.toml``. The drop figures above hold for this bump
-map only.
+map only. The four-tap derivative's larger die takes 225 ``VDD`` and 200
+``VSS`` bumps on the same grid, in ``signoff/sic_top_t4_bumps.toml``
+(written by ``make t4-top-ir``).
 
 The partition's supply pins are its M6 straps. The top joins them from its M7
 straps, so the chip never connects to the partition directly.

@@ -167,7 +167,8 @@ must be accessed as a word. Unused bits read 0.
 ========  ==============  ======  ===========  ==================================================
 offset    name            access  reset        fields
 ========  ==============  ======  ===========  ==================================================
-0x000     ``ID``          RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code
+0x000     ``ID``          RO      0x51C00003   [7:0] NUM_TAPS, [31:8] block code; 0x51C00004
+                                               in the four-tap derivative
 0x004     ``CTRL``        RW      0            [0] FREEZE: adaptation frozen;
                                                [1] CLEAR: write 1 to clear the coefficients at
                                                the next symbol; reads 1 until that symbol has
@@ -414,3 +415,15 @@ before ``bs_sos`` is in that symbol
 
 The port budgets keep their shares of the period (KOLGUYEV-SIC integration,
 Port budgets).
+
+Four-tap derivative
+-------------------
+
+The four-tap derivative (``sic_column_t4``, ``sic_top_t4``) has the same
+ports, pins, registers, clocks and resets. It is built at T = 4, so every
+rule above that counts in T counts with 4: two beats of one column must be
+at least 16 cycles apart and two beats of one column and half at least 32
+(``RX_PACE`` and ``BS_PACE`` flag shorter spacings), a 1,020-tone symbol
+takes at least 32,640 cycles, and ``ID`` reads 0x51C00004. The basis lead,
+the gap between symbols, the latency of 10 cycles and the port budgets
+are those of the base revision.

@@ -29,7 +29,8 @@ core clock         983.04   MHz (1.01725 ns), eight times 122.88 Msps
 
 T = 3 is the only value that gives the required 96 SRAMs. T = 2 would need a
 second lane through both datapaths (see the critical loop below) and is not
-built. T = 4 fits the single lane and is kept legal in the RTL parameter.
+built. T = 4 fits the single lane and is built as the four-tap derivative
+with 128 SRAMs (section Four-tap derivative).
 
 Data and stream order
 ---------------------
@@ -1688,3 +1689,569 @@ The counts are those of the grade's spare reports at both levels. A build
 with the flops first in one column had runs of exactly 16 and 22 tie cells
 a group (148 cells), and stopped at the partition's global route with one
 track of overflow beside the cbank group (run ``speed-grade-1``).
+
+
+Four-tap derivative
+-------------------
+
+The four-tap derivative runs the base revision's function with four
+coefficients per receive antenna, T = 4, for a radio that needs deeper
+cancellation. Each partition holds 4T = 16 SRAMs, 128 in all, and the
+senders pace the streams to the longer beat. The clocks, modes, port
+budgets, pins and their order, scan, clock gates and spare cells are the
+base revision's. The levels are built and signed off as the configurations
+``sic_column_t4`` and ``sic_top_t4``, and the modules keep their names.
+
+===========================  ======================  ======================
+item                         standard grade          four-tap derivative
+===========================  ======================  ======================
+taps T                       3                       4
+SRAMs a partition / in all   12 / 96                 16 / 128
+beats of one column          12 cycles apart         16 cycles apart
+beats of one column and      24 cycles apart         32 cycles apart
+half
+1,020-tone symbol            24,480 cycles           32,640 cycles (93% of
+                                                     the symbol)
+``ID``                       0x51C00003              0x51C00004
+partition outline            263.520 x 168.480 um    297.648 x 187.920 um
+die area goal, partition     45,210 um2              58,000 um2
+/ top                        / 435,000 um2           / 549,400 um2
+power goal, partition /      60 / 520 mW             72 / 610 mW
+block
+placed cells goal,           35,500 / 34,000         37,500 / 34,000
+partition / top's own
+===========================  ======================  ======================
+
+The taps follow the rule of Taps with a fourth row per antenna. The fourth
+tap is decided by the tie at distance two for antennas 2 to 5 and by the
+column's edge for antennas 0, 1, 6 and 7:
+
+=====  ============  =====  ============
+r      e(r, 0..3)    r      e(r, 0..3)
+=====  ============  =====  ============
+0      0, 1, 2, 3    4      4, 3, 5, 2
+1      1, 0, 2, 3    5      5, 4, 6, 3
+2      2, 1, 3, 0    6      6, 5, 7, 4
+3      3, 2, 4, 1    7      7, 6, 5, 4
+=====  ============  =====  ============
+
+The derivative's RTL is the standard RTL with a patch that make applies to
+a copy (``derivative/t4/rtl.patch``, ``make t4-src``). The standard RTL takes
+T as a parameter wherever a width or constant depends on it, with defaults
+that give T = 3, so the released grades' netlists are unchanged. The patch
+sets the defaults of ``sic_column`` and ``sic_top`` to 4, since the top
+instantiates the partition with no parameter override, and holds the update's
+blend states in rings (Schedule, below). The layout runs the standard
+stage scripts through a session of its own (``flow/sic_column_t4`` and
+``flow/sic_top_t4``), which sets the few settings where the derivative
+differs. It copies no stage script, and each setting's default keeps the
+released layouts byte for byte.
+
+Schedule
+~~~~~~~~
+
+At T = 4 every unit still handles one coefficient a cycle, so the schedule
+keeps its shape and only its lengths grow. A beat now carries 4T = 16
+coefficients, one for each tap of its four antennas, and apply and update
+each spend 16 cycles on it. The senders pace both streams to that rate:
+
+* two beats of one column are at least 4T = 16 cycles apart;
+* two beats of one column and half are at least 8T = 32 cycles apart;
+* the basis lead (at least 32 cycles, at most 6 tones) and the gap between
+  symbols (at least 32 cycles) do not depend on T and stay as they are.
+
+A 1,020-tone symbol therefore takes at least 1,020 x 8 x 4 = 32,640 cycles,
+33.2 us of the 35.7 us symbol. The sequencer checks the pacing with a
+saturating age for each column and half, which at T = 4 counts to 32 and is
+6 bits wide (5 at T = 3). update takes a beat at most every 16 cycles, so a
+receive beat that follows the last updated one more closely passes
+uncancelled with ``RX_PACE``, as at T = 3.
+
+The critical loop is the one of the section The critical loop, with 4T = 16
+in place of 12. Tone 2p+1 of a half comes 8T = 32 cycles after tone 2p, and
+its last estimate reaches the queue at the edge 1 + s + (4T - 1) + d + m.
+The pipelines are unchanged:
+
+=====================  =======  ============================================
+step                   cycles   content
+=====================  =======  ============================================
+s (scale)              2        R times w, two pipeline stages
+d (update)             5        s conj(B) in two stages, shift and saturate,
+                                blend, add and saturate into the slot
+m (select and apply)   4        coefficient and basis select into operand
+                                registers, C B in two stages, accumulate
+total                  11       against 4T = 16, so 5 cycles to spare
+=====================  =======  ============================================
+
+At T = 3 the loop has one cycle to spare. At T = 4 it has five, because the
+pipelines are fixed and only the serial part grows, by four cycles for the
+update and four for the odd tone's applies, while the pair's spacing grows
+by eight.
+
+The interlock works exactly as at T = 3. One tone pair at full rate, for
+half h, reads as follows (add 16 cycles for the beats of half 1, whose beat
+of tone 2p comes at cycle 16). Coefficient j = 4i + k is tap k of antenna
+4h + i.
+
+=======  ==========================================================
+cycle    step
+=======  ==========================================================
+0        beat (2p, h) in the input register; its estimates are taken
+         from the queue; w of antenna 0 is read
+1, 2     R of antenna 0 times w; antenna i follows every 4 cycles
+3 + j    update multiplies coefficient j (3 to 18)
+7 + j    coefficient j is added and saturated, and is in its slot
+         from cycle 8 + j (7 to 22)
+7        the interlock clears, apply starts beat (2p+1, h)
+8 + j    apply selects coefficient j (8 to 23)
+11 + j   apply accumulates coefficient j (11 to 26)
+27       the four estimates of (2p+1, h) are in the queue
+32       beat (2p+1, h) in the input register
+=======  ==========================================================
+
+At full rate the selects for (2p+1, 0), (2p+1, 1), (2p+2, 0) and
+(2p+2, 1) fill cycles 8 to 71 back to back, and each set of estimates is in
+the queue five cycles before its beat. apply is then busy in every cycle,
+as at T = 3.
+
+The receive path does not see T. A receive beat passes the same 10
+registers from the ``rx_`` pins to the ``cx_`` pins, so the latency with
+the datapath idle is 10 cycles, within the 12 allowed. The testbench at
+T = 4 measured 10 cycles, and 32,648 cycles from the first receive beat to
+the last cancelled beat of a 1,020-tone symbol, against the goal of 32,652
+(sign-off's bench check of ``sic_top_t4``, run ``t4-function-1``).
+
+Stage and coefficient banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage keeps its three basis read ports: one for apply, one for update
+and one for the element reader that feeds the normalization. At any T, apply
+and update each read one basis element a cycle, one for each coefficient,
+so the fourth tap of an antenna is one more read on the same port within
+the beat's 16 cycles, and no fourth port is needed. The taps of an antenna
+are contiguous elements, so the power sums are formed over windows of four
+elements, and there are 9 - T = 5 windows, starting at elements 0 to 4:
+
+=====================  ==========================
+antennas               window (elements)
+=====================  ==========================
+0, 1, 2                0 to 3
+3                      1 to 4
+4                      2 to 5
+5                      3 to 6
+6, 7                   4 to 7
+=====================  ==========================
+
+The normalization store therefore holds 8 x 5 values of w and n, one
+window fewer than at T = 3. The window sum D = DELTA + P adds four powers,
+so it reaches 2^32 - 1 + 4 x 2^31 = 3 x 2^32 - 1 and still fits its 34
+bits, and n stays within 0 to 19.
+
+The estimate is the one datapath width that T sets. A = 2^14 + the sum of
+four products C B reaches 2^33 + 2^14 in its imaginary part, when every
+coefficient and every basis tone of the antenna is (-32768, -32768), which
+would wrap a 34-bit sum. At T = 4 the accumulator is therefore 35 bits and
+E = A >>> 15 is 20 bits (-2^18 + 4 to 2^18), so a queue entry holds
+4 x 2 x 20 = 160 bits. R = sat16(Y - E) is formed on 20 bits as before.
+At T = 3 the sum stays below 2^33, and the widths remain 34 and 19.
+
+cbank holds 4T = 16 SRAMs. SRAM (h, k, b) holds tap k of antennas 4h to
+4h+3 for the pairs with p[0] = b, as at T = 3, now with k from 0 to 3. Each
+of the four write-buffer slots holds the four words of its pair and half,
+16 words of 128 bits in all, and apply and update each select one of
+16 x 4 = 64 coefficients. The clear sweep writes an address in all 16
+SRAMs before it moves on, and still takes a little over 256 cycles after
+reset, since the four slots' ports write their SRAMs side by side. A pair
+now lasts 64 cycles, so each SRAM is clocked on about 2 of every 128 cycles
+of a symbol (one read and at most one write), plus the sweep's writes.
+
+Cells and registers
+~~~~~~~~~~~~~~~~~~~
+
+We synthesized the partition at T = 4 with the flow's synthesis script and
+constraints, and again with the four units kept as separate modules, so
+that each unit's cells can be counted. The units' counts below are those
+of the second synthesis, which comes out 111 cells below the flat one. The
+T = 3 column is the same synthesis of the standard RTL.
+
+=========  ===============  ===============  =================================
+unit       cells T = 3, 4   registers        what T = 4 adds or removes
+=========  ===============  ===============  =================================
+stage      11,280 / 11,126  3,894 / 3,758    one window fewer in the
+                                             normalization store (-168
+                                             registers), one more power in
+                                             the window sum (+32)
+apply      3,984 / 4,010    800 / 818        2 bits of accumulator, 16 bits
+                                             of estimate queue
+update     7,290 / 7,179    1,605 / 1,869    8 more blend states of 32 bits
+                                             and their fresh flags; the read
+                                             select of the states is gone
+                                             (see below)
+cbank      7,164 / 9,267    1,666 / 2,178    4 SRAMs, 4 write-buffer words
+                                             (512 registers), their fill
+                                             selects, 512 write-data clear
+                                             gates, the wider coefficient
+                                             selects, 36 clock gates
+partition  1,579 / 1,616    429 / 429        its own input, residual and
+                                             output registers and snapshot
+total      31,297 / 33,198  8,394 / 9,052
+=========  ===============  ===============  =================================
+
+The flow's own synthesis gives 33,309 cells and 9,052 registers at T = 4
+(run ``t4-synth-3``), against 31,323 and 8,394 for the standard partition.
+The RTL as first elaborated at T = 4 gave 34,192 cells (run
+``t4-synth-1``), and with the wider estimate 34,118 (run ``t4-synth-2``).
+The standard partition places 35,160 cells from its 31,323, spares
+included. The derivative's routed partition places 37,401 (section
+Partition of the derivative below), 99 under its goal.
+
+Most of the growth is cbank's, and it is the write buffer itself: four more
+words of 128 bits, each with its fill select, the AND that clears its
+SRAM's write data during the sweep, and its share of the two coefficient
+selects. None of this can go without changing the bank's organization.
+
+update keeps the blend state u of every antenna and tap, 32 states of 32
+bits at T = 4. At T = 3 these are read through a 24-to-1 select by
+antenna and tap, which at T = 4 would be a 32-to-1 select. In the
+derivative each half keeps its 16 states in a ring that turns by one at
+every blend of that half. A beat steps through its 16 states in a fixed
+order and makes a whole turn, so the state of a step is always at the ring's
+head, or one place on while the step before it is being blended, and the
+read is a select of two. A reset or a receive symbol start marks every
+state fresh, so a ring left part-turned by a reset in mid-beat holds no
+state that is read. Odd places of the ring hold the complement, so each
+flop feeds the next through its inverted output and the ring needs no
+polarity inverters. With the ring the partition synthesizes to 809 fewer
+cells (runs ``t4-synth-2`` and ``t4-synth-3``), or 549 fewer with the units
+kept apart. The two figures differ because synthesis draws its cells anew
+for every change of the text, which moves the count by a few hundred cells
+either way. The price is clock power. The ring of the half being updated
+(528 flops) is clocked in every cycle the update pipeline blends, where the
+indexed state clocks one state of 32 flops and its flag. From the kit's
+typical-corner figures for the flops' clock pin and the clock net, we
+estimate about 1 mW more a partition at full rate, against the goal of
+72 mW. Sign-off reads 67.4 mW for the whole partition (section Partition of the
+derivative), so the ring's share was not measured on its own.
+
+RTL of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is the standard RTL with a patch, which make applies
+to a copy (``derivative/t4/rtl.patch``). The standard RTL takes T as a
+parameter wherever a width or constant depends on it, with defaults that
+give T = 3. With these parameters in place, the synthesized netlists of both
+grades' partitions and tops, and of the second ECO revision's top, are byte
+for byte the released ones. The patch sets the defaults to 4 and carries the
+blend ring.
+
+==================  =====  ===================================  ===================================
+file                where  change                               reason
+==================  =====  ===================================  ===================================
+``sic_seq.v``       RTL    parameter ``NUM_TAPS``; pacing       the pacing rules are 4T and 8T,
+                           limits 4T and 8T; lane ages of       and an age of 5 bits cannot
+                           ceil(log2(8T + 1)) bits              reach 32
+``sic_regs.v``      RTL    parameter ``NUM_TAPS``; ``ID`` is    ``ID`` bits 7:0 give NUM_TAPS
+                           0x51C00000 + T
+``sic_top.v``       RTL    parameter ``NUM_TAPS``, passed to    one setting for the top
+                           the sequencer and registers
+``sic_apply.v``     RTL    parameter ``ESTIMATE_BITS``, 19 up   the sum of four products reaches
+                           to T = 3 and 20 at T = 4;            2^33 + 2^14
+                           accumulator of ESTIMATE_BITS + 15
+``sic_column.v``    RTL    estimate queue read at               as above
+                           ``ESTIMATE_BITS``
+``sic_column.v``    patch  ``NUM_TAPS`` default 4               the top instantiates the partition
+                                                                with no parameter override
+``sic_top.v``       patch  ``NUM_TAPS`` default 4               the testbench overrides no
+                                                                parameter
+``sic_update.v``    patch  blend state in two rings of 4T       809 fewer cells, for the
+                           states, read at the head or next     placed-cell goal
+                           to it
+==================  =====  ===================================  ===================================
+
+Before these changes the RTL at T = 4 failed in three ways. The sequencer
+flagged pacing at 12 and 24 cycles, so beats of the other half 12 to 15
+cycles apart went without ``RX_PACE`` and ``BS_PACE``, and ``ID`` read
+0x51C00003. The testbench at T = 4 fails on both (runs ``violations``,
+``core_reset``, ``ahb_reset``, ``both_resets`` and ``ahb``). The third was
+seen with a case of two symbols, the first driving every coefficient of a
+column to (-32768, -32768) from a basis of (-1, -1), the second frozen with
+every basis tone at (-32768, -32768): it gave R = 32767 where the model gives
+-32768, because the 34-bit sum wrapped.
+
+Partition of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-tap partition keeps the standard partition's plan: the SRAMs stand
+along the outer edge, the logic band lies between them and the spine, and
+every signal pin is on the spine edge in the standard order with
+``core_clk`` at its centre. What changes is the number of SRAMs. The
+sixteen do not fit in one row at 1.6:1, so the twelve of taps 0 to 2 keep
+the standard row and the four of the fourth tap stand as an upright facing
+pair at each short end of the band, under the row.
+
+Outline
+.......
+
+The floorplan stage sizes the core from the synthesized netlist, as in the
+standard partition. With the RTL of the routed build (synthesis 33,309
+cells, 9,052 registers):
+
+=======================================  ==============
+item                                     value
+=======================================  ==============
+standard cells                           5,516.4 um2
+scan swap growth                         659.9 um2
+growth allowance                         7%
+placed cells, planned                    6,608.6 um2
+SRAMs (16 x 1,404.48 um2)                22,471.7 um2
+core at 52%                              55,923.7 um2
+outline (1.6:1, steps 0.432 x 2.16 um)   297.648 x 187.920 um
+die area                                 55,935 um2
+=======================================  ==============
+
+The die stays under the goal of 58,000 um2. The routed partition measures
+52.36% utilization by the floorplan check (run ``t4-route-1``). The outline moves with the
+netlist until the RTL is frozen, by about a micron in width for 100 um2 of
+cells.
+
+SRAM arrangement
+................
+
+The row holds slots 0 to 3, taps 0 to 2, in the standard order, MY and R0
+alternating with facing pin edges, flush with the north edge. Twelve SRAMs
+across 297.648 um leave 16.168 um channels, against 10.48 um in the standard
+partition.
+
+The fourth tap's SRAMs form two upright pairs: slots 0 and 1 at the west
+end, slots 2 and 3 at the east end, each pair MY then R0 with a 10.48 um
+channel, their backs at the short edge. A pair stands from y = 11.04 to
+95.04 um, so an 8.88 um corridor separates it from the row (whose SRAMs
+start at y = 103.92 um) and an 11.04 um strip from the spine edge. Its
+``rd_out`` pins (lower 37 um of the pin edge) face the channel 11 to 48 um
+above the spine edge, and its clock and control pins (top 6 um) open into
+the corridor, where the SRAM clock branch reaches them: the leaf buffer at
+the top of the band drops about 6 um to the pair's clock gates, which stand
+in a driver row at the clock pins' height in the pair's channel, as in the
+row's channels.
+
+All sixteen SRAMs keep their pin edge vertical on M4 and their M4 rails
+horizontal, so the pins are reached on M4 from the channel and the rails
+tie to the M5 straps over them, exactly as in the row. The pairs' pins
+leave their channel at the corridor, at the strip, or over the back SRAM on
+M6, the only free horizontal layer above an SRAM. Global route therefore
+keeps M6 at a layer adjustment of 0.15 in the derivative (0.25 below it).
+
+Distances
+.........
+
+The cbank cells centre at about (147, 83) um. The read data of the row's end
+SRAMs travel 150 to 190 um to it, and of the fourth tap's pairs 155 to 200
+um (about 125 um across and 35 to 70 um up). The pairs' clock gates are
+about 6 um below the SRAM branch's trunk, so their SRAMs are clocked about 45 ps
+ahead of the flops' mean at the slow corner, against 27 to 42 ps for the
+row (``t4-route-1``). Every SRAM read reaches its register with more than
+570 ps of setup slack after the tree.
+
+Arrangements compared
+.....................
+
+Two arrangements were built to detailed placement from the first patched
+RTL (34,192 cells): A, with the four SRAMs rotated at the band's mid height
+at each short end (the plan of the architecture), and B, the upright pairs
+above. Run ``t4-place-1`` (folders ``build/t4exp_a`` and ``build/t4exp_b``):
+
+=========================================  ====================  ====================
+figure at placement (slow corner)          A, rotated            B, upright
+=========================================  ====================  ====================
+setup WNS / TNS, ideal clocks              -46.8 / -197.2 ps     -20.7 / -151.2 ps
+worst path into stage, apply, update       +13.1, +12.3, +15.2   -20.7, -11.0, -20.3
+SRAM inputs (clear gate to ``wd_in``)      -46.8 ps              +0.2 ps
+SRAM read, worst arrival                   299.0 ps              301.8 ps
+placed cells                               39,478                39,148
+global route overflow (probe)              16 gcell edges, M5    none
+global route wire length                   695,379 um            719,932 um
+SRAM signal pins without access point      1,068                 none
+fourth tap's supply                        M4 to M6, stacked     M4 to M5
+=========================================  ====================  ====================
+
+A rotated SRAM's pins lie on a horizontal edge on M4, against the SRAM's own
+M4 obstruction, so they can be reached only from M5 above. The router found
+no access point for any of the rotated SRAMs' pins, and the global route
+probe overflowed on M5 over them. B costs 3.5% more wire and keeps every
+SRAM routable as in the standard partition, so B was chosen.
+
+Placed cells, power and timing
+..............................
+
+The derivative's clock tree stage takes out the placement repair's
+inverter pairs along with its buffers (``cts_remove_inverter_pairs``), which
+the standard stage leaves in. Without it the partition placed 38,249 cells,
+over its goal, and with it 37,401 (run ``t4-route-1``). Most of the pairs
+had hung on the write buffer's registers of the fourth tap, whose SRAMs'
+pins lie across a band pair's back SRAM.
+
+==============================  ==========  ===================  ========
+figure (sign-off)               derivative  standard partition   goal
+==============================  ==========  ===================  ========
+placed cells                    37,401      35,160               37,500
+power                           67.4 mW     53.65 mW             72 mW
+IR drop                         0.31%       0.41%                1%
+setup slack, slow corner        +59.2 ps    +46.0 ps
+hold slack, fast corner         +9.0 ps     +9.9 ps
+SLVT share                      6.9%        7.4%                 28%
+utilization (floorplan check)   52.36%      52.28%
+==============================  ==========  ===================  ========
+
+The derivative's figures come from run ``t4-route-1`` and the standard
+partition's from ``signoff-5``. Of the 67.4 mW, the SRAMs take 50.9 mW (16 at
+3 mW and their access energy), the clock 4.3 mW, registers 6.2 mW and logic
+6.1 mW. Each SRAM is accessed less often than at T = 3, since a pair lasts 64
+cycles, so the growth is almost all the four SRAMs' 3 mW each.
+
+
+Top of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top is the standard top, RTL and constraints unchanged
+but for ``NUM_TAPS``, laid out by the standard stage scripts around eight
+larger partitions. Its session sets what the longer spine needs: the
+registers at the partition pins stand in regions at those pins, the
+broadcast's shared stage stands in the middle of the copies that it feeds,
+the downlink's stages move out to a quarter and three quarters of the
+width, and repair holds the top's side of every partition pin to its
+budget.
+
+Outline
+.......
+
+The floorplan stage reads the outline from the partition's abstract, so the
+rules of Top outline give the derivative's numbers unchanged.
+
+==================  =============================================  ===========
+quantity            rule                                           value (um)
+==================  =============================================  ===========
+partition           from its abstract                              297.648 x
+                                                                   187.920
+column pitch        largest multiple of 1.728 up to the partition  309.312
+                    width plus 12
+channel             pitch less the partition width                 11.664
+east, west margin   7 um on the 1.728 um step                      6.912
+north, south        5 um in whole rows                             5.130
+margin
+spine               40 um in whole rows                            39.960
+die width           two margins, three pitches and one partition   1,239.408
+die height          two margins, two partitions and the spine      426.060
+==================  =============================================  ===========
+
+The die is 528,063 um2 against the goal of 549,400 um2, which is the same
+rule applied to partitions at their goal of 58,000 um2 and 1.6:1 (304.6 x
+190.4 um) with 12 um channels, plus 0.5%.
+
+Spine and repeaters
+...................
+
+The spine is 1,239 um long against 1,102 um, and the middle channels are
+19 um longer. With repeaters every 150 um a spine wire costs about
+0.8 ps/um at the slow corner (Long nets of the spine), so a hop of 1,000 um
+fills the period. The derivative keeps every hop well under that by
+placement alone. The broadcast's shared stage of each stream stands at the
+mean of the column copies that it feeds (receive at x = 510 um,
+configuration at 646 um, basis at 716 um), so its longest hop is 664 um.
+Left to placement the basis stage went to the east end, and its 1,000 um
+hop to ``u_column0`` failed global route by 375 ps (run ``t4-top-1``). The
+downlink's stages stand at 25% and 75% of the width (30% and 70% in the
+standard grade), so each port segment is 324 um. Repeaters are the
+repair's, as in the standard top.
+
+The longest distance of each segment on the final layout, start pin to end
+pin as x plus y, with the worst setup slack of its paths at the slow corner
+on the flow's extraction (run ``t4-top-2``):
+
+==========================================  ===========  ==========  ===========
+segment                                     standard     derivative  slack (ps)
+==========================================  ===========  ==========  ===========
+``rx_`` pins to port registers              30 um        31 um       +212.8
+``bs_`` pins to port registers              24 um        35 um       +185.5
+``rx_`` port registers to the sequencer     616 um       730 um      +112.3
+``bs_`` port registers to the sequencer     504 um       752 um      +131.5
+sequencer to the shared stage               277 um       367 um      +241.1
+shared stage to the farthest column copy    862 um       664 um      +35.8
+column copy to partition pin                352 um       53 um       +364.1
+partition ``cx_`` pin to pair register      550 um       210 um      +480.4
+pair register to stream register            300 um       627 um      +97.8
+stream register to ``cx_`` port register    404 um       537 um      +209.1
+``cx_`` port register to pin                33 um        33 um       +228.6
+``dl_in`` pins to stage 1                   343 um       324 um      +157.1
+stage 1 to stage 2                          446 um       632 um      +123.9
+stage 2 to ``dl_out`` pins                  343 um       324 um      +124.8
+==========================================  ===========  ==========  ===========
+
+Partition pins
+..............
+
+Every partition input is driven by a register of the broadcast's column
+stage or of the reset block, and every output is taken by a register of
+the merge's pair stage or a ready or late register. In the standard grade
+these stand where timing-driven placement leaves them, up to 352 um from
+their pins, and 16 pin groups take more than the top's 35% (run
+``pin-budgets-1``). In the derivative the floorplan puts them in regions
+(``pin_register_density``): a partition's input registers in the quarter of
+the spine beside it, across the x range of their bus's pins, its output
+registers in the next quarter in, and each pair register midway between its
+two partitions' ``cx_`` pins, about 155 um from each. The long wires are then
+between the spine's own stages, which have the whole period.
+
+The registers alone keep every input group within the budget. The
+cancelled tones did not stay within it: with the whole path meeting by
+200 ps, repair left the 155 um to the pair register on small slew buffers
+and hold delay cells. The session therefore gives each partition pin path
+a maximum delay that holds the top's side to 35% of the period, counted
+from the partition's mean register clock (``pin_budget_share``), at
+placement, after the tree and in the final stage. This is a layout
+constraint only, and sign-off does not read it.
+
+``make pin-budgets-t4`` measures the top's side of every pin on the final
+layout (slow corner, mode ``func``, the flow's extraction, the partition's
+slow view) against 356.0 ps, and gates the derivative's top:
+
+=========  ==========================  ==========================
+group      standard grade, worst (ps)  derivative, worst (ps)
+=========  ==========================  ==========================
+``rx_``    591.2 (``u_column7``)       266.8
+``bs_``    588.5 (``u_column0``)       250.4
+``cfg_``   402.1 (``u_column7``)       264.0
+``rst_n``  323.6 (``u_column7``)       206.4
+``cx_``    617.6 (``u_column7``)       316.2 (``u_column2``)
+``st_``    577.0 (``u_column7``)       201.4
+=========  ==========================  ==========================
+
+Power and placed cells
+......................
+
+The block's power is eight partitions of 67.4 mW and the top's own cells.
+Sign-off reads 579.0 mW for the block against the goal of 610 mW, 39.5 mW
+of it the top's own cells (clock 4.5, registers 10.4, logic 24.6 mW), and a
+drop of 1.37% against 2% (run ``t4-signoff-1``).
+
+The top places 34,228 of its own cells against the goal of 34,000 (run
+``t4-top-2``), 228 over, and the placed-cell goal is an open item of the
+derivative, as is the slew limit on the south-edge port nets that cross the
+middle channel beside two M7 mesh straps (run ``t4-signoff-1``). The slew and length repair buffers more than double, since the
+spine is 137 um longer and the pin budgets rebuffer the pair inputs, and
+setup repair after the tree takes a thousand more than in the standard top.
+
+================================  ==========  ==========
+kind                              standard    derivative
+================================  ==========  ==========
+registers                         7,201       7,233
+clock gates                       110         110
+clock tree                        268         278
+hold buffers                      1,809       1,174
+port buffers                      1,028       1,014
+setup repair buffers              8,989       10,026
+slew and length repair buffers    2,712       5,716
+polarity inverters                862         915
+functional logic                  6,843       6,873
+spare cells                       889         889
+placed cells                      30,711      34,228
+================================  ==========  ==========

@@ -93,3 +93,10 @@ release-1.3,b8228ca,sic_top_hs,release,42.6,0,11.7,0,0,5159.2,30538,,"signoff ru
 t4-synth-1,3d02f2f,sic_column_t4,synth,0,,,,,27628.8,34192,,"T = 4 as first elaborated (the released RTL with NUM_TAPS at 4); estimate met with 0 ps; bench fails pacing and ID"
 t4-synth-2,,sic_column_t4,synth,4,,,,,27627.4,34118,,"35-bit apply sum, pacing 16 and 32, ID 0x51C00004 (rtl of b115986 without the blend rings); bench passes"
 t4-synth-3,b115986,sic_column_t4,synth,1,,,,,27531.5,33309,,"blend state in two rings of 16; 809 cells fewer; bench passes"
+t4-place-1,00065dd,sic_column_t4,placed,-20.7,-151.2,,0,,,39148,,"arrangement B (upright facing pair of the fourth tap's SRAMs at each short end), chosen; arrangement A (rotated, the plan) -46.8 ps, 39,478 cells, 1,068 SRAM pins without access point, 16 gcell edges over on M5"
+t4-route-1,00065dd,sic_column_t4,route,52.6,0,10.0,0,0,6751.1,37401,52.36,"inverter pairs of the placement repair taken out at the tree stage (38,249 cells without); M6 global route adjustment 0.15"
+t4-hold-1,00065dd,sic_column_t4,route,,,10.09,,,,,,"route stage's parasitics and the written SPEF agree on hold within 0.3 ps; the flat +4.2 ps is the flat session's arrival at a full adder's sum pin"
+pin-budgets-1,ac73c21,sic_top,final,,,,,,,,,"top's side of the partition pins: 16 groups over 356.0 ps (worst cx_ of u_column7, 617.6 ps); speed grade 20 over 316.5 ps; listed misses of make pin-budgets and pin-budgets-hs"
+t4-top-2,ac73c21,sic_top_t4,final,29.6,0,11.5,0,0,,34228,,"pin registers in regions, shared stage amid its copies, downlink stages at 25/75%, pin budgets held; every pin within 356 ps (worst 316.2); SLVT 26.0%; 228 cells over the goal"
+t4-signoff-1,00065dd,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.43,"signoff run --record in the team's build folder: SIGNOFF PASS, 28 checks, goals 3 of 3; 67.4 mW, IR 0.31%"
+t4-signoff-1,ac73c21,sic_top_t4,signoff,45.0,0,11.0,0,0,5440.8,34228,,"signoff run --record in the team's build folder: SIGNOFF FAIL on electrical (slew 366.8 ps at SS on south-edge port nets, 331.6 ps at FF on a spare tie net) and goals (placed cells 34,228 of 34,000); 579.0 mW, IR 1.37%"

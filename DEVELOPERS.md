@@ -84,3 +84,21 @@ is the standard grade's, unchanged. Use the `hs-` targets (`make
 hs-column-route`, `make hs-top-route`, `make own-checks-hs`), never the
 standard targets with the grade's folders by hand: the top's rules export the
 partition's views, and only the grade's rules give the grade's own.
+
+## The four-tap derivative
+
+`flow/four_tap.mk` and `flow/four_tap_top.mk` build `sic_column_t4` and
+`sic_top_t4` with the standard make rules, run by make again with the
+derivative's folders (`build/t4/src`, `build/sic_column_t4`,
+`build/sic_top_t4`), its patched sources and its session scripts. `make
+t4-src` copies `rtl/` and `tb/` into `build/t4/src` and applies the patches of
+`derivative/t4/` with no fuzz; every other derivative target makes it first.
+The sessions (`flow/sic_column_t4/session.tcl`, `flow/sic_top_t4/session.tcl`)
+only set settings that the standard stage scripts read, each with a default
+that keeps the released layouts. After changing a standard stage script,
+rebuild the released levels and compare their DEFs with the last sign-off's
+before committing. Use the `t4-` targets (`make t4-column-route`, `make
+t4-top-route`, `make own-checks-t4`, `make t4-bench`). `T4_TOP_AFTER=` lets
+the top build on the partition's views as they stand, without making the
+partition first.
+
