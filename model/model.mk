@@ -14,6 +14,7 @@ t4-cases:
 
 t4-cases-check:
 	rm -rf $(BUILD)/t4/model/cases_t4
+	mkdir -p $(BUILD)/t4/model
 	$(MODEL_PYTHON) model/gen_cases.py --taps 4 $(BUILD)/t4/model/cases_t4 > $(BUILD)/t4/model/cases_t4.log
 	diff -r -x README.rst tests/cases_t4 $(BUILD)/t4/model/cases_t4
 
