@@ -684,7 +684,9 @@ back to back, and the clear sweep unchanged in length.
        over the limit at the slow corner, worst 367 ps, so the miss stays
        open (README). The wider wire did not lower the extracted
        capacitance (52.4 fF on ``ahb_hwdata[4]``, 23.0 fF in the standard
-       top), since two M7 mesh straps run along the channel's middle.
+       top). Trial builds (``t4-top-3``) found the cause: the stage script
+       gives the port nets' rule its spacing as pairs that the router
+       rejects, so the rule has no spacing, in the released tops too.
    * - F2
      - A = 2^14 + four products reaches 2^33 + 2^14 in its imaginary part at
        C = B = (-32768, -32768), which wraps a 34-bit sum. The verification

@@ -772,8 +772,11 @@ die's south or north edge there reaches its port buffer at the spine over
 BUFx4 as the port's driver and the channel's other port nets beside it, such
 a wire on M5 read 397 ps of slew at sign-off, over the limit of 320 ps
 (``top-ports-1``). Every net from a pin to its one cell that spans more than
-120 um is therefore held to M6 and M7, at twice the usual spacing there, and
-reads at most 213 ps in the layout tool's own timing.
+120 um is therefore held to M6 and M7, and reads at most 213 ps in the
+layout tool's own timing. The rule was meant to give them twice the usual
+spacing there as well, but the stage script passes the spacing as pairs
+that the router rejects, so the rule holds the default widths only (found
+in run ``t4-top-3``; the released layouts were not changed).
 
 Clock tree
 ~~~~~~~~~~
@@ -2236,7 +2239,10 @@ drop of 1.37% against 2% (run ``t4-signoff-1``).
 The top places 34,228 of its own cells against the goal of 34,000 (run
 ``t4-top-2``), 228 over, and the placed-cell goal is an open item of the
 derivative, as is the slew limit on the south-edge port nets that cross the
-middle channel beside two M7 mesh straps (run ``t4-signoff-1``). The slew and length repair buffers more than double, since the
+middle channel (run ``t4-signoff-1``). Those nets carry no spacing rule,
+because the stage script gives the rule its spacing as pairs that the
+router rejects, in the released tops as well (run ``t4-top-3``). The slew
+and length repair buffers more than double, since the
 spine is 137 um longer and the pin budgets rebuffer the pair inputs, and
 setup repair after the tree takes a thousand more than in the standard top.
 

@@ -100,3 +100,4 @@ pin-budgets-1,ac73c21,sic_top,final,,,,,,,,,"top's side of the partition pins: 1
 t4-top-2,ac73c21,sic_top_t4,final,29.6,0,11.5,0,0,,34228,,"pin registers in regions, shared stage amid its copies, downlink stages at 25/75%, pin budgets held; every pin within 356 ps (worst 316.2); SLVT 26.0%; 228 cells over the goal"
 t4-signoff-1,00065dd,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.43,"signoff run --record in the team's build folder: SIGNOFF PASS, 28 checks, goals 3 of 3; 67.4 mW, IR 0.31%"
 t4-signoff-1,ac73c21,sic_top_t4,signoff,45.0,0,11.0,0,0,5440.8,34228,,"signoff run --record in the team's build folder: SIGNOFF FAIL on electrical (slew 366.8 ps at SS on south-edge port nets, 331.6 ps at FF on a spare tie net) and goals (placed cells 34,228 of 34,000); 579.0 mW, IR 1.37%"
+t4-top-3,d1dbc5f,sic_top_t4,final,7.0,0,11.6,0,0,,32176,,"trial builds after t4-signoff-1: the port nets spacing rule given as the router takes it, tie cells of at most 128 inputs, global route clock estimate at the sinks; both slew limits met at sign-off (timing and electrical only), clock slew 67.4 ps at one gate (limit 60); not landed"

@@ -88,9 +88,10 @@ mutants (all, control)          93.3%, 100%
 The slow-corner slew misses are the south-edge port nets across the
 middle channel, 195 um long with no room for a repeater, and sign-off's
 extraction reads twice the standard top's capacitance on them (52.4 fF
-on ``ahb_hwdata[4]`` against 23.0 fF), since two M7 mesh straps run
-along the channel's middle in the derivative's outline; the wider wire of
-the derivative's session did not help. The fast-corner misses are all on
+on ``ahb_hwdata[4]`` against 23.0 fF). Trial builds afterwards
+(``t4-top-3``) found that the nets carry no spacing rule: the stage script
+gives the rule's spacing as pairs that the router rejects, so the wider
+wire of the derivative's session never reached them either. The fast-corner misses are all on
 the monitor spare group's single tie net of 336 loads. Both items and the
 cell goal are listed in ``signoff/pending`` until the top is closed.
 
