@@ -20,6 +20,14 @@ set setup_margin 20
 if {[info exists tree_setup_margin]} { set setup_margin $tree_setup_margin }
 set tree_buffers [lmap size {4 8 12 16f} { expr {"BUFx${size}_ASAP7_75t_L"} }]
 
+# A slew limit at the registers' clock pins, where tree_sink_slew is set.
+# The tree builder aims at 4/5 of it on its placement estimate, and so
+# splits a clock gate's registers under leaf buffers where they lie far
+# apart. Without it, the gate's output drives its registers directly up to
+# the tree's slew aim on that estimate, which the routed wires can exceed.
+set tree_options {}
+if {[info exists tree_sink_slew]} { lappend tree_options -max_sink_slew $tree_sink_slew }
+
 # Trees
 # core_clk comes up the middle channel of the south row from its pin and is
 # balanced over the spine's registers and the partitions' clock pins, each
@@ -27,7 +35,7 @@ set tree_buffers [lmap size {4 8 12 16f} { expr {"BUFx${size}_ASAP7_75t_L"} }]
 # reaches only the register block.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew $max_skew -max_slew $max_slew
+    -max_skew $max_skew -max_slew $max_slew {*}$tree_options
 set_propagated_clock [all_clocks]
 keep_regions_to_registers
 detailed_placement

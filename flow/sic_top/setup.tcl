@@ -129,7 +129,9 @@ unset_dont_use SDF*
 # HB4xp67, which give up to 65 ps at the slow corner in one cell, where
 # BUFx2 gives 26. They are freed for hold repair alone, so that setup
 # repair never picks a slow cell.
-set hold_cells [lmap size {1 2 3 4} { string cat HB ${size}xp67_ASAP7_75t_* }]
+# hold_cell_sizes narrows the choice where it is set.
+if {![info exists hold_cell_sizes]} { set hold_cell_sizes {1 2 3 4} }
+set hold_cells [lmap size $hold_cell_sizes { string cat HB ${size}xp67_ASAP7_75t_* }]
 proc repair_hold_with_delay_cells {margin} {
     global hold_cells
     unset_dont_use $hold_cells
@@ -190,6 +192,13 @@ proc hold_long_nets {span} {
 # are held to M6 and M7, which have about half M5's resistance, at twice the
 # usual spacing, which takes most of the coupling off them. A taller
 # partition lengthens the channel, and port_net_width then widens them.
+#
+# The rule's layers and values are given as separate items of one list
+# ({M6 0.064 M7 0.064}) only where port_rule_pairs is set. Given as
+# M6:0.064, the router reads each value as the name of a layer (ODB-1009,
+# ODB-1002) and makes the rule with neither its spacing nor its width: the
+# nets then run at the least spacing and width. The released tops were
+# built so and keep that default; their layouts passed sign-off as built.
 proc hold_port_nets {span} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $span]
@@ -206,7 +215,11 @@ proc hold_port_nets {span} {
     if {![llength $nets]} { return 0 }
     hold_net_layers M6-M7 [lmap net $nets { sta::find_net [$net getName] }]
     if {[$block findNonDefaultRule port_spacing] eq "NULL"} {
-        create_ndr -name port_spacing -spacing {M6:0.064 M7:0.064} -width [list M6:$::port_net_width M7:$::port_net_width]
+        if {$::port_rule_pairs} {
+            create_ndr -name port_spacing -spacing {M6 0.064 M7 0.064} -width [list M6 $::port_net_width M7 $::port_net_width]
+        } else {
+            create_ndr -name port_spacing -spacing {M6:0.064 M7:0.064} -width [list M6:$::port_net_width M7:$::port_net_width]
+        }
     }
     foreach net $nets { assign_ndr -ndr port_spacing -net [$net getName] }
     return [llength $nets]
@@ -214,6 +227,7 @@ proc hold_port_nets {span} {
 set long_net_span 300
 set port_net_span 120
 if {![info exists port_net_width]} { set port_net_width 0.032 }
+if {![info exists port_rule_pairs]} { set port_rule_pairs 0 }
 if {[info exists ::env(STAGE_INPUT_DB)]} {
     top_routing_layers
     hold_long_nets $long_net_span

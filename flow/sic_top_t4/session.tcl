@@ -32,12 +32,56 @@ if {$::env(GRADE_STAGE) in {flow/sic_top/place.tcl flow/sic_top/cts.tcl flow/sic
 # slack at the end.
 set tree_setup_margin 5
 
+# No slew margin in the final repair
+# Its slew repair runs after its setup repair and is not timed again. With
+# 10% in hand it put two buffers on a 650 um hop of the broadcast's shared
+# stage, which then missed setup by 19 ps.
+
+# Port net rule
 # The channels are 19 um taller than the standard grade's, and the south
 # pins' nets across the middle channel read up to 367 ps of slew at
-# sign-off at the usual width. Sign-off's extraction also read two spine
-# nets 4% over the slew limit that the final stage's own had passed.
-set port_net_width 0.064
-set final_slew_margin 10
+# sign-off while their spacing rule was lost. The rule is made with its
+# layers and values as pairs, which the router reads, at the usual width.
+set port_rule_pairs 1
+
+# Mesh
+# At the usual offset a pair of the mesh's M7 straps runs down the middle of
+# the south row's middle channel. Half a pitch on puts it at the channel's
+# east edge and leaves the middle to the port nets.
+set mesh_m7_offset 9.72
+
+# Each spare group has 336 tied inputs. On one tie cell the monitor's group
+# read 331.6 ps of slew at the fast corner at sign-off, so a tie cell takes
+# at most 128 of them.
+set spare_tie_fanout 128
+
+# Clock gates of the register block
+# Their registers lie up to 100 um apart (46 um in the standard top), and
+# the gates drove 15 or 16 of them directly at about 50 ps on the tree's
+# placement estimate; routed, one read 80 ps at the slow corner and 67 ps
+# at sign-off's typical corner (limit 60). A slew limit at the register
+# pins has the tree builder split such gates' registers under leaf buffers.
+set tree_sink_slew 60
+
+# Hold repair's delay cells
+# The two smaller delay cells drive a long net with a slew of up to 240 ps
+# at the slow corner, where they take up to 165 ps each. Hold repair in the
+# final stage sized the downlink inputs' port buffers down to them and put
+# more of them on those paths, and sign-off then read the downlink's first
+# stage 21 ps short of setup. With the two larger cells alone the same
+# build kept +14.6 ps of flat setup.
+set hold_cell_sizes {3 4}
+
+# Global route estimate
+# The global routes' own pricing of the clock trunks put the spine's
+# registers 60 to 110 ps later than the tree's placement estimate, which
+# the final extraction follows within 30 ps, and setup repair there began
+# from -190 to -260 ps. Its slew repair then put one more buffer on about
+# 3,300 nets behind the tree's repeaters, 2,200 more than with gcell
+# centres and the trunks priced as at placement.
+if {$::env(GRADE_STAGE) eq "flow/sic_top/groute.tcl"} {
+    set_global_route_estimate centers
+}
 
 source flow/lib/grade.tcl
 grade_stage $::env(GRADE_STAGE)
