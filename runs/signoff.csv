@@ -121,16 +121,16 @@ sic_top_t4,bench_activity_end_ns,67088
 sic_top_t4,bench_activity_start_ns,421
 sic_top_t4,bench_latency_cycles,10
 sic_top_t4,bench_symbol_cycles,32648
-sic_top_t4,cell_area_um2,5440.83
+sic_top_t4,cell_area_um2,5415.86
 sic_top_t4,core_area_um2,46327.1
 sic_top_t4,die_area_um2,528062
 sic_top_t4,excepted_endpoints,1544
 sic_top_t4,exceptions,11
-sic_top_t4,hold_slack_ns,0.011043
+sic_top_t4,hold_slack_ns,0.010915
 sic_top_t4,max_delays_ns,13.5173
 sic_top_t4,period_ns,1.01725
-sic_top_t4,power_mw,579.033
-sic_top_t4,setup_slack_ns,0.045011
+sic_top_t4,power_mw,578.301
+sic_top_t4,setup_slack_ns,0.012744
 sic_top_t4,synth_cells,15072
 sic_top_t4,timed_endpoints,35623
-sic_top_t4,wire_length_um,1.49163e+06
+sic_top_t4,wire_length_um,1.49639e+06
