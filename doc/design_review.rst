@@ -687,6 +687,12 @@ back to back, and the clear sweep unchanged in length.
        top). Trial builds (``t4-top-3``) found the cause: the stage script
        gives the port nets' rule its spacing as pairs that the router
        rejects, so the rule has no spacing, in the released tops too.
+       ``t4-top-4``: the rule is made as the router reads it (setting
+       ``port_rule_pairs``, off for the released tops), tie cells take at
+       most 128 inputs, the tree aims at 48 ps at the register pins and
+       hold repair uses the two larger delay cells; sign-off's electrical,
+       timing and clock checks pass on that layout, and the clean
+       checkout's run ``t4-signoff-2`` signs the top off (README).
    * - F2
      - A = 2^14 + four products reaches 2^33 + 2^14 in its imaginary part at
        C = B = (-32768, -32768), which wraps a 34-bit sum. The verification
@@ -714,7 +720,9 @@ back to back, and the clear sweep unchanged in length.
      - The shared stage gets a region in the middle of the copies that it
        feeds (``shared_stage_density``), so its longest hop is 664 um.
      - ``t4-top-2`` (segment table): the hop keeps +35.8 ps. No coupled
-       timing run was made, so the crosstalk part stays open.
+       timing run was made, so the crosstalk part stays open. In the signed
+       off layout (``t4-signoff-2``) the top's worst path is the
+       downlink's hop, +12.7 ps; the hop was not tabled again.
    * - F5
      - The top's SLVT share was 27.0%, 316 cells under the limit; half of
        its slew and length repair buffers were SLVT.
@@ -722,7 +730,8 @@ back to back, and the clear sweep unchanged in length.
      - No SLVT rule of its own. The shorter hops of F4 and F6 took SLVT
        repair off the spine.
      - ``t4-top-2``: 26.0% (8,906 of 34,228 cells), by ``make
-       own-checks-top-t4``. The margin is still thin.
+       own-checks-top-t4``. ``t4-signoff-2``: 16.6% (5,485 of 33,042), once
+       global route priced the clock at the tree's sinks (``t4-top-3``).
    * - F6
      - ``dl_in`` to the downlink's first stage was the spine's worst path,
        +22.5 ps over 385 um, behind a slew buffer and a hold delay cell.
@@ -730,7 +739,11 @@ back to back, and the clear sweep unchanged in length.
      - The downlink's stages stand at a quarter and three quarters of the
        width (``downlink_stage``), so each port segment is 324 um.
      - ``t4-top-2`` (segment table): ``dl_in`` to stage 1 keeps +157.1 ps
-       over 324 um.
+       over 324 um. ``t4-top-4``: once routed with the port rule, the final
+       stage's hold repair sized these inputs' port buffers down to the
+       smallest delay cell, and sign-off read -21.0 ps on five of them;
+       with hold repair held to the two larger delay cells the flat timing
+       keeps +14.6 ps there (``t4-signoff-2``).
    * - F7
      - Since ``b115986`` ``sic_top`` passes ``NUM_TAPS`` to ``sic_regs``, but
        the marker proof's stand-in for the register block did not declare

@@ -211,8 +211,8 @@ level              power                                   run
 ``sic_top``        463.9 mW in all, partitions included    ``signoff-4``
 ``sic_column_hs``  56.2 mW per copy, 38.5 mW of it SRAMs   ``signoff-5``
 ``sic_top_hs``     489.4 mW in all, partitions included    ``signoff-5``
-``sic_column_t4``  67.4 mW per copy, 50.9 mW of it SRAMs   ``t4-signoff-1``
-``sic_top_t4``     579.0 mW in all, partitions included    ``t4-signoff-1``
+``sic_column_t4``  67.4 mW per copy, 50.9 mW of it SRAMs   ``t4-signoff-2``
+``sic_top_t4``     578.3 mW in all, partitions included    ``t4-signoff-2``
 =================  ======================================  ====================
 
 The static drop of 3% per rail is shared between the levels, since their
@@ -227,8 +227,8 @@ level              allocation  measured    run
 ``sic_column``     1%          0.41%       ``signoff-4``
 ``sic_top_hs``     2%          1.21%       ``signoff-5``
 ``sic_column_hs``  1%          0.43%       ``signoff-5``
-``sic_top_t4``     2%          1.37%       ``t4-signoff-1``
-``sic_column_t4``  1%          0.31%       ``t4-signoff-1``
+``sic_top_t4``     2%          1.30%       ``t4-signoff-2``
+``sic_column_t4``  1%          0.31%       ``t4-signoff-2``
 =================  ==========  ==========  ====================
 
 The figures hold for ideal supplies at the bumps. Drop in the bumps, the

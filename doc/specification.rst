@@ -2232,32 +2232,36 @@ Power and placed cells
 ......................
 
 The block's power is eight partitions of 67.4 mW and the top's own cells.
-Sign-off reads 579.0 mW for the block against the goal of 610 mW, 39.5 mW
-of it the top's own cells (clock 4.5, registers 10.4, logic 24.6 mW), and a
-drop of 1.37% against 2% (run ``t4-signoff-1``).
+Sign-off reads 578.3 mW for the block against the goal of 610 mW, 38.8 mW
+of it the top's own cells, and a drop of 1.30% against 2% (run
+``t4-signoff-2``).
 
-The top places 34,228 of its own cells against the goal of 34,000 (run
-``t4-top-2``), 228 over, and the placed-cell goal is an open item of the
-derivative, as is the slew limit on the south-edge port nets that cross the
-middle channel (run ``t4-signoff-1``). Those nets carry no spacing rule,
-because the stage script gives the rule its spacing as pairs that the
-router rejects, in the released tops as well (run ``t4-top-3``). The slew
-and length repair buffers more than double, since the
-spine is 137 um longer and the pin budgets rebuffer the pair inputs, and
-setup repair after the tree takes a thousand more than in the standard top.
+The top places 33,042 of its own cells against the goal of 34,000 (run
+``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
+missed the slew limit on the south-edge port nets that cross the middle
+channel, which carried no spacing rule because the stage script gives the
+rule its spacing as pairs that the router rejects, in the released tops as
+well (run ``t4-top-3``). The derivative's session makes the rule as the
+router reads it, bounds each spare tie cell to 128 inputs, prices the
+global routes' clock at the tree's sinks, has the tree aim at 48 ps at the
+register clock pins and holds hold repair to the two larger delay cells
+(run ``t4-top-4``). Against the standard top, the slew and length repair
+and the setup repair after the tree still take more cells, since the spine
+is 137 um longer and the pin budgets rebuffer the pair inputs, and hold
+repair takes more on the scan and downlink inputs once routed.
 
 ================================  ==========  ==========
 kind                              standard    derivative
 ================================  ==========  ==========
 registers                         7,201       7,233
 clock gates                       110         110
-clock tree                        268         278
-hold buffers                      1,809       1,174
+clock tree                        268         385
+hold buffers                      1,809       2,157
 port buffers                      1,028       1,014
-setup repair buffers              8,989       10,026
-slew and length repair buffers    2,712       5,716
-polarity inverters                862         915
-functional logic                  6,843       6,873
-spare cells                       889         889
-placed cells                      30,711      34,228
+setup repair buffers              8,989       10,224
+slew and length repair buffers    2,712       3,112
+polarity inverters                862         927
+functional logic                  6,843       6,977
+spare cells                       889         903
+placed cells                      30,711      33,042
 ================================  ==========  ==========

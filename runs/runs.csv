@@ -101,3 +101,7 @@ t4-top-2,ac73c21,sic_top_t4,final,29.6,0,11.5,0,0,,34228,,"pin registers in regi
 t4-signoff-1,00065dd,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.43,"signoff run --record in the team's build folder: SIGNOFF PASS, 28 checks, goals 3 of 3; 67.4 mW, IR 0.31%"
 t4-signoff-1,ac73c21,sic_top_t4,signoff,45.0,0,11.0,0,0,5440.8,34228,,"signoff run --record in the team's build folder: SIGNOFF FAIL on electrical (slew 366.8 ps at SS on south-edge port nets, 331.6 ps at FF on a spare tie net) and goals (placed cells 34,228 of 34,000); 579.0 mW, IR 1.37%"
 t4-top-3,d1dbc5f,sic_top_t4,final,7.0,0,11.6,0,0,,32176,,"trial builds after t4-signoff-1: the port nets spacing rule given as the router takes it, tie cells of at most 128 inputs, global route clock estimate at the sinks; both slew limits met at sign-off (timing and electrical only), clock slew 67.4 ps at one gate (limit 60); not landed"
+t4-top-4,3959e8b,sic_top_t4,final,-21.0,-64.8,8.0,0,0,,32892,,"trial t4top_a: port rule as the router reads it, tree slew aim 48 ps at register pins; sign-off --only timing,electrical,clocks: slews and clock slew met, setup -21.0 ps on five dl_in to downlink stage 1 paths (hold repair sized their port buffers to HB1); flat -3.4 ps; not landed"
+t4-top-4,93500fa,sic_top_t4,final,12.7,0,10.9,0,0,,33042,,"trial t4top_a2: as t4top_a with hold repair held to HB3 and HB4; sign-off --only timing,electrical,clocks passes; flat setup +14.6 ps, hold +4.9 ps; SLVT 16.6%; the landed session"
+t4-signoff-2,93500fa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"clean checkout, make -k signoff-t4 TOOL_THREADS=4 SIGNOFF_FLAGS=--record: SIGNOFF PASS, 28 checks, goals 3 of 3; DEF equal to t4-signoff-1's"
+t4-signoff-2,93500fa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"clean checkout: SIGNOFF PASS, 29 checks, goals 5 of 5; 578.3 mW, IR 1.30%, slew worst 313.1 ps, clock slew 50.0 ps; own checks pass (flat +14.6 / +4.9 ps, SLVT 16.6%, pin budgets within 356 ps)"

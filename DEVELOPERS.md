@@ -37,7 +37,12 @@ reads the partition's run, so the order matters), and then the project's own
 checks, and then the same for the speed grade (`sic_column_hs`,
 `sic_top_hs`). It takes about three hours and up to 40 GB. Run it without `-j`: the top's
 stages hash the partition's views, which a parallel make would read before
-the partition's flow has written them. Add
+the partition's flow has written them, and the own checks take the layouts
+as they stand and start no stage, so they too rely on the serial order (a
+`make -j2 signoff-t4` ran `pin-budgets-t4` before the top existed). To build
+a top while its partition's sign-off runs, start `make t4-top-gds
+T4_TOP_AFTER=` (or the level's own build target) in the same checkout first,
+then the serial `make signoff`. Add
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
 commit `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars.
 The design is signed off only when one such run ends in `SIGNOFF PASS` at
