@@ -105,3 +105,5 @@ t4-top-4,3959e8b,sic_top_t4,final,-21.0,-64.8,8.0,0,0,,32892,,"trial t4top_a: po
 t4-top-4,93500fa,sic_top_t4,final,12.7,0,10.9,0,0,,33042,,"trial t4top_a2: as t4top_a with hold repair held to HB3 and HB4; sign-off --only timing,electrical,clocks passes; flat setup +14.6 ps, hold +4.9 ps; SLVT 16.6%; the landed session"
 t4-signoff-2,93500fa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"clean checkout, make -k signoff-t4 TOOL_THREADS=4 SIGNOFF_FLAGS=--record: SIGNOFF PASS, 28 checks, goals 3 of 3; DEF equal to t4-signoff-1's"
 t4-signoff-2,93500fa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"clean checkout: SIGNOFF PASS, 29 checks, goals 5 of 5; 578.3 mW, IR 1.30%, slew worst 313.1 ps, clock slew 50.0 ps; own checks pass (flat +14.6 / +4.9 ps, SLVT 16.6%, pin budgets within 356 ps)"
+release-1.4,8e042aa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"make release-t4 in the clean checkout of t4-signoff-2 at its record's commit: SIGNOFF PASS with --release, record 18 of 18"
+release-1.4,8e042aa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"make release-t4: SIGNOFF PASS with --release, record 19 of 19; make handoff-t4 at the same commit"
