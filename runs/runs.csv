@@ -107,3 +107,4 @@ t4-signoff-2,93500fa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"cl
 t4-signoff-2,93500fa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"clean checkout: SIGNOFF PASS, 29 checks, goals 5 of 5; 578.3 mW, IR 1.30%, slew worst 313.1 ps, clock slew 50.0 ps; own checks pass (flat +14.6 / +4.9 ps, SLVT 16.6%, pin budgets within 356 ps)"
 release-1.4,8e042aa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"make release-t4 in the clean checkout of t4-signoff-2 at its record's commit: SIGNOFF PASS with --release, record 18 of 18"
 release-1.4,8e042aa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"make release-t4: SIGNOFF PASS with --release, record 19 of 19; make handoff-t4 at the same commit"
+signoff-6,93500fa,released grades,signoff,,,,,,,,,"second clean checkout of 93500fa: SIGNOFF PASS on sic_column, sic_top, sic_column_hs, sic_top_hs, sic_top_eco2 (record checks within 2%); own checks of both grades and both ECO revisions pass; sic_top_eco not run; DEFs equal signoff-5's"
