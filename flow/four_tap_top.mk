@@ -7,6 +7,7 @@
 # make own-checks-top-t4   the own checks on the routed top, partition pin budgets too
 # make pin-budgets-t4      the top's side of every partition pin against its budget
 # make t4-top-picture      picture of the routed top
+# make t4-top-coupled-timing  flat timing with a bound on crosstalk (not an own check)
 #
 # The standard top's rules and stage scripts build it, run by make again
 # with the derivative's folder, its patched spine RTL, the partition's
@@ -31,7 +32,7 @@ T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(
 	GRADE_SESSION=flow/sic_top_t4/session.tcl \
 	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/8_final REPORTS=$(BUILD)/reports_t4
 
-.PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir
+.PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing
 
 # The partition is made first. T4_TOP_AFTER= leaves it as it stands, for a
 # top built while the partition's own build is at work.
@@ -65,6 +66,10 @@ own-checks-top-t4: t4-top-route pin-budgets-t4
 # Partition pins: no listed miss
 pin-budgets-t4:
 	$(call check_pin_budgets,$(T4_TOP_BUILD),constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,)
+
+# Bound on crosstalk, as for the standard top
+t4-top-coupled-timing:
+	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/8_final.odb top-coupled-timing
 
 # Own drop estimate and the bump map as sign-off's power sources
 t4-top-ir:

@@ -9,6 +9,7 @@
 # make slvt-top            SLVT share of the top's cells
 # make top-scan-sim        scan shift through chains 16 and 17 of the final netlist
 # make top-flat-timing     both levels flat, slow and fast corners, func and shift
+# make top-coupled-timing  flat timing of func with a bound on crosstalk (not an own check)
 # make top-ir              own drop estimate and the bump map as power sources
 # make top-picture, top-picture-routed, top-early
 #
@@ -121,7 +122,7 @@ $(TOP_GDS): $(TOP_STAMPS)/gds.md5
 	@tail -1 $(TOP_BUILD)/logs/gds.log
 
 # Own checks of the routed top
-.PHONY: check-channels slvt-top top-scan-sim top-flat-timing top-ir
+.PHONY: check-channels slvt-top top-scan-sim top-flat-timing top-coupled-timing top-ir
 
 # Channels between the partitions
 check-channels: $(TOP_BUILD)/8_final.odb
@@ -170,6 +171,32 @@ top-flat-timing: $(TOP_BUILD)/8_final.odb
 	  grep -h "^FLAT TIMING" $(TOP_FLAT)/$${corner}_$$mode.log || echo "FLAT TIMING FAIL: $$corner $$mode ended without a verdict"; \
 	done; done | tee $(TOP_FLAT)/verdicts.txt
 	@! grep -q FAIL $(TOP_FLAT)/verdicts.txt
+
+# Bound on crosstalk: flat timing of func at both corners with the data
+# nets' coupling capacitances grounded at 0 for early delays and at 2 for
+# late ones, the clock nets' as extracted. It assumes every neighbour
+# switches against the net (late) or with it (early) at the same time, so a
+# miss here is a path to study, not a failure. Not part of the own checks.
+TOP_COUPLED := $(TOP_BUILD)/coupled
+top-coupled-timing: $(TOP_BUILD)/8_final.odb
+	@mkdir -p $(TOP_COUPLED)
+	@for factor in 0 2; do \
+	  python3 scripts/spef_coupling.py --spef $(TOP_BUILD)/8_final.spef --def $(TOP_BUILD)/8_final.def \
+	    --factor $$factor --out $(TOP_COUPLED)/top_x$$factor.spef && \
+	  python3 scripts/spef_coupling.py --spef $(TOP_FLAT_COLUMN_SPEF) --def $(basename $(TOP_FLAT_COLUMN_SPEF)).def \
+	    --factor $$factor --out $(TOP_COUPLED)/column_x$$factor.spef || exit 1; \
+	done
+	@for corner in slow fast; do \
+	  FLOW_KIT=flow/lib/asap7.tcl TOP_SDC=$(TOP_SDC) FLAT_CORNER=$$corner FLAT_MODE=func \
+	  FLAT_REPORT=$(TOP_COUPLED)/$$corner.txt TOP_NETLIST=$(TOP_BUILD)/8_final.v COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) \
+	  TOP_SPEF=$(TOP_COUPLED)/top_x0.spef COLUMN_SPEF=$(TOP_COUPLED)/column_x0.spef \
+	  FLAT_LATE_TOP_SPEF=$(TOP_COUPLED)/top_x2.spef FLAT_LATE_COLUMN_SPEF=$(TOP_COUPLED)/column_x2.spef \
+	  FLAT_LABEL="data coupling x0 early and x2 late" \
+	  $(PNR) $(PNR_FLAGS) -log $(TOP_COUPLED)/$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	  grep -h "^FLAT TIMING" $(TOP_COUPLED)/$$corner.log || echo "FLAT TIMING FAIL: $$corner func ended without a verdict"; \
+	done | tee $(TOP_COUPLED)/verdicts.txt
+	@rm -f $(TOP_COUPLED)/*.spef
+	@! grep -q FAIL $(TOP_COUPLED)/verdicts.txt
 
 # Own estimate of the static drop, fed at the bump map, and the bump map as
 # sign-off's power sources (reports/ir_sources.toml)

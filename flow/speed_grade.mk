@@ -5,6 +5,7 @@
 # make signoff-column-hs   sign-off of the grade's partition
 # make signoff-top-hs      sign-off of the grade's top
 # make own-checks-hs       the project's own checks on both levels of the grade
+# make hs-top-coupled-timing  flat timing of the grade with a bound on crosstalk (not an own check)
 # make hs-column-ci        CI: the grade's partition through placement, early sign-off
 # make handoff-hs          the grade's views for chip integration
 # make release-hs          the release bars on both levels of the grade
@@ -40,7 +41,7 @@ HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_SDC=constrain
 	TOP_FLAT_COLUMN_SPEF=$(HS_COLUMN)/8_route.spef GRADE_SESSION=flow/sic_top_hs/session.tcl \
 	BREAKDOWN_COLUMN=$(HS_COLUMN)/8_route BREAKDOWN_TOP=$(HS_TOP)/8_final REPORTS=$(BUILD)/reports_hs
 
-.PHONY: hs-column-synth hs-column-placed hs-column-route hs-column-views hs-column-gds hs-column-ci \
+.PHONY: hs-top-coupled-timing hs-column-synth hs-column-placed hs-column-route hs-column-views hs-column-gds hs-column-ci \
 	hs-top-synth hs-top-place hs-top-cts hs-top-route hs-top-gds \
 	signoff-column-hs signoff-top-hs signoff-hs own-checks-hs own-checks-column-hs own-checks-top-hs \
 	hs-column-picture hs-top-picture hs-unit-paths hs-xtalk-classes handoff-hs release-hs
@@ -96,6 +97,10 @@ own-checks-column-hs: hs-column-route
 own-checks-top-hs: hs-top-route
 	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb -o $(HS_COLUMN)/8_route.odb \
 	  top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
+
+# Bound on crosstalk, as for the standard top
+hs-top-coupled-timing:
+	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb top-coupled-timing
 
 # Worst setup path by unit of the grade's routed levels
 hs-unit-paths: hs-top-route

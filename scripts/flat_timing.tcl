@@ -1,6 +1,7 @@
 # Flat timing of sic_top with its eight partitions, one corner and mode a session
 #   env: FLAT_CORNER (slow or fast), FLAT_MODE (func or shift), FLAT_REPORT (file),
-#        FLOW_KIT, TOP_SDC, TOP_NETLIST, TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF
+#        FLOW_KIT, TOP_SDC, TOP_NETLIST, TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF,
+#        optional FLAT_LATE_TOP_SPEF and FLAT_LATE_COLUMN_SPEF (late delays), FLAT_LABEL
 #
 # Both levels are read as their final netlists with their extracted
 # parasitics, the partitions' under each instance's path, so that paths run
@@ -16,7 +17,11 @@ proc flat_fail {message} {
 foreach name {FLAT_CORNER FLAT_MODE FLAT_REPORT FLOW_KIT TOP_SDC TOP_NETLIST TOP_SPEF COLUMN_NETLIST COLUMN_SPEF} {
     if {![info exists ::env($name)]} { flat_fail "$name is not set" }
 }
-foreach name {TOP_SDC TOP_NETLIST TOP_SPEF COLUMN_NETLIST COLUMN_SPEF} {
+set late [expr {[info exists ::env(FLAT_LATE_TOP_SPEF)] || [info exists ::env(FLAT_LATE_COLUMN_SPEF)]}]
+set files {TOP_SDC TOP_NETLIST TOP_SPEF COLUMN_NETLIST COLUMN_SPEF}
+if {$late} { lappend files FLAT_LATE_TOP_SPEF FLAT_LATE_COLUMN_SPEF }
+foreach name $files {
+    if {![info exists ::env($name)]} { flat_fail "$name is not set" }
     if {![file readable $::env($name)]} { flat_fail "$name: no file $::env($name)" }
 }
 set corner $::env(FLAT_CORNER)
@@ -37,8 +42,18 @@ set columns [get_cells -filter "ref_name == sic_column" *]
 if {[llength $columns] != 8} { flat_fail "[llength $columns] instances of sic_column, expected 8" }
 
 # Parasitics
-read_spef $::env(TOP_SPEF)
-foreach column $columns { read_spef -path [get_full_name $column] $::env(COLUMN_SPEF) }
+# With late extractions given, the first pair times early delays only and
+# the second late delays, as for a bound on crosstalk.
+if {$late} {
+    set readings [list -min $::env(TOP_SPEF) $::env(COLUMN_SPEF) -max $::env(FLAT_LATE_TOP_SPEF) $::env(FLAT_LATE_COLUMN_SPEF)]
+} else {
+    set readings [list {} $::env(TOP_SPEF) $::env(COLUMN_SPEF)]
+}
+foreach {side top_spef column_spef} $readings {
+    read_spef {*}$side $top_spef
+    foreach column $columns { read_spef {*}$side -path [get_full_name $column] $column_spef }
+}
+set label [expr {[info exists ::env(FLAT_LABEL)] ? ", $::env(FLAT_LABEL)" : ""}]
 # A driver without parasitics counts only if its net has a load: outputs
 # that drive nothing (a full adder's unused carry, say) have no wire.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -74,7 +89,7 @@ with_output_to_variable summary {
     report_tns -digits 1
     report_worst_slack -min -digits 1
 }
-puts $channel "flat timing of sic_top, corner $corner, mode $mode"
+puts $channel "flat timing of sic_top, corner $corner, mode $mode$label"
 puts $channel "partitions: [llength $columns] from $::env(COLUMN_NETLIST)"
 puts $channel $summary
 with_output_to_variable paths {
@@ -82,11 +97,36 @@ with_output_to_variable paths {
     report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1
 }
 puts $channel $paths
+
+# Failing endpoints by register group, bus and copy indices folded
+foreach side {max min} {
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -slack_max 0] {
+        set name [get_full_name [get_property $path endpoint]]
+        regsub -all {\[[0-9]+\]} $name {[*]} group
+        regsub {\$_[A-Z0-9_]+_(/[A-Z]+)?$} $group {} group
+        regsub {^u_column[0-9]+/} $group {u_column*/} group
+        set slack [get_property $path slack]
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] count worst
+            dict set groups $group [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set groups $group [list 1 $slack]
+        }
+    }
+    puts $channel "failing endpoints ([dict get {max setup min hold} $side]) by group: [dict size $groups] groups"
+    set rows {}
+    dict for {group figures} $groups { lappend rows [list $group {*}$figures] }
+    foreach row [lsort -real -index 2 $rows] {
+        puts $channel [format "  %8.1f  %6d  %s" [lindex $row 2] [lindex $row 1] [lindex $row 0]]
+    }
+}
 close $channel
 puts $summary
 
 if {![regexp {worst slack max (\S+)} $summary -> setup] || ![regexp {worst slack min (\S+)} $summary -> hold]} {
     flat_fail "no slack in the report"
 }
-if {$setup < 0 || $hold < 0} { flat_fail "corner $corner, mode $mode: setup $setup ps, hold $hold ps" }
-puts "FLAT TIMING PASS: corner $corner, mode $mode: setup $setup ps, hold $hold ps"
+if {$setup < 0 || $hold < 0} { flat_fail "corner $corner, mode $mode$label: setup $setup ps, hold $hold ps" }
+puts "FLAT TIMING PASS: corner $corner, mode $mode$label: setup $setup ps, hold $hold ps"
