@@ -357,7 +357,8 @@ Open points and weaknesses
 --------------------------
 
 * The review draw at seed 3 misses the mutant bar on both grades' partitions
-  (above).
+  (above). ``t4-mutants-seed3`` reads all ten survivors and proves six of
+  them equivalent.
 
 * ``make mutant-proof`` stopped on the standard RTL too after ``b115986``,
   because ``tests/formal/sic_regs_boundary.sv`` declared ``sic_regs`` without

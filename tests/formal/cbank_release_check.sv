@@ -213,6 +213,51 @@ module cbank_release_check (
       end
     end
   endgenerate
+`ifdef ZERO_SHADOW
+  // Zero flags taken at another time
+  // A slot's zero flag is read only as its fill arrives. Two changes take it at
+  // another cycle: in every cycle for slot 2 (the seed-3 draw's mutant 27), and
+  // in every cycle but the read's for slot 0 (mutant 91). Each shadow follows
+  // its change from the design's own signals. Wherever a shadow and the flag
+  // differ at a fill of the tracked address, the word read must be zero, or
+  // the slot must be old, whose words nothing reads, so the change never
+  // alters a slot's words.
+  reg shadow_every = 1'b0;
+  reg shadow_between = 1'b0;
+
+  always @(posedge clk) begin
+    shadow_every <= u_bank.sweep_active && u_bank.wanted_pair[2][8:1] >= u_bank.sweep_address;
+    if (!u_bank.read_issue[0])
+      shadow_between <= u_bank.sweep_active && u_bank.wanted_pair[0][8:1] >= u_bank.sweep_address;
+  end
+
+  genvar z;
+  generate
+    for (z = 0; z < NUM_TAPS; z = z + 1) begin : g_zero
+      wire         hit_every = u_bank.g_slot[2].g_tap[z].u_sram.read_hit;
+      wire         hit_between = u_bank.g_slot[0].g_tap[z].u_sram.read_hit;
+      wire [127:0] word_every = u_bank.g_slot[2].g_tap[z].u_sram.read_word;
+      wire [127:0] word_between = u_bank.g_slot[0].g_tap[z].u_sram.read_word;
+
+      always @* begin
+        if (!first && rst_n) begin
+          zero_every: assert (!(u_bank.slot_fill[2] && hit_every) || u_bank.slot_old[2]
+                              || shadow_every == u_bank.slot_zero[2] || word_every == 128'd0);
+          zero_between: assert (!(u_bank.slot_fill[0] && hit_between) || u_bank.slot_old[0]
+                                || shadow_between == u_bank.slot_zero[0] || word_between == 128'd0);
+        end
+      end
+    end
+  endgenerate
+
+  // a fill of the tracked address with a word that is not zero, in a slot
+  // that is not old, or the check would hold for want of a case
+  always @* begin
+    zero_filled: cover (!first && rst_n && u_bank.slot_fill[2] && !u_bank.slot_old[2]
+                        && g_zero[0].hit_every && g_zero[0].word_every != 128'd0);
+  end
+`endif
+
 `endif
 
   // Reach

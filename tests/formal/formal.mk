@@ -5,11 +5,14 @@ FORMAL_DIR := $(BUILD)/formal
 .PHONY: mutant-proof mutant-proof-fault reset-window-proof reset-window-proof-fault
 .PHONY: reciprocal-reset-proof reciprocal-reset-proof-fault stage-count-proof stage-count-proof-fault
 .PHONY: cbank-release-proof cbank-release-deep cbank-release-proof-fault
+.PHONY: apply-interlock-proof apply-interlock-proof-fault apply-antenna-proof apply-antenna-proof-fault
+.PHONY: stage-snapshot-proof stage-snapshot-proof-fault cbank-zero-proof cbank-zero-proof-fault
+.PHONY: cbank-writeback-proof apply-queue-proof apply-queue-proof-fault seed3-proof seed3-proof-fault
 
 # Basis marker at the partitions (the equivalence of the top's mutant 26), then
 # the reach check that keeps it from passing vacuously. A run passes only when
 # SymbiYosys ends in PASS. The proofs of the partition's mutants run first.
-mutant-proof: reciprocal-reset-proof stage-count-proof cbank-release-proof
+mutant-proof: reciprocal-reset-proof stage-count-proof cbank-release-proof seed3-proof
 	mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/sos_marker_proof tests/formal/sos_marker.sby proof > $(FORMAL_DIR)/sos_marker_proof.log 2>&1; \
 	  status=$$?; tail -n 3 $(FORMAL_DIR)/sos_marker_proof.log; \
@@ -162,3 +165,154 @@ cbank-release-proof-fault:
 	  sby -f -d $(FORMAL_DIR)/cbank_apply_fault tests/formal/cbank_release.sby apply_fault > $(FORMAL_DIR)/cbank_apply_fault.log 2>&1; \
 	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/cbank_apply_fault.log; \
 	  test $$status = 2 && test -f $(FORMAL_DIR)/cbank_apply_fault/FAIL
+
+# Survivors of the partition's review draw with seed 3 at T = 4 (numbers of
+# that draw): apply's queue without its reset (11), its interlock term on the
+# receive stream (21), its antenna counter while idle (99), the stage's DELTA
+# taken outside the markers (107), the bank's zero flags taken a cycle late
+# (27 and 91), and the release facts again on the copy that writes back every
+# release of slot 3 (16). Each proof passes only when SymbiYosys ends in PASS,
+# and each has its reach check.
+seed3-proof: apply-queue-proof apply-interlock-proof apply-antenna-proof stage-snapshot-proof cbank-zero-proof \
+  cbank-writeback-proof
+
+seed3-proof-fault: apply-queue-proof-fault apply-interlock-proof-fault apply-antenna-proof-fault \
+  stage-snapshot-proof-fault cbank-zero-proof-fault
+
+APPLY_QUEUE_DIR := $(FORMAL_DIR)/apply_queue_rtl
+
+apply-queue-proof:
+	rm -rf $(APPLY_QUEUE_DIR)
+	mkdir -p $(APPLY_QUEUE_DIR)
+	cp rtl/sic_apply.v $(APPLY_QUEUE_DIR)/
+	patch -s $(APPLY_QUEUE_DIR)/sic_apply.v tests/formal/apply_queue_reset.patch
+	for task in proof reach; do \
+	  MUTANT_RTL=$(abspath $(APPLY_QUEUE_DIR)) \
+	    sby -f -d $(FORMAL_DIR)/apply_queue_$$task tests/formal/apply_queue_reset.sby $$task > $(FORMAL_DIR)/apply_queue_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/apply_queue_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/apply_queue_$$task/PASS || exit 1; \
+	done
+
+# With receive beats taken at any time after a reset, the same check must end
+# in FAIL.
+apply-queue-proof-fault:
+	rm -rf $(APPLY_QUEUE_DIR)_fault
+	mkdir -p $(APPLY_QUEUE_DIR)_fault
+	cp rtl/sic_apply.v $(APPLY_QUEUE_DIR)_fault/
+	patch -s $(APPLY_QUEUE_DIR)_fault/sic_apply.v tests/formal/apply_queue_reset.patch
+	MUTANT_RTL=$(abspath $(APPLY_QUEUE_DIR))_fault \
+	  sby -f -d $(FORMAL_DIR)/apply_queue_fault tests/formal/apply_queue_reset.sby fault > $(FORMAL_DIR)/apply_queue_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/apply_queue_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/apply_queue_fault/FAIL
+
+apply-interlock-proof:
+	mkdir -p $(FORMAL_DIR)
+	for task in interlock interlock_reach; do \
+	  sby -f -d $(FORMAL_DIR)/apply_$$task tests/formal/apply_interlock.sby $$task > $(FORMAL_DIR)/apply_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/apply_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/apply_$$task/PASS || exit 1; \
+	done
+
+# An apply that ignores its queue and the interlock must end in FAIL.
+APPLY_NO_QUEUE_DIR := $(FORMAL_DIR)/apply_no_queue_rtl
+
+apply-interlock-proof-fault:
+	rm -rf $(APPLY_NO_QUEUE_DIR)
+	mkdir -p $(APPLY_NO_QUEUE_DIR)
+	cp rtl/sic_apply.v $(APPLY_NO_QUEUE_DIR)/
+	patch -s $(APPLY_NO_QUEUE_DIR)/sic_apply.v tests/formal/cbank_apply_fault.patch
+	FAULT_RTL=$(abspath $(APPLY_NO_QUEUE_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/apply_interlock_fault tests/formal/apply_interlock.sby interlock_fault > $(FORMAL_DIR)/apply_interlock_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/apply_interlock_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/apply_interlock_fault/FAIL
+
+APPLY_MUTANT_DIR := $(FORMAL_DIR)/apply_mutant_rtl
+
+apply-antenna-proof:
+	rm -rf $(APPLY_MUTANT_DIR)
+	mkdir -p $(APPLY_MUTANT_DIR)
+	cp rtl/sic_apply.v $(APPLY_MUTANT_DIR)/
+	patch -s $(APPLY_MUTANT_DIR)/sic_apply.v tests/formal/apply_antenna.patch
+	for task in proof reach; do \
+	  MUTANT_RTL=$(abspath $(APPLY_MUTANT_DIR)) \
+	    sby -f -d $(FORMAL_DIR)/apply_antenna_$$task tests/formal/apply_antenna.sby $$task > $(FORMAL_DIR)/apply_antenna_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/apply_antenna_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/apply_antenna_$$task/PASS || exit 1; \
+	done
+
+# A copy that also clears bit 0 as the antenna steps on must end in FAIL.
+APPLY_FAULT_DIR := $(FORMAL_DIR)/apply_fault_rtl
+
+apply-antenna-proof-fault:
+	rm -rf $(APPLY_FAULT_DIR)
+	mkdir -p $(APPLY_FAULT_DIR)
+	cp rtl/sic_apply.v $(APPLY_FAULT_DIR)/
+	patch -s $(APPLY_FAULT_DIR)/sic_apply.v tests/formal/apply_antenna.patch
+	patch -s $(APPLY_FAULT_DIR)/sic_apply.v tests/formal/apply_antenna_fault.patch
+	FAULT_RTL=$(abspath $(APPLY_FAULT_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/apply_antenna_fault tests/formal/apply_antenna.sby fault > $(FORMAL_DIR)/apply_antenna_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/apply_antenna_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/apply_antenna_fault/FAIL
+
+STAGE_SNAPSHOT_DIR := $(FORMAL_DIR)/stage_snapshot_rtl
+
+stage-snapshot-proof:
+	rm -rf $(STAGE_SNAPSHOT_DIR)
+	mkdir -p $(STAGE_SNAPSHOT_DIR)
+	cp rtl/sic_stage.v $(STAGE_SNAPSHOT_DIR)/
+	patch -s $(STAGE_SNAPSHOT_DIR)/sic_stage.v tests/formal/stage_snapshot.patch
+	for task in proof reach; do \
+	  MUTANT_RTL=$(abspath $(STAGE_SNAPSHOT_DIR)) \
+	    sby -f -d $(FORMAL_DIR)/stage_snapshot_$$task tests/formal/stage_snapshot.sby $$task > $(FORMAL_DIR)/stage_snapshot_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/stage_snapshot_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/stage_snapshot_$$task/PASS || exit 1; \
+	done
+
+# Without the rule that DELTA changes only with a marker, the same check must
+# end in FAIL.
+stage-snapshot-proof-fault:
+	rm -rf $(STAGE_SNAPSHOT_DIR)_fault
+	mkdir -p $(STAGE_SNAPSHOT_DIR)_fault
+	cp rtl/sic_stage.v $(STAGE_SNAPSHOT_DIR)_fault/
+	patch -s $(STAGE_SNAPSHOT_DIR)_fault/sic_stage.v tests/formal/stage_snapshot.patch
+	MUTANT_RTL=$(abspath $(STAGE_SNAPSHOT_DIR))_fault \
+	  sby -f -d $(FORMAL_DIR)/stage_snapshot_fault tests/formal/stage_snapshot.sby fault > $(FORMAL_DIR)/stage_snapshot_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/stage_snapshot_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/stage_snapshot_fault/FAIL
+
+cbank-zero-proof:
+	mkdir -p $(FORMAL_DIR)
+	for task in zero zero_reach; do \
+	  sby -f -d $(FORMAL_DIR)/cbank_$$task tests/formal/cbank_release.sby $$task > $(FORMAL_DIR)/cbank_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/cbank_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/cbank_$$task/PASS || exit 1; \
+	done
+
+# A bank whose zero flag misses the address the sweep stands at must end in FAIL.
+CBANK_ZERO_FAULT_DIR := $(FORMAL_DIR)/cbank_zero_fault_rtl
+
+cbank-zero-proof-fault:
+	rm -rf $(CBANK_ZERO_FAULT_DIR)
+	mkdir -p $(CBANK_ZERO_FAULT_DIR)
+	cp rtl/sic_cbank.v $(CBANK_ZERO_FAULT_DIR)/
+	patch -s $(CBANK_ZERO_FAULT_DIR)/sic_cbank.v tests/formal/cbank_zero_fault.patch
+	FAULT_RTL=$(abspath $(CBANK_ZERO_FAULT_DIR)) \
+	  sby -f -d $(FORMAL_DIR)/cbank_zero_fault tests/formal/cbank_release.sby zero_fault > $(FORMAL_DIR)/cbank_zero_fault.log 2>&1; \
+	  status=$$?; grep -E 'failed assertion|DONE' $(FORMAL_DIR)/cbank_zero_fault.log; \
+	  test $$status = 2 && test -f $(FORMAL_DIR)/cbank_zero_fault/FAIL
+
+# The release and words proofs on the copy that writes back every release of
+# slot 3 that is not discarded, as for mutant 94 of the binding draw.
+CBANK_WRITEBACK_DIR := $(FORMAL_DIR)/cbank_writeback_rtl
+
+cbank-writeback-proof:
+	rm -rf $(CBANK_WRITEBACK_DIR)
+	mkdir -p $(CBANK_WRITEBACK_DIR)
+	cp rtl/sic_cbank.v $(CBANK_WRITEBACK_DIR)/
+	patch -s $(CBANK_WRITEBACK_DIR)/sic_cbank.v tests/formal/cbank_seed3_16.patch
+	for task in mutant mutant_words; do \
+	  MUTANT_RTL=$(abspath $(CBANK_WRITEBACK_DIR)) \
+	    sby -f -d $(FORMAL_DIR)/cbank_writeback_$$task tests/formal/cbank_release.sby $$task > $(FORMAL_DIR)/cbank_writeback_$$task.log 2>&1; \
+	  status=$$?; tail -n 1 $(FORMAL_DIR)/cbank_writeback_$$task.log; \
+	  test $$status = 0 && test -f $(FORMAL_DIR)/cbank_writeback_$$task/PASS || exit 1; \
+	done

@@ -4,7 +4,8 @@
 # make t4-bench              every run of both benches in Verilator
 # make t4-bench-four-state   the same runs in the four-state simulator
 # make t4-bench-faults       the derivative's bench on broken copies, each run must fail
-# make t4-proofs             the proofs of the equivalent mutants, again at T = 4
+# make t4-proofs             the proofs of the equivalent mutants, again at T = 4,
+#                            with those of the seed-3 review draw
 # make t4-proofs-fault       the same proofs on broken copies, each must fail
 # make t4-cases              tests/cases_t4 from the model (model/model.mk)
 
@@ -109,12 +110,13 @@ $(T4_FORMAL_ROOT)/copied.txt: $(BUILD)/t4/src/applied.txt $(wildcard tests/forma
 	cp -r tests/formal $(T4_FORMAL_ROOT)/tests/formal
 	patch -p1 -F 0 -s --no-backup-if-mismatch -d $(T4_FORMAL_ROOT) -i $(CURDIR)/tests/four_tap/stage_read_count_t4.patch
 	sed -i 's/localparam NUM_TAPS = 3;/localparam NUM_TAPS = 4;/' $(T4_FORMAL_ROOT)/tests/formal/*.sv
-	test $$(grep -l 'localparam NUM_TAPS = 4;' $(T4_FORMAL_ROOT)/tests/formal/*.sv | wc -l) = 3
+	test $$(grep -l 'localparam NUM_TAPS = 4;' $(T4_FORMAL_ROOT)/tests/formal/*.sv | wc -l) = 7
 	date > $@
 
 t4-proofs: $(T4_FORMAL_ROOT)/copied.txt
-	$(T4_FORMAL_MAKE) reset-window-proof reciprocal-reset-proof stage-count-proof cbank-release-proof mutant-proof
+	$(T4_FORMAL_MAKE) reset-window-proof reciprocal-reset-proof stage-count-proof cbank-release-proof seed3-proof \
+	  mutant-proof
 
 t4-proofs-fault: $(T4_FORMAL_ROOT)/copied.txt
 	$(T4_FORMAL_MAKE) reset-window-proof-fault reciprocal-reset-proof-fault stage-count-proof-fault \
-	  cbank-release-proof-fault mutant-proof-fault
+	  cbank-release-proof-fault seed3-proof-fault mutant-proof-fault

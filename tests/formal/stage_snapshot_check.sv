@@ -1,0 +1,317 @@
+// Basis staging against a copy that takes DELTA in every cycle but those with
+// a basis marker. DELTA reaches the stage from the broadcast's column register,
+// which changes only with the column's basis marker, and the partition takes no
+// basis beat after a reset before a marker.
+module stage_snapshot_check (
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire         bs_valid,
+  input  wire         bs_sos,
+  input  wire         bs_half,
+  input  wire [9:0]   bs_tone,
+  input  wire [127:0] bs_data,
+  input  wire [15:0]  cfg_mu,
+  input  wire [31:0]  cfg_delta,
+  input  wire [2:0]   apply_slot,
+  input  wire [2:0]   apply_element,
+  input  wire [2:0]   update_slot,
+  input  wire [2:0]   update_element,
+  input  wire [2:0]   norm_slot,
+  input  wire [2:0]   norm_antenna
+);
+
+  localparam NUM_TAPS = 3;
+  localparam WINDOWS = 9 - NUM_TAPS;
+
+  reg first = 1'b1;
+
+  always @(posedge core_clk)
+    first <= 1'b0;
+
+  always @* begin
+    if (first)
+      assume (!rst_n);
+  end
+
+  // Rules at the inputs
+  wire marker = bs_valid && bs_sos;
+  reg  opened = 1'b0;
+  reg  after_marker = 1'b0;
+  reg  [31:0] last_delta = 32'd0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      opened <= 1'b0;
+    else if (marker)
+      opened <= 1'b1;
+    after_marker <= rst_n && marker;
+    last_delta <= cfg_delta;
+  end
+
+  always @* begin
+`ifndef DELTA_FREE
+    if (!first && !marker)
+      assume (cfg_delta == last_delta);
+`endif
+    if (!opened && bs_valid)
+      assume (bs_sos);
+  end
+
+  wire [31:0] design_apply_basis;
+  wire [31:0] design_update_basis;
+  wire [15:0] design_norm_w;
+  wire [4:0]  design_norm_n;
+  wire        design_staged_sos;
+  wire [10:0] design_staged_count;
+  wire [10:0] design_norm_count;
+  wire [31:0] changed_apply_basis;
+  wire [31:0] changed_update_basis;
+  wire [15:0] changed_norm_w;
+  wire [4:0]  changed_norm_n;
+  wire        changed_staged_sos;
+  wire [10:0] changed_staged_count;
+  wire [10:0] changed_norm_count;
+
+  sic_stage #(.NUM_TAPS(NUM_TAPS)) u_design (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .bs_valid       (bs_valid),
+    .bs_sos         (bs_sos),
+    .bs_half        (bs_half),
+    .bs_tone        (bs_tone),
+    .bs_data        (bs_data),
+    .cfg_mu         (cfg_mu),
+    .cfg_delta      (cfg_delta),
+    .apply_slot     (apply_slot),
+    .apply_element  (apply_element),
+    .apply_basis    (design_apply_basis),
+    .update_slot    (update_slot),
+    .update_element (update_element),
+    .update_basis   (design_update_basis),
+    .norm_slot      (norm_slot),
+    .norm_antenna   (norm_antenna),
+    .norm_w         (design_norm_w),
+    .norm_n         (design_norm_n),
+    .staged_sos     (design_staged_sos),
+    .staged_count   (design_staged_count),
+    .norm_count     (design_norm_count)
+  );
+
+  sic_stage_mutant #(.NUM_TAPS(NUM_TAPS)) u_changed (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .bs_valid       (bs_valid),
+    .bs_sos         (bs_sos),
+    .bs_half        (bs_half),
+    .bs_tone        (bs_tone),
+    .bs_data        (bs_data),
+    .cfg_mu         (cfg_mu),
+    .cfg_delta      (cfg_delta),
+    .apply_slot     (apply_slot),
+    .apply_element  (apply_element),
+    .apply_basis    (changed_apply_basis),
+    .update_slot    (update_slot),
+    .update_element (update_element),
+    .update_basis   (changed_update_basis),
+    .norm_slot      (norm_slot),
+    .norm_antenna   (norm_antenna),
+    .norm_w         (changed_norm_w),
+    .norm_n         (changed_norm_n),
+    .staged_sos     (changed_staged_sos),
+    .staged_count   (changed_staged_count),
+    .norm_count     (changed_norm_count)
+  );
+
+  // Equal state of both copies
+  // Stored state must be equal, and a pipeline register must be equal while its
+  // valid is set. The copies start in such a state, and the assertion that they
+  // stay in one makes the proof 1-inductive, since the arithmetic of two copies
+  // is far too slow to compare over several cycles. The names are those of the
+  // stage's registers and must follow their edits.
+  wire [63:0] basis_equal;
+  wire [WINDOWS*8-1:0] store_equal;
+  wire [7:0] reciprocal_equal;
+
+  genvar entry;
+  genvar window;
+  generate
+    for (entry = 0; entry < 64; entry = entry + 1) begin : g_basis
+      assign basis_equal[entry] = u_design.basis[entry] == u_changed.basis[entry];
+    end
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_slot
+      for (window = 0; window < WINDOWS; window = window + 1) begin : g_window
+        assign store_equal[entry*WINDOWS+window] =
+          u_design.weight[entry][window] == u_changed.weight[entry][window]
+          && u_design.exponent[entry][window] == u_changed.exponent[entry][window];
+      end
+    end
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_reciprocal
+      assign reciprocal_equal[entry] =
+        u_design.u_reciprocal.valid[entry] == u_changed.u_reciprocal.valid[entry]
+        && (!u_design.u_reciprocal.valid[entry]
+            || (u_design.u_reciprocal.tag[entry] == u_changed.u_reciprocal.tag[entry]
+                && u_design.u_reciprocal.divisor[entry] == u_changed.u_reciprocal.divisor[entry]
+                && u_design.u_reciprocal.remainder[entry] == u_changed.u_reciprocal.remainder[entry]
+                && u_design.u_reciprocal.quotient[entry] == u_changed.u_reciprocal.quotient[entry]));
+    end
+  endgenerate
+
+  // DELTA differs only in the cycle after a marker, where no power is summed,
+  // and before the first marker after a reset; the design's own copy holds the
+  // input from a marker to the next
+  wire [NUM_TAPS-2:0] recent_equal;
+
+  generate
+    for (entry = 0; entry < NUM_TAPS - 1; entry = entry + 1) begin : g_recent
+      assign recent_equal[entry] = u_design.recent[entry] == u_changed.recent[entry];
+    end
+  endgenerate
+
+  wire delta_equal = u_design.delta == u_changed.delta || after_marker || !opened;
+  wire delta_held = !opened || marker || u_design.delta == cfg_delta;
+
+  // before the first marker after a reset the stage stands idle
+  wire idle = !u_design.reading && u_design.first_half_in == 8'd0 && u_design.staged_total == 11'd0
+              && !u_design.element_valid && !u_design.square_valid && !u_design.power_valid
+              && !u_design.sum_valid && !u_design.normal_valid && !u_design.product_valid
+              && u_design.u_reciprocal.valid == 8'd0;
+  wire marker_state = (opened || idle) && (!after_marker || opened);
+
+  // stored state
+  wire stored_equal = &basis_equal && &store_equal
+                      && &recent_equal
+                      && u_design.mu == u_changed.mu
+                      && delta_equal
+                      && u_design.normalized == u_changed.normalized;
+
+  // staging and element reader
+  wire control_equal = u_design.first_half_in == u_changed.first_half_in
+                       && u_design.staged_sos_q == u_changed.staged_sos_q
+                       && u_design.staged_total == u_changed.staged_total
+                       && u_design.engine_tone == u_changed.engine_tone
+                       && u_design.engine_half == u_changed.engine_half
+                       && u_design.reading == u_changed.reading
+                       && u_design.read_count == u_changed.read_count;
+
+  // power pipeline
+  wire element_equal = u_design.element_valid == u_changed.element_valid
+                       && (!u_design.element_valid
+                           || (u_design.element == u_changed.element
+                               && u_design.element_slot == u_changed.element_slot
+                               && u_design.element_index == u_changed.element_index));
+  wire square_equal = u_design.square_valid == u_changed.square_valid
+                      && (!u_design.square_valid
+                          || (u_design.square_upper_i == u_changed.square_upper_i
+                              && u_design.square_lower_i == u_changed.square_lower_i
+                              && u_design.square_upper_q == u_changed.square_upper_q
+                              && u_design.square_lower_q == u_changed.square_lower_q
+                              && u_design.square_slot == u_changed.square_slot
+                              && u_design.square_index == u_changed.square_index));
+  wire power_equal = u_design.power_valid == u_changed.power_valid
+                     && (!u_design.power_valid
+                         || (u_design.power == u_changed.power
+                             && u_design.power_slot == u_changed.power_slot
+                             && u_design.power_index == u_changed.power_index));
+  wire sum_equal = u_design.sum_valid == u_changed.sum_valid
+                   && (!u_design.sum_valid
+                       || (u_design.sum == u_changed.sum
+                           && u_design.sum_slot == u_changed.sum_slot
+                           && u_design.sum_window == u_changed.sum_window));
+  wire normal_equal = u_design.normal_valid == u_changed.normal_valid
+                      && (!u_design.normal_valid
+                          || (u_design.mantissa == u_changed.mantissa
+                              && u_design.shift == u_changed.shift
+                              && u_design.normal_slot_window == u_changed.normal_slot_window));
+  wire product_equal = u_design.product_valid == u_changed.product_valid
+                       && (!u_design.product_valid
+                           || (u_design.product_high == u_changed.product_high
+                               && u_design.product_low == u_changed.product_low
+                               && u_design.product_slot_window == u_changed.product_slot_window
+                               && u_design.product_shift == u_changed.product_shift));
+
+  wire pipeline_equal = element_equal && square_equal && power_equal && sum_equal
+                        && normal_equal && &reciprocal_equal && product_equal;
+
+  wire state_equal = stored_equal && control_equal && pipeline_equal && delta_held && marker_state;
+
+  always @* begin
+    if (first)
+      assume (state_equal);
+  end
+
+  // Equal results from equal operands
+  // Both copies compute in the same way, but the solvers cannot show in useful
+  // time that two multipliers, shifters or dividers agree, so these identities
+  // are given to them: each block gives the same result in both copies when its
+  // operands are equal.
+  reg product_operands_equal = 1'b0;
+
+  always @(posedge core_clk)
+    product_operands_equal <= u_design.mu == u_changed.mu
+                              && u_design.reciprocal_quotient == u_changed.reciprocal_quotient;
+
+  always @* begin
+    if (u_design.element == u_changed.element)
+      assume (u_design.upper_i == u_changed.upper_i && u_design.lower_i == u_changed.lower_i
+              && u_design.upper_q == u_changed.upper_q && u_design.lower_q == u_changed.lower_q);
+    if (u_design.sum == u_changed.sum)
+      assume (u_design.sum_zeros == u_changed.sum_zeros && u_design.sum_normal == u_changed.sum_normal);
+    if (u_design.mantissa == u_changed.mantissa)
+      assume (u_design.u_reciprocal.first_step == u_changed.u_reciprocal.first_step);
+    if (u_design.mu == u_changed.mu && u_design.reciprocal_quotient == u_changed.reciprocal_quotient)
+      assume (u_design.low_full == u_changed.low_full);
+    if (product_operands_equal)
+      assume (u_design.product_high == u_changed.product_high);
+  end
+
+  genvar step;
+  generate
+    for (step = 1; step < 8; step = step + 1) begin : g_step
+      // odd stages hold the complement, so the step sits in g_odd or g_even
+      if (step % 2 == 1) begin : g_odd
+        always @* begin
+          if (u_design.u_reciprocal.remainder[step-1] == u_changed.u_reciprocal.remainder[step-1]
+              && u_design.u_reciprocal.divisor[step-1] == u_changed.u_reciprocal.divisor[step-1])
+            assume (u_design.u_reciprocal.g_stage[step].g_odd.step == u_changed.u_reciprocal.g_stage[step].g_odd.step);
+        end
+      end else begin : g_even
+        always @* begin
+          if (u_design.u_reciprocal.remainder[step-1] == u_changed.u_reciprocal.remainder[step-1]
+              && u_design.u_reciprocal.divisor[step-1] == u_changed.u_reciprocal.divisor[step-1])
+            assume (u_design.u_reciprocal.g_stage[step].g_even.step == u_changed.u_reciprocal.g_stage[step].g_even.step);
+        end
+      end
+    end
+  endgenerate
+
+  // Equal outputs in every cycle
+  always @* begin
+    if (!first) begin
+`ifndef DELTA_FREE
+      stored_state: assert (state_equal);
+`else
+      delta_in_use: assert (!u_design.window_ready || u_design.delta == u_changed.delta);
+`endif
+      basis_out: assert (design_apply_basis == changed_apply_basis
+                         && design_update_basis == changed_update_basis);
+      weight_out: assert (design_norm_w == changed_norm_w && design_norm_n == changed_norm_n);
+      counts_out: assert (design_staged_sos == changed_staged_sos
+                          && design_staged_count == changed_staged_count
+                          && design_norm_count == changed_norm_count);
+    end
+  end
+
+  // The two copies' DELTA must part after a marker, and a window power sum
+  // must form in both after that, or the proof would be vacuous
+  reg parted = 1'b0;
+
+  always @(posedge core_clk)
+    if (opened && u_design.delta != u_changed.delta)
+      parted <= 1'b1;
+
+  always @* begin
+    delta_differs: cover (!first && opened && u_design.delta != u_changed.delta);
+    window_summed: cover (!first && parted && u_design.sum_valid && u_changed.sum_valid);
+  end
+
+endmodule
