@@ -719,10 +719,13 @@ back to back, and the clear sweep unchanged in length.
      - serious
      - The shared stage gets a region in the middle of the copies that it
        feeds (``shared_stage_density``), so its longest hop is 664 um.
-     - ``t4-top-2`` (segment table): the hop keeps +35.8 ps. No coupled
-       timing run was made, so the crosstalk part stays open. In the signed
+     - ``t4-top-2`` (segment table): the hop keeps +35.8 ps. In the signed
        off layout (``t4-signoff-2``) the top's worst path is the
-       downlink's hop, +12.7 ps; the hop was not tabled again.
+       downlink's hop, +12.7 ps; the hop was not tabled again. A bound on
+       crosstalk in flat timing (``xtalk-bound-1``: data nets' coupling
+       x2 late, x0 early) fails on every top, the derivative's worst at
+       -376.3 ps on the downlink's hop and -239.6 ps on the broadcast's.
+       The crosstalk part stays open.
    * - F5
      - The top's SLVT share was 27.0%, 316 cells under the limit; half of
        its slew and length repair buffers were SLVT.

@@ -274,5 +274,10 @@ These figures and views rest on models rather than on the layout itself:
 - The top's timing views leave out the exceptions that name ``-to`` or
   ``-through`` points, the bounds between the two clocks among them. Those
   paths are timed more tightly in the views than in the SDC.
+- No timing of the block counts crosstalk. A bound that doubles the data
+  nets' coupling for late delays and drops it for early ones misses setup
+  on the spine's buses of every top by up to 376.3 ps and hold on downlink
+  inputs by up to 28.1 ps (run ``xtalk-bound-1``). The block's timing views
+  carry the nominal figures only.
 - The top's abstract blocks every layer over the whole die, so no chip wire
   may cross the block.

@@ -108,3 +108,8 @@ t4-signoff-2,93500fa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"clean che
 release-1.4,8e042aa,sic_column_t4,signoff,59.2,0,9.0,0,0,6751.1,37401,52.36,"make release-t4 in the clean checkout of t4-signoff-2 at its record's commit: SIGNOFF PASS with --release, record 18 of 18"
 release-1.4,8e042aa,sic_top_t4,signoff,12.7,0,10.9,0,0,5415.9,33042,,"make release-t4: SIGNOFF PASS with --release, record 19 of 19; make handoff-t4 at the same commit"
 signoff-6,93500fa,released grades,signoff,,,,,,,,,"second clean checkout of 93500fa: SIGNOFF PASS on sic_column, sic_top, sic_column_hs, sic_top_hs, sic_top_eco2 (record checks within 2%); own checks of both grades and both ECO revisions pass; sic_top_eco not run; DEFs equal signoff-5's"
+t4-mutants-seed3,d488b7e,sic_column_t4,check,,,,,,,,,"signoff run signoff/sic_column_t4.toml --only mutants --seed 3 --out build/mut3/so_seed3 -j 3: FAIL (review draw, not binding), all 24 of 30 caught (80%, bar 85%), survivors 11, 16, 21, 22, 27, 28; control 16 of 20, survivors 91, 99, 101, 107; 574 s; no legal stream shows any of the ten (tb/README.rst, Review draw with seed 3); 11, 21, 27, 91, 99 and 107 proved equivalent by make seed3-proof, 16 on proved facts, 22, 28 and 101 our reading; default draw --out build/mut3/so_default PASS, 27 of 30 and 16 of 20, 380 s"
+t4-seed3-proofs,b1343c5,sic_column_t4,formal,,,,,,,,,"make -j4 seed3-proof BUILD=build/mut3/mk2: apply-queue (11), apply-interlock (21), apply-antenna (99), stage-snapshot (107), cbank-zero (27, 91), cbank-writeback (16, facts) and their reach checks PASS in 4 min 22 s at T = 3; make -j3 seed3-proof-fault: all five FAIL as meant in 3 min 11 s; make -j4 t4-proofs / -j2 t4-proofs-fault (T = 4): 28 tasks PASS in 13 min 37 s, 11 faults FAIL as meant in 6 min 7 s"
+xtalk-bound-1,b1f7ba3,sic_top,flat,-194.4,-12605.8,-7.1,,,,,,"bound on crosstalk: make top-coupled-timing on the layouts of signoff-5 (DEFs 6e6392f2, f60548c6); data nets' coupling x2 late, x0 early, clock nets as extracted; slow setup -194.4 (244 endpoints in 14 groups, broadcast and merge hops), slow hold -6.7, fast setup +148.4, fast hold -7.1 (dl_in); nominal +40.4 / +4.2"
+xtalk-bound-1,b1f7ba3,sic_top_hs,flat,-277.1,-18379.6,-4.0,,,,,,"make hs-top-coupled-timing (DEFs 35495073, 138da2a6): slow setup -277.1 (390 endpoints in 17 groups), slow hold +10.9, fast setup +121.3, fast hold -4.0; nominal +31.8 / +10.1"
+xtalk-bound-1,b1f7ba3,sic_top_t4,flat,-376.3,-93346.1,-28.1,,,,,,"make t4-top-coupled-timing on the clean build of signoff-7 (DEFs 48e8f98f, 27e635f5): slow setup -376.3 (1,188 endpoints in 41 groups, downlink hop first), slow hold +9.1, fast setup +135.0, fast hold -28.1 (36 dl_in); nominal +14.6 / +4.9"
