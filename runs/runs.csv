@@ -113,3 +113,4 @@ t4-seed3-proofs,b1343c5,sic_column_t4,formal,,,,,,,,,"make -j4 seed3-proof BUILD
 xtalk-bound-1,b1f7ba3,sic_top,flat,-194.4,-12605.8,-7.1,,,,,,"bound on crosstalk: make top-coupled-timing on the layouts of signoff-5 (DEFs 6e6392f2, f60548c6); data nets' coupling x2 late, x0 early, clock nets as extracted; slow setup -194.4 (244 endpoints in 14 groups, broadcast and merge hops), slow hold -6.7, fast setup +148.4, fast hold -7.1 (dl_in); nominal +40.4 / +4.2"
 xtalk-bound-1,b1f7ba3,sic_top_hs,flat,-277.1,-18379.6,-4.0,,,,,,"make hs-top-coupled-timing (DEFs 35495073, 138da2a6): slow setup -277.1 (390 endpoints in 17 groups), slow hold +10.9, fast setup +121.3, fast hold -4.0; nominal +31.8 / +10.1"
 xtalk-bound-1,b1f7ba3,sic_top_t4,flat,-376.3,-93346.1,-28.1,,,,,,"make t4-top-coupled-timing on the clean build of signoff-7 (DEFs 48e8f98f, 27e635f5): slow setup -376.3 (1,188 endpoints in 41 groups, downlink hop first), slow hold +9.1, fast setup +135.0, fast hold -28.1 (36 dl_in); nominal +14.6 / +4.9"
+signoff-7,d488b7e,all eight configurations,signoff,,,,,,,,,"make -k signoff TOOL_THREADS=4 in a clean checkout of d488b7e, empty HOME, serial, 258 min, exit 0: SIGNOFF PASS on sic_column, sic_top, sic_top_eco, sic_top_eco2, sic_column_hs, sic_top_hs, sic_column_t4, sic_top_t4 (record checks within 2%); every own check passes; every DEF byte-identical to signoff-5 and t4-signoff-2, GDS equal but for dates"
