@@ -13,6 +13,7 @@ module sic_apply #(
   input  wire         symbol_start,
   input  wire [10:0]  staged_count,
   input  wire [10:0]  receive_next,
+  input  wire [2:0]   slot_base,
 
   // coefficient bank
   output wire [8:0]   apply_pair,
@@ -101,9 +102,13 @@ module sic_apply #(
     end
   end
 
+  reg  [2:0]  issue_slot;
+
   always @(posedge clk) begin
-    if (start)
+    if (start) begin
       issue_index <= next_index;
+      issue_slot <= next_index[3:1] + slot_base;
+    end
   end
 
   assign apply_pair = next_index[10:2];
@@ -130,7 +135,7 @@ module sic_apply #(
   assign coefficient_slot = {issue_index[2], issue_index[0]};
   assign coefficient_antenna = issue_antenna;
   assign coefficient_tap = issue_tap;
-  assign basis_slot = issue_index[3:1];
+  assign basis_slot = issue_slot;
   assign basis_element = issue_element;
 
   // pipeline valids

@@ -2,7 +2,9 @@
 // Every column gets its beats through exactly two register stages: one shared
 // stage, then a stage of its own placed at its pins. A column's first beat of
 // a symbol carries its sos, and its configuration snapshot changes with its
-// first basis beat.
+// first basis beat. Basis beat 0 also raises bs_sos, without bs_valid, at every
+// other column, which tells it that its staged basis now belongs to an old
+// symbol. A clear is held for each column until that column's first beat.
 module sic_bcast (
   input  wire          core_clk,
   input  wire          rst_n,
@@ -112,6 +114,7 @@ module sic_bcast (
       (* keep *) reg         clear_q;
 
       wire bs_first_beat = bs_valid_shared[c] & bs_first_shared;
+      wire bs_symbol = bs_valid_shared[0] & bs_first_shared;
 
       always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -123,7 +126,21 @@ module sic_bcast (
           rx_valid_q <= rx_valid_shared[c];
           rx_sos_q <= rx_valid_shared[c] & rx_first_shared;
           bs_valid_q <= bs_valid_shared[c];
-          bs_sos_q <= bs_first_beat;
+          bs_sos_q <= bs_first_beat | bs_symbol;
+        end
+      end
+
+      // A restart before this column's first beat must not lose the clear
+      reg  clear_owed;
+      wire clear_now = clear_owed | (bs_symbol & clear_shared);
+
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          clear_owed <= 1'b0;
+        end else if (bs_first_beat) begin
+          clear_owed <= 1'b0;
+        end else if (bs_symbol) begin
+          clear_owed <= clear_now;
         end
       end
 
@@ -142,7 +159,7 @@ module sic_bcast (
           alpha_q <= ~alpha_shared;
           delta_q <= ~delta_shared;
           freeze_q <= freeze_shared;
-          clear_q <= clear_shared;
+          clear_q <= clear_now;
         end
       end
 

@@ -3,6 +3,8 @@
 // apply's estimate queue if the tags match and is cancelled into the residual
 // register; otherwise it passes unchanged and st_late pulses. The residual is the
 // cancelled beat and also starts the beat's update, which runs on a gated clock.
+// A receive symbol is cancelled only with the basis symbol that was staged here
+// when it started, and only if the top had not begun another one by then.
 module sic_column #(parameter NUM_TAPS = 3) (
   input  wire         core_clk,
   input  wire         rst_n,
@@ -46,6 +48,19 @@ module sic_column #(parameter NUM_TAPS = 3) (
   wire basis_valid = bs_valid && ready;
   wire basis_start = basis_valid && bs_sos;
 
+  // bs_sos without this column's first beat: the top has begun a basis symbol
+  // whose beats have not reached this column yet
+  reg basis_stale;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      basis_stale <= 1'b1;
+    else if (basis_start)
+      basis_stale <= 1'b0;
+    else if (bs_sos)
+      basis_stale <= 1'b1;
+  end
+
   // configuration snapshot, taken with the basis symbol
   reg       basis_freeze;
   reg       basis_clear;
@@ -67,6 +82,8 @@ module sic_column #(parameter NUM_TAPS = 3) (
   end
 
   // stage
+  wire [2:0]  next_base;
+  wire [2:0]  slot_base;
   wire [2:0]  apply_basis_slot;
   wire [2:0]  apply_basis_element;
   wire [31:0] apply_basis;
@@ -89,6 +106,8 @@ module sic_column #(parameter NUM_TAPS = 3) (
     .bs_half        (bs_half),
     .bs_tone        (bs_tone),
     .bs_data        (bs_data),
+    .next_base      (next_base),
+    .slot_base      (slot_base),
     .cfg_mu         (cfg_mu),
     .cfg_delta      (cfg_delta),
     .apply_slot     (apply_basis_slot),
@@ -112,6 +131,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   reg         in_half;
   reg [9:0]   in_tone;
   reg [127:0] in_data;
+  reg         in_stale;
 
   always @(posedge core_clk) begin
     if (!rst_n)
@@ -125,6 +145,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
     in_half <= rx_half;
     in_tone <= rx_tone;
     in_data <= rx_data;
+    in_stale <= basis_stale;
   end
 
   // receive symbol state
@@ -133,17 +154,22 @@ module sic_column #(parameter NUM_TAPS = 3) (
   reg        receive_freeze;
   reg [3:0]  receive_alpha;
   reg [3:0]  update_gap;
+  reg        receive_basis;
+  reg [2:0]  receive_base;
 
   wire         head_valid;
   wire [10:0]  head_index;
   wire [8*ESTIMATE_BITS-1:0] head_estimate;
 
-  // the beat takes its estimate only if the update can take the beat as well
+  // The beat takes its estimate only if the update can take the beat as well,
+  // and never in the cycle in which this column's next basis symbol starts,
+  // since the queue then still holds the old symbol's estimates.
   wire [10:0] beat = {in_tone, in_half};
   wire        take = in_valid && (in_sos || receive_open);
   wire        frozen = in_sos ? basis_freeze : receive_freeze;
+  wire        own_basis = in_sos ? !in_stale : receive_basis;
   wire        normalized = norm_count > {1'b0, in_tone};
-  wire        hit = take && head_valid && head_index == beat && normalized
+  wire        hit = take && own_basis && !staged_sos && head_valid && head_index == beat && normalized
                     && (frozen || update_gap == 4'd0);
   wire        accept = hit && !frozen;
   wire        pop = head_valid && (head_index < receive_next || (take && head_index <= beat));
@@ -155,6 +181,8 @@ module sic_column #(parameter NUM_TAPS = 3) (
       receive_next <= 11'd0;
       receive_freeze <= 1'b1;
       update_gap <= 4'd0;
+      receive_basis <= 1'b0;
+      receive_base <= 3'd0;
     end else begin
       if (staged_sos) begin
         receive_open <= 1'b0;
@@ -164,8 +192,11 @@ module sic_column #(parameter NUM_TAPS = 3) (
         receive_next <= beat + 11'd1;
       end
 
-      if (receive_start)
+      if (receive_start) begin
         receive_freeze <= basis_freeze;
+        receive_basis <= !in_stale;
+        receive_base <= slot_base;
+      end
 
       if (accept)
         update_gap <= UPDATE_SPACING;
@@ -178,6 +209,24 @@ module sic_column #(parameter NUM_TAPS = 3) (
     if (receive_start)
       receive_alpha <= basis_alpha;
   end
+
+  // Stage slots. The beat in the input register and the last beat started may
+  // still be reading their slots when the next basis symbol starts, so its
+  // tones 0 and 1 are placed two or three slots on.
+  wire [2:0] in_slot = in_tone[2:0] + (in_sos ? slot_base : receive_base);
+  reg  [2:0] update_slot;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      update_slot <= 3'd0;
+    else if (accept)
+      update_slot <= in_slot;
+  end
+
+  wire [2:0] slot_anchor = in_valid ? in_slot : update_slot;
+  wire       slot_after_next = in_valid && update_slot == in_slot + 3'd2;
+
+  assign next_base = slot_anchor + (slot_after_next ? 3'd3 : 3'd2);
 
   // R = sat16(Y - E) per antenna and component
   wire [127:0] cancelled;
@@ -258,6 +307,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
     .symbol_start        (staged_sos),
     .staged_count        (staged_count),
     .receive_next        (receive_next),
+    .slot_base           (slot_base),
     .apply_pair          (apply_pair),
     .slot_ready          (slot_ready),
     .slot_wait           (slot_wait),
@@ -304,6 +354,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
     .rst_n          (rst_n),
     .start          (accept),
     .start_tone     (in_tone),
+    .start_slot     (in_slot),
     .start_half     (in_half),
     .start_alpha    (in_sos ? basis_alpha : receive_alpha),
     .start_residual (cancelled),

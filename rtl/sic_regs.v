@@ -21,7 +21,7 @@ module sic_regs #(parameter NUM_TAPS = 3) (
   output wire         ahb_hresp,
 
   output reg          cfg_request,
-  output reg  [63:0]  cfg_image,
+  output reg  [64:0]  cfg_image,
   input  wire         cfg_acknowledge,
 
   input  wire         status_request,
@@ -185,6 +185,28 @@ module sic_regs #(parameter NUM_TAPS = 3) (
     end
   end
 
+  // A status that crossed hresetn can report a clear that the reset already
+  // forgot. The first image after the reset is marked and never carries a
+  // clear, and the core drops an unreported clear when it takes that image,
+  // so reports are ignored until its handshake has ended with no status in
+  // flight. A clear written by then goes with the next image.
+  reg image_marked;
+  reg status_stale;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      image_marked <= 1'b1;
+      status_stale <= 1'b1;
+    end else begin
+      if (cfg_start) begin
+        image_marked <= 1'b0;
+      end
+      if (!image_marked & !cfg_request & !cfg_synced & !status_synced & !status_acknowledge) begin
+        status_stale <= 1'b0;
+      end
+    end
+  end
+
   // A clear is sent once, and again if the core asks for the image before
   // reporting it, since a core reset loses it.
   always @(posedge hclk) begin
@@ -194,7 +216,7 @@ module sic_regs #(parameter NUM_TAPS = 3) (
     end else begin
       if (clear_written) begin
         clear_pending <= 1'b1;
-      end else if (status_take & status_cleared) begin
+      end else if (status_take & status_cleared & !status_stale) begin
         clear_pending <= 1'b0;
       end
 
@@ -202,7 +224,7 @@ module sic_regs #(parameter NUM_TAPS = 3) (
         clear_unsent <= 1'b1;
       end else if (status_take & status_image) begin
         clear_unsent <= clear_pending;
-      end else if (cfg_start) begin
+      end else if (cfg_start & !image_marked) begin
         clear_unsent <= 1'b0;
       end
     end
@@ -213,7 +235,8 @@ module sic_regs #(parameter NUM_TAPS = 3) (
       cfg_pending <= 1'b1;
       cfg_request <= 1'b0;
     end else begin
-      cfg_pending <= (cfg_pending & !cfg_start) | write_config | (status_take & status_image);
+      cfg_pending <= (cfg_pending & !cfg_start) | write_config | (status_take & status_image)
+                     | (cfg_start & image_marked & clear_unsent);
       if (cfg_start) begin
         cfg_request <= 1'b1;
       end else if (cfg_synced) begin
@@ -225,7 +248,7 @@ module sic_regs #(parameter NUM_TAPS = 3) (
   // Held image, no reset
   always @(posedge hclk) begin
     if (cfg_start) begin
-      cfg_image <= {clear_unsent, freeze, tones, alpha, mu, delta};
+      cfg_image <= {image_marked, clear_unsent & !image_marked, freeze, tones, alpha, mu, delta};
     end
   end
 

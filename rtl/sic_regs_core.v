@@ -9,7 +9,7 @@ module sic_regs_core (
   input  wire         rst_n,
 
   input  wire         cfg_request,
-  input  wire [63:0]  cfg_image,
+  input  wire [64:0]  cfg_image,
   output reg          cfg_acknowledge,
 
   output reg          status_request,
@@ -121,7 +121,8 @@ module sic_regs_core (
         symbols_done <= symbols_kept;
       end
       events <= ({8{!status_start}} & events) | {late, seq_events};
-      cleared <= (cleared & !status_start) | (snapshot_take & cfg_clear);
+      // the marked image follows a register-block reset, which forgot the clear
+      cleared <= ((cleared & !status_start) | (snapshot_take & cfg_clear)) & !(cfg_take & cfg_image[64]);
       image_wanted <= image_wanted & !status_start;
     end
   end

@@ -133,8 +133,9 @@ module sic_seq #(parameter NUM_TAPS = 3) (
 
   // Basis tone slots, one for each tone[2:0], for the basis lead check.
   // A slot is ready for tone t once all 16 beats of t are in and the last one
-  // is 32 cycles old. A dropped beat spoils its tone, and slots are emptied at
-  // each new symbol on either stream.
+  // is 32 cycles old, and slots are emptied at each new symbol on either
+  // stream. A dropped beat leaves the slot as it was, since the slot may still
+  // hold tone t - 8; its own tone then never completes there.
   reg [9:0] slot_tone [0:7];
   reg [7:0] slot_intact;
   reg [7:0] slot_complete;
@@ -144,8 +145,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
-      wire hit = bs_tagged & (bs_index[6:4] == s);
-      wire written = hit & !bs_ahead;
+      wire written = bs_forward & (bs_index[6:4] == s);
       wire intact = written & ((bs_index[3:0] == 4'h0) | (slot_intact[s] & (slot_tone[s] == bs_index_tone)));
 
       always @(posedge core_clk) begin
@@ -154,7 +154,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
           slot_complete[s] <= 1'b0;
           slot_age[s] <= 6'd32;
         end else begin
-          if (hit) begin
+          if (written) begin
             slot_intact[s] <= intact;
             slot_complete[s] <= intact & (bs_index[3:0] == 4'hf);
           end else if (slots_empty) begin

@@ -1,9 +1,11 @@
 // Basis tone staging and power normalization of one column.
-// Basis beats are written into an 8-slot buffer (slot = tone[2:0]). Once both halves
+// Basis beats are written into an 8-slot buffer (slot = tone[2:0] + base). Once both halves
 // of a tone are in, we read its 8 elements one per cycle, square them and form the
 // power sum of every tap window, then normalize, take the reciprocal and scale by MU.
 // Antennas whose taps cover the same elements share one window, so each slot holds
-// 9 - NUM_TAPS results of w and n.
+// 9 - NUM_TAPS results of w and n. Each symbol's tones are placed from slot_base on,
+// and a new symbol takes the base it is given, so that its first tones never land
+// in a slot that an update of the old symbol still reads.
 module sic_stage #(parameter NUM_TAPS = 3) (
   input  wire         core_clk,
   input  wire         rst_n,
@@ -12,6 +14,8 @@ module sic_stage #(parameter NUM_TAPS = 3) (
   input  wire         bs_half,
   input  wire [9:0]   bs_tone,
   input  wire [127:0] bs_data,
+  input  wire [2:0]   next_base,
+  output wire [2:0]   slot_base,
   input  wire [15:0]  cfg_mu,
   input  wire [31:0]  cfg_delta,
   input  wire [2:0]   apply_slot,
@@ -90,15 +94,29 @@ module sic_stage #(parameter NUM_TAPS = 3) (
 
   wire symbol_start = bs_valid & bs_sos;
 
+  // slot of tone 0
+  reg  [2:0] base;
+  wire [2:0] write_base = symbol_start ? next_base : base;
+  wire [2:0] write_slot_now = bs_tone[2:0] + write_base;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      base <= 3'd0;
+    else if (symbol_start)
+      base <= next_base;
+  end
+
+  assign slot_base = base;
+
   // basis buffer
   reg [31:0] basis [0:63];
 
   always @(posedge core_clk) begin
     if (bs_valid) begin
-      basis[{bs_tone[2:0], bs_half, 2'd0}] <= bs_data[31:0];
-      basis[{bs_tone[2:0], bs_half, 2'd1}] <= bs_data[63:32];
-      basis[{bs_tone[2:0], bs_half, 2'd2}] <= bs_data[95:64];
-      basis[{bs_tone[2:0], bs_half, 2'd3}] <= bs_data[127:96];
+      basis[{write_slot_now, bs_half, 2'd0}] <= bs_data[31:0];
+      basis[{write_slot_now, bs_half, 2'd1}] <= bs_data[63:32];
+      basis[{write_slot_now, bs_half, 2'd2}] <= bs_data[95:64];
+      basis[{write_slot_now, bs_half, 2'd3}] <= bs_data[127:96];
     end
   end
 
@@ -161,7 +179,7 @@ module sic_stage #(parameter NUM_TAPS = 3) (
   wire        half_done = reading & (read_count == 2'd3);
   wire        read_now = start | (reading & ~half_done);
   wire [1:0]  count_now = start ? 2'd0 : read_count + 2'd1;
-  wire [2:0]  slot_now = engine_tone[2:0];
+  wire [2:0]  slot_now = engine_tone[2:0] + base;
   wire [2:0]  element_now = {engine_half, count_now};
 
   always @(posedge core_clk) begin

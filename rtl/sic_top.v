@@ -74,7 +74,7 @@ module sic_top #(parameter NUM_TAPS = 3) (
 
   // Configuration copy and status
   wire         cfg_request;
-  wire [63:0]  cfg_image;
+  wire [64:0]  cfg_image;
   wire         cfg_acknowledge;
   wire         status_request;
   wire [269:0] status_word;

@@ -11,6 +11,7 @@ module sic_update #(parameter NUM_TAPS = 3) (
   // beat from the receive path
   input  wire         start,
   input  wire [9:0]   start_tone,
+  input  wire [2:0]   start_slot,
   input  wire         start_half,
   input  wire [3:0]   start_alpha,
   input  wire [127:0] start_residual,
@@ -43,22 +44,37 @@ module sic_update #(parameter NUM_TAPS = 3) (
   localparam [1:0] LAST_TAP = NUM_TAPS - 1;
   localparam STATES = 8 * NUM_TAPS;
 
+  // a receive symbol has started and none of its beats yet
+  reg symbol_waiting;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      symbol_waiting <= 1'b0;
+    else if (start)
+      symbol_waiting <= 1'b0;
+    else if (symbol_start)
+      symbol_waiting <= 1'b1;
+  end
+
   // beat registers
   reg  [2:0]   beat_slot;
   reg          beat_half;
   reg          beat_bank;
   reg  [3:0]   beat_alpha;
   reg  [127:0] beat_residual;
+  reg          beat_first;
 
   always @(posedge clk) begin
     if (start) begin
-      beat_slot <= start_tone[2:0];
+      beat_slot <= start_slot;
       beat_half <= start_half;
       beat_bank <= start_tone[1];
       beat_alpha <= start_alpha;
       beat_residual <= start_residual;
+      beat_first <= symbol_waiting | symbol_start;
     end
   end
+
 
   // scale sequencer: one antenna every T cycles
   reg        scale_active;
@@ -94,7 +110,7 @@ module sic_update #(parameter NUM_TAPS = 3) (
     end
   end
 
-  assign norm_slot = start ? start_tone[2:0] : beat_slot;
+  assign norm_slot = start ? start_slot : beat_slot;
   assign norm_antenna = start ? {start_half, 2'b00} : {beat_half, scale_antenna + 2'd1};
 
   // w and n of the antenna being scaled
@@ -208,6 +224,18 @@ module sic_update #(parameter NUM_TAPS = 3) (
     end
   end
 
+  // the first step of a symbol's first beat
+  reg fetch_first;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fetch_first <= 1'b0;
+    else if (fetch_begin)
+      fetch_first <= beat_first;
+    else if (fetch_active)
+      fetch_first <= 1'b0;
+  end
+
   // the element of the next fetch is looked up a cycle ahead
   wire [1:0] step_antenna = (fetch_tap == LAST_TAP) ? fetch_antenna + 2'd1 : fetch_antenna;
   wire [1:0] step_tap = (fetch_tap == LAST_TAP) ? 2'd0 : fetch_tap + 2'd1;
@@ -234,6 +262,9 @@ module sic_update #(parameter NUM_TAPS = 3) (
   reg        sum_valid;
   reg        shift_valid;
   reg        blend_valid;
+  reg        multiply_first;
+  reg        sum_first;
+  reg        shift_first;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -241,11 +272,17 @@ module sic_update #(parameter NUM_TAPS = 3) (
       sum_valid <= 1'b0;
       shift_valid <= 1'b0;
       blend_valid <= 1'b0;
+      multiply_first <= 1'b0;
+      sum_first <= 1'b0;
+      shift_first <= 1'b0;
     end else begin
       multiply_valid <= fetch_active;
       sum_valid <= multiply_valid;
       shift_valid <= sum_valid;
       blend_valid <= shift_valid;
+      multiply_first <= fetch_active & fetch_first;
+      sum_first <= multiply_first;
+      shift_first <= sum_first;
     end
   end
 
@@ -361,8 +398,11 @@ module sic_update #(parameter NUM_TAPS = 3) (
   endfunction
 
   // blend state, u of the previous tone for every antenna and tap
+  // Every state is fresh (v = 0) from the first step of a new symbol on. The
+  // steps ahead of it, which belong to the beat before, still find theirs.
   reg  [31:0]        state [0:STATES-1];
   reg  [STATES-1:0]  state_fresh;
+  wire               fresh_all = shift_valid & shift_first;
 
   wire [4:0]  shift_state = {shift_half, shift_antenna} * NUM_TAPS + shift_tap;
   wire [4:0]  blend_state = {blend_half, blend_antenna} * NUM_TAPS + blend_tap;
@@ -392,8 +432,8 @@ module sic_update #(parameter NUM_TAPS = 3) (
   always @(posedge clk) begin
     g_i <= saturate(shifted_i);
     g_q <= saturate(shifted_q);
-    v_i <= state_read_fresh ? 16'sd0 : state_read[15:0];
-    v_q <= state_read_fresh ? 16'sd0 : state_read[31:16];
+    v_i <= (fresh_all | state_read_fresh) ? 16'sd0 : state_read[15:0];
+    v_q <= (fresh_all | state_read_fresh) ? 16'sd0 : state_read[31:16];
     blend_alpha <= shift_alpha;
     blend_round <= (shift_alpha == 4'd0) ? 15'd0 : (15'd1 << (shift_alpha - 4'd1));
   end
@@ -425,7 +465,7 @@ module sic_update #(parameter NUM_TAPS = 3) (
       state_fresh <= {STATES{1'b1}};
     end else begin
       for (index = 0; index < STATES; index = index + 1) begin
-        if (symbol_start)
+        if (fresh_all)
           state_fresh[index] <= 1'b1;
         else if (blend_valid && blend_state == index)
           state_fresh[index] <= 1'b0;

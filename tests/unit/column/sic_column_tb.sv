@@ -163,6 +163,7 @@ module sic_column_tb;
   always @(posedge clk) begin
     rx_valid <= 1'b0;
     bs_valid <= 1'b0;
+    bs_sos <= 1'b0;
     if (rx_queue.size() > 0 && rx_queue[0].cycle == cycle) begin
       beat_t b;
       b = rx_queue.pop_front();
