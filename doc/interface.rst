@@ -109,14 +109,21 @@ there is no back-pressure. The beat order, the meaning of the markers and the
 pacing are given in *KOLGUYEV-SIC specification*, section Data and stream
 order. The cancelled stream carries every accepted receive beat once, in
 order, 10 cycles after it entered when the datapath is idle. ``cx_valid`` is 0
-in every other cycle, and ``cx_data`` is then 0.
+in every other cycle, and ``cx_data`` is then 0, but for the first five
+core_clk cycles after ``core_rst_n`` falls, when ``cx_data`` can still carry a
+beat that does not leave.
 
 A symbol's basis must begin before its receive stream: ``bs_sos`` opens a
 symbol and takes the configuration snapshot, and the receive stream of that
 symbol follows. After a core reset the block accepts receive beats only from
 the first ``rx_sos`` that follows an accepted ``bs_sos``. Earlier receive
 beats are dropped without a flag, since the block was not ready for them and
-the sender kept its contract.
+the sender kept its contract. So are basis beats before the first accepted
+``bs_sos``.
+
+A basis symbol may come without a receive symbol. No flag is set,
+``SYMBOLS`` does not count it, a clear in its snapshot takes effect, and the
+next ``bs_sos`` opens the next symbol.
 
 Downlink
 ~~~~~~~~
@@ -157,6 +164,13 @@ their values. An estimate that completes after its beat has passed is
 discarded. Which beats pass uncancelled after a violation depends on the
 pipeline's timing and is not specified beat for beat; the stream order and beat
 count always hold.
+
+The receive stream's tone, against which ``BS_AHEAD`` measures a basis beat,
+is that of the last receive beat taken in the open receive symbol, and 0 when
+none is open (before its first beat and after its last). A dropped basis beat
+counts as never sent, so the receive beats of its tone set ``BS_LATE``. A
+receive symbol with no ``bs_sos`` since the previous receive symbol has no
+basis, so its beats set ``BS_LATE`` and pass uncancelled.
 
 Registers
 ---------
@@ -213,6 +227,8 @@ Writing 1 to ``CTRL.CLEAR`` while it still reads 1 has no further effect.
 ``ERROR``, ``SYMBOLS`` and ``POWER``\c are updated by the status transfers
 from the core (see Status transfer). ``POWER``\c changes only with a status
 that reports a completed symbol, so it always belongs to one whole symbol.
+An event that arrives in the cycle of a write of 1 to its flag in ``ERROR``
+sets the flag.
 
 ``SYMBOLS`` and ``POWER``\c are set by hresetn alone, so a core reset leaves
 them as they were.
@@ -223,8 +239,9 @@ AHB-Lite timing
 The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and
 ``hresetn`` are 1 and ``ahb_htrans`` is NONSEQ or SEQ. It decodes the address
 phase from the pins into the registers that drive ``ahb_hreadyout`` and
-``ahb_hresp``, so every AHB output comes from a register. ``ahb_hburst`` and
-``ahb_hprot`` are not used.
+``ahb_hresp``, so every AHB output comes from a register. Outside its own
+data phases the slave drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0.
+``ahb_hburst`` and ``ahb_hprot`` are not used.
 
 =======================================  ===========  ==========================================
 transfer                                 wait states  response
@@ -276,7 +293,9 @@ bits      image field
 A clear is sent once. A write of 1 to ``CTRL.CLEAR`` sets the clear request
 of the next image, and the core keeps it until its next snapshot, which then
 has the clear set. The core reports that snapshot in its next status, and
-``CTRL.CLEAR`` reads 0 from then on. If the core asks for the image after a
+``CTRL.CLEAR`` reads 0 from then on, at most 8 core_clk cycles plus 8 hclk
+cycles after the ``bs_sos`` that took the clear is taken at the pins. If the
+core asks for the image after a
 core reset before it has reported the clear, the register block sends the
 clear again. A clear written during a core reset therefore takes effect at the
 first symbol after the reset, where it changes nothing because the reset has
@@ -309,12 +328,17 @@ edge that takes that beat at the pins, or at most 23 core_clk cycles plus 12
 hclk cycles (53.4 ns) after it when a status is already in flight. A contract
 flag reaches ``ERROR`` at most 4 core_clk cycles plus 4 hclk cycles after the
 beat that broke the rule is taken at the pins, or 8 core_clk cycles plus 8
-hclk cycles later when a status is in flight.
+hclk cycles later when a status is in flight. ``LATE``, which the partition
+raises, reaches ``ERROR`` at most 10 core_clk cycles plus 4 hclk cycles after
+its beat is taken at the pins, or 14 core_clk cycles plus 8 hclk cycles when a
+status is in flight, including a status for a flag that the same beat raised.
 
 ``STATUS.READY`` is not part of the status. It is a core_clk register,
 synchronized to hclk by two flops, that is 1 once every partition reports
 ``st_ready`` and the core has received an image since its last reset. It
-falls within 3 core_clk and 3 hclk cycles of ``core_rst_n`` falling.
+falls within 3 core_clk and 3 hclk cycles of ``core_rst_n`` falling. It
+rises at most 263 core_clk cycles plus 3 hclk cycles after ``core_rst_n`` is
+released, while ``hresetn`` stays high.
 
 Resets
 ------
@@ -342,11 +366,12 @@ reset              minimum length               effect
                                                 accepts beats; registers in hclk keep their
                                                 values
 ``hresetn``        4 hclk cycles                from the first hclk edge with ``hresetn``
-                                                low, the AHB port accepts no transfer and
-                                                ``ahb_hreadyout`` is 1; registers return to
-                                                their reset values; a transfer in the first
-                                                cycle after release is accepted; the core
-                                                keeps running on its last image
+                                                low, the AHB port accepts no transfer,
+                                                ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
+                                                0; registers return to their reset values; a
+                                                transfer in the first cycle after release is
+                                                accepted; the core keeps running on its last
+                                                image
 =================  ===========================  ===============================================
 
 A reset of one side returns its end of each handshake to idle: its request or
