@@ -26,6 +26,7 @@ BUILD ?= build
 -include flow/four_tap.mk
 -include flow/four_tap_top.mk
 -include tests/four_tap/four_tap.mk
+-include tests/contract/contract.mk
 -include flow/four_tap_handoff.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
@@ -33,7 +34,7 @@ BUILD ?= build
 
 .PHONY: test ci signoff signoff-column signoff-top signoff-eco signoff-eco2 own-checks own-checks-base own-checks-eco own-checks-eco2 release
 
-test: model-test unit bench eco2-bench mutant-proof reset-window-proof
+test: model-test unit bench contract-bench eco2-bench mutant-proof reset-window-proof
 
 ci:
 	.ci/run
