@@ -34,7 +34,7 @@ BUILD ?= build
 
 .PHONY: test ci signoff signoff-column signoff-top signoff-eco signoff-eco2 own-checks own-checks-base own-checks-eco own-checks-eco2 release
 
-test: model-test unit bench contract-bench eco2-bench mutant-proof reset-window-proof
+test: model-test unit bench contract-bench eco2-bench eco2-contract-bench mutant-proof reset-window-proof
 
 ci:
 	.ci/run

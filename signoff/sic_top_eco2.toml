@@ -150,3 +150,14 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The contract bench (tests/contract) on the patched copy of the testbench's
+# parts that make eco2-src writes
+[[extra_bench]]
+top = "sic_contract_tb"
+files = ["$build/sic_top_eco2/src/tb/sic_tb_pkg.sv", "$build/sic_top_eco2/src/tb/sic_ahb_master.sv",
+         "$build/sic_top_eco2/src/tb/sic_ahb_checker.sv", "$build/sic_top_eco2/src/tb/sic_cx_scoreboard.sv",
+         "$build/sic_top_eco2/src/tb/sic_downlink_checker.sv", "tests/contract/sic_contract_tb.sv"]
+inc = ["$build/sic_top_eco2/src/tb"]
+plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
+            "+test=clear_reset"]

@@ -92,3 +92,14 @@ files = ["build/t4/src/tb/sic_tb_pkg.sv", "build/t4/src/tb/sic_ahb_master.sv", "
 inc = ["build/t4/src/tb"]
 plusargs = ["+test=single_element", "+test=interlock", "+test=pacing", "+test=half_rule", "+test=throughput",
             "+test=saturation", "+test=power_range"]
+
+# The contract bench (tests/contract) on the same patched parts; it takes T
+# and its cases folder from the patched package
+[[extra_bench]]
+top = "sic_contract_tb"
+files = ["build/t4/src/tb/sic_tb_pkg.sv", "build/t4/src/tb/sic_ahb_master.sv", "build/t4/src/tb/sic_ahb_checker.sv",
+         "build/t4/src/tb/sic_cx_scoreboard.sv", "build/t4/src/tb/sic_downlink_checker.sv",
+         "tests/contract/sic_contract_tb.sv"]
+inc = ["build/t4/src/tb"]
+plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
+            "+test=clear_reset"]

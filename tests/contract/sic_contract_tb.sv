@@ -144,6 +144,10 @@ module sic_contract_tb;
   string cases_folder = (NUM_TAPS == 4) ? "tests/contract/cases_t4" : "tests/contract/cases";
   int    tag_counter = 0;
 
+  // Cycles by which update_gap and slot_restart hold back their restart, and hclk cycles by which
+  // clear_reset holds back hresetn, to show that each run passes outside the design's fault
+  int    delay = 0;
+
   task automatic finish_bench();
     $display("BENCH SUMMARY test '%s', %0d cancelled beats checked, %0d downlink cycles, %0d AHB reads, %0d writes",
              test_name, scoreboard.beats_checked, downlink.cycles_checked, ahb_rules.reads_checked,
@@ -382,7 +386,7 @@ module sic_contract_tb;
     plan.add_symbol(source, 1, start, 72, 1, CHECK_EXACT, tag_counter);
     tag_counter++;
     plan.full_rate_offsets(plain.config_of[0].tones, offsets);
-    start = plan.last_rx_cycle() + 2;
+    start = plan.last_rx_cycle() + 2 + delay;
     plan.add_timed(plain, 0, start, 1, offsets, offsets, CHECK_RECEIVE, tag_counter);
     tag_counter++;
     start = plan.last_rx_cycle() + MIN_GAP + 72;
@@ -393,7 +397,7 @@ module sic_contract_tb;
     end
     sort_plan();
     run_plan();
-    check_flags(8'(1 << FLAG_GAP) | 8'(1 << FLAG_BS_LATE), 8'(1 << FLAG_LATE),
+    check_flags(8'(delay == 0 ? (1 << FLAG_GAP) : 0) | 8'(1 << FLAG_BS_LATE), 8'(1 << FLAG_GAP) | 8'(1 << FLAG_LATE),
                 "update_gap: next symbol one cycle after the last receive beat");
   endtask
 
@@ -456,7 +460,7 @@ module sic_contract_tb;
     plan.full_rate_offsets(plain.config_of[0].tones, rx_offsets);
     for (int j = 0; j < rx_offsets.size(); j++)
       bs_offsets.push_back(j);
-    plan.add_timed(plain, 0, start + 1 + 72, 72, rx_offsets, bs_offsets, CHECK_RECEIVE, tag_counter);
+    plan.add_timed(plain, 0, start + 1 + delay + 72, 72, rx_offsets, bs_offsets, CHECK_RECEIVE, tag_counter);
     tag_counter++;
     start = plan.last_rx_cycle() + MIN_GAP + 72;
     for (int s = 2; s <= 3; s++) begin
@@ -526,6 +530,7 @@ module sic_contract_tb;
     plan.add_symbol(source, 0, start, 72, 1, CHECK_EXACT, tag_counter);
     tag_counter++;
     wait (core_cycle == start - 72);
+    repeat (delay) @(posedge hclk);
     fork
       ahb.reset(AHB_RESET_MIN);
       begin
@@ -561,6 +566,7 @@ module sic_contract_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("delay=%d", delay));
 
     // Power-up: the core reset from just after time 0 to 20 cycles after hresetn
     #0.1;

@@ -1,7 +1,7 @@
 # Function of the four-tap derivative: the testbench of tb/ at T = 4 on the
 # patched copy in build/t4/src, and the derivative's own bench
 #
-# make t4-bench              every run of both benches in Verilator
+# make t4-bench              every run of both benches and of the contract bench in Verilator
 # make t4-bench-four-state   the same runs in the four-state simulator
 # make t4-bench-faults       the derivative's bench on broken copies, each run must fail
 # make t4-proofs             the proofs of the equivalent mutants, again at T = 4,
@@ -59,10 +59,11 @@ t4-bench-locked: $(addprefix $(T4_BENCH_DIR)/locked/,$(addsuffix .verdict,$(T4_L
 t4-bench-own: $(addprefix $(T4_BENCH_DIR)/own/,$(addsuffix .verdict,$(T4_OWN_RUNS)))
 	@$(call t4_report,$(T4_BENCH_DIR)/own,$(T4_OWN_RUNS),four_tap)
 
-# Both reports, even where the first fails
+# Every report, even where an earlier one fails; the contract bench is in tests/contract
 t4-bench:
 	@status=0; $(MAKE) --no-print-directory -k t4-bench-locked || status=1; \
-	  $(MAKE) --no-print-directory -k t4-bench-own || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k t4-bench-own || status=1; \
+	  $(MAKE) --no-print-directory -k t4-contract-bench || status=1; exit $$status
 
 # Four-state simulator
 $(T4_BENCH_DIR)/four_state/locked.f: $(BUILD)/t4/src/applied.txt

@@ -1,0 +1,70 @@
+contract-bench-1: contract bench on the current RTL
+===================================================
+
+``sic_contract_tb`` (``tests/contract``) plays six cases at contract
+violations and after hresetn, one for each defect in the cancelled data, the
+adaptation state, the flags and ``CTRL.CLEAR`` that simulation at the pins
+showed. Every run fails on the RTL of ``e2d7c5c``, and all three sources fail
+the same way: ``rtl/`` (``make contract-bench``), the second ECO revision's
+patched copy (``make eco2-contract-bench``) and the four-tap derivative's
+(``make t4-contract-bench``, with the cases of ``tests/contract/cases_t4``).
+The runs were also played at the speed grade's period (0.90422 ns) with the
+same result. The six runs take 0.05 to 0.07 s each in Verilator.
+
+First failing line of each run on ``rtl/`` (``build/contract/base``):
+
+=================  ======  ==========================================================================
+run                errors  first failing line
+=================  ======  ==========================================================================
+``overtake``       1       ``symbol 3 beat 7 (tone 0, half 0, column 7): cx_data
+                           fb9311f3ff10ea94f73dffa8f6a102e6, expected the receive beat
+                           00521189fdb0e6ccf7ad0300f76e018a``
+``update_gap``     32      ``symbol 2 beat 8 (tone 0, half 1, column 0): cx_data
+                           01acfd1dff08033a0538fe3a0466fa09, expected
+                           0116fd46fe2903050538fe3a0466fa09``
+``clear_restart``  8       ``symbol 3 beat 4 (tone 0, half 0, column 4): cx_data
+                           febe089a0004f655f6d6f966fc1cf987, expected the receive beat
+                           fe53090affc6f5cff680f967fbf9f965``
+``slot_restart``   4       ``symbol 2 beat 0 (tone 0, half 0, column 0): cx_data
+                           0505fc9700affba8024904a5fcd203bd, expected
+                           011efdb10037fc8a001301d4fe46030d``
+``ahead_drop``     1       ``ahead_drop: ERROR reads 0000000c (BS_LATE BS_AHEAD) after receive tones
+                           0 and 1, expected 00000008 (BS_AHEAD)``
+``clear_reset``    2       ``clear_reset: CTRL once the symbol before the new clear has ended:
+                           register 004 reads 00000000, expected 00000002``
+=================  ======  ==========================================================================
+
+The error counts and the failing places are the same on the ECO revision. At
+T = 4 the places are the same and the data are those of the derivative's
+cases. In ``update_gap`` the first symbol after the restart fails in half 1
+of every column, whose antennas 4 to 7 the last beat of each column updated,
+and the second symbol fails too. In ``clear_restart`` columns 0 to 3 pass and
+columns 4 to 7 come out cancelled with their old coefficients. In
+``clear_reset`` the read just after the write still gives 2. The status that
+reports the earlier clear arrives later and clears the bit, so CTRL already
+reads 0 before the next ``bs_sos``.
+
+To see that the expectations hold where the design works, three runs were
+played with the restart or the reset moved out of the fault's reach
+(``+delay``, not among the sign-off runs): ``update_gap`` with the next
+symbol 12 and 40 cycles later, ``slot_restart`` 16 and 40 cycles later and
+``clear_reset`` with hresetn 20 hclk cycles later. All five passed, every
+model beat and CTRL value matching. No design with the defects mended was
+available, so no run has yet been seen to pass with the defect removed.
+
+``signoff run signoff/sic_top.toml --only design,bench`` passes
+(``build/signoff/contract-try``), since the bench check runs only the
+testbench of ``designs/sic_top.json``. The extra bench counts in coverage and
+mutants. ``--only coverage`` (``build/signoff/contract-coverage``) ends in
+SIGNOFF FAIL with
+
+::
+
+  ERROR coverage     1 of 2 items passed, 79 s
+        error run: run test=overtake of sic_contract_tb does not pass: BENCH FAIL (1 errors)
+
+so sign-off will fail on coverage and mutants until the defects are mended.
+The mutant check was not run.
+``signoff validate`` accepts all four configurations with their new entry.
+The second form of the first defect (a spurious ``bs_sos`` on a 4-tone
+symbol's basis beat 26 at the least lead) has no run of its own.
