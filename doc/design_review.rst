@@ -793,3 +793,76 @@ back to back, and the clear sweep unchanged in length.
      - The top was built again on the second build's views, and every
        figure of the section comes from that pair of layouts.
      - ``t4-top-2``; ``make own-checks-top-t4``.
+
+Contract violations and hresetn
+-------------------------------
+
+These cases were found by driving the top at its pins against the interface
+and the specification, with the base revision of the standard grade; each
+one also failed on the second ECO revision and the four-tap derivative. The
+mends change the RTL of both levels and the derivative's patch, and every
+level was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - A receive beat that reaches its column before the column's first
+       basis beat of its symbol (``BS_LATE``, or a restart by
+       ``BS_MARKER``) takes an estimate that the previous basis symbol left
+       in the queue, is cancelled with it and updates.
+     - serious
+     - The top raises ``bs_sos`` without ``bs_valid`` at every other column
+       with basis beat 0. A receive symbol that starts after that mark and
+       before the column's own first basis beat has no basis there, and no
+       beat is cancelled in the cycle in which the column's next basis
+       symbol starts.
+     - Contract bench ``overtake``.
+   * - V2
+     - The next receive symbol starts while a column's last beat is still
+       being blended (``GAP`` with ``BS_LATE``, or ``RX_MARKER``), and the
+       rest of that beat's update blends with v = 0.
+     - serious
+     - The blend states are made fresh by the first step of the new
+       symbol's first updated beat, as it reads its state, so the steps
+       ahead of it keep theirs (also in the derivative's rings).
+     - Contract bench ``update_gap``.
+   * - V3
+     - A spurious ``bs_sos`` restarts a cleared symbol before some columns
+       have had a basis beat; those columns take the restarted snapshot,
+       which no longer holds the clear, and keep their coefficients.
+     - serious
+     - The broadcast holds the clear for each column until that column's
+       first basis beat.
+     - Contract bench ``clear_restart``.
+   * - V4
+     - A restart right after a cancelled beat of tone 0 or 1 writes the
+       restarted symbol's basis into the slot that the running update reads.
+     - serious
+     - The stage places each symbol's tones from a slot base, and a new
+       symbol takes a base two or three slots past those that can still be
+       read.
+     - Contract bench ``slot_restart``.
+   * - V5
+     - A basis beat dropped for ``BS_AHEAD`` clears the lead flags of the
+       slot that still holds tone t - 8, so the receive beats of that tone
+       set ``BS_LATE``.
+     - note
+     - A dropped beat leaves the slot's flags as they were.
+     - Contract bench ``ahead_drop``.
+   * - V6
+     - A status that reports a taken clear waits through an ``hresetn`` and
+       is taken after a new ``CTRL.CLEAR`` write, which then reads 0 before
+       any symbol took it.
+     - note
+     - The first image after ``hresetn`` is marked and carries no clear, the
+       core forgets an unreported clear when it takes it, and the register
+       block ignores clear reports until its handshake has ended with no
+       status in flight.
+     - Contract bench ``clear_reset``.

@@ -77,7 +77,10 @@ port                dir  width  description
 ``rx_tone``         in   10     tone t of the beat
 ``rx_data``         in   128    receive beat
 ``bs_valid``        in   1      basis beat for this column
-``bs_sos``          in   1      the beat is beat 0 of its symbol
+``bs_sos``          in   1      with ``bs_valid``: the column's first beat of its
+                                   symbol; without: the top has taken basis beat 0
+                                   of a new symbol, whose beats have not reached this
+                                   column yet
 ``bs_half``         in   1      half h
 ``bs_tone``         in   10     tone t
 ``bs_data``         in   128    basis beat
@@ -97,9 +100,10 @@ port                dir  width  description
 ``scan_out``        out  2      chain outputs (tied low in the RTL)
 ==================  ===  =====  ==============================================
 
-The ``cfg_`` inputs change only in the cycle in which a beat with ``bs_sos``
-is presented, and the partition takes them with that beat. They are stable for
-the rest of the symbol.
+The ``cfg_`` inputs change only in the cycle in which a beat with ``bs_valid``
+and ``bs_sos`` is presented, and the partition takes them with that beat. They
+are stable for the rest of the symbol. ``bs_sos`` is 0 in every other cycle
+but the one of basis beat 0.
 
 Streams
 -------
@@ -288,6 +292,7 @@ bits      image field
 61:52     ``TONES``
 62        ``CTRL.FREEZE``
 63        clear request
+64        first image after hresetn
 ========  ===========================================================
 
 A clear is sent once. A write of 1 to ``CTRL.CLEAR`` sets the clear request
@@ -395,6 +400,14 @@ taken after the release, so ``SYMBOLS`` and ``ERROR`` can then count symbols
 and events from before the release: the status that was in flight and the
 next one, whose count saturates at 15, so at most 16 symbols. The two resets may
 overlap in any way.
+
+A clear taken before an ``hresetn`` must not end a clear written after it.
+The first image after the release is marked (image bit 64) and never carries
+a clear, so a clear written before it starts goes with the next image. The
+core forgets a taken clear that it has not reported yet when it takes the
+marked image, and the register block ignores clear reports until the marked
+image's handshake has ended with no status in flight. ``CTRL.CLEAR`` written
+after the release therefore reads 1 until a symbol takes that clear.
 
 Requests that meet
 ------------------

@@ -197,6 +197,28 @@ up to its index. update takes a beat at most every 4T cycles, so a receive
 beat that follows the last updated one more closely than that (``RX_PACE``)
 passes uncancelled.
 
+A receive symbol is cancelled only with the basis symbol that was staged in
+the partition when its first beat arrived. The top marks every new basis
+symbol at every partition with ``bs_sos``: with ``bs_valid`` on the
+partition's own first beat, and without it on basis beat 0 at the other
+seven. A receive symbol whose first beat arrives after that mark and before
+the partition's own first beat (``BS_LATE``, or a restart by ``BS_MARKER``)
+has no basis there, and all its beats pass uncancelled. No beat is
+cancelled in the cycle in which the partition's next basis symbol starts,
+since the queue then still holds the old symbol's estimates.
+
+The stage places tone t of a basis symbol in slot (t + base) mod 8. A new
+basis symbol takes a base two slots past the slot of the receive beat in the
+input register (past the last updated beat's slot when the register is
+empty), or three when the last updated beat's slot would be the new tone 0's.
+An update that is still running when the basis symbol restarts therefore
+keeps the basis and the w and n of its own tone, since the new symbol's
+tones 0 and 1, the only ones that can arrive within its 4T + 2 cycles, go to
+other slots. Within a symbol the lead rule keeps tone t + 8 out of tone t's
+slot until tone t's updates are done: the receive stream must reach tone
+t + 2 before tone t + 8 is accepted, at least 17 beats after the last beat of
+tone t.
+
 apply starts a beat once its basis is staged, its write-buffer slot holds the
 pair, the queue has room for it and, for an odd tone, the interlock allows it
 (see below). A beat that the receive stream has already passed is skipped. The
@@ -331,8 +353,11 @@ state) is behind one clock gate whose enable is: adaptation enabled in the
 basis or the receive snapshot, or the partition in reset, or the update
 pipeline busy. Its registers therefore see their reset, and the pipeline
 drains before the gate closes. The gate's test enable is ``test_mode``.
-The blend state of a receive symbol starts at zero at its ``rx_sos``, by a flag
-for each antenna and tap that the first update clears.
+The blend state of a receive symbol starts at zero, by a flag for each antenna
+and tap that its first update clears. The flags are set as the first step of
+the symbol's first updated beat reads its state, not at ``rx_sos``, so the
+steps of an earlier beat that are still in the pipeline blend with their own
+states.
 
 The twelve SRAM gates (Coefficient banks) have ``test_mode`` as their test
 enable too. In reset the port registers are cleared, so the gates stay closed
@@ -349,7 +374,8 @@ unit     job
 seq      counts beats after each marker to tag them with tone, column and
          half, checks the pacing and the basis lead, and flags violations
 bcast    registered broadcast of receive and basis beats along the spine, 2
-         stages to every column, with a valid for each column
+         stages to every column, with a valid for each column; holds a
+         clear for each column until that column's first basis beat
 merge    registered OR of the eight partitions' cancelled beats, 2 stages from
          every column
 mon      residual power of each column over a symbol, latched at symbol end
