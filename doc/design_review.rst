@@ -845,9 +845,9 @@ level was laid out again.
      - A restart right after a cancelled beat of tone 0 or 1 writes the
        restarted symbol's basis into the slot that the running update reads.
      - serious
-     - The stage places each symbol's tones from a slot base, and a new
-       symbol takes a base two or three slots past those that can still be
-       read.
+     - The stage turns each symbol's slot pairs by a base, and a new symbol
+       takes a base that puts its tones 0 and 1 in a pair that no running
+       update reads.
      - Contract bench ``slot_restart``.
    * - V5
      - A basis beat dropped for ``BS_AHEAD`` clears the lead flags of the

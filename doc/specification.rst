@@ -207,14 +207,15 @@ has no basis there, and all its beats pass uncancelled. No beat is
 cancelled in the cycle in which the partition's next basis symbol starts,
 since the queue then still holds the old symbol's estimates.
 
-The stage places tone t of a basis symbol in slot (t + base) mod 8. A new
-basis symbol takes a base two slots past the slot of the receive beat in the
-input register (past the last updated beat's slot when the register is
-empty), or three when the last updated beat's slot would be the new tone 0's.
-An update that is still running when the basis symbol restarts therefore
-keeps the basis and the w and n of its own tone, since the new symbol's
-tones 0 and 1, the only ones that can arrive within its 4T + 2 cycles, go to
-other slots. Within a symbol the lead rule keeps tone t + 8 out of tone t's
+The stage keeps tone t of a basis symbol in slot t mod 8 with the slot's
+pair index (bits 2:1) turned by the symbol's base, an exclusive OR of two
+bits, so that tones 0 and 1 go to pair ``base``. A new basis symbol takes the
+pair across from the slot of the receive beat in the input register (from
+the last updated beat's slot when the register is empty), or the next pair
+when that one holds the last updated beat. An update that is still running
+when the basis symbol restarts therefore keeps the basis and the w and n of
+its own tone, since the new symbol's tones 0 and 1, the only ones that can
+arrive within its 4T + 2 cycles, go to other slots. Within a symbol the lead rule keeps tone t + 8 out of tone t's
 slot until tone t's updates are done: the receive stream must reach tone
 t + 2 before tone t + 8 is accepted, at least 17 beats after the last beat of
 tone t.

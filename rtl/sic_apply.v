@@ -13,7 +13,7 @@ module sic_apply #(
   input  wire         symbol_start,
   input  wire [10:0]  staged_count,
   input  wire [10:0]  receive_next,
-  input  wire [2:0]   slot_base,
+  input  wire [1:0]   slot_base,
 
   // coefficient bank
   output wire [8:0]   apply_pair,
@@ -107,7 +107,7 @@ module sic_apply #(
   always @(posedge clk) begin
     if (start) begin
       issue_index <= next_index;
-      issue_slot <= next_index[3:1] + slot_base;
+      issue_slot <= {next_index[3:2] ^ slot_base, next_index[1]};
     end
   end
 

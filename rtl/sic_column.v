@@ -82,8 +82,8 @@ module sic_column #(parameter NUM_TAPS = 3) (
   end
 
   // stage
-  wire [2:0]  next_base;
-  wire [2:0]  slot_base;
+  wire [1:0]  next_base;
+  wire [1:0]  slot_base;
   wire [2:0]  apply_basis_slot;
   wire [2:0]  apply_basis_element;
   wire [31:0] apply_basis;
@@ -155,7 +155,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
   reg [3:0]  receive_alpha;
   reg [3:0]  update_gap;
   reg        receive_basis;
-  reg [2:0]  receive_base;
+  reg [1:0]  receive_base;
 
   wire         head_valid;
   wire [10:0]  head_index;
@@ -182,7 +182,7 @@ module sic_column #(parameter NUM_TAPS = 3) (
       receive_freeze <= 1'b1;
       update_gap <= 4'd0;
       receive_basis <= 1'b0;
-      receive_base <= 3'd0;
+      receive_base <= 2'd0;
     end else begin
       if (staged_sos) begin
         receive_open <= 1'b0;
@@ -212,8 +212,8 @@ module sic_column #(parameter NUM_TAPS = 3) (
 
   // Stage slots. The beat in the input register and the last beat started may
   // still be reading their slots when the next basis symbol starts, so its
-  // tones 0 and 1 are placed two or three slots on.
-  wire [2:0] in_slot = in_tone[2:0] + (in_sos ? slot_base : receive_base);
+  // tones 0 and 1 go to a pair of slots that holds neither.
+  wire [2:0] in_slot = {in_tone[2:1] ^ (in_sos ? slot_base : receive_base), in_tone[0]};
   reg  [2:0] update_slot;
 
   always @(posedge core_clk) begin
@@ -223,10 +223,11 @@ module sic_column #(parameter NUM_TAPS = 3) (
       update_slot <= in_slot;
   end
 
-  wire [2:0] slot_anchor = in_valid ? in_slot : update_slot;
-  wire       slot_after_next = in_valid && update_slot == in_slot + 3'd2;
+  wire [1:0] anchor_pair = in_valid ? in_slot[2:1] : update_slot[2:1];
+  wire [1:0] far_pair = anchor_pair ^ 2'b10;
+  wire       far_taken = in_valid && update_slot[2:1] == far_pair;
 
-  assign next_base = slot_anchor + (slot_after_next ? 3'd3 : 3'd2);
+  assign next_base = far_taken ? anchor_pair ^ 2'b01 : far_pair;
 
   // R = sat16(Y - E) per antenna and component
   wire [127:0] cancelled;

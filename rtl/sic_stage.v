@@ -1,11 +1,11 @@
 // Basis tone staging and power normalization of one column.
-// Basis beats are written into an 8-slot buffer (slot = tone[2:0] + base). Once both halves
+// Basis beats are written into an 8-slot buffer (slot = tone[2:0], its pair index
+// tone[2:1] turned by the symbol's base). Once both halves
 // of a tone are in, we read its 8 elements one per cycle, square them and form the
 // power sum of every tap window, then normalize, take the reciprocal and scale by MU.
 // Antennas whose taps cover the same elements share one window, so each slot holds
-// 9 - NUM_TAPS results of w and n. Each symbol's tones are placed from slot_base on,
-// and a new symbol takes the base it is given, so that its first tones never land
-// in a slot that an update of the old symbol still reads.
+// 9 - NUM_TAPS results of w and n. A new symbol takes the base it is given, so that
+// its first tones never land in a slot that an update of the old symbol still reads.
 module sic_stage #(parameter NUM_TAPS = 3) (
   input  wire         core_clk,
   input  wire         rst_n,
@@ -14,8 +14,8 @@ module sic_stage #(parameter NUM_TAPS = 3) (
   input  wire         bs_half,
   input  wire [9:0]   bs_tone,
   input  wire [127:0] bs_data,
-  input  wire [2:0]   next_base,
-  output wire [2:0]   slot_base,
+  input  wire [1:0]   next_base,
+  output wire [1:0]   slot_base,
   input  wire [15:0]  cfg_mu,
   input  wire [31:0]  cfg_delta,
   input  wire [2:0]   apply_slot,
@@ -94,14 +94,14 @@ module sic_stage #(parameter NUM_TAPS = 3) (
 
   wire symbol_start = bs_valid & bs_sos;
 
-  // slot of tone 0
-  reg  [2:0] base;
-  wire [2:0] write_base = symbol_start ? next_base : base;
-  wire [2:0] write_slot_now = bs_tone[2:0] + write_base;
+  // slot pair of tones 0 and 1
+  reg  [1:0] base;
+  wire [1:0] write_base = symbol_start ? next_base : base;
+  wire [2:0] write_slot_now = {bs_tone[2:1] ^ write_base, bs_tone[0]};
 
   always @(posedge core_clk) begin
     if (!rst_n)
-      base <= 3'd0;
+      base <= 2'd0;
     else if (symbol_start)
       base <= next_base;
   end
@@ -179,7 +179,7 @@ module sic_stage #(parameter NUM_TAPS = 3) (
   wire        half_done = reading & (read_count == 2'd3);
   wire        read_now = start | (reading & ~half_done);
   wire [1:0]  count_now = start ? 2'd0 : read_count + 2'd1;
-  wire [2:0]  slot_now = engine_tone[2:0] + base;
+  wire [2:0]  slot_now = {engine_tone[2:1] ^ base, engine_tone[0]};
   wire [2:0]  element_now = {engine_half, count_now};
 
   always @(posedge core_clk) begin
