@@ -16,7 +16,7 @@ First failing line of each run on ``rtl/`` (``build/contract/base``):
 =================  ======  ==========================================================================
 run                errors  first failing line
 =================  ======  ==========================================================================
-``overtake``       1       ``symbol 3 beat 7 (tone 0, half 0, column 7): cx_data
+``overtake``       6       ``symbol 3 beat 7 (tone 0, half 0, column 7): cx_data
                            fb9311f3ff10ea94f73dffa8f6a102e6, expected the receive beat
                            00521189fdb0e6ccf7ad0300f76e018a``
 ``update_gap``     32      ``symbol 2 beat 8 (tone 0, half 1, column 0): cx_data
@@ -34,6 +34,25 @@ run                errors  first failing line
                            register 004 reads 00000000, expected 00000002``
 =================  ======  ==========================================================================
 
+The second part of ``overtake`` plays the first defect's second form: a
+4-tone basis restarted by a spurious ``bs_sos`` on its beat 26, two cycles
+before its receive stream opens at the least lead. On the RTL of ``e2d7c5c``
+its receive beats 3 to 7 reach their columns before the columns' first basis
+beats of the restarted symbol, take the estimates that the first basis left
+queued and come out cancelled. These are the run's other five errors, for
+example
+
+::
+
+  BENCH ERROR at 1100.967 ns: symbol 0 beat 6 (tone 0, half 0, column 6): cx_data
+    c94e3feca5a692905b8da30a80009266, expected the receive beat cef03f7ea78f93285ddaa25b80099470
+
+The bench numbers the restarted symbol 0, after the zero-basis case whose
+beats it sends. ERROR reads ``000000c7`` (RX_PACE BS_PACE BS_LATE BS_MARKER
+LATE) after it. The same five
+beats fail with the first part of the run left out (a scratch copy of the
+bench, not committed) and at the speed grade's period.
+
 The error counts and the failing places are the same on the ECO revision. At
 T = 4 the places are the same and the data are those of the derivative's
 cases. In ``update_gap`` the first symbol after the restart fails in half 1
@@ -49,8 +68,9 @@ played with the restart or the reset moved out of the fault's reach
 (``+delay``, not among the sign-off runs): ``update_gap`` with the next
 symbol 12 and 40 cycles later, ``slot_restart`` 16 and 40 cycles later and
 ``clear_reset`` with hresetn 20 hclk cycles later. All five passed, every
-model beat and CTRL value matching. No design with the defects mended was
-available, so no run has yet been seen to pass with the defect removed.
+model beat and CTRL value matching. With the mended RTL of ``9dd2d66`` all six
+runs pass on all three sources, ``overtake`` with its second part included,
+and ``overtake`` also passes at the speed grade's period.
 
 ``signoff run signoff/sic_top.toml --only design,bench`` passes
 (``build/signoff/contract-try``), since the bench check runs only the
@@ -66,5 +86,8 @@ SIGNOFF FAIL with
 so sign-off will fail on coverage and mutants until the defects are mended.
 The mutant check was not run.
 ``signoff validate`` accepts all four configurations with their new entry.
-The second form of the first defect (a spurious ``bs_sos`` on a 4-tone
-symbol's basis beat 26 at the least lead) has no run of its own.
+With the second part of ``overtake`` added (still six runs) and the mended
+RTL, ``signoff run signoff/sic_top.toml --only coverage``
+(``build/signoff/contract-b-coverage``) passes, 3 of 3 items in 77 s, the
+extra bench's ``overtake`` among them. The other configurations and the
+mutant check were not run again.

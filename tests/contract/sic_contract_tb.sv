@@ -334,11 +334,23 @@ module sic_contract_tb;
   // leaves its estimates behind, then the next symbol's basis comes 2 cycles a beat and its
   // receive stream one beat a cycle from 6 cycles later, so from beat 7 on every receive beat
   // arrives before its basis and must leave unchanged.
+  //
+  // Then the same with a basis symbol restarted before its receive stream opens: a 4-tone basis,
+  // 2 cycles a beat with 8 idle cycles between tones, gets a spurious bs_sos on beat 26, two
+  // cycles before its receive stream opens at the least lead. The restarted symbol is on a zero
+  // basis and its receive beats come one a cycle, so beats 3 to 7 reach their columns before the
+  // columns' first basis beats. Every beat of it must leave unchanged, the early ones because they
+  // pass uncancelled and the others because their estimates are zero.
 
   task automatic test_overtake();
     sic_case source = load_case("overtake");
+    sic_case plain;
+    sic_config_t target;
     int offsets[$];
     longint start;
+    longint restart;
+    longint basis_cycle;
+    longint receive_cycle;
     int overtaken = 0;
     if (source == null)
       return;
@@ -363,6 +375,31 @@ module sic_contract_tb;
     run_plan();
     check_flags(8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_LATE), 8'(1 << FLAG_RX_PACE),
                 "overtake: receive beats ahead of their basis");
+
+    // Restart before the receive stream
+    target = source.config_of[2];
+    target.tones = 4;
+    plain = plain_case(4, target);
+    write_config(target);
+    start = start_after(0, MIN_GAP);
+    for (int j = 0; j < 26; j++)
+      add_beat(1, source, 2, j, start + 40 * (j / 16) + 2 * (j % 16), j == 0, CHECK_ANY, tag_counter);
+    tag_counter++;
+    restart = start + 40 + 2 * 10;
+    overtaken = 0;
+    for (int j = 0; j < 64; j++) begin
+      basis_cycle   = restart + 40 * (j / 16) + 2 * (j % 16);
+      receive_cycle = start + 30 + MIN_BASIS_LEAD + j;
+      add_beat(1, plain, 0, j, basis_cycle, j == 0, CHECK_ANY, tag_counter);
+      add_beat(0, plain, 0, j, receive_cycle, j == 0, CHECK_RECEIVE, tag_counter);
+      overtaken += (receive_cycle < basis_cycle);
+    end
+    tag_counter++;
+    sort_plan();
+    bench_note($sformatf("overtake: %0d receive beats of the restarted symbol come before their basis beats", overtaken));
+    run_plan();
+    check_flags(8'(1 << FLAG_RX_PACE) | 8'(1 << FLAG_BS_PACE) | 8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_BS_MARKER) |
+                8'(1 << FLAG_LATE), 8'h00, "overtake: basis restarted before its receive stream");
   endtask
 
   // ------------------------------------------------------------------
