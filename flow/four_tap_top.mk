@@ -8,6 +8,7 @@
 # make pin-budgets-t4      the top's side of every partition pin against its budget
 # make t4-top-picture      picture of the routed top
 # make t4-top-coupled-timing  flat timing with a bound on crosstalk (not an own check)
+# make t4-top-ci           CI: the top synthesized on the placed partition's views, early sign-off
 #
 # The standard top's rules and stage scripts build it, run by make again
 # with the derivative's folder, its patched spine RTL, the partition's
@@ -32,7 +33,7 @@ T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(
 	GRADE_SESSION=flow/sic_top_t4/session.tcl \
 	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/8_final REPORTS=$(BUILD)/reports_t4
 
-.PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing
+.PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing t4-top-ci
 
 # The partition is made first. T4_TOP_AFTER= leaves it as it stands, for a
 # top built while the partition's own build is at work.
@@ -56,6 +57,15 @@ t4-top-gds: t4-top-route $(if $(T4_TOP_AFTER),$(T4_TOP_GDS_AFTER))
 
 signoff-top-t4: signoff-column-t4 t4-top-gds
 	signoff run signoff/sic_top_t4.toml $(SIGNOFF_FLAGS)
+
+# CI: the top synthesized on the views of the partition that t4-column-ci
+# placed, and early sign-off on that netlist
+t4-top-ci: T4_TOP_VIEWS = $(T4_COLUMN)/views_placed
+t4-top-ci: t4-src
+	$(T4_COLUMN_MAKE) column-views-placed
+	$(T4_TOP_MAKE) top-synth
+	signoff run signoff/sic_top_t4.toml --early $(T4_TOP_BUILD)/synth/sic_top.v \
+	  -D views=$(T4_TOP_VIEWS) -D abstract=$(T4_TOP_VIEWS)/sic_column.lef
 
 # Own checks on the routed top, taken as built (make -o), so that a check
 # never starts a stage

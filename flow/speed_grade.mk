@@ -7,6 +7,7 @@
 # make own-checks-hs       the project's own checks on both levels of the grade
 # make hs-top-coupled-timing  flat timing of the grade with a bound on crosstalk (not an own check)
 # make hs-column-ci        CI: the grade's partition through placement, early sign-off
+# make hs-top-ci           CI: the grade's top synthesized on the placed partition's views, early sign-off
 # make handoff-hs          the grade's views for chip integration
 # make release-hs          the release bars on both levels of the grade
 #
@@ -29,7 +30,7 @@ HS_COLUMN_MAKE = $(MAKE) --no-print-directory COLUMN=$(HS_COLUMN) COLUMN_SDC=con
 # Top: the grade's partition views, GDS and flat netlist. The grade's own
 # files join the partition's in every stage's stamp, hashed and never made.
 HS_TOP_COLUMN_VIEWS := $(HS_COLUMN)/views
-HS_TOP_COLUMN_FILES := $(addprefix $(HS_TOP_COLUMN_VIEWS)/,sic_column.lef sic_column_slow.lib sic_column_fast.lib) \
+HS_TOP_COLUMN_FILES = $(addprefix $(HS_TOP_COLUMN_VIEWS)/,sic_column.lef sic_column_slow.lib sic_column_fast.lib) \
 	$(HS_COLUMN)/sic_column.gds $(HS_TOP_FILES)
 # The partition's views are exported by the top's rules, so each is given
 # on the command line, which the environment cannot override.
@@ -42,7 +43,7 @@ HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_SDC=constrain
 	BREAKDOWN_COLUMN=$(HS_COLUMN)/8_route BREAKDOWN_TOP=$(HS_TOP)/8_final REPORTS=$(BUILD)/reports_hs
 
 .PHONY: hs-top-coupled-timing hs-column-synth hs-column-placed hs-column-route hs-column-views hs-column-gds hs-column-ci \
-	hs-top-synth hs-top-place hs-top-cts hs-top-route hs-top-gds \
+	hs-top-ci hs-top-synth hs-top-place hs-top-cts hs-top-route hs-top-gds \
 	signoff-column-hs signoff-top-hs signoff-hs own-checks-hs own-checks-column-hs own-checks-top-hs \
 	hs-column-picture hs-top-picture hs-unit-paths hs-xtalk-classes handoff-hs release-hs
 
@@ -135,6 +136,15 @@ hs-column-ci:
 	python3 scripts/check_floorplan.py --def $(HS_COLUMN)/5_placed.def --chains $(HS_COLUMN)/scan_chains_placed.txt \
 	  --flow flow/sic_column --lef $(FLOW_HOME)/platforms/asap7/lef
 	signoff run signoff/sic_column_hs.toml --early $(HS_COLUMN)/5_placed.def
+
+# CI: the grade's top synthesized on the views of the partition that
+# hs-column-ci placed, and early sign-off on that netlist at the grade's clock
+hs-top-ci: HS_TOP_COLUMN_VIEWS = $(HS_COLUMN)/views_placed
+hs-top-ci:
+	$(HS_COLUMN_MAKE) column-views-placed
+	$(HS_TOP_MAKE) top-synth
+	signoff run signoff/sic_top_hs.toml --early $(HS_TOP)/synth/sic_top.v \
+	  -D views=$(HS_TOP_COLUMN_VIEWS) -D abstract=$(HS_TOP_COLUMN_VIEWS)/sic_column.lef
 
 # Release bars on the grade's two levels, after make signoff
 release-hs:

@@ -25,7 +25,10 @@ build folder of its own. Two makes in one build folder race on the stamps:
 one may read a stamp half written by the other and rebuild a level from its
 floorplan, with whatever thread count it was given. The stamps hold the
 inputs' content, not the thread count, so after such a mix-up delete
-`build/*/stamps/` and rebuild with the pinned count.
+`build/*/stamps/` and rebuild with the pinned count. CI (`.ci/run`) runs its
+jobs side by side in one build folder all the same, since each builds
+levels and stamps of its own, and the second ECO revision's patched sources,
+which two of them read, are made before they start.
 
 ## Sign-off from a clean checkout
 
