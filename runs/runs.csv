@@ -115,3 +115,4 @@ xtalk-bound-1,b1f7ba3,sic_top_hs,flat,-277.1,-18379.6,-4.0,,,,,,"make hs-top-cou
 xtalk-bound-1,b1f7ba3,sic_top_t4,flat,-376.3,-93346.1,-28.1,,,,,,"make t4-top-coupled-timing on the clean build of signoff-7 (DEFs 48e8f98f, 27e635f5): slow setup -376.3 (1,188 endpoints in 41 groups, downlink hop first), slow hold +9.1, fast setup +135.0, fast hold -28.1 (36 dl_in); nominal +14.6 / +4.9"
 signoff-7,d488b7e,all eight configurations,signoff,,,,,,,,,"make -k signoff TOOL_THREADS=4 in a clean checkout of d488b7e, empty HOME, serial, 258 min, exit 0: SIGNOFF PASS on sic_column, sic_top, sic_top_eco, sic_top_eco2, sic_column_hs, sic_top_hs, sic_column_t4, sic_top_t4 (record checks within 2%); every own check passes; every DEF byte-identical to signoff-5 and t4-signoff-2, GDS equal but for dates"
 contract-bench-1,e2d7c5c,sic_top,bench,,,,,,,,,"make contract-bench, eco2-contract-bench and t4-contract-bench: all six runs of sic_contract_tb fail on the current RTL of every source (overtake 6, five of them in its restarted 4-tone symbol, update_gap 32, clear_restart 8, slot_restart 4, ahead_drop 1, clear_reset 2 errors); the same runs pass with the restart or hresetn moved out of the fault's reach (+delay), and all six pass on the mended RTL of 9dd2d66"
+ci-early-tops-1,83bbcef,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, pinned to 8 cores on a shared machine: 19:04, exit 0, 133 core-minutes; five jobs side by side, all passing (tests 12:19, sources 19:04, standard 17:10, speed grade 14:14, derivative 18:28); early sign-off now also on the synthesized sic_top_hs, sic_top_t4 and patched sic_top_eco2 netlists, each SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing; a first run under heavier load took 28:26"
