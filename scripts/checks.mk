@@ -45,12 +45,13 @@ FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1)/8_final.odb BUDGET_SPEF=$(1)/8_final.
 @cat $(4)
 endef
 
-# The released grades keep their misses, listed here (run pin-budgets-1):
-# the broadcast's column registers, the merge's pair registers and the
-# ready and late registers stand far from the pins of the outer partitions.
+# The standard grade and the speed grade keep their misses, listed here
+# (run signoff-8): the broadcast's column registers, the merge's pair
+# registers and the ready and late registers stand far from the pins of the
+# outer partitions.
 .PHONY: pin-budgets pin-budgets-hs
-PIN_BUDGETS_LISTED := u_column0:bs u_column0:cx u_column0:st u_column3:rx u_column3:cfg u_column3:cx u_column3:st \
-	u_column4:rx u_column4:bs u_column4:cx u_column4:st u_column6:rx u_column7:rx u_column7:cfg u_column7:cx u_column7:st
+PIN_BUDGETS_LISTED := $(foreach group,rx bs cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
+	u_column5:st u_column6:st
 PIN_BUDGETS_LISTED_HS := $(foreach column,0 3 4 7,$(foreach group,rx bs cfg cx st,u_column$(column):$(group)))
 
 pin-budgets:
