@@ -7,6 +7,7 @@ module apply_queue_reset_check (
   input  wire         symbol_start,
   input  wire [10:0]  staged_count,
   input  wire [10:0]  receive_next,
+  input  wire [1:0]   slot_base,
   input  wire [3:0]   slot_ready,
   input  wire [3:0]   slot_wait,
   input  wire [31:0]  design_coefficient,
@@ -50,6 +51,7 @@ module apply_queue_reset_check (
     .symbol_start        (symbol_start),
     .staged_count        (staged_count),
     .receive_next        (receive_next),
+    .slot_base           (slot_base),
     .apply_pair          (design_pair),
     .slot_ready          (slot_ready),
     .slot_wait           (slot_wait),
@@ -72,6 +74,7 @@ module apply_queue_reset_check (
     .symbol_start        (symbol_start),
     .staged_count        (staged_count),
     .receive_next        (receive_next),
+    .slot_base           (slot_base),
     .apply_pair          (changed_pair),
     .slot_ready          (slot_ready),
     .slot_wait           (slot_wait),
@@ -145,6 +148,7 @@ module apply_queue_reset_check (
   wire control_equal = u_design.next_index == u_changed.next_index
                        && u_design.issuing == u_changed.issuing
                        && u_design.issue_index == u_changed.issue_index
+                       && u_design.issue_slot == u_changed.issue_slot
                        && u_design.issue_tap == u_changed.issue_tap
                        && u_design.in_flight == u_changed.in_flight;
 

@@ -7,6 +7,7 @@ module stage_read_count_check (
   input  wire         bs_half,
   input  wire [9:0]   bs_tone,
   input  wire [127:0] bs_data,
+  input  wire [1:0]   next_base,
   input  wire [15:0]  cfg_mu,
   input  wire [31:0]  cfg_delta,
   input  wire [2:0]   apply_slot,
@@ -37,6 +38,7 @@ module stage_read_count_check (
   wire        design_staged_sos;
   wire [10:0] design_staged_count;
   wire [10:0] design_norm_count;
+  wire [1:0]  design_slot_base;
   wire [31:0] changed_apply_basis;
   wire [31:0] changed_update_basis;
   wire [15:0] changed_norm_w;
@@ -44,6 +46,7 @@ module stage_read_count_check (
   wire        changed_staged_sos;
   wire [10:0] changed_staged_count;
   wire [10:0] changed_norm_count;
+  wire [1:0]  changed_slot_base;
 
   sic_stage #(.NUM_TAPS(NUM_TAPS)) u_design (
     .core_clk       (core_clk),
@@ -53,6 +56,8 @@ module stage_read_count_check (
     .bs_half        (bs_half),
     .bs_tone        (bs_tone),
     .bs_data        (bs_data),
+    .next_base      (next_base),
+    .slot_base      (design_slot_base),
     .cfg_mu         (cfg_mu),
     .cfg_delta      (cfg_delta),
     .apply_slot     (apply_slot),
@@ -78,6 +83,8 @@ module stage_read_count_check (
     .bs_half        (bs_half),
     .bs_tone        (bs_tone),
     .bs_data        (bs_data),
+    .next_base      (next_base),
+    .slot_base      (changed_slot_base),
     .cfg_mu         (cfg_mu),
     .cfg_delta      (cfg_delta),
     .apply_slot     (apply_slot),
@@ -138,7 +145,8 @@ module stage_read_count_check (
                       && u_design.normalized == u_changed.normalized;
 
   // staging and element reader
-  wire control_equal = u_design.first_half_in == u_changed.first_half_in
+  wire control_equal = u_design.base == u_changed.base
+                       && u_design.first_half_in == u_changed.first_half_in
                        && u_design.staged_sos_q == u_changed.staged_sos_q
                        && u_design.staged_total == u_changed.staged_total
                        && u_design.engine_tone == u_changed.engine_tone
@@ -246,7 +254,8 @@ module stage_read_count_check (
       weight_out: assert (design_norm_w == changed_norm_w && design_norm_n == changed_norm_n);
       counts_out: assert (design_staged_sos == changed_staged_sos
                           && design_staged_count == changed_staged_count
-                          && design_norm_count == changed_norm_count);
+                          && design_norm_count == changed_norm_count
+                          && design_slot_base == changed_slot_base);
     end
   end
 

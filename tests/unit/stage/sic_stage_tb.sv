@@ -20,6 +20,7 @@ module sic_stage_tb;
   logic         bs_half = 1'b0;
   logic [9:0]   bs_tone = 10'd0;
   logic [127:0] bs_data = 128'd0;
+  logic [1:0]   next_base = 2'd0;
   logic [15:0]  cfg_mu = 16'd0;
   logic [31:0]  cfg_delta = 32'd0;
   logic [2:0]   apply_slot = 3'd0;
@@ -36,6 +37,7 @@ module sic_stage_tb;
   wire        staged_sos;
   wire [10:0] staged_count;
   wire [10:0] norm_count;
+  wire [1:0]  slot_base;
 
   sic_stage #(.NUM_TAPS(NUM_TAPS)) dut (
     .core_clk       (core_clk),
@@ -45,6 +47,8 @@ module sic_stage_tb;
     .bs_half        (bs_half),
     .bs_tone        (bs_tone),
     .bs_data        (bs_data),
+    .next_base      (next_base),
+    .slot_base      (slot_base),
     .cfg_mu         (cfg_mu),
     .cfg_delta      (cfg_delta),
     .apply_slot     (apply_slot),
@@ -142,6 +146,8 @@ module sic_stage_tb;
   logic [31:0] shadow [8][8];
   bit          shadow_known [8][8];
   bit          model_first_half [8];
+  logic [1:0]  model_base;
+  logic [2:0]  write_slot;
   int          model_staged;
   int          model_norm;
   bit          expect_sos;
@@ -168,6 +174,8 @@ module sic_stage_tb;
         fail($sformatf("staged_count %0d, expected %0d", staged_count, model_staged));
       if (norm_count > staged_count)
         fail($sformatf("norm_count %0d ahead of staged_count %0d", norm_count, staged_count));
+      if (slot_base !== model_base)
+        fail($sformatf("slot_base %0d, expected %0d", slot_base, model_base));
       if (shadow_known[apply_slot][apply_element]) begin
         checked_reads++;
         if (apply_basis !== shadow[apply_slot][apply_element])
@@ -184,16 +192,20 @@ module sic_stage_tb;
     expect_sos <= bs_valid & bs_sos & rst_n;
     if (!rst_n) begin
       model_staged <= 0;
+      model_base <= 2'd0;
       for (int slot = 0; slot < 8; slot++)
         model_first_half[slot] <= 1'b0;
     end else if (bs_valid) begin
+      // a symbol's slot pairs are taken in the order its base gives
+      write_slot = {bs_tone[2:1] ^ (bs_sos ? next_base : model_base), bs_tone[0]};
       for (int index = 0; index < 4; index++) begin
-        shadow[bs_tone[2:0]][4 * bs_half + index] <= bs_data[32 * index +: 32];
-        shadow_known[bs_tone[2:0]][4 * bs_half + index] <= 1'b1;
+        shadow[write_slot][4 * bs_half + index] <= bs_data[32 * index +: 32];
+        shadow_known[write_slot][4 * bs_half + index] <= 1'b1;
         tone_data[bs_tone][4 * bs_half + index] <= bs_data[32 * index +: 32];
       end
       if (bs_sos) begin
         model_staged <= 0;
+        model_base <= next_base;
         for (int slot = 0; slot < 8; slot++)
           model_first_half[slot] <= (slot == bs_tone[2:0]) && !bs_half;
         symbol_mu <= longint'(cfg_mu);
@@ -254,7 +266,8 @@ module sic_stage_tb;
   end
 
   always @(negedge core_clk) begin
-    norm_slot <= sweep_tone[2:0];
+    norm_slot <= {sweep_tone[2:1] ^ model_base, sweep_tone[0]};
+    next_base <= 2'(random32());
     norm_antenna <= sweep_antenna[2:0];
     apply_slot <= 3'(random32());
     apply_element <= 3'(random32());
@@ -370,6 +383,7 @@ module sic_stage_tb;
     worst_latency = 0;
     model_norm = 0;
     model_staged = 0;
+    model_base = 2'd0;
     expect_sos = 1'b0;
     for (int slot = 0; slot < 8; slot++)
       for (int element = 0; element < 8; element++)

@@ -57,7 +57,7 @@ module sic_regs_tb;
   logic         power_done = 1'b0;
 
   wire         cfg_request;
-  wire [63:0]  cfg_image;
+  wire [64:0]  cfg_image;
   wire         cfg_acknowledge;
   wire         status_request;
   wire [269:0] status_word;

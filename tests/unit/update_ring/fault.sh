@@ -14,8 +14,8 @@ failed=0
 # name ^ edit of the ring copy (sed) ^ bench arguments
 faults=(
   "odd_place_true^s/state\[half_index\]\[position\] <= ~state\[half_index\]\[position + 1\];/state[half_index][position] <= (position == 5) ? state[half_index][position + 1] : ~state[half_index][position + 1];/^"
-  "symbol_start_kept^s/if (!rst_n || symbol_start)/if (!rst_n)/^"
-  "reset_kept^s/if (!rst_n || symbol_start)/if (symbol_start)/^"
+  "symbol_fresh_kept^s/if (!rst_n || fresh_all)/if (!rst_n)/^"
+  "reset_kept^s/if (!rst_n || fresh_all)/if (fresh_all)/^"
   "behind_either_half^s/wire        behind = blend_valid \&\& blend_half == shift_half;/wire        behind = blend_valid;/^"
   "behind_never^s/wire        behind = blend_valid \&\& blend_half == shift_half;/wire        behind = 1'b0;/^"
   "behind_fresh_at_head^s/behind ? state_fresh\[shift_half\]\[1\]/behind ? state_fresh[shift_half][0]/^"

@@ -19,6 +19,7 @@ module sic_update_ring_tb;
   // beat and stage inputs, shared by both units
   logic         start = 1'b0;
   logic [9:0]   start_tone = 10'd0;
+  logic [2:0]   start_slot = 3'd0;
   logic         start_half = 1'b0;
   logic [3:0]   start_alpha = 4'd0;
   logic [127:0] start_residual = 128'd0;
@@ -58,6 +59,7 @@ module sic_update_ring_tb;
     .rst_n          (rst_n),
     .start          (start),
     .start_tone     (start_tone),
+    .start_slot     (start_slot),
     .start_half     (start_half),
     .start_alpha    (start_alpha),
     .start_residual (start_residual),
@@ -113,6 +115,7 @@ module sic_update_ring_tb;
     .rst_n          (rst_n),
     .start          (start),
     .start_tone     (start_tone),
+    .start_slot     (start_slot),
     .start_half     (start_half),
     .start_alpha    (start_alpha),
     .start_residual (start_residual),
@@ -194,6 +197,7 @@ module sic_update_ring_tb;
   int     beats_cut;
   int     symbols_mid_beat;
   int     symbols_gated;
+  int     states_made_fresh;
   int     gated_cycles;
   int     alpha_ends;
   int     reset_phase [PHASES];
@@ -214,6 +218,7 @@ module sic_update_ring_tb;
   // beat, stage and bank data
   task automatic drive_data();
     start_tone = 10'(random32());
+    start_slot = 3'(random32());
     if (random_below(8) == 0)
       start_alpha = (random_below(2) == 0) ? 4'd0 : 4'd15;
     else
@@ -358,6 +363,9 @@ module sic_update_ring_tb;
       blend_count = 0;
     end
 
+    if (u_store.fresh_all)
+      states_made_fresh++;
+
     if (u_store.shift_valid && !u_store.state_read_fresh) begin
       stored_reads++;
       if (u_store.blend_valid && u_store.blend_half == u_store.shift_half)
@@ -467,6 +475,7 @@ module sic_update_ring_tb;
     require("beats cut by a reset", beats_cut, cycles / 10000);
     require("symbol starts in mid-beat", symbols_mid_beat, cycles / 1000);
     require("symbol starts lost at the closed gate", symbols_gated, cycles / 10000);
+    require("states made fresh by a symbol's first step", states_made_fresh, cycles / 1000);
     require("gated cycles", gated_cycles, cycles / 20);
     require("beats with alpha 0 or 15", alpha_ends, cycles / 1000);
     for (int index = 0; index < PHASES; index++)
