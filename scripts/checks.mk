@@ -52,7 +52,8 @@ endef
 .PHONY: pin-budgets pin-budgets-hs
 PIN_BUDGETS_LISTED := $(foreach group,rx bs cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
 	u_column5:st u_column6:st
-PIN_BUDGETS_LISTED_HS := $(foreach column,0 3 4 7,$(foreach group,rx bs cfg cx st,u_column$(column):$(group)))
+PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
+	u_column0:bs u_column4:bs u_column6:rx
 
 pin-budgets:
 	$(call check_pin_budgets,$(BUILD)/sic_top,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))

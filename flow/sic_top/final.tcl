@@ -10,6 +10,7 @@ set reports $::env(TOP_REPORTS)
 set hold_margin 10
 set setup_margin 20
 if {![info exists final_slew_margin]} { set final_slew_margin 0 }
+if {![info exists final_setup_after_slew]} { set final_setup_after_slew 0 }
 
 # Repair
 # The routed stage's own extraction is read back, so that this session
@@ -30,6 +31,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # where it is set.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design {*}[expr {$final_slew_margin > 0 ? [list -slew_margin $final_slew_margin] : {}}]
+if {$final_setup_after_slew} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 keep_regions_to_registers
 detailed_placement
 global_route -end_incremental

@@ -32,10 +32,13 @@ if {$::env(GRADE_STAGE) in {flow/sic_top/place.tcl flow/sic_top/cts.tcl flow/sic
 # slack at the end.
 set tree_setup_margin 5
 
-# No slew margin in the final repair
-# Its slew repair runs after its setup repair and is not timed again. With
-# 10% in hand it put two buffers on a 650 um hop of the broadcast's shared
-# stage, which then missed setup by 19 ps.
+# No slew margin in the final repair, and setup repaired again after it
+# Its slew repair runs after its setup repair. With 10% in hand it put two
+# buffers on a 650 um hop of the broadcast's shared stage, which then missed
+# setup by 19 ps. With none it still put two on the hop from the shared
+# stage's bs_data[4] to u_column4 and u_column0 (543 um), which missed setup
+# by 32.0 ps on the final extraction, so the setup repair runs again after it.
+set final_setup_after_slew 1
 
 # Port net rule
 # The channels are 19 um taller than the standard grade's, and the south
