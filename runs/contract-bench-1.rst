@@ -91,3 +91,54 @@ RTL, ``signoff run signoff/sic_top.toml --only coverage``
 (``build/signoff/contract-b-coverage``) passes, 3 of 3 items in 77 s, the
 extra bench's ``overtake`` among them. The other configurations and the
 mutant check were not run again.
+
+Restart with an empty input register
+------------------------------------
+
+The mutant check on the mended RTL of ``1126874`` left
+``u_column6.update_slot[2]`` stuck at 0 alive (survivor 29), because
+``slot_restart`` restarts the basis one cycle after its beat, while the beat
+still sits in column 0's input register. A second part of the run (still six
+runs) now plays case ``slot_idle``, 8 tones, MU 0xE000 and ALPHA 0. Symbols 1
+to 4 send their receive beats up to column 6, half 0 of tone 0, 2, 4 and 6.
+The next symbol's ``bs_sos`` follows 3 cycles after that beat, with its first
+eight basis beats one a cycle, so column 6 starts the new basis 9 cycles after
+its last beat while that beat's update still runs and no receive beat is in
+its input register. The base then comes from the slot of the last update, and
+the four tones give that slot both values of its upper bit whatever the bases
+before. Every beat sent and two whole symbols after them are checked against
+the model.
+
+On a scratch copy of ``rtl/`` with ``update_slot <= {1'b0, in_slot[1:0]}``
+in a copy of the column module that only ``u_column6`` uses (not committed),
+``slot_restart`` fails with 18 errors, the first
+
+::
+
+  BENCH ERROR at 1764.703 ns: symbol 2 beat 6 (tone 0, half 0, column 6): cx_data
+    ffbaf403fb2a0226f5e9ff83fa92053d, expected ffb1f3ebfaf10387f5e9ff83fa92053d
+
+The errors lie in column 6, half 0, tones 0 to 3 of symbols 2 to 6, so the
+restarts after tones 0 and 2 hit the slot of the running update and those
+after tones 4 and 6 did not. The other five runs pass on that copy.
+
+=================================================  ============  ======  ==================================
+source                                             T             errors  result
+=================================================  ============  ======  ==================================
+``rtl/`` of ``1126874``                            3             0       PASS, 733 cancelled beats checked
+same, ``update_slot[2]`` at 0 in ``u_column6``     3             18      FAIL, first line above
+same, ``update_slot[2]`` at 0 in every column      3             41      FAIL
+derivative's sources, ``u_column6`` stuck at 0     4             18      FAIL, symbol 2 beat 6 first
+derivative's sources of ``1126874``                4             0       PASS
+second ECO revision's sources of ``1126874``       3             0       PASS
+``rtl/`` and ``derivative/`` of ``e2d7c5c``        3             73      FAIL, 69 in the second part
+same                                               4             74      FAIL, 70 in the second part
+=================================================  ============  ======  ==================================
+
+With the restart moved by a scratch plusarg, the stuck copy fails for a
+``bs_sos`` 1 to 6 cycles after the beat at T = 3 and 1 to 11 cycles after it
+at T = 4, and passes from 7 and 12 on. The mended RTL passes at every distance
+from 1 to 20 and with ``+delay`` of 4, 8, 16 and 40. All six runs together take
+under 0.5 s of CPU time, ``slot_restart`` 0.12 s. The sign-off mutant check
+was not run again, and the stuck copy was not built on the second ECO
+revision's sources.

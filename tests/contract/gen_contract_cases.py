@@ -36,11 +36,26 @@ def slot_restart(rng, taps):
     return symbols, [[], list(range(1, 2 * BEATS_PER_TONE)), [], []]
 
 
+# Symbols 1 to 4 send the receive beats up to column 6, half 0 of tone 0, 2, 4
+# and 6, and the next symbol's basis restarts a few cycles after that beat.
+IDLE_TONES = 8
+IDLE_LAST_TONES = (0, 2, 4, 6)
+
+
+def slot_idle(rng, taps):
+    channel = leakage_channel(rng, taps)
+    symbols = leakage_symbols(rng, [Config(IDLE_TONES, 0xE000, 0, 0x10000)] * 7, channel)
+    beats = BEATS_PER_TONE * IDLE_TONES
+    unsent = [list(range(BEATS_PER_TONE * tone + 7, beats)) for tone in IDLE_LAST_TONES]
+    return symbols, [[]] + unsent + [[], []]
+
+
 CASES = {
     'overtake': overtake,
     'update_gap': update_gap,
     'clear_restart': clear_restart,
     'slot_restart': slot_restart,
+    'slot_idle': slot_idle,
 }
 
 

@@ -477,6 +477,14 @@ module sic_contract_tb;
   // A spurious bs_sos one cycle after a cancelled beat of tone 0. Symbol 1 sends receive beat 0
   // alone; then a zero-basis symbol restarts both streams, its basis one beat a cycle. The model
   // updates beat 0 with its own basis, and symbols 2 and 3 must match it.
+  //
+  // Then restarts that find column 6's input register empty while its last beat is still being
+  // updated. Symbols 1 to 4 of case slot_idle send their receive beats up to column 6, tone 0, 2,
+  // 4 and 6, half 0, and the next symbol's bs_sos comes 3 cycles after that beat. Its first eight
+  // basis beats come one a cycle, so column 6's own first beat follows 9 cycles after the receive
+  // beat, and the rest of its basis at full rate. Which pair of slots the running update reads
+  // depends on the history of bases, so the four tones give it both values of the pair's upper
+  // bit. Every beat sent must match the model, as must the whole symbols 5 and 6.
 
   task automatic test_slot_restart();
     sic_case source = load_case("slot_restart");
@@ -484,6 +492,7 @@ module sic_contract_tb;
     int rx_offsets[$];
     int bs_offsets[$];
     longint start;
+    longint restart;
     if (source == null)
       return;
     plain = plain_case(source.config_of[1].tones, source.config_of[1]);
@@ -509,6 +518,37 @@ module sic_contract_tb;
     run_plan();
     check_flags(8'(1 << FLAG_RX_MARKER), 8'(1 << FLAG_BS_MARKER) | 8'(1 << FLAG_BS_PACE) | 8'(1 << FLAG_GAP) |
                 8'(1 << FLAG_LATE), "slot_restart: restart one cycle after receive beat 0");
+
+    // Restart with column 6's input register empty
+    source = load_case("slot_idle");
+    if (source == null)
+      return;
+    play(source, 0, 0, 1);
+    check_flags(8'h00, 8'h00, "slot_restart: idle part, symbol 0");
+
+    plan.full_rate_offsets(source.config_of[1].tones, rx_offsets);
+    bs_offsets.delete();
+    foreach (rx_offsets[j])
+      bs_offsets.push_back((j < 8) ? j : rx_offsets[j]);
+    restart = start_after(0, MIN_GAP);
+    for (int s = 1; s <= 5; s++) begin
+      int last = (s < 5) ? 16 * 2 * (s - 1) + 6 : rx_offsets.size() - 1;
+      start = restart + 72;
+      restart = start + rx_offsets[last] + 3 + delay;
+      plan.add_symbol(source, s, start, 72, 1, CHECK_EXACT, tag_counter, 1, 0, 0, last);
+
+      // The basis stops a tone's time before the restart to keep the basis pacing.
+      for (int j = 0; j < bs_offsets.size() && start - 72 + bs_offsets[j] + TONE_CYCLES <= restart; j++)
+        add_beat(1, source, s, j, start - 72 + bs_offsets[j], j == 0, CHECK_ANY, tag_counter);
+      tag_counter++;
+    end
+    start = plan.last_rx_cycle() + MIN_GAP + 72;
+    plan.add_symbol(source, 6, start, 72, 1, CHECK_EXACT, tag_counter);
+    tag_counter++;
+    sort_plan();
+    run_plan();
+    check_flags(8'(1 << FLAG_RX_MARKER) | 8'(1 << FLAG_BS_MARKER), 8'(1 << FLAG_GAP),
+                "slot_restart: restarts 3 cycles after column 6's beats of tones 0, 2, 4 and 6");
   endtask
 
   // ------------------------------------------------------------------
