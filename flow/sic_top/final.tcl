@@ -31,8 +31,15 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # where it is set.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design {*}[expr {$final_slew_margin > 0 ? [list -slew_margin $final_slew_margin] : {}}]
+# A grade can have setup repaired again after the slew repair, with a
+# margin of its own (ps). It must cover the amount by which sign-off reads
+# the longest spine hops worse than this stage's extraction, 14 ps on the
+# derivative's downlink hop, and should leave alone the many paths that the
+# slew buffers took only a little below the full margin, which the full
+# margin reworks by the thousand.
+if {![info exists final_resetup_margin]} { set final_resetup_margin 16 }
 if {$final_setup_after_slew} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $final_resetup_margin -skip_last_gasp
 }
 keep_regions_to_registers
 detailed_placement
