@@ -493,6 +493,11 @@ was one step wider, 263.952 um (44,471 um2). The registers that hold the
 complement (Register polarity) took 17 um2 of inverters out of the
 synthesized netlist, and the width came down one 0.432 um step with it. The
 utilization stayed at 52%, so the outline was not derived again by hand.
+The mends at contract violations and after hresetn add 21 registers and
+their logic, and the same derivation puts the outline one step wider again,
+at 263.952 x 168.480 um = 44,471 um2, 1.6% inside the goal, and the top at
+1,102.032 x 387.180 um. The speed grade holds the outline of releases 1.1
+to 1.4, so on the mended RTL the two grades' outlines differ by that step.
 
 SRAM row
 ~~~~~~~~

@@ -116,3 +116,10 @@ xtalk-bound-1,b1f7ba3,sic_top_t4,flat,-376.3,-93346.1,-28.1,,,,,,"make t4-top-co
 signoff-7,d488b7e,all eight configurations,signoff,,,,,,,,,"make -k signoff TOOL_THREADS=4 in a clean checkout of d488b7e, empty HOME, serial, 258 min, exit 0: SIGNOFF PASS on sic_column, sic_top, sic_top_eco, sic_top_eco2, sic_column_hs, sic_top_hs, sic_column_t4, sic_top_t4 (record checks within 2%); every own check passes; every DEF byte-identical to signoff-5 and t4-signoff-2, GDS equal but for dates"
 contract-bench-1,e2d7c5c,sic_top,bench,,,,,,,,,"make contract-bench, eco2-contract-bench and t4-contract-bench: all six runs of sic_contract_tb fail on the current RTL of every source (overtake 6, five of them in its restarted 4-tone symbol, update_gap 32, clear_restart 8, slot_restart 4, ahead_drop 1, clear_reset 2 errors); the same runs pass with the restart or hresetn moved out of the fault's reach (+delay), and all six pass on the mended RTL of 9dd2d66"
 ci-early-tops-1,83bbcef,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, pinned to 8 cores on a shared machine: 19:04, exit 0, 133 core-minutes; five jobs side by side, all passing (tests 12:19, sources 19:04, standard 17:10, speed grade 14:14, derivative 18:28); early sign-off now also on the synthesized sic_top_hs, sic_top_t4 and patched sic_top_eco2 netlists, each SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing; a first run under heavier load took 28:26"
+mends-layout-1,9dd2d66,sic_column,groute,,,,2,,,,,"first partition build on the mended RTL (adder slot base): global route 2 tracks over on 2 gcell edges at (129.4, 70.7) and (129.4, 73.0) um among the cbank spares; stopped"
+mends-layout-1,6eb6148,sic_column,route,37.4,0,10.1,0,0,,35715,,"cbank spare group mixed, 1 um gaps: no overflow; 35,715 placed cells against the goal of 35,500; synthesis 31,918 cells against 31,323 for the release RTL"
+mends-layout-1,1ac4ce8,sic_column,route,,,,0,0,6363.1,35224,52.4,"pair slot base (XOR): synthesis 31,614 cells; placed 35,224; sign-off figures in signoff-8"
+mends-layout-1,1ac4ce8,sic_top_t4,final,-32.0,,12.4,0,0,,32823,,"derivative's top on the mended partition: the final slew repair's buffers on bs_data_shared[4] to u_column4 and u_column0 (543 um); route stage +98.3 ps"
+mends-layout-1,75aa58d,sic_top_t4,final,37.7,,12.4,0,0,,34340,,"second setup repair after the slew repair, 20 ps margin: over the cell goal (34,000) and SLVT 28.9% (limit 28%)"
+mends-layout-1,d3aa755,sic_top_t4,final,19.1,,12.4,0,0,,32823,,"second setup repair, 16 ps margin: SLVT 24.1%; sign-off --only slack -4.0 ps on u_dlpipe.stage1[105] to stage2[105], where the layout tool reads +33.7 ps on the same database (0 and 10 ps margins gave -4.6 and -3.8 ps at sign-off)"
+signoff-8,1ac4ce8,mended layouts,signoff,,,,,,,,,"signoff run --record in the checkouts of the three grades (a9ced83, 1126874, a592462, d3aa755; layouts of 1ac4ce8, derivative's top d3aa755): SIGNOFF PASS sic_column (28), sic_top (29), sic_top_eco2 (30), sic_column_hs (28, second run), sic_column_t4 (28); sic_top_hs fails electrical (4 cx_data pins of HB1xp67 hold cells, 324.1 of 320 ps); sic_top_t4 --only slack -4.0 ps; sic_top_eco's first run killed for want of memory, second not ended; every own check passes; CI on d3aa755 passed in 1,175 s"

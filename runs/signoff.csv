@@ -3,67 +3,67 @@ sic_column,bench_activity_end_ns,50495
 sic_column,bench_activity_start_ns,421
 sic_column,bench_latency_cycles,10
 sic_column,bench_symbol_cycles,24488
-sic_column,cell_area_um2,6294.84
-sic_column,core_area_um2,44326.7
-sic_column,die_area_um2,44397.8
+sic_column,cell_area_um2,6363.11
+sic_column,core_area_um2,44399.4
+sic_column,die_area_um2,44470.6
 sic_column,excepted_endpoints,0
 sic_column,exceptions,2
-sic_column,hold_slack_ns,0.009934
+sic_column,hold_slack_ns,0.008288
 sic_column,period_ns,1.01725
-sic_column,power_mw,53.6489
-sic_column,setup_slack_ns,0.045995
-sic_column,synth_cells,31311
-sic_column,timed_endpoints,38138
-sic_column,wire_length_um,471586
+sic_column,power_mw,54.1062
+sic_column,setup_slack_ns,0.048106
+sic_column,synth_cells,31602
+sic_column,timed_endpoints,38210
+sic_column,wire_length_um,486376
 sic_column_hs,bench_activity_end_ns,44895
 sic_column_hs,bench_activity_start_ns,380
 sic_column_hs,bench_latency_cycles,10
 sic_column_hs,bench_symbol_cycles,24488
-sic_column_hs,cell_area_um2,6401.39
+sic_column_hs,cell_area_um2,6470.36
 sic_column_hs,core_area_um2,44326.7
 sic_column_hs,die_area_um2,44397.8
 sic_column_hs,excepted_endpoints,0
 sic_column_hs,exceptions,2
-sic_column_hs,hold_slack_ns,0.009234
+sic_column_hs,hold_slack_ns,0.009061
 sic_column_hs,period_ns,0.90422
-sic_column_hs,power_mw,56.1794
-sic_column_hs,setup_slack_ns,0.039348
-sic_column_hs,synth_cells,32338
-sic_column_hs,timed_endpoints,38138
-sic_column_hs,wire_length_um,478631
+sic_column_hs,power_mw,57.1814
+sic_column_hs,setup_slack_ns,0.044287
+sic_column_hs,synth_cells,32369
+sic_column_hs,timed_endpoints,38210
+sic_column_hs,wire_length_um,480614
 sic_column_t4,bench_activity_end_ns,67088
 sic_column_t4,bench_activity_start_ns,421
 sic_column_t4,bench_latency_cycles,10
 sic_column_t4,bench_symbol_cycles,32648
-sic_column_t4,cell_area_um2,6751.09
-sic_column_t4,core_area_um2,55853.6
-sic_column_t4,die_area_um2,55934
+sic_column_t4,cell_area_um2,6795.88
+sic_column_t4,core_area_um2,55934.7
+sic_column_t4,die_area_um2,56015.2
 sic_column_t4,excepted_endpoints,0
 sic_column_t4,exceptions,2
-sic_column_t4,hold_slack_ns,0.009009
+sic_column_t4,hold_slack_ns,0.007465
 sic_column_t4,period_ns,1.01725
-sic_column_t4,power_mw,67.4426
-sic_column_t4,setup_slack_ns,0.059166
-sic_column_t4,synth_cells,33293
-sic_column_t4,timed_endpoints,41954
-sic_column_t4,wire_length_um,611593
+sic_column_t4,power_mw,67.727
+sic_column_t4,setup_slack_ns,0.047614
+sic_column_t4,synth_cells,33709
+sic_column_t4,timed_endpoints,42026
+sic_column_t4,wire_length_um,614049
 sic_top,bench_activity_end_ns,50495
 sic_top,bench_activity_start_ns,421
 sic_top,bench_latency_cycles,10
 sic_top,bench_symbol_cycles,24488
-sic_top,cell_area_um2,5092.63
-sic_top,core_area_um2,41117.9
-sic_top,die_area_um2,426517
-sic_top,excepted_endpoints,1544
+sic_top,cell_area_um2,5096.23
+sic_top,core_area_um2,41134.3
+sic_top,die_area_um2,426685
+sic_top,excepted_endpoints,1548
 sic_top,exceptions,11
-sic_top,hold_slack_ns,0.011858
+sic_top,hold_slack_ns,0.011596
 sic_top,max_delays_ns,13.5173
 sic_top,period_ns,1.01725
-sic_top,power_mw,463.931
-sic_top,setup_slack_ns,0.068016
-sic_top,synth_cells,14896
-sic_top,timed_endpoints,35495
-sic_top,wire_length_um,1.10462e+06
+sic_top,power_mw,467.178
+sic_top,setup_slack_ns,0.047288
+sic_top,synth_cells,14944
+sic_top,timed_endpoints,35541
+sic_top,wire_length_um,1.12392e+06
 sic_top_eco,bench_activity_end_ns,50495
 sic_top_eco,bench_activity_start_ns,421
 sic_top_eco,bench_latency_cycles,10
@@ -86,20 +86,20 @@ sic_top_eco2,bench_activity_end_ns,50495
 sic_top_eco2,bench_activity_start_ns,421
 sic_top_eco2,bench_latency_cycles,10
 sic_top_eco2,bench_symbol_cycles,24488
-sic_top_eco2,cell_area_um2,5092.63
-sic_top_eco2,core_area_um2,41117.9
-sic_top_eco2,die_area_um2,426517
+sic_top_eco2,cell_area_um2,5096.23
+sic_top_eco2,core_area_um2,41134.3
+sic_top_eco2,die_area_um2,426685
 sic_top_eco2,eco_changed_cells,0
-sic_top_eco2,excepted_endpoints,1544
+sic_top_eco2,excepted_endpoints,1548
 sic_top_eco2,exceptions,11
-sic_top_eco2,hold_slack_ns,0.011858
+sic_top_eco2,hold_slack_ns,0.011596
 sic_top_eco2,max_delays_ns,13.5173
 sic_top_eco2,period_ns,1.01725
-sic_top_eco2,power_mw,464.144
-sic_top_eco2,setup_slack_ns,0.038568
-sic_top_eco2,synth_cells,14913
-sic_top_eco2,timed_endpoints,35511
-sic_top_eco2,wire_length_um,1.11574e+06
+sic_top_eco2,power_mw,467.406
+sic_top_eco2,setup_slack_ns,0.047299
+sic_top_eco2,synth_cells,14935
+sic_top_eco2,timed_endpoints,35557
+sic_top_eco2,wire_length_um,1.13516e+06
 sic_top_hs,bench_activity_end_ns,44895
 sic_top_hs,bench_activity_start_ns,380
 sic_top_hs,bench_latency_cycles,10
