@@ -1,7 +1,8 @@
 # Top of the four-tap derivative: sic_top_t4 with eight sic_column_t4 partitions
 #
 # make t4-top-place        every stage up to the placed top
-# make t4-top-route        the top to its final database (8_final)
+# make t4-top-route        the top to its final database: the final stage (8_final),
+#                          then repair on sign-off's extraction (9_repair)
 # make t4-top-gds          the top's GDS, merged with the partition's
 # make signoff-top-t4      sign-off of the top
 # make own-checks-top-t4   the own checks on the routed top, partition pin budgets too
@@ -30,8 +31,8 @@ T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(
 	TOP_COLUMN_LIB_SLOW=$(T4_TOP_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(T4_TOP_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(T4_COLUMN)/sic_column.gds TOP_COLUMN_FILES="$(T4_TOP_COLUMN_FILES)" \
 	TOP_FLAT_COLUMN_NETLIST=$(T4_COLUMN)/8_route.v TOP_FLAT_COLUMN_SPEF=$(T4_COLUMN)/8_route.spef \
-	GRADE_SESSION=flow/sic_top_t4/session.tcl \
-	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/8_final REPORTS=$(BUILD)/reports_t4
+	GRADE_SESSION=flow/sic_top_t4/session.tcl TOP_FINAL=$(T4_TOP_BUILD)/9_repair \
+	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/9_repair REPORTS=$(BUILD)/reports_t4
 
 .PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing t4-top-ci
 
@@ -49,8 +50,11 @@ t4-top-place: t4-src $(T4_TOP_AFTER)
 t4-top-cts: t4-src $(T4_TOP_AFTER)
 	$(T4_TOP_MAKE) top-cts
 
+# The final stage's extraction read the downlink hop's setup 37.9 ps better
+# than sign-off (the launch clock 33 ps early), so the routed top is
+# repaired on sign-off's extraction (9_repair).
 t4-top-route: t4-src $(T4_TOP_AFTER)
-	$(T4_TOP_MAKE) top-route
+	$(T4_TOP_MAKE) top-route top-repair
 
 t4-top-gds: t4-top-route $(if $(T4_TOP_AFTER),$(T4_TOP_GDS_AFTER))
 	$(T4_TOP_MAKE) top-gds
@@ -70,22 +74,22 @@ t4-top-ci: t4-src
 # Own checks on the routed top, taken as built (make -o), so that a check
 # never starts a stage
 own-checks-top-t4: t4-top-route pin-budgets-t4
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/8_final.odb -o $(T4_COLUMN)/8_route.odb \
+	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb -o $(T4_COLUMN)/8_route.odb \
 	  top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 # Partition pins: no listed miss
 pin-budgets-t4:
-	$(call check_pin_budgets,$(T4_TOP_BUILD),constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,)
+	$(call check_pin_budgets,$(T4_TOP_BUILD)/9_repair,constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,)
 
 # Bound on crosstalk, as for the standard top
 t4-top-coupled-timing:
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/8_final.odb top-coupled-timing
+	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb top-coupled-timing
 
 # Own drop estimate and the bump map as sign-off's power sources
 t4-top-ir:
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/8_final.odb top-ir
+	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb top-ir
 
 t4-top-picture:
-	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(T4_TOP_BUILD)/8_final.def PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(T4_TOP_BUILD)/9_repair.def PICTURE_WIRES=1 \
 	TOP_COLUMN_LEF=$(T4_TOP_BUILD)/views/sic_column.lef PICTURE_PNG=doc/images/sic_top_t4_routed.png \
 	openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/picture.tcl > $(T4_TOP_BUILD)/logs/picture_routed.log 2>&1

@@ -4,6 +4,8 @@
 # make top-cts             clock trees, setup and hold repair
 # make top-route           global and detailed route, fill, repair on the extracted
 #                          routes; the final database, DEF, netlist and SPEF (8_final)
+# make top-repair          repair on sign-off's extraction after the final stage
+#                          (9_repair), for a top whose TOP_FINAL names it
 # make top-gds             build/sic_top/sic_top.gds, merged with the partition's GDS
 # make check-channels      channels between the partitions, from the final DEF
 # make slvt-top            SLVT share of the top's cells
@@ -19,6 +21,11 @@
 TOP_BUILD ?= $(BUILD)/sic_top
 TOP_SDC ?= constraints/sic_top.sdc
 
+# Final database of the top, without extension: the final stage's, or the
+# repair's on sign-off's extraction where a configuration sets it so. The
+# GDS, the own checks and the pictures read it.
+TOP_FINAL ?= $(TOP_BUILD)/8_final
+
 # Partition views, written by the partition's flow: its abstract (LEF) and
 # its timing views, each corner's written in a session of its own
 TOP_COLUMN_VIEWS ?= $(BUILD)/sic_column/views
@@ -33,7 +40,7 @@ TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.
 TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-picture top-picture-routed top-early top-clean \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-repair top-gds top-picture top-picture-routed top-early top-clean \
 	top-stamps-force
 
 top-synth: $(TOP_NETLIST)
@@ -101,6 +108,50 @@ $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb
 $(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(addprefix $(TOP_BUILD)/8_final.,def v): $(TOP_BUILD)/8_final.odb ;
 
+# Repair on sign-off's extraction
+# The final database is extracted again from its DEF by OpenROAD with the
+# platform's via resistances, as sign-off extracts it (flow/sic_top/
+# extract_rc.tcl), and repair then times it on that extraction and mends
+# what fails by an ECO on the routed database: only the failing paths'
+# cells are sized or added, and only their nets routed again. The repaired
+# database is extracted once more the same way and timed in modes func and
+# shift (reports/9_repair_rc_MODE.txt).
+TOP_REPAIR_SETUP_MARGIN ?= 10
+TOP_REPAIR_HOLD_MARGIN ?= 0
+define extract_rc
+@mkdir -p $(TOP_BUILD)/logs
+FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_COLUMN_LEF=$(TOP_ABSTRACT) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+  openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/extract_rc.tcl > $(3) 2>&1 \
+  && grep -q "^extract: wrote" $(3) || { tail -5 $(3); exit 1; }
+endef
+$(eval $(call top_stamp,8_final_rc,flow/sic_top/extract_rc.tcl flow/lib/asap7.tcl $(TOP_BUILD)/8_final.def $(TOP_ABSTRACT)))
+$(TOP_BUILD)/8_final_rc.spef: $(TOP_STAMPS)/8_final_rc.md5 $(TOP_BUILD)/8_final.odb
+	$(call extract_rc,$(TOP_BUILD)/8_final.def,$@,$(TOP_BUILD)/logs/8_final_rc.log)
+
+TOP_REPAIR_SETTINGS = ECO_INPUT_SPEF=$(TOP_BUILD)/8_final_rc.spef ECO_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) STAGE_CLOCK_TREE=1
+$(eval $(call top_stamp,9_repair,flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl \
+	flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl flow/sic_top_eco/repair.tcl flow/sic_top_eco/eco.tcl \
+	$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final_rc.spef $(TOP_SDC) $(TOP_COLUMN_FILES),$(TOP_REPAIR_SETTINGS)))
+$(TOP_BUILD)/9_repair.odb: $(TOP_STAMPS)/9_repair.md5 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final_rc.spef
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_STAGE_ENV) STAGE_INPUT_DB=$(TOP_BUILD)/8_final.odb $(TOP_REPAIR_SETTINGS) \
+	STAGE_OUTPUT_DB=$@ STAGE_OUTPUT_DEF=$(TOP_BUILD)/9_repair.def \
+	$(call place_and_route,flow/sic_top_eco/repair.tcl,$(TOP_BUILD)/logs/9_repair.log)
+$(addprefix $(TOP_BUILD)/9_repair.,def v spef): $(TOP_BUILD)/9_repair.odb ;
+
+$(eval $(call top_stamp,9_repair_rc,flow/sic_top/extract_rc.tcl flow/lib/asap7.tcl $(TOP_BUILD)/9_repair.def $(TOP_ABSTRACT)))
+$(TOP_BUILD)/9_repair_rc.spef: $(TOP_STAMPS)/9_repair_rc.md5 $(TOP_BUILD)/9_repair.odb
+	$(call extract_rc,$(TOP_BUILD)/9_repair.def,$@,$(TOP_BUILD)/logs/9_repair_rc.log)
+
+TOP_REPAIR_REPORTS = $(foreach mode,func shift,$(TOP_BUILD)/reports/9_repair_rc_$(mode).txt)
+$(TOP_REPAIR_REPORTS): $(TOP_BUILD)/reports/9_repair_rc_%.txt: $(TOP_BUILD)/9_repair_rc.spef flow/sic_top_eco/timing.tcl
+	FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(TOP_SDC) TIMING_MODE=$* \
+	TIMING_DB=$(TOP_BUILD)/9_repair.odb TIMING_SPEF=$< TIMING_REPORT=$(basename $@) \
+	$(call place_and_route,flow/sic_top_eco/timing.tcl,$(TOP_BUILD)/logs/9_repair_rc_$*.log)
+	@sed -n '3,8p' $@
+top-repair: $(TOP_REPAIR_REPORTS)
+
 # GDS
 # The final DEF with the kit's cell layouts and the partition's own GDS,
 # merged by KLayout with the platform's layer map; every cell stays an
@@ -114,9 +165,9 @@ TOP_CELL_GDS = $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asa
 TOP_GDS := $(TOP_BUILD)/sic_top.gds
 top-gds: $(TOP_GDS)
 
-$(eval $(call top_stamp,gds,flow/sic_top/gds.py $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_COLUMN_GDS)))
+$(eval $(call top_stamp,gds,flow/sic_top/gds.py $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_COLUMN_GDS)))
 $(TOP_GDS): $(TOP_STAMPS)/gds.md5
-	$(or $(PYTHON_EXE),python3) flow/sic_top/gds.py --def $(TOP_BUILD)/8_final.def --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	$(or $(PYTHON_EXE),python3) flow/sic_top/gds.py --def $(TOP_FINAL).def --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(TOP_LEFS) --cell-gds $(TOP_CELL_GDS) --block sic_column $(TOP_COLUMN_GDS) -o $@ \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -3 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/gds.log
@@ -125,12 +176,12 @@ $(TOP_GDS): $(TOP_STAMPS)/gds.md5
 .PHONY: check-channels slvt-top top-scan-sim top-flat-timing top-coupled-timing top-ir
 
 # Channels between the partitions
-check-channels: $(TOP_BUILD)/8_final.odb
-	python3 scripts/check_channels.py --def $(TOP_BUILD)/8_final.def --lef $(TOP_ABSTRACT)
+check-channels: $(TOP_FINAL).odb
+	python3 scripts/check_channels.py --def $(TOP_FINAL).def --lef $(TOP_ABSTRACT)
 
 # SLVT share of the top's own cells
-slvt-top: $(TOP_BUILD)/8_final.odb
-	python3 scripts/slvt_share.py $(TOP_BUILD)/8_final.def
+slvt-top: $(TOP_FINAL).odb
+	python3 scripts/slvt_share.py $(TOP_FINAL).def
 
 # Scan shift through the top's own chains (16 and 17) of the final netlist
 # The kit has cell models for RVT only; run-time copies with the module
@@ -142,7 +193,7 @@ top-scan-sim: $(TOP_SCAN_SIM)/files.f
 	$(call simulate_netlist,$<,scan_shift_top,$$(awk '/^chain/ {printf "+chain%s=%s ", $$2, $$5}' $(TOP_BUILD)/scan_chains.txt),$(TOP_SCAN_SIM)/sim.log)
 	@grep "^pass\|^FAIL\|^scan shift" $(TOP_SCAN_SIM)/sim.log
 
-$(TOP_SCAN_SIM)/files.f: $(TOP_BUILD)/8_final.odb scripts/scan_shift_top.sv
+$(TOP_SCAN_SIM)/files.f: $(TOP_FINAL).odb scripts/scan_shift_top.sv
 	rm -rf $(TOP_SCAN_SIM)
 	mkdir -p $(TOP_SCAN_SIM)
 	for model in $(TOP_CELL_MODELS); do \
@@ -153,7 +204,7 @@ $(TOP_SCAN_SIM)/files.f: $(TOP_BUILD)/8_final.odb scripts/scan_shift_top.sv
 	  done; \
 	done
 	ls $(TOP_SCAN_SIM)/*.v > $@
-	echo $(TOP_BUILD)/8_final.v scripts/scan_shift_top.sv | tr ' ' '\n' >> $@
+	echo $(TOP_FINAL).v scripts/scan_shift_top.sv | tr ' ' '\n' >> $@
 
 # Flat timing of the whole hierarchy at the slow and fast corners, modes
 # func and shift: the top's final netlist and extraction with the
@@ -161,11 +212,11 @@ $(TOP_SCAN_SIM)/files.f: $(TOP_BUILD)/8_final.odb scripts/scan_shift_top.sv
 TOP_FLAT_COLUMN_NETLIST ?= $(BUILD)/sic_column/8_route.v
 TOP_FLAT_COLUMN_SPEF ?= $(BUILD)/sic_column/8_route.spef
 TOP_FLAT := $(TOP_BUILD)/flat
-top-flat-timing: $(TOP_BUILD)/8_final.odb
+top-flat-timing: $(TOP_FINAL).odb
 	@mkdir -p $(TOP_FLAT)
 	@for corner in slow fast; do for mode in func shift; do \
 	  FLOW_KIT=flow/lib/asap7.tcl TOP_SDC=$(TOP_SDC) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	  FLAT_REPORT=$(TOP_FLAT)/$${corner}_$$mode.txt TOP_NETLIST=$(TOP_BUILD)/8_final.v TOP_SPEF=$(TOP_BUILD)/8_final.spef \
+	  FLAT_REPORT=$(TOP_FLAT)/$${corner}_$$mode.txt TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
 	  COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) COLUMN_SPEF=$(TOP_FLAT_COLUMN_SPEF) \
 	  $(PNR) $(PNR_FLAGS) -log $(TOP_FLAT)/$${corner}_$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	  grep -h "^FLAT TIMING" $(TOP_FLAT)/$${corner}_$$mode.log || echo "FLAT TIMING FAIL: $$corner $$mode ended without a verdict"; \
@@ -178,17 +229,17 @@ top-flat-timing: $(TOP_BUILD)/8_final.odb
 # switches against the net (late) or with it (early) at the same time, so a
 # miss here is a path to study, not a failure. Not part of the own checks.
 TOP_COUPLED := $(TOP_BUILD)/coupled
-top-coupled-timing: $(TOP_BUILD)/8_final.odb
+top-coupled-timing: $(TOP_FINAL).odb
 	@mkdir -p $(TOP_COUPLED)
 	@for factor in 0 2; do \
-	  python3 scripts/spef_coupling.py --spef $(TOP_BUILD)/8_final.spef --def $(TOP_BUILD)/8_final.def \
+	  python3 scripts/spef_coupling.py --spef $(TOP_FINAL).spef --def $(TOP_FINAL).def \
 	    --factor $$factor --out $(TOP_COUPLED)/top_x$$factor.spef && \
 	  python3 scripts/spef_coupling.py --spef $(TOP_FLAT_COLUMN_SPEF) --def $(basename $(TOP_FLAT_COLUMN_SPEF)).def \
 	    --factor $$factor --out $(TOP_COUPLED)/column_x$$factor.spef || exit 1; \
 	done
 	@for corner in slow fast; do \
 	  FLOW_KIT=flow/lib/asap7.tcl TOP_SDC=$(TOP_SDC) FLAT_CORNER=$$corner FLAT_MODE=func \
-	  FLAT_REPORT=$(TOP_COUPLED)/$$corner.txt TOP_NETLIST=$(TOP_BUILD)/8_final.v COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) \
+	  FLAT_REPORT=$(TOP_COUPLED)/$$corner.txt TOP_NETLIST=$(TOP_FINAL).v COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) \
 	  TOP_SPEF=$(TOP_COUPLED)/top_x0.spef COLUMN_SPEF=$(TOP_COUPLED)/column_x0.spef \
 	  FLAT_LATE_TOP_SPEF=$(TOP_COUPLED)/top_x2.spef FLAT_LATE_COLUMN_SPEF=$(TOP_COUPLED)/column_x2.spef \
 	  FLAT_LABEL="data coupling x0 early and x2 late" \
@@ -201,7 +252,7 @@ top-coupled-timing: $(TOP_BUILD)/8_final.odb
 # Own estimate of the static drop, fed at the bump map, and the bump map as
 # sign-off's power sources (reports/ir_sources.toml)
 TOP_IR_COLUMN_MW ?= 80
-top-ir: $(TOP_BUILD)/8_final.odb
+top-ir: $(TOP_FINAL).odb
 	$(TOP_STAGE_ENV) STAGE_INPUT_DB=$< STAGE_CLOCK_TREE=1 IR_COLUMN_MW=$(TOP_IR_COLUMN_MW) \
 	$(call place_and_route,flow/sic_top/ir.tcl,$(TOP_BUILD)/logs/ir.log)
 	@cat $(TOP_BUILD)/reports/ir_drop.txt
@@ -213,8 +264,8 @@ top-picture: $(TOP_BUILD)/4_place.odb
 	openroad -no_splash -exit flow/sic_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # Picture of the routed top, signal wires shown, supply mesh left out
-top-picture-routed: $(TOP_BUILD)/8_final.odb
-	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_WIRES=1 \
+top-picture-routed: $(TOP_FINAL).odb
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(TOP_FINAL).def PICTURE_WIRES=1 \
 	TOP_COLUMN_LEF=$(TOP_ABSTRACT) PICTURE_PNG=doc/images/sic_top_routed.png \
 	openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
 

@@ -35,11 +35,12 @@ unit-paths-column unit-paths-top: unit-paths-%:
 	@cat $(REPORTS)/unit_paths_$*.txt
 
 # Top's side of every partition pin against its budget, slow corner, mode func
-# $(call check_pin_budgets,TOP BUILD,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES)
+# $(call check_pin_budgets,TOP FINAL STAGE,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES)
+# The final stage is named by its path without extension (build/sic_top/8_final).
 # The layouts are read as built and never made from here.
 define check_pin_budgets
 @mkdir -p $(dir $(4))
-FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1)/8_final.odb BUDGET_SPEF=$(1)/8_final.spef BUDGET_SDC=$(2) \
+FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1).odb BUDGET_SPEF=$(1).spef BUDGET_SDC=$(2) \
   BUDGET_VIEW=$(3) BUDGET_REPORT=$(4) BUDGET_LISTED="$(5)" $(PNR) $(PNR_FLAGS) -log $(basename $(4)).log \
   scripts/check_pin_budgets.tcl > /dev/null 2>&1 || { cat $(4) 2>/dev/null; grep -h "PIN BUDGETS FAIL" $(basename $(4)).log | tail -1; exit 1; }
 @cat $(4)
@@ -56,7 +57,7 @@ PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_colum
 	u_column0:bs u_column4:bs u_column6:rx
 
 pin-budgets:
-	$(call check_pin_budgets,$(BUILD)/sic_top,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
+	$(call check_pin_budgets,$(BUILD)/sic_top/8_final,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
 
 pin-budgets-hs:
-	$(call check_pin_budgets,$(BUILD)/sic_top_hs,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))
+	$(call check_pin_budgets,$(BUILD)/sic_top_hs/8_final,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))

@@ -11,7 +11,7 @@ abstract = "build/sic_top_t4/views/sic_column.lef"
 
 [files]
 synth = "build/sic_top_t4/synth/sic_top.v"
-def = "build/sic_top_t4/8_final.def"
+def = "build/sic_top_t4/9_repair.def"
 gds = "build/sic_top_t4/sic_top.gds"
 
 [[mode]]

@@ -1,4 +1,6 @@
-# Repair of the paths that the ECO's routes leave failing, on their extraction
+# Repair of the paths that a routed top leaves failing, on its extraction:
+# the ECO revision's routes, or the derivative's final database on sign-off's
+# extraction rules
 
 source [file join [file dirname [info script]] .. sic_top setup.tcl]
 source [file join [file dirname $::env(FLOW_KIT)] top_paths.tcl]
@@ -14,10 +16,12 @@ set stem [file rootname $::env(STAGE_OUTPUT_DB)]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
-# Timing on the routed stage's extraction
+# Timing on the routed stage's extraction, or on the one that ECO_INPUT_SPEF
+# names
 # The constraints are read again once the wires are in, since the port
 # budgets count from the registers' mean clock arrival.
 set spef [file rootname $::env(STAGE_INPUT_DB)].spef
+if {[info exists ::env(ECO_INPUT_SPEF)]} { set spef $::env(ECO_INPUT_SPEF) }
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 read_sdc $::env(TOP_SDC)
 set setup [corner_slack slow max]
@@ -26,6 +30,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "repair: setup $setup ps at slow, hold $hold ps at fast; nothing to repair, the routed layout passes on"
     write_db $::env(STAGE_OUTPUT_DB)
     write_def $::env(STAGE_OUTPUT_DEF)
+    write_verilog -remove_cells [list {*}$kit(fill) $kit(tap)] $stem.v
     file copy -force $spef $stem.spef
     set channel [open $reports/${stage}_changes.txt w]
     puts $channel "setup $setup ps at slow, hold $hold ps at fast: no repair, no cell changed"
@@ -132,6 +137,7 @@ if {$markers || $antennas} {
 }
 write_db $::env(STAGE_OUTPUT_DB)
 write_def $::env(STAGE_OUTPUT_DEF)
+write_verilog -remove_cells [list {*}$kit(fill) $kit(tap)] $stem.v
 
 # Extraction, and timing in mode func_eco
 unset ::sdc_scan_free
