@@ -133,6 +133,16 @@ from = ["scan_in"]
 to = ["u_column*.scan_in"]
 reason = "scan inputs feed only the scan multiplexers of the first flops of each chain, which scan_en holds on their functional input in mode func_eco"
 
+# The contract bench (tests/contract): contract violations and hresetn. The
+# ECO changes no function, so the base revision's RTL and bench stand.
+[[extra_bench]]
+top = "sic_contract_tb"
+files = ["tb/sic_tb_pkg.sv", "tb/sic_ahb_master.sv", "tb/sic_ahb_checker.sv", "tb/sic_cx_scoreboard.sv",
+         "tb/sic_downlink_checker.sv", "tests/contract/sic_contract_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
+            "+test=clear_reset"]
+
 # The base revision's routed top as make rebuilds it. Only the dl_out pins
 # may move, to the new pin order on the east edge.
 [frozen]
