@@ -1677,6 +1677,12 @@ SRAM input pads  The grade's route stage chooses each SRAM input's hold
                  pad by the setup slack of its pin (HB3 at 350 ps, HB1 at
                  150 ps, none below), so that a slow pad never stands
                  behind the clear gate's slow edge.
+top hold cells   Hold repair at the grade's top uses the two larger delay
+                 cells only (HB3 and HB4), as the derivative's top does.
+                 With all four, it put HB1 cells in front of four
+                 ``cx_data`` output ports, whose pins read up to 324.1 ps of
+                 slew at sign-off against the limit of 320 ps (run
+                 ``signoff-8``).
 ===============  ===========================================================
 
 The monitor's square (-55.4 ps on the standard layout) was the top's only
@@ -2259,6 +2265,23 @@ group      standard grade, worst (ps)  derivative, worst (ps)
 ``cx_``    617.6 (``u_column7``)       316.2 (``u_column2``)
 ``st_``    577.0 (``u_column7``)       201.4
 =========  ==========================  ==========================
+
+Repair on sign-off's extraction
+...............................
+
+The derivative's final database is extracted again from its DEF as
+sign-off extracts it, with the platform's via resistances, and the routed
+top is repaired on that extraction by an ECO on the routed database
+(``9_repair``, ``make t4-top-route``): only the cells of failing paths are
+sized or added, every other cell stays where it is, and only their nets
+are routed again. The final stage's own extraction read the downlink's
+hop from stage 1 to stage 2 (``u_dlpipe.stage1[105]``, 664 um) at +33.7 ps
+of setup, where sign-off read -4.0 ps: sign-off's capacitance was 0.61 to
+1.30 times the stage's net by net, and the hop's launch clock came 33 ps
+later. The repair sized up one slew buffer of that hop and rerouted two nets,
+and the new extraction reads +24.2 ps of setup and +11.6 ps of hold in mode
+``func`` (run ``signoff-9``). The GDS, sign-off and the own checks read the
+repaired database. The other tops keep the final stage's database.
 
 Power and placed cells
 ......................
