@@ -115,7 +115,8 @@ $(addprefix $(TOP_BUILD)/8_final.,def v): $(TOP_BUILD)/8_final.odb ;
 # what fails by an ECO on the routed database: only the failing paths'
 # cells are sized or added, and only their nets routed again. The repaired
 # database is extracted once more the same way and timed in modes func and
-# shift (reports/9_repair_rc_MODE.txt).
+# shift (reports/9_repair_rc_MODE.txt); a slew or capacitance over its
+# limit there stops make.
 TOP_REPAIR_SETUP_MARGIN ?= 10
 TOP_REPAIR_HOLD_MARGIN ?= 0
 define extract_rc
@@ -150,6 +151,8 @@ $(TOP_REPAIR_REPORTS): $(TOP_BUILD)/reports/9_repair_rc_%.txt: $(TOP_BUILD)/9_re
 	TIMING_DB=$(TOP_BUILD)/9_repair.odb TIMING_SPEF=$< TIMING_REPORT=$(basename $@) \
 	$(call place_and_route,flow/sic_top_eco/timing.tcl,$(TOP_BUILD)/logs/9_repair_rc_$*.log)
 	@sed -n '3,8p' $@
+	@if grep -q VIOLATED $(basename $@)_electrical.txt; then head -12 $(basename $@)_electrical.txt; \
+	  echo "REPAIR FAIL: slew or capacitance over its limit on sign-off's extraction, mode $*"; rm -f $@; exit 1; fi
 top-repair: $(TOP_REPAIR_REPORTS)
 
 # GDS

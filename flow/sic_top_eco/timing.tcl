@@ -73,3 +73,4 @@ report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 1 -corn
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 -corner fast >> $report.txt
 report_checks -path_delay max -to [get_ports dl_out*] -digits 1 -corner slow -fields {cap slew} >> $report.txt
 report_path_table ${report}_failing.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > ${report}_electrical.txt

@@ -47,6 +47,24 @@ set final_setup_after_slew 1
 # layers and values as pairs, which the router reads, at the usual width.
 set port_rule_pairs 1
 
+# The input ports' nets across the middle channel
+# The south row's middle channel carries some 125 port nets (11.232 um wide
+# on the mended partition's outline, 11.664 um before), more than M7 holds
+# at the port rule's spacing, and the router lays many of them on M5 and M3
+# for up to 158 um. Sign-off read up to 504 ps of slew at the input buffers
+# behind the AHB and scan input pins (limit 320 ps), whose wires only the
+# port's outside driver turns. From global route on, the input ports' nets
+# take a rule of their own at eight times the least spacing on M6 and M7
+# (0.256 um), and the output ports' nets, which the spine's buffers drive,
+# keep the port rule. Most input nets still run on M5 or M3 in the
+# channel, but with less capacitance (ahb_hwdata[11] 20.2 fF, against
+# 33.7 fF with 0.128 um for all port nets), and sign-off's extraction reads
+# at most 282 ps at the input buffers. The port rule at 0.128 and 0.192 um for all port nets left 7 and
+# 1 pins over the limit, 0.192 um for the input nets alone 1.
+if {$::env(GRADE_STAGE) in {flow/sic_top/groute.tcl flow/sic_top/route.tcl flow/sic_top/final.tcl flow/sic_top_eco/repair.tcl}} {
+    set port_input_spacing 0.256
+}
+
 # Mesh
 # At the usual offset a pair of the mesh's M7 straps runs down the middle of
 # the south row's middle channel. Half a pitch on puts it at the channel's
