@@ -2271,27 +2271,49 @@ Repair on sign-off's extraction
 
 The derivative's final database is extracted again from its DEF as
 sign-off extracts it, with the platform's via resistances, and the routed
-top is repaired on that extraction by an ECO on the routed database
-(``9_repair``, ``make t4-top-route``): only the cells of failing paths are
-sized or added, every other cell stays where it is, and only their nets
-are routed again. The final stage's own extraction read the downlink's
-hop from stage 1 to stage 2 (``u_dlpipe.stage1[105]``, 664 um) at +33.7 ps
-of setup, where sign-off read -4.0 ps: sign-off's capacitance was 0.61 to
-1.30 times the stage's net by net, and the hop's launch clock came 33 ps
-later. The repair sized up one slew buffer of that hop and rerouted two nets,
-and the new extraction reads +24.2 ps of setup and +11.6 ps of hold in mode
-``func`` (run ``signoff-9``). The GDS, sign-off and the own checks read the
-repaired database. The other tops keep the final stage's database.
+top is timed on that extraction and repaired there by an ECO on the routed
+database where it fails (``9_repair``, ``make t4-top-route``): only the
+cells of failing paths are sized or added, every other cell stays where it
+is, and only their nets are routed again. A slew or capacitance over its
+limit on that extraction stops the build. The final stage's own extraction
+read the downlink's hop from stage 1 to stage 2 (``u_dlpipe.stage1[105]``,
+664 um) at +33.7 ps of setup where sign-off read -4.0 ps: sign-off's
+capacitance was 0.61 to 1.30 times the stage's net by net, and the hop's
+launch clock came 33 ps later. On that layout the repair sized up one slew
+buffer of the hop and rerouted two nets (+24.2 ps after). On the layout
+with the input ports' own spacing rule (below) sign-off's extraction reads
++15.3 ps of setup and +11.7 ps of hold before any repair, over the repair's
+margin of 10 ps, so no cell changed (run ``signoff-9``). The GDS, sign-off
+and the own checks read the repaired database. The other tops keep the
+final stage's database.
+
+Input port nets across the middle channel
+.........................................
+
+The south row's middle channel carries some 125 port nets, the AHB and
+scan ports among them, and is 11.232 um wide on the mended partition's
+outline (11.664 um on the released one). M7 there does not hold them all
+at the port rule's spacing, and the router lays many on M5 and M3. The
+input ports' nets are turned by the port's outside driver alone, since
+the channel holds no rows, and sign-off read up to 504 ps of slew at
+their buffers (limit 320 ps). From global route on, the input ports' nets
+take a rule of their own at 0.256 um on M6 and M7 (eight times the least
+spacing), and the output ports' nets, which the spine's buffers drive,
+keep the port rule (0.064 um). Sign-off's extraction then reads at most
+282 ps at the input buffers and 302.8 ps on any pin. The port rule at
+0.128 and 0.192 um for all port nets left 7 and 1 pins over the limit, and
+0.192 um for the input nets alone 1 (run ``signoff-9``).
 
 Power and placed cells
 ......................
 
-The block's power is eight partitions of 67.4 mW and the top's own cells.
-Sign-off reads 578.3 mW for the block against the goal of 610 mW, 38.8 mW
-of it the top's own cells, and a drop of 1.30% against 2% (run
-``t4-signoff-2``).
+The block's power is eight partitions of 67.7 mW and the top's own cells.
+Sign-off reads 580.1 mW for the block on the mended layouts against the
+goal of 610 mW, 38.3 mW of it the top's own cells, and a drop of 1.30%
+against 2% (run ``signoff-9``).
 
-The top places 33,042 of its own cells against the goal of 34,000 (run
+The top places 33,516 of its own cells against the goal of 34,000 on the
+mended layout (run ``signoff-9``), and placed 33,042 at release 1.4 (run
 ``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
 missed the slew limit on the south-edge port nets that cross the middle
 channel, which carried no spacing rule because the stage script gives the
@@ -2302,21 +2324,23 @@ global routes' clock at the tree's sinks, has the tree aim at 48 ps at the
 register clock pins and holds hold repair to the two larger delay cells
 (run ``t4-top-4``). Against the standard top, the slew and length repair
 and the setup repair after the tree still take more cells, since the spine
-is 137 um longer and the pin budgets rebuffer the pair inputs, and hold
-repair takes more on the scan and downlink inputs once routed.
+is 137 um longer and the pin budgets rebuffer the pair inputs. Hold repair
+takes fewer on the mended layouts. The table counts the mended layouts of
+runs ``signoff-8`` (standard) and ``signoff-9`` (derivative), by the
+project's cell breakdown (Sizes).
 
 ================================  ==========  ==========
 kind                              standard    derivative
 ================================  ==========  ==========
-registers                         7,201       7,233
-clock gates                       110         110
-clock tree                        268         385
-hold buffers                      1,809       2,157
-port buffers                      1,028       1,014
-setup repair buffers              8,989       10,224
-slew and length repair buffers    2,712       3,112
-polarity inverters                862         927
-functional logic                  6,843       6,977
+registers                         7,212       7,244
+clock gates                       111         111
+clock tree                        255         426
+hold buffers                      1,968       1,304
+port buffers                      1,024       1,019
+setup repair buffers              9,172       11,836
+slew and length repair buffers    2,796       2,879
+polarity inverters                891         895
+functional logic                  6,660       6,899
 spare cells                       889         903
-placed cells                      30,711      33,042
+placed cells                      30,978      33,516
 ================================  ==========  ==========

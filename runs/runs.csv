@@ -123,3 +123,11 @@ mends-layout-1,1ac4ce8,sic_top_t4,final,-32.0,,12.4,0,0,,32823,,"derivative's to
 mends-layout-1,75aa58d,sic_top_t4,final,37.7,,12.4,0,0,,34340,,"second setup repair after the slew repair, 20 ps margin: over the cell goal (34,000) and SLVT 28.9% (limit 28%)"
 mends-layout-1,d3aa755,sic_top_t4,final,19.1,,12.4,0,0,,32823,,"second setup repair, 16 ps margin: SLVT 24.1%; sign-off --only slack -4.0 ps on u_dlpipe.stage1[105] to stage2[105], where the layout tool reads +33.7 ps on the same database (0 and 10 ps margins gave -4.6 and -3.8 ps at sign-off)"
 signoff-8,1ac4ce8,mended layouts,signoff,,,,,,,,,"signoff run --record in the checkouts of the three grades (a9ced83, 1126874, a592462, d3aa755; layouts of 1ac4ce8, derivative's top d3aa755): SIGNOFF PASS sic_column (28), sic_top (29), sic_top_eco2 (30), sic_column_hs (28, second run), sic_column_t4 (28); sic_top_hs fails electrical (4 cx_data pins of HB1xp67 hold cells, 324.1 of 320 ps); sic_top_t4 --only slack -4.0 ps; sic_top_eco's first run killed for want of memory, second not ended; every own check passes; CI on d3aa755 passed in 1,175 s"
+signoff-9,bdbf4be,sic_top_hs,final,37.7,,11.1,0,0,,30704,,"hold repair held to HB3 and HB4; no HB1 or HB2 cell left; sign-off SIGNOFF PASS (29), setup +47.0, hold +10.5 ps, 495.7 mW"
+signoff-9,c2ee31b,sic_top_t4,repair,24.2,,11.6,0,0,,32823,,"repair on sign-off's extraction of the d3aa755 layout: load_slew23362 BUFx3 SLVT to BUFx12f LVT, 2 nets rerouted; sign-off SIGNOFF FAIL on electrical alone, 32 input-buffer pins over 320 ps (worst 504.4 ps)"
+signoff-9,a2b67fd,sic_top_t4,repair,19.6,,10.2,0,0,,,,trial on a session variant of a2b67fd: port rule at 0.128 um for all port nets from global route on; 7 pins over the slew limit on sign-off's extraction (worst 365.5 ps)
+signoff-9,a2b67fd,sic_top_t4,repair,20.5,,12.0,0,0,,,,trial on a session variant of a2b67fd: port rule at 0.192 um for all port nets; 1 pin over (328.1 ps)
+signoff-9,a2b67fd,sic_top_t4,repair,36.1,,10.0,0,0,,,,trial on a session variant of a2b67fd: 0.128 um and 0.048 um wide on M6 and M7; 23 pins over (374.5 ps)
+signoff-9,a2b67fd,sic_top_t4,repair,31.7,,10.7,0,0,,,,"trial on a session variant of a2b67fd: input nets 0.192 um, output nets 0.064 um; 1 pin over (358.7 ps)"
+signoff-9,a2b67fd,sic_top_t4,repair,15.3,,11.7,0,0,5289.9,33516,,"input nets 0.256 um, output nets 0.064 um: no pin over (worst input buffer 282.4 ps), no repair needed; built twice, DEF byte-identical; sign-off SIGNOFF PASS (29), setup +15.5, hold +11.7 ps, 580.1 mW, IR 1.30%"
+signoff-9,a2b67fd,three tops,signoff,,,,,,,,,"signoff run --record, one at a time: SIGNOFF PASS sic_top_hs (29, bad6b6e), sic_top_eco (30, bad6b6e, contract bench counted), sic_top_t4 (29, a2b67fd); with signoff-8 every configuration passes on the mended layouts"

@@ -68,20 +68,20 @@ sic_top_eco,bench_activity_end_ns,50495
 sic_top_eco,bench_activity_start_ns,421
 sic_top_eco,bench_latency_cycles,10
 sic_top_eco,bench_symbol_cycles,24488
-sic_top_eco,cell_area_um2,5092.63
-sic_top_eco,core_area_um2,41117.9
-sic_top_eco,die_area_um2,426517
+sic_top_eco,cell_area_um2,5096.23
+sic_top_eco,core_area_um2,41134.3
+sic_top_eco,die_area_um2,426685
 sic_top_eco,eco_disturbed_pct,0
-sic_top_eco,excepted_endpoints,1544
+sic_top_eco,excepted_endpoints,1548
 sic_top_eco,exceptions,11
-sic_top_eco,hold_slack_ns,0.011858
+sic_top_eco,hold_slack_ns,0.011596
 sic_top_eco,max_delays_ns,13.5173
 sic_top_eco,period_ns,1.01725
-sic_top_eco,power_mw,464.14
-sic_top_eco,setup_slack_ns,0.038641
-sic_top_eco,synth_cells,14896
-sic_top_eco,timed_endpoints,35495
-sic_top_eco,wire_length_um,1.11479e+06
+sic_top_eco,power_mw,467.401
+sic_top_eco,setup_slack_ns,0.047299
+sic_top_eco,synth_cells,14944
+sic_top_eco,timed_endpoints,35541
+sic_top_eco,wire_length_um,1.13412e+06
 sic_top_eco2,bench_activity_end_ns,50495
 sic_top_eco2,bench_activity_start_ns,421
 sic_top_eco2,bench_latency_cycles,10
@@ -104,33 +104,33 @@ sic_top_hs,bench_activity_end_ns,44895
 sic_top_hs,bench_activity_start_ns,380
 sic_top_hs,bench_latency_cycles,10
 sic_top_hs,bench_symbol_cycles,24488
-sic_top_hs,cell_area_um2,5159.21
+sic_top_hs,cell_area_um2,5024.71
 sic_top_hs,core_area_um2,41117.9
 sic_top_hs,die_area_um2,426517
-sic_top_hs,excepted_endpoints,1624
+sic_top_hs,excepted_endpoints,1629
 sic_top_hs,exceptions,13
-sic_top_hs,hold_slack_ns,0.011735
+sic_top_hs,hold_slack_ns,0.010496
 sic_top_hs,max_delays_ns,13.4042
 sic_top_hs,period_ns,0.90422
-sic_top_hs,power_mw,489.361
-sic_top_hs,setup_slack_ns,0.042568
-sic_top_hs,synth_cells,14918
-sic_top_hs,timed_endpoints,35495
-sic_top_hs,wire_length_um,1.12401e+06
+sic_top_hs,power_mw,495.746
+sic_top_hs,setup_slack_ns,0.047034
+sic_top_hs,synth_cells,14945
+sic_top_hs,timed_endpoints,35541
+sic_top_hs,wire_length_um,1.12281e+06
 sic_top_t4,bench_activity_end_ns,67088
 sic_top_t4,bench_activity_start_ns,421
 sic_top_t4,bench_latency_cycles,10
 sic_top_t4,bench_symbol_cycles,32648
-sic_top_t4,cell_area_um2,5415.86
-sic_top_t4,core_area_um2,46327.1
-sic_top_t4,die_area_um2,528062
-sic_top_t4,excepted_endpoints,1544
+sic_top_t4,cell_area_um2,5289.86
+sic_top_t4,core_area_um2,46343.4
+sic_top_t4,die_area_um2,528246
+sic_top_t4,excepted_endpoints,1548
 sic_top_t4,exceptions,11
-sic_top_t4,hold_slack_ns,0.010915
+sic_top_t4,hold_slack_ns,0.011701
 sic_top_t4,max_delays_ns,13.5173
 sic_top_t4,period_ns,1.01725
-sic_top_t4,power_mw,578.301
-sic_top_t4,setup_slack_ns,0.012744
-sic_top_t4,synth_cells,15072
-sic_top_t4,timed_endpoints,35623
-sic_top_t4,wire_length_um,1.49639e+06
+sic_top_t4,power_mw,580.13
+sic_top_t4,setup_slack_ns,0.015498
+sic_top_t4,synth_cells,15007
+sic_top_t4,timed_endpoints,35669
+sic_top_t4,wire_length_um,1.51442e+06
