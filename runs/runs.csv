@@ -131,3 +131,4 @@ signoff-9,a2b67fd,sic_top_t4,repair,36.1,,10.0,0,0,,,,trial on a session variant
 signoff-9,a2b67fd,sic_top_t4,repair,31.7,,10.7,0,0,,,,"trial on a session variant of a2b67fd: input nets 0.192 um, output nets 0.064 um; 1 pin over (358.7 ps)"
 signoff-9,a2b67fd,sic_top_t4,repair,15.3,,11.7,0,0,5289.9,33516,,"input nets 0.256 um, output nets 0.064 um: no pin over (worst input buffer 282.4 ps), no repair needed; built twice, DEF byte-identical; sign-off SIGNOFF PASS (29), setup +15.5, hold +11.7 ps, 580.1 mW, IR 1.30%"
 signoff-9,a2b67fd,three tops,signoff,,,,,,,,,"signoff run --record, one at a time: SIGNOFF PASS sic_top_hs (29, bad6b6e), sic_top_eco (30, bad6b6e, contract bench counted), sic_top_t4 (29, a2b67fd); with signoff-8 every configuration passes on the mended layouts"
+ci-signoff-9,e64f5a9,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, alone on the machine: 504 s, exit 0; five jobs side by side, all passing (tests 7:24, sources 8:24, standard 6:01, speed grade 4:41, derivative 7:12); 1093e29 passed in 1,014 s beside the derivative's sign-off run"

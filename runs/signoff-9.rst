@@ -148,7 +148,9 @@ Flat timing is the layout tool's timer on its own extraction of the final
 databases, as in every earlier record.
 
 CI on ``1093e29`` (``.ci/run`` in a clean clone with an empty HOME, beside
-the derivative's sign-off run) passed in 1,014 s. CI_FINAL
+the derivative's sign-off run) passed in 1,014 s.
+CI on ``e64f5a9``, this record's first commit, passed the same way in 504 s,
+with no other run beside it; later commits change documents only.
 
 What was not run
 ----------------
