@@ -152,13 +152,36 @@ the derivative's sign-off run) passed in 1,014 s.
 CI on ``e64f5a9``, this record's first commit, passed the same way in 504 s,
 with no other run beside it; later commits change documents only.
 
+Review draw with seed 3
+-----------------------
+
+The partitions' review draw was run on the mended RTL, each configuration
+in its grade's checkout with its own output folder::
+
+    signoff run signoff/sic_column.toml --only mutants --seed 3 -j 4 --out .../seed3-column
+    FAIL  mutants      1 of 2 items passed, 301 s
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+
+    signoff run signoff/sic_column_t4.toml --only mutants --seed 3 -j 4 --out .../seed3-column-t4
+    FAIL  mutants      1 of 2 items passed, 389 s
+        fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The survivors are the ten changes of release 1.4's draw
+(``runs/t4-mutants-seed3.rst``), two of them under new numbers, since the
+mends added expressions: the derivative's 11, 16, 21, 22, 26 (slot 2's zero
+flag taken in every cycle, 27 before), 27 (the odd tone's apply one cycle
+after the first write, 28 before), and the control mutants 91, 99, 101 and
+107; the standard partition's draw has 12 for 11 and 100 for 101. The
+draw still misses the bar, and the account of each survivor stands as
+that record gives it. The binding draw passes.
+
 What was not run
 ----------------
 
 - ``--release`` on any configuration, and the hand-off views of the
   mended layouts.
-- The bound on crosstalk (``make top-coupled-timing``) and the review draw
-  of the mutants with ``--seed 3`` on the mended layouts and RTL.
+- The bound on crosstalk (``make top-coupled-timing``) on the mended
+  layouts, and the tops' review draw with ``--seed 3``.
 - The standard and speed grade's tops were not repaired on sign-off's
   extraction, and their final stages' electrical reports were not compared
   with sign-off's beyond sign-off's own checks, which pass.
