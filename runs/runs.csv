@@ -133,3 +133,4 @@ signoff-9,a2b67fd,sic_top_t4,repair,15.3,,11.7,0,0,5289.9,33516,,"input nets 0.2
 signoff-9,a2b67fd,three tops,signoff,,,,,,,,,"signoff run --record, one at a time: SIGNOFF PASS sic_top_hs (29, bad6b6e), sic_top_eco (30, bad6b6e, contract bench counted), sic_top_t4 (29, a2b67fd); with signoff-8 every configuration passes on the mended layouts"
 ci-signoff-9,e64f5a9,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, alone on the machine: 504 s, exit 0; five jobs side by side, all passing (tests 7:24, sources 8:24, standard 6:01, speed grade 4:41, derivative 7:12); 1093e29 passed in 1,014 s beside the derivative's sign-off run"
 signoff-9,bab66f4,"sic_column, sic_column_t4",mutants,,,,,,,,,"review draw --only mutants --seed 3 on the mended RTL: 24 of 30 (80%, bar 85%) on both partitions, control 16 of 20; the ten survivors of release 1.4's draw, two renumbered (26, 27)"
+signoff-9,5a5f076,every top,flat,,,,,,,,,"bound on crosstalk on the mended layouts (data coupling x0 early, x2 late; not an own check): slow setup -218.2 (standard), -173.5 (speed grade), -493.6 ps (derivative); fast hold +0.2, -1.3, -25.5 ps"

@@ -175,13 +175,33 @@ after the first write, 28 before), and the control mutants 91, 99, 101 and
 draw still misses the bar, and the account of each survivor stands as
 that record gives it. The binding draw passes.
 
+Bound on crosstalk
+------------------
+
+The bound of ``runs/xtalk-bound-1.rst`` (flat timing of mode ``func`` with
+the data nets' coupling taken twice late and not at all early; not an own
+check) on the mended layouts, ``make top-coupled-timing``, ``make
+hs-top-coupled-timing`` and ``make t4-top-coupled-timing`` in the grades'
+checkouts::
+
+    standard     FLAT TIMING FAIL: corner slow ... setup -218.2 ps, hold 5.7 ps
+                 FLAT TIMING PASS: corner fast ... setup 142.2 ps, hold 0.2 ps
+    speed grade  FLAT TIMING FAIL: corner slow ... setup -173.5 ps, hold 6.5 ps
+                 FLAT TIMING FAIL: corner fast ... setup 169.4 ps, hold -1.3 ps
+    derivative   FLAT TIMING FAIL: corner slow ... setup -493.6 ps, hold -32.5 ps
+                 FLAT TIMING FAIL: corner fast ... setup 101.3 ps, hold -25.5 ps
+
+On the released layouts the slow corner read -194.4, -277.1 and -376.3 ps.
+The derivative's worst setup is its downlink hop ``stage1[30]`` to
+``stage2[30]``, and its worst hold the ``dl_in`` inputs into stage 1
+(``dl_in[213]``). Nothing was changed for the bound.
+
 What was not run
 ----------------
 
 - ``--release`` on any configuration, and the hand-off views of the
   mended layouts.
-- The bound on crosstalk (``make top-coupled-timing``) on the mended
-  layouts, and the tops' review draw with ``--seed 3``.
+- The tops' review draw with ``--seed 3``.
 - The standard and speed grade's tops were not repaired on sign-off's
   extraction, and their final stages' electrical reports were not compared
   with sign-off's beyond sign-off's own checks, which pass.
