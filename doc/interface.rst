@@ -125,9 +125,10 @@ beats are dropped without a flag, since the block was not ready for them and
 the sender kept its contract. So are basis beats before the first accepted
 ``bs_sos``.
 
-A basis symbol may come without a receive symbol. No flag is set,
-``SYMBOLS`` does not count it, a clear in its snapshot takes effect, and the
-next ``bs_sos`` opens the next symbol.
+A basis symbol may come without a receive symbol. That sets no flag
+(``BS_AHEAD`` still drops its tones above 6), ``SYMBOLS`` does not count it, a
+clear in its snapshot takes effect, and the next ``bs_sos`` opens the next
+symbol.
 
 Downlink
 ~~~~~~~~
@@ -173,8 +174,11 @@ The receive stream's tone, against which ``BS_AHEAD`` measures a basis beat,
 is that of the last receive beat taken in the open receive symbol, and 0 when
 none is open (before its first beat and after its last). A dropped basis beat
 counts as never sent, so the receive beats of its tone set ``BS_LATE``. A
-receive symbol with no ``bs_sos`` since the previous receive symbol has no
-basis, so its beats set ``BS_LATE`` and pass uncancelled.
+receive symbol that starts after the previous one's last beat with no
+``bs_sos`` between has no basis, so its beats set ``BS_LATE`` and pass
+uncancelled. A receive symbol restarted by ``RX_MARKER`` keeps the basis of
+the one it cuts. Which of its beats pass uncancelled is free, and its beats
+may also set ``BS_LATE`` where their lead holds.
 
 Registers
 ---------
