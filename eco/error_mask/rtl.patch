@@ -31,7 +31,7 @@
    wire write_config = write_ctrl | tones_write | (register_write & ((phase_select == REG_MU) | (phase_select == REG_ALPHA) | (phase_select == REG_DELTA)));
    wire clear_written = write_ctrl & wdata[1] & !clear_pending;
  
-@@ -246,6 +249,15 @@
+@@ -280,6 +283,15 @@
      end
    end
  
@@ -47,7 +47,7 @@
    wire ready_synced;
  
    sic_sync u_ready_sync (
-@@ -267,9 +279,10 @@
+@@ -301,9 +313,10 @@
        REG_MU: read_value = {16'd0, mu};
        REG_ALPHA: read_value = {28'd0, alpha};
        REG_DELTA: read_value = delta;
