@@ -800,8 +800,9 @@ Contract violations and hresetn
 These cases were found by driving the top at its pins against the interface
 and the specification, with the base revision of the standard grade; each
 one also failed on the second ECO revision and the four-tap derivative. The
-mends change the RTL of both levels and the derivative's patch, and every
-level was laid out again.
+mends of V1 to V6 change the RTL of both levels and the derivative's patch,
+and every level was laid out again. V7 changes the register block alone,
+and every top was laid out again on the partitions as they stood.
 
 .. list-table::
    :header-rows: 1
@@ -863,6 +864,18 @@ level was laid out again.
      - note
      - The first image after ``hresetn`` is marked and carries no clear, the
        core forgets an unreported clear when it takes it, and the register
-       block ignores clear reports until its handshake has ended with no
-       status in flight.
+       block ignores clear reports until its handshake has ended and, with a
+       status in flight then, until that status's handshake has ended too.
      - Contract bench ``clear_reset``.
+   * - V7
+     - A status in flight across an ``hresetn`` is still in flight when the
+       marked image's handshake ends, and a ``CTRL.CLEAR`` written in the
+       first cycle after the release starts the next image at that same
+       edge. The report of the clear that the next ``bs_sos`` takes is then
+       ignored, and ``CTRL.CLEAR`` reads 1 until the next reset.
+     - note
+     - Clear reports are ignored only until the status that is in flight
+       when the marked image's handshake ends has ended, whatever transfer
+       follows. The register block is part of every top, so every top was
+       laid out again; the partitions are unchanged.
+     - Contract bench ``clear_release``.

@@ -409,9 +409,14 @@ A clear taken before an ``hresetn`` must not end a clear written after it.
 The first image after the release is marked (image bit 64) and never carries
 a clear, so a clear written before it starts goes with the next image. The
 core forgets a taken clear that it has not reported yet when it takes the
-marked image, and the register block ignores clear reports until the marked
-image's handshake has ended with no status in flight. ``CTRL.CLEAR`` written
-after the release therefore reads 1 until a symbol takes that clear.
+marked image, so only a status that the core started before then can report
+a clear from before the reset. The register block ignores clear reports
+until the marked image's handshake has ended and, when a status is in flight
+at that end, until that status's handshake has ended too. The image that
+carries a clear written after the release starts no earlier than that end,
+so the report of that clear always counts. ``CTRL.CLEAR`` written after the
+release therefore reads 1 until a symbol takes that clear, and reads 0 within
+the bound of Configuration transfer after it.
 
 Requests that meet
 ------------------

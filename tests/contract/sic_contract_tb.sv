@@ -19,17 +19,63 @@ module sic_contract_tb;
     end
   end
 
+  real  hclk_period = 2.5;
+
   initial begin
     #0.37;
     forever begin
-      #1.25 hclk = 1'b1;
-      #1.25 hclk = 1'b0;
+      #(hclk_period / 2.0) hclk = 1'b1;
+      #(hclk_period / 2.0) hclk = 1'b0;
     end
   end
 
   logic [63:0] core_cycle = '0;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
+
+  // Edge times, so that a run can place an hclk edge against core_clk. Edge n of core_clk is the
+  // one at which core_cycle reads n, and edge n of hclk the one at which ahb.hcycle reads n.
+  realtime core_first_rise = -1.0;
+  realtime core_period_seen = 0.0;
+  realtime hclk_first_rise = -1.0;
+
+  always @(posedge core_clk) begin
+    if (core_first_rise < 0.0)
+      core_first_rise = $realtime;
+    else if (core_period_seen == 0.0)
+      core_period_seen = $realtime - core_first_rise;
+  end
+
+  always @(posedge hclk)
+    if (hclk_first_rise < 0.0)
+      hclk_first_rise = $realtime;
+
+  function automatic realtime core_edge_at(longint n);
+    return core_first_rise + n * core_period_seen;
+  endfunction
+
+  function automatic realtime hclk_edge_at(longint n);
+    return hclk_first_rise + n * hclk_period;
+  endfunction
+
+  // First edge more than 2 ps after time t, so that no two edges are taken as one
+  function automatic longint core_edge_after(realtime t);
+    longint n = longint'($floor((t - core_first_rise) / core_period_seen));
+    while (n > 0 && core_edge_at(n) > t + 0.002)
+      n--;
+    while (core_edge_at(n) <= t + 0.002)
+      n++;
+    return n;
+  endfunction
+
+  function automatic longint hclk_edge_after(realtime t);
+    longint n = longint'($floor((t - hclk_first_rise) / hclk_period));
+    while (n > 0 && hclk_edge_at(n) > t + 0.002)
+      n--;
+    while (hclk_edge_at(n) <= t + 0.002)
+      n++;
+    return n;
+  endfunction
 
   // Design
   logic         core_rst_n = 1'b1;
@@ -145,8 +191,10 @@ module sic_contract_tb;
   int    tag_counter = 0;
 
   // Cycles by which update_gap and slot_restart hold back their restart, and hclk cycles by which
-  // clear_reset holds back hresetn, to show that each run passes outside the design's fault
+  // clear_reset and clear_release hold back hresetn, to show that each run passes outside the
+  // design's fault
   int    delay = 0;
+  int    watchdog_us = 100;
 
   task automatic finish_bench();
     $display("BENCH SUMMARY test '%s', %0d cancelled beats checked, %0d downlink cycles, %0d AHB reads, %0d writes",
@@ -162,8 +210,9 @@ module sic_contract_tb;
   endtask
 
   initial begin
-    #100us;
-    bench_error("watchdog: run still going after 100 us of simulated time");
+    #1;
+    #(watchdog_us * 1us);
+    bench_error($sformatf("watchdog: run still going after %0d us of simulated time", watchdog_us));
     finish_bench();
   end
 
@@ -221,6 +270,12 @@ module sic_contract_tb;
   // Streams
   sic_plan plan = new();
   longint  last_rx_cycle = -1000;
+
+  // Time of the last bs_sos taken at the pins
+  realtime bs_sos_time = -1.0;
+  always @(posedge core_clk)
+    if (bs_valid === 1'b1 && bs_sos === 1'b1)
+      bs_sos_time = $realtime;
 
   always @(posedge core_clk) begin
     beat_item_t item;
@@ -291,6 +346,12 @@ module sic_contract_tb;
       plan.bs.push_back(item);
     else
       plan.rx.push_back(item);
+  endfunction
+
+  function automatic void set_first_tone_mode(int tag, check_mode_t mode);
+    foreach (plan.rx[i])
+      if (plan.rx[i].tag == tag && plan.rx[i].beat < 16)
+        plan.rx[i].mode = mode;
   endfunction
 
   function automatic void sort_plan();
@@ -639,11 +700,277 @@ module sic_contract_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A clear written in the first cycle after hresetn while the status of the symbol before the
+  // reset is still crossing to the register block. Each repetition plays a 16-tone symbol at full
+  // rate on warm coefficients and writes TONES back to 1020 after its bs_sos, so the next symbol
+  // has 1020 tones whichever image the core holds. hresetn starts at the first hclk edge after the
+  // symbol's last receive beat plus a given number of core_clk cycles, and the symbol's start is
+  // chosen to put that edge a given phase after the core_clk edge before it. CTRL is written 2 in
+  // the first cycle after the release and read back to back from then on, and the 1020-tone symbol
+  // takes its bs_sos a given number of core_clk cycles after that write. Its first tone carries a
+  // basis and every other tone a zero basis, so its first tone equals the receive beats exactly
+  // when it took the clear.
+  //
+  // That write ends less than 32.2 ns before the bs_sos, so the clear may go with this symbol or
+  // with the next. The symbol's first tone tells which, and CTRL is judged against the one that
+  // took it.
+  //
+  // Phases are in 32nds of a core_clk cycle. Five repetitions lie between 0.27 and 0.36 ns in the
+  // standard grade (up to 0.72 ns with 2 cycles), where the status from before the reset is still
+  // in flight when the first image's handshake ends, and three elsewhere in the cycle. The first
+  // has hresetn about 5 ns after the last receive beat and the bs_sos about 18 ns after the write.
+
+  localparam int RELEASE_REPETITIONS = 8;
+  localparam int RELEASE_CYCLES[RELEASE_REPETITIONS] = '{5, 2, 3, 8, 4, 6, 7, 7};
+  localparam int RELEASE_PHASE[RELEASE_REPETITIONS]  = '{9, 14, 10, 9, 2, 20, 26, 10};
+  localparam int RELEASE_BS_SOS[RELEASE_REPETITIONS] = '{18, 18, 15, 20, 17, 16, 19, 19};
+  localparam int RELEASE_READS = 24;
+
+  // 16 tones of leakage from the whole 8-tone symbols 5 and 6 of case slot_idle; the cancelled
+  // beats are not known, so the bench checks only their place in the stream.
+  function automatic sic_case warm_case(sic_case source, sic_config_t target);
+    sic_case warm = new("warm");
+    warm.config_of.push_back(target);
+    warm.first_beat.push_back(0);
+    for (int s = 5; s <= 6; s++)
+      for (int j = 0; j < 16 * source.config_of[s].tones; j++) begin
+        warm.rx.push_back(source.rx[source.first_beat[s] + j]);
+        warm.bs.push_back(source.bs[source.first_beat[s] + j]);
+        warm.cx.push_back(source.rx[source.first_beat[s] + j]);
+      end
+    warm.num_symbols = 1;
+    return warm;
+  endfunction
+
+  // 1020 tones: tone 0 of symbol 4 of case slot_idle, then random receive tones on a zero basis
+  function automatic sic_case full_case(sic_case source);
+    sic_case full = new("full");
+    full.config_of.push_back(RESET_CONFIG);
+    full.first_beat.push_back(0);
+    for (int j = 0; j < 16 * 1020; j++) begin
+      logic [127:0] beat = (j < 16) ? source.rx[source.first_beat[4] + j] : random_beat();
+      full.rx.push_back(beat);
+      full.cx.push_back(beat);
+      full.bs.push_back((j < 16) ? source.bs[source.first_beat[4] + j] : '0);
+    end
+    full.num_symbols = 1;
+    return full;
+  endfunction
+
+  // Reads of CTRL around a bs_sos that may take a pending clear. A read whose data is registered
+  // by that bs_sos must see CLEAR, and once CLEAR reads 0 it must stay 0. If the symbol took the
+  // clear, every read whose address phase is taken at or after the bound (8 core_clk plus 8 hclk
+  // cycles after the bs_sos) must return 0, its data two hclk cycles later; if not, every read
+  // must return 2.
+  task automatic judge_clear_reads(int read_ids[$], realtime bs_time, bit took_clear, string what);
+    realtime bound = bs_time + 8 * core_period_seen + 8 * hclk_period;
+    realtime first_zero = -1.0;
+    realtime last_taken = -1.0;
+    realtime first_early = -1.0;
+    realtime first_late = -1.0;
+    realtime first_back = -1.0;
+    int early = 0;
+    int late = 0;
+    int back = 0;
+    foreach (read_ids[i]) begin
+      ahb_result_t result;
+      realtime taken;
+      ahb.wait_result(read_ids[i], result);
+      taken = hclk_edge_at(result.edge_number - 1 - result.waits);
+      last_taken = taken;
+      if (result.aborted || result.resp !== 1'b0)
+        bench_error($sformatf("%s: CTRL read taken %0.3f ns after the bs_sos not completed with OKAY", what,
+                              taken - bs_time));
+      else if (result.rdata === 32'd0) begin
+        if (first_zero < 0.0)
+          first_zero = taken;
+        if (!took_clear || taken + hclk_period <= bs_time) begin
+          if (early == 0)
+            first_early = taken;
+          early++;
+        end
+      end else if (result.rdata === 32'd2) begin
+        if (first_zero >= 0.0) begin
+          if (back == 0)
+            first_back = taken;
+          back++;
+        end else if (took_clear && taken >= bound) begin
+          if (late == 0)
+            first_late = taken;
+          late++;
+        end
+      end else
+        bench_error($sformatf("%s: CTRL reads %h, expected 00000000 or 00000002", what, result.rdata));
+    end
+
+    if (early > 0)
+      bench_error($sformatf("%s: CTRL reads 00000000 in %0d reads from the one taken %0.3f ns after the bs_sos, before a symbol took the clear",
+                            what, early, first_early - bs_time));
+    if (back > 0)
+      bench_error($sformatf("%s: CTRL reads 00000002 in %0d reads from the one taken %0.3f ns after the bs_sos, after reading 0 at %0.3f ns",
+                            what, back, first_back - bs_time, first_zero - bs_time));
+    if (late > 0)
+      bench_error($sformatf("%s: CTRL reads 00000002 in %0d reads taken from %0.3f to %0.3f ns after the bs_sos that took the clear, bound %0.3f ns",
+                            what, late, first_late - bs_time, last_taken - bs_time, bound - bs_time));
+    else if (took_clear && first_zero >= 0.0)
+      bench_note($sformatf("%s: CTRL reads 0 from the read taken %0.3f ns after the bs_sos, bound %0.3f ns",
+                           what, first_zero - bs_time, bound - bs_time));
+    if (last_taken < bound)
+      bench_error($sformatf("%s: the last CTRL read was taken %0.3f ns after the bs_sos, before the bound of %0.3f ns",
+                            what, last_taken - bs_time, bound - bs_time));
+  endtask
+
+  task automatic clear_release_once(int index, sic_case warm, sic_case full, ref int crossed);
+    string what = $sformatf("clear_release %0d", index);
+    int offsets[$];
+    int read_ids[$];
+    int write_id;
+    int warm_tag;
+    int full_tag;
+    longint rx_start;
+    longint last_edge;
+    longint reset_edge;
+    longint write_edge;
+    longint bs_edge;
+    realtime after;
+    realtime phase;
+    realtime low = RELEASE_PHASE[index] * core_period_seen / 32.0;
+    realtime high = (RELEASE_PHASE[index] + 1) * core_period_seen / 32.0;
+    bit found = 0;
+    bit took_clear;
+    string outcome[2] = '{"did not take", "took"};
+    ahb_result_t result;
+    logic [31:0] value;
+
+    write_config(warm.config_of[0]);
+
+    // Start of the 16-tone symbol that gives hresetn its phase
+    plan.full_rate_offsets(16, offsets);
+    rx_start = start_after(72, MIN_GAP);
+    for (int tries = 0; tries < 400 && !found; tries++) begin
+      last_edge  = rx_start + offsets[offsets.size() - 1] + 1;
+      after      = core_edge_at(last_edge + RELEASE_CYCLES[index]);
+      reset_edge = hclk_edge_after(after);
+      phase      = hclk_edge_at(reset_edge) - after;
+      if (phase >= low && phase < high)
+        found = 1;
+      else
+        rx_start++;
+    end
+    if (!found)
+      bench_error($sformatf("%s: bench found no start for a phase from %0.3f to %0.3f ns", what, low, high));
+    reset_edge += delay;
+    write_edge = reset_edge + AHB_RESET_MIN + 2;
+    bs_edge = core_edge_after(hclk_edge_at(write_edge)) + RELEASE_BS_SOS[index] - 1;
+    if (bs_edge - last_edge < MIN_GAP)
+      bs_edge = last_edge + MIN_GAP;
+    phase = hclk_edge_at(reset_edge) - core_edge_at(core_edge_after(hclk_edge_at(reset_edge)) - 1);
+    bench_note($sformatf("%s: hresetn from %0.3f ns after the last receive beat, %0.3f ns after a core_clk edge; bs_sos %0.3f ns after the CTRL write",
+                         what, hclk_edge_at(reset_edge) - core_edge_at(last_edge), phase,
+                         core_edge_at(bs_edge) - hclk_edge_at(write_edge)));
+
+    warm_tag = tag_counter;
+    tag_counter++;
+    plan.add_symbol(warm, 0, rx_start, 72, 1, CHECK_ANY, warm_tag);
+    full_tag = tag_counter;
+    tag_counter++;
+    plan.add_symbol(full, 0, bs_edge - 1 + 72, 72, 1, CHECK_RECEIVE, full_tag);
+    set_first_tone_mode(full_tag, CHECK_EITHER);
+    sort_plan();
+    scoreboard.clear_tallies();
+
+    // hresetn, then CTRL written in the first cycle after it and read back to back
+    fork
+      ahb.reset_at(reset_edge, AHB_RESET_MIN);
+      begin
+        wait (core_cycle > rx_start - 72 + 4);
+        reg_write(REG_TONES, RESET_TONES);
+        wait (hresetn === 1'b0);
+        @(negedge hclk);
+        write_id = ahb.enqueue(ahb.make_request(REG_CTRL, 1, 32'd2));
+        for (int i = 0; i < RELEASE_READS; i++)
+          read_ids.push_back(ahb.enqueue(ahb.make_request(REG_CTRL, 0)));
+      end
+    join
+    ahb.wait_result(write_id, result);
+    if (result.aborted || result.resp !== 1'b0 || result.edge_number != write_edge)
+      bench_error($sformatf("%s: CTRL write after hresetn not accepted in the first cycle (edge %0d, expected %0d)",
+                            what, result.edge_number, write_edge));
+
+    // The symbol's first tone, then CTRL against it
+    wait (core_cycle > bs_edge - 1 + 72 + offsets[15] + LATENCY_LIMIT + 2);
+    if (bs_sos_time < core_edge_at(bs_edge) - 0.002 || bs_sos_time > core_edge_at(bs_edge) + 0.002)
+      bench_error($sformatf("%s: bench took bs_sos at %0.3f ns, planned for %0.3f ns", what, bs_sos_time,
+                            core_edge_at(bs_edge)));
+    took_clear = (scoreboard.either_model == 16);
+    if (scoreboard.either_model != 16 && scoreboard.either_neither != 16)
+      bench_error($sformatf("%s: %0d beats of the first tone equal their receive beats, expected 0 or 16", what,
+                            scoreboard.either_model));
+    bench_note($sformatf("%s: the 1020-tone symbol %s the clear", what, outcome[took_clear]));
+    judge_clear_reads(read_ids, bs_sos_time, took_clear, what);
+
+    run_plan();
+    expect_register(REG_CTRL, took_clear ? 32'd0 : 32'd2, {what, ": CTRL after the 1020-tone symbol"});
+    reg_read(REG_SYMBOLS, value);
+    if (value == 32'd2)
+      crossed++;
+    else if (value != 32'd1)
+      bench_error($sformatf("%s: SYMBOLS reads %h after hresetn and two symbols, expected 1 or 2", what, value));
+    check_flags(8'h00, 8'h00, {what, ": after the 1020-tone symbol"});
+
+    // The next symbol must take a clear that the 1020-tone symbol missed.
+    if (!took_clear) begin
+      write_config(warm.config_of[0], 0);
+      rx_start = start_after(72, MIN_GAP);
+      plan.add_symbol(warm, 0, rx_start, 72, 1, CHECK_ANY, tag_counter);
+      set_first_tone_mode(tag_counter, CHECK_RECEIVE);
+      tag_counter++;
+      wait (core_cycle >= rx_start - 72 - 12);
+      read_ids.delete();
+      for (int i = 0; i < RELEASE_READS; i++)
+        read_ids.push_back(ahb.enqueue(ahb.make_request(REG_CTRL, 0)));
+      wait (core_cycle > rx_start - 72 + 1);
+      judge_clear_reads(read_ids, bs_sos_time, 1, {what, ", next symbol"});
+      run_plan();
+      expect_register(REG_CTRL, 32'd0, {what, ": CTRL after the next symbol"});
+      check_flags(8'h00, 8'h00, {what, ": after the next symbol"});
+    end
+  endtask
+
+  task automatic test_clear_release();
+    sic_case source = load_case("slot_idle");
+    sic_config_t target = RESET_CONFIG;
+    sic_case warm;
+    sic_case full;
+    int crossed = 0;
+    int failed = 0;
+    if (source == null)
+      return;
+    target.tones = 16;
+    target.mu = 16'h2000;
+    warm = warm_case(source, target);
+    full = full_case(source);
+    play(source, 0, 0, 1);
+    check_flags(8'h00, 8'h00, "clear_release: symbol 0");
+
+    for (int i = 0; i < RELEASE_REPETITIONS; i++) begin
+      int errors = error_count;
+      clear_release_once(i, warm, full, crossed);
+      if (error_count != errors)
+        failed++;
+    end
+    bench_note($sformatf("clear_release: %0d of %0d repetitions failed; in %0d SYMBOLS counted the symbol before hresetn",
+                         failed, RELEASE_REPETITIONS, crossed));
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("delay=%d", delay));
+    if (test_name == "clear_release")
+      watchdog_us = 400;
 
     // Power-up: the core reset from just after time 0 to 20 cycles after hresetn
     #0.1;
@@ -669,6 +996,7 @@ module sic_contract_tb;
       "slot_restart":  test_slot_restart();
       "ahead_drop":    test_ahead_drop();
       "clear_reset":   test_clear_reset();
+      "clear_release": test_clear_release();
       default:         bench_error($sformatf("unknown test '%s'", test_name));
     endcase
 
