@@ -32,6 +32,7 @@ T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(
 	TOP_COLUMN_GDS=$(T4_COLUMN)/sic_column.gds TOP_COLUMN_FILES="$(T4_TOP_COLUMN_FILES)" \
 	TOP_FLAT_COLUMN_NETLIST=$(T4_COLUMN)/8_route.v TOP_FLAT_COLUMN_SPEF=$(T4_COLUMN)/8_route.spef \
 	GRADE_SESSION=flow/sic_top_t4/session.tcl TOP_FINAL=$(T4_TOP_BUILD)/9_repair \
+	TOP_FINAL_SPEF=$(T4_TOP_BUILD)/9_repair_rc.spef \
 	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/9_repair REPORTS=$(BUILD)/reports_t4
 
 .PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing t4-top-ci
@@ -79,7 +80,7 @@ own-checks-top-t4: t4-top-route pin-budgets-t4
 
 # Partition pins: no listed miss
 pin-budgets-t4:
-	$(call check_pin_budgets,$(T4_TOP_BUILD)/9_repair,constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,)
+	$(call check_pin_budgets,$(T4_TOP_BUILD)/9_repair,constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,,$(T4_TOP_BUILD)/9_repair_rc.spef)
 
 # Bound on crosstalk, as for the standard top
 t4-top-coupled-timing:

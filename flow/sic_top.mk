@@ -23,8 +23,12 @@ TOP_SDC ?= constraints/sic_top.sdc
 
 # Final database of the top, without extension: the final stage's, or the
 # repair's on sign-off's extraction where a configuration sets it so. The
-# GDS, the own checks and the pictures read it.
+# GDS, the own checks and the pictures read it. TOP_FINAL_SPEF is the
+# extraction that the flat timing reads: the repair's is the tool's own, so
+# after a repair on sign-off's extraction its own extraction of that
+# database stands in.
 TOP_FINAL ?= $(TOP_BUILD)/8_final
+TOP_FINAL_SPEF ?= $(TOP_FINAL).spef
 
 # Partition views, written by the partition's flow: its abstract (LEF) and
 # its timing views, each corner's written in a session of its own
@@ -116,9 +120,10 @@ $(addprefix $(TOP_BUILD)/8_final.,def v): $(TOP_BUILD)/8_final.odb ;
 # cells are sized or added, and only their nets routed again. The repaired
 # database is extracted once more the same way and timed in modes func and
 # shift (reports/9_repair_rc_MODE.txt); a slew or capacitance over its
-# limit there stops make.
+# limit there stops make. Hold is repaired to 5 ps, since the final stage
+# can leave hold paths within a picosecond of failing on this extraction.
 TOP_REPAIR_SETUP_MARGIN ?= 10
-TOP_REPAIR_HOLD_MARGIN ?= 0
+TOP_REPAIR_HOLD_MARGIN ?= 5
 define extract_rc
 @mkdir -p $(TOP_BUILD)/logs
 FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_COLUMN_LEF=$(TOP_ABSTRACT) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
@@ -215,11 +220,11 @@ $(TOP_SCAN_SIM)/files.f: $(TOP_FINAL).odb scripts/scan_shift_top.sv
 TOP_FLAT_COLUMN_NETLIST ?= $(BUILD)/sic_column/8_route.v
 TOP_FLAT_COLUMN_SPEF ?= $(BUILD)/sic_column/8_route.spef
 TOP_FLAT := $(TOP_BUILD)/flat
-top-flat-timing: $(TOP_FINAL).odb
+top-flat-timing: $(TOP_FINAL).odb $(TOP_FINAL_SPEF)
 	@mkdir -p $(TOP_FLAT)
 	@for corner in slow fast; do for mode in func shift; do \
 	  FLOW_KIT=flow/lib/asap7.tcl TOP_SDC=$(TOP_SDC) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	  FLAT_REPORT=$(TOP_FLAT)/$${corner}_$$mode.txt TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+	  FLAT_REPORT=$(TOP_FLAT)/$${corner}_$$mode.txt TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL_SPEF) \
 	  COLUMN_NETLIST=$(TOP_FLAT_COLUMN_NETLIST) COLUMN_SPEF=$(TOP_FLAT_COLUMN_SPEF) \
 	  $(PNR) $(PNR_FLAGS) -log $(TOP_FLAT)/$${corner}_$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	  grep -h "^FLAT TIMING" $(TOP_FLAT)/$${corner}_$$mode.log || echo "FLAT TIMING FAIL: $$corner $$mode ended without a verdict"; \
@@ -232,10 +237,10 @@ top-flat-timing: $(TOP_FINAL).odb
 # switches against the net (late) or with it (early) at the same time, so a
 # miss here is a path to study, not a failure. Not part of the own checks.
 TOP_COUPLED := $(TOP_BUILD)/coupled
-top-coupled-timing: $(TOP_FINAL).odb
+top-coupled-timing: $(TOP_FINAL).odb $(TOP_FINAL_SPEF)
 	@mkdir -p $(TOP_COUPLED)
 	@for factor in 0 2; do \
-	  python3 scripts/spef_coupling.py --spef $(TOP_FINAL).spef --def $(TOP_FINAL).def \
+	  python3 scripts/spef_coupling.py --spef $(TOP_FINAL_SPEF) --def $(TOP_FINAL).def \
 	    --factor $$factor --out $(TOP_COUPLED)/top_x$$factor.spef && \
 	  python3 scripts/spef_coupling.py --spef $(TOP_FLAT_COLUMN_SPEF) --def $(basename $(TOP_FLAT_COLUMN_SPEF)).def \
 	    --factor $$factor --out $(TOP_COUPLED)/column_x$$factor.spef || exit 1; \

@@ -26,7 +26,9 @@ foreach corner {slow fast} { read_spef -corner $corner $spef }
 read_sdc $::env(TOP_SDC)
 set setup [corner_slack slow max]
 set hold [corner_slack fast min]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0} {
     puts "repair: setup $setup ps at slow, hold $hold ps at fast; nothing to repair, the routed layout passes on"
     write_db $::env(STAGE_OUTPUT_DB)
     write_def $::env(STAGE_OUTPUT_DEF)
@@ -60,7 +62,8 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
-if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp }
+if {$slews || $caps} { repair_design -slew_margin 0 -cap_margin 0 }
+if {[corner_slack slow max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp }
 if {[corner_slack fast min] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
 
 # Legalizing
@@ -119,7 +122,7 @@ global_connect
 check_placement -verbose
 
 set channel [open $reports/${stage}_changes.txt w]
-puts $channel "setup $setup ps at slow, hold $hold ps at fast before repair"
+puts $channel "setup $setup ps at slow, hold $hold ps at fast, $slews slew and $caps capacitance violators before repair"
 foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
     puts $channel "$kind [llength $names]: [lsort -dictionary $names]"
 }
