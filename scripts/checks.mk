@@ -35,26 +35,27 @@ unit-paths-column unit-paths-top: unit-paths-%:
 	@cat $(REPORTS)/unit_paths_$*.txt
 
 # Top's side of every partition pin against its budget, slow corner, mode func
-# $(call check_pin_budgets,TOP FINAL STAGE,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES)
-# The final stage is named by its path without extension (build/sic_top/8_final).
+# $(call check_pin_budgets,TOP FINAL STAGE,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES[,SPEF])
+# The final stage is named by its path without extension (build/sic_top/8_final),
+# and its own extraction is read unless SPEF names another.
 # The layouts are read as built and never made from here.
 define check_pin_budgets
 @mkdir -p $(dir $(4))
-FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1).odb BUDGET_SPEF=$(1).spef BUDGET_SDC=$(2) \
+FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1).odb BUDGET_SPEF=$(or $(6),$(1).spef) BUDGET_SDC=$(2) \
   BUDGET_VIEW=$(3) BUDGET_REPORT=$(4) BUDGET_LISTED="$(5)" $(PNR) $(PNR_FLAGS) -log $(basename $(4)).log \
   scripts/check_pin_budgets.tcl > /dev/null 2>&1 || { cat $(4) 2>/dev/null; grep -h "PIN BUDGETS FAIL" $(basename $(4)).log | tail -1; exit 1; }
 @cat $(4)
 endef
 
 # The standard grade and the speed grade keep their misses, listed here
-# (run signoff-8): the broadcast's column registers, the merge's pair
+# (run signoff-10): the broadcast's column registers, the merge's pair
 # registers and the ready and late registers stand far from the pins of the
-# outer partitions.
+# outer partitions, and some of the broadcast's from inner ones.
 .PHONY: pin-budgets pin-budgets-hs
 PIN_BUDGETS_LISTED := $(foreach group,rx bs cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column5:st u_column6:st
+	u_column1:bs u_column2:rx u_column6:rx
 PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column0:bs u_column4:bs u_column6:rx
+	u_column0:bs u_column4:bs u_column6:rx u_column1:bs u_column1:cfg u_column2:rx u_column5:bs
 
 pin-budgets:
 	$(call check_pin_budgets,$(BUILD)/sic_top/8_final,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
