@@ -802,7 +802,7 @@ and the specification, with the base revision of the standard grade; each
 one also failed on the second ECO revision and the four-tap derivative. The
 mends of V1 to V6 change the RTL of both levels and the derivative's patch,
 and every level was laid out again. V7 changes the register block alone,
-and every top was laid out again on the partitions as they stood.
+and every top takes it in metal on its spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -876,6 +876,7 @@ and every top was laid out again on the partitions as they stood.
      - note
      - Clear reports are ignored only until the status that is in flight
        when the marked image's handshake ends has ended, whatever transfer
-       follows. The register block is part of every top, so every top was
-       laid out again; the partitions are unchanged.
+       follows. Every top keeps its layout and takes the mend in metal on
+       its spare cells (stage ``10_metal``), proved equal to the mended
+       RTL; the partitions are unchanged.
      - Contract bench ``clear_release``.

@@ -2,7 +2,8 @@
 #
 # make t4-top-place        every stage up to the placed top
 # make t4-top-route        the top to its final database: the final stage (8_final),
-#                          then repair on sign-off's extraction (9_repair)
+#                          repair on sign-off's extraction (9_repair), then the
+#                          register block's mend in metal on the spares (10_metal)
 # make t4-top-gds          the top's GDS, merged with the partition's
 # make signoff-top-t4      sign-off of the top
 # make own-checks-top-t4   the own checks on the routed top, partition pin budgets too
@@ -26,14 +27,15 @@ T4_TOP_RTL = $(addprefix $(T4_SOURCE)/rtl/,sic_top.v sic_seq.v sic_bcast.v sic_m
 # The partition's GDS joins only the GDS stage's stamp, so that the layout
 # stages can run on its placed views before it is routed.
 T4_TOP_COLUMN_FILES = $(addprefix $(T4_TOP_VIEWS)/,sic_column.lef sic_column_slow.lib sic_column_fast.lib) $(T4_TOP_FILES)
+T4_TOP_FINAL = $(T4_TOP_BUILD)/10_metal
 T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(T4_TOP_RTL)" \
 	TOP_COLUMN_VIEWS=$(T4_TOP_VIEWS) TOP_COLUMN_LEF=$(T4_TOP_VIEWS)/sic_column.lef \
 	TOP_COLUMN_LIB_SLOW=$(T4_TOP_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(T4_TOP_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(T4_COLUMN)/sic_column.gds TOP_COLUMN_FILES="$(T4_TOP_COLUMN_FILES)" \
 	TOP_FLAT_COLUMN_NETLIST=$(T4_COLUMN)/8_route.v TOP_FLAT_COLUMN_SPEF=$(T4_COLUMN)/8_route.spef \
-	GRADE_SESSION=flow/sic_top_t4/session.tcl TOP_FINAL=$(T4_TOP_BUILD)/9_repair \
-	TOP_FINAL_SPEF=$(T4_TOP_BUILD)/9_repair_rc.spef \
-	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_BUILD)/9_repair REPORTS=$(BUILD)/reports_t4
+	GRADE_SESSION=flow/sic_top_t4/session.tcl TOP_METAL_INPUT=$(T4_TOP_BUILD)/9_repair \
+	TOP_FINAL=$(T4_TOP_FINAL) TOP_FINAL_SPEF=$(T4_TOP_FINAL)_rc.spef \
+	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_FINAL) REPORTS=$(BUILD)/reports_t4
 
 .PHONY: pin-budgets-t4 own-checks-top-t4 t4-top-picture t4-top-ir t4-top-coupled-timing t4-top-ci
 
@@ -53,9 +55,9 @@ t4-top-cts: t4-src $(T4_TOP_AFTER)
 
 # The final stage's extraction read the downlink hop's setup 37.9 ps better
 # than sign-off (the launch clock 33 ps early), so the routed top is
-# repaired on sign-off's extraction (9_repair).
+# repaired on sign-off's extraction (9_repair), before the metal change.
 t4-top-route: t4-src $(T4_TOP_AFTER)
-	$(T4_TOP_MAKE) top-route top-repair
+	$(T4_TOP_MAKE) top-route top-repair top-metal
 
 t4-top-gds: t4-top-route $(if $(T4_TOP_AFTER),$(T4_TOP_GDS_AFTER))
 	$(T4_TOP_MAKE) top-gds
@@ -75,22 +77,22 @@ t4-top-ci: t4-src
 # Own checks on the routed top, taken as built (make -o), so that a check
 # never starts a stage
 own-checks-top-t4: t4-top-route pin-budgets-t4
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb -o $(T4_COLUMN)/8_route.odb \
-	  top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
+	$(T4_TOP_MAKE) -o $(T4_TOP_FINAL).odb -o $(T4_COLUMN)/8_route.odb \
+	  top-metal-equiv top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 # Partition pins: no listed miss
 pin-budgets-t4:
-	$(call check_pin_budgets,$(T4_TOP_BUILD)/9_repair,constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,,$(T4_TOP_BUILD)/9_repair_rc.spef)
+	$(call check_pin_budgets,$(T4_TOP_FINAL),constraints/sic_top.sdc,$(T4_TOP_VIEWS)/sic_column_slow.lib,$(BUILD)/reports_t4/pin_budgets_sic_top_t4.txt,,$(T4_TOP_FINAL)_rc.spef)
 
 # Bound on crosstalk, as for the standard top
 t4-top-coupled-timing:
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb top-coupled-timing
+	$(T4_TOP_MAKE) -o $(T4_TOP_FINAL).odb top-coupled-timing
 
 # Own drop estimate and the bump map as sign-off's power sources
 t4-top-ir:
-	$(T4_TOP_MAKE) -o $(T4_TOP_BUILD)/9_repair.odb top-ir
+	$(T4_TOP_MAKE) -o $(T4_TOP_FINAL).odb top-ir
 
 t4-top-picture:
-	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(T4_TOP_BUILD)/9_repair.def PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(T4_TOP_FINAL).def PICTURE_WIRES=1 \
 	TOP_COLUMN_LEF=$(T4_TOP_BUILD)/views/sic_column.lef PICTURE_PNG=doc/images/sic_top_t4_routed.png \
 	openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/picture.tcl > $(T4_TOP_BUILD)/logs/picture_routed.log 2>&1

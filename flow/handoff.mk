@@ -105,8 +105,8 @@ $(HANDOFF_COLUMN)/sic_column.lef: $(COLUMN_VIEWS)/sic_column_slow.lib
 	cp $(COLUMN_VIEWS)/sic_column.lef $@
 
 # Base revision: the top
-$(eval $(call handoff_level,base,sic_top,$(TOP_BUILD)/8_final.odb,$(TOP_GDS),$(TOP_SDC),func shift,$(TOP_COLUMN_LIB_SLOW),$(TOP_COLUMN_LIB_FAST)))
-$(eval $(call handoff_top,base,$(TOP_BUILD)/8_final.odb,sic_top,func))
+$(eval $(call handoff_level,base,sic_top,$(TOP_FINAL).odb,$(TOP_GDS),$(TOP_SDC),func shift,$(TOP_COLUMN_LIB_SLOW),$(TOP_COLUMN_LIB_FAST)))
+$(eval $(call handoff_top,base,$(TOP_FINAL).odb,sic_top,func))
 
 # ECO revision: the partition
 # The ECO leaves the partition as it is, so its folder links to the base's

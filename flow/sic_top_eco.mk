@@ -34,8 +34,6 @@ $(ECO_STAMPS)/$(1).md5: $(filter-out $(TOP_COLUMN_FILES),$(2)) eco-stamps-force
 endef
 eco-stamps-force:
 
-# The base's final stage writes its SPEF beside the database.
-$(TOP_BUILD)/8_final.spef: $(TOP_BUILD)/8_final.odb ;
 
 ECO_STAGE_ENV = FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(ECO_SDC) \
 	TOP_REPORTS=$(ECO_REPORTS) TOP_COLUMN_LEF=$(TOP_ABSTRACT) STAGE_CLOCK_TREE=1
@@ -55,7 +53,7 @@ $(ECO_REPORTS)/$(1).txt: $(ECO_STAMPS)/$(1).md5 $(2) $(basename $(2)).spef
 endef
 
 # Before: the base routed top under the revision's constraints
-$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,before_$(mode),$(TOP_BUILD)/8_final.odb,$(mode))))
+$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,before_$(mode),$(TOP_FINAL).odb,$(mode))))
 eco-before: $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/before_$(mode).txt)
 
 # Layout stages
@@ -72,7 +70,7 @@ endef
 # Pins moved and their nets routed globally, the open nets routed in
 # detail and extracted, repair of whatever then fails, and the final checks
 # and extraction
-$(eval $(call eco_stage,9_1_pins,flow/sic_top_eco/pins.tcl,$(TOP_BUILD)/8_final.odb,$(ECO_PIN_FILE),ECO_PIN_FILE=$(ECO_PIN_FILE)))
+$(eval $(call eco_stage,9_1_pins,flow/sic_top_eco/pins.tcl,$(TOP_FINAL).odb,$(ECO_PIN_FILE),ECO_PIN_FILE=$(ECO_PIN_FILE)))
 $(eval $(call eco_stage,9_2_route,flow/sic_top_eco/route.tcl,$(ECO_BUILD)/9_1_pins.odb))
 $(eval $(call eco_stage,9_3_repair,flow/sic_top_eco/repair.tcl,$(ECO_BUILD)/9_2_route.odb,$(ECO_BUILD)/9_2_route.spef))
 $(eval $(call eco_stage,9_eco,flow/sic_top_eco/final.tcl,$(ECO_BUILD)/9_3_repair.odb,flow/sic_top/clock_report.tcl))
@@ -84,8 +82,8 @@ $(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,after_$(mode),$(ECO_BUILD)/
 eco-route: $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/after_$(mode).txt)
 
 # Pin order of the revision, written from the base's final DEF
-eco-pin-order: $(TOP_BUILD)/8_final.odb
-	python3 eco/dl_out_pins.py --def $(TOP_BUILD)/8_final.def -o $(ECO_PIN_FILE)
+eco-pin-order: $(TOP_FINAL).odb
+	python3 eco/dl_out_pins.py --def $(TOP_FINAL).def -o $(ECO_PIN_FILE)
 
 # GDS, by the base's merge script
 ECO_GDS := $(ECO_BUILD)/sic_top_eco.gds

@@ -84,9 +84,11 @@ eco2-share: $(ECO_BUILD)/9_eco.odb $(ECO2_BUILD)/10_eco2.odb
 	python3 scripts/eco_share.py --base $(ECO_BUILD)/9_eco.def --eco $(ECO2_BUILD)/10_eco2.def --max-pct 0 \
 	  --report $(ECO2_CHECKS)/eco_share.txt
 
+# The spare flops of both metal changes, the base's and the revision's, are named.
 eco2-equiv: $(ECO2_NETLIST_FINAL) $(ECO2_NETLIST)
 	@mkdir -p $(ECO2_CHECKS)
-	$(call prove_equal,sic_top,$(ECO2_TOP_RTL),$(ECO2_NETLIST_FINAL),$(ECO2_BUILD)/synth/hints,$(ECO2_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(ECO2_REPORTS)/10_1_patch_registers.txt) \
+	cat $(TOP_BUILD)/reports/10_1_metal_registers.txt $(ECO2_REPORTS)/10_1_patch_registers.txt > $(ECO2_CHECKS)/registers.txt
+	$(call prove_equal,sic_top,$(ECO2_TOP_RTL),$(ECO2_NETLIST_FINAL),$(ECO2_BUILD)/synth/hints,$(ECO2_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(ECO2_CHECKS)/registers.txt) \
 	  > $(ECO2_CHECKS)/equiv.log 2>&1 || { tail -3 $(ECO2_CHECKS)/equiv.log; exit 1; }
 	@tail -1 $(ECO2_CHECKS)/equiv.log | cut -c1-160
 
@@ -97,7 +99,7 @@ eco2-scan-sim: $(ECO2_SCAN_SIM)/files.f
 
 $(ECO2_SCAN_SIM)/files.f: $(TOP_SCAN_SIM)/files.f $(ECO2_NETLIST_FINAL)
 	mkdir -p $(ECO2_SCAN_SIM)
-	sed 's|^$(TOP_BUILD)/8_final.v$$|$(ECO2_NETLIST_FINAL)|' $< > $@
+	sed 's|^$(TOP_FINAL).v$$|$(ECO2_NETLIST_FINAL)|' $< > $@
 	grep -qx '$(ECO2_NETLIST_FINAL)' $@
 
 slvt-eco2: $(ECO2_BUILD)/10_eco2.odb

@@ -6,14 +6,14 @@
 ECO_BUILD ?= $(BUILD)/sic_top_eco
 ECO_DEF ?= $(ECO_BUILD)/9_eco.def
 ECO_NETLIST ?= $(ECO_BUILD)/9_eco.v
-ECO_BASE_DEF ?= $(TOP_BUILD)/8_final.def
+ECO_BASE_DEF ?= $(TOP_FINAL).def
 ECO_CHECKS ?= $(ECO_BUILD)/checks
 ECO_SHARE_MAX_PCT ?= 3
 
 .PHONY: eco-share eco-equiv
 
 # Disturbed share and frozen clock tree, from the two DEFs
-eco-share: $(TOP_BUILD)/8_final.odb $(ECO_DEF)
+eco-share: $(TOP_FINAL).odb $(ECO_DEF)
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/eco_share.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) --max-pct $(ECO_SHARE_MAX_PCT) \
 	  --report $(ECO_CHECKS)/eco_share.txt
@@ -23,7 +23,7 @@ eco-share: $(TOP_BUILD)/8_final.odb $(ECO_DEF)
 # view. Both clocks are listed, so the control rule is off.
 eco-equiv: $(ECO_NETLIST)
 	@mkdir -p $(ECO_CHECKS)
-	$(call prove_equal,sic_top,$(TOP_RTL),$(ECO_NETLIST),$(TOP_BUILD)/synth/hints,$(ECO_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk) \
+	$(call prove_equal,sic_top,$(TOP_RTL),$(ECO_NETLIST),$(TOP_BUILD)/synth/hints,$(ECO_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(TOP_BUILD)/reports/10_1_metal_registers.txt) \
 	  > $(ECO_CHECKS)/equiv.log 2>&1 || { tail -3 $(ECO_CHECKS)/equiv.log; exit 1; }
 	@tail -1 $(ECO_CHECKS)/equiv.log | cut -c1-160
 
@@ -38,7 +38,7 @@ eco-scan-sim: $(ECO_SCAN_SIM)/files.f
 
 $(ECO_SCAN_SIM)/files.f: $(TOP_SCAN_SIM)/files.f $(ECO_NETLIST)
 	mkdir -p $(ECO_SCAN_SIM)
-	sed 's|^$(TOP_BUILD)/8_final.v$$|$(ECO_NETLIST)|' $< > $@
+	sed 's|^$(TOP_FINAL).v$$|$(ECO_NETLIST)|' $< > $@
 	grep -qx '$(ECO_NETLIST)' $@
 
 # SLVT share of the ECO's cells

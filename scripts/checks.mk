@@ -2,7 +2,7 @@
 
 REPORTS ?= $(BUILD)/reports
 BREAKDOWN_COLUMN ?= $(BUILD)/sic_column/8_route
-BREAKDOWN_TOP ?= $(BUILD)/sic_top/8_final
+BREAKDOWN_TOP ?= $(BUILD)/sic_top/10_metal
 
 .PHONY: cell-breakdown check-floorplan-column-final
 
@@ -24,10 +24,10 @@ check-floorplan-column-final: $(BREAKDOWN_COLUMN).odb
 .PHONY: unit-paths-column unit-paths-top
 UNIT_SRAMS ?= 12
 unit_paths_column = UNIT_DB=$(COLUMN)/8_route.odb UNIT_SPEF=$(COLUMN)/8_route.spef UNIT_SDC=$(COLUMN_SDC) UNIT_SRAMS=$(UNIT_SRAMS)
-unit_paths_top = UNIT_DB=$(TOP_BUILD)/8_final.odb UNIT_SPEF=$(TOP_BUILD)/8_final.spef UNIT_SDC=$(TOP_SDC) \
+unit_paths_top = UNIT_DB=$(TOP_FINAL).odb UNIT_SPEF=$(TOP_FINAL_SPEF) UNIT_SDC=$(TOP_SDC) \
 	UNIT_COLUMN_LIB=$(TOP_COLUMN_LIB_SLOW)
 unit-paths-column: $(COLUMN)/8_route.odb
-unit-paths-top: $(TOP_BUILD)/8_final.odb
+unit-paths-top: $(TOP_FINAL).odb
 unit-paths-column unit-paths-top: unit-paths-%:
 	@mkdir -p $(REPORTS)
 	FLOW_KIT=flow/lib/asap7.tcl UNIT_TABLE=$(REPORTS)/unit_paths_$*.txt $(unit_paths_$*) $(PNR) $(PNR_FLAGS) \
@@ -36,7 +36,7 @@ unit-paths-column unit-paths-top: unit-paths-%:
 
 # Top's side of every partition pin against its budget, slow corner, mode func
 # $(call check_pin_budgets,TOP FINAL STAGE,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES[,SPEF])
-# The final stage is named by its path without extension (build/sic_top/8_final),
+# The final stage is named by its path without extension (build/sic_top/10_metal),
 # and its own extraction is read unless SPEF names another.
 # The layouts are read as built and never made from here.
 define check_pin_budgets
@@ -48,17 +48,17 @@ FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1).odb BUDGET_SPEF=$(or $(6),$(1).spef) 
 endef
 
 # The standard grade and the speed grade keep their misses, listed here
-# (run signoff-10): the broadcast's column registers, the merge's pair
+# (run signoff-8): the broadcast's column registers, the merge's pair
 # registers and the ready and late registers stand far from the pins of the
-# outer partitions, and some of the broadcast's from inner ones.
+# outer partitions.
 .PHONY: pin-budgets pin-budgets-hs
 PIN_BUDGETS_LISTED := $(foreach group,rx bs cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column1:bs u_column2:rx u_column6:rx
+	u_column5:st u_column6:st
 PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column0:bs u_column4:bs u_column6:rx u_column1:bs u_column1:cfg u_column2:rx u_column5:bs
+	u_column0:bs u_column4:bs u_column6:rx
 
 pin-budgets:
-	$(call check_pin_budgets,$(BUILD)/sic_top/8_final,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
+	$(call check_pin_budgets,$(BUILD)/sic_top/10_metal,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
 
 pin-budgets-hs:
-	$(call check_pin_budgets,$(BUILD)/sic_top_hs/8_final,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))
+	$(call check_pin_budgets,$(BUILD)/sic_top_hs/10_metal,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))

@@ -21,6 +21,10 @@ source $::env(ECO_CHANGE)
 foreach net [dict values $eco_touched_nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# Congestion markers of earlier routes stay in the database and would be
+# reported again as this route's, so they go first.
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
 file delete $reports/${stage}_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set overflow 0
