@@ -1392,6 +1392,37 @@ removed, moved or resized. ``make eco2-equiv`` proves the ECO netlist equal
 to the patched RTL with the equivalence tool, and sign-off's frozen check
 compares the layout with the first ECO revision's.
 
+Register block in metal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top keeps its layout of runs ``signoff-8`` and ``signoff-9`` and takes
+the register block's later mend of its clear reports after ``hresetn``
+(*KOLGUYEV-SIC design review*, case V7) on its spares, by the second ECO
+revision's stage scripts.
+Synthesis runs twice. The sources as they stand go to ``synth/``, the
+reference that sign-off and the equivalence checks compare the final netlist
+with. A copy with the mend taken out by ``eco/clear_report/layout.patch``
+goes to ``layout_synth/``, which the layout stages read, so each top's
+layout up to its final stage is the one that those runs signed off.
+Stage ``10_metal`` (``flow/sic_top/clear_report.tcl``) then makes the
+change on the routed database:
+
+* A spare flop on the hclk tree takes the new register ``marked_done``,
+  set once the marked first image's handshake has ended (marked image sent,
+  no request, no acknowledge) and cleared by ``hresetn``.
+* ``status_stale`` takes a new next state from an OAI21: 1 in reset, else
+  held until ``marked_done`` or that handshake's end coincides with no
+  status synchronized and none acknowledged. Its old next-state logic stays
+  in place with no load.
+
+The change takes one flop and six gates, with 110 to 216 um of new nets
+(run ``signoff-10``), and adds, moves and resizes no cell. ``make
+top-metal-equiv`` proves the final netlist equal to the reference with the
+spare flop named, and the ECO revisions, which start from ``10_metal``,
+name it in their own proofs too. The derivative's metal change follows its
+repair on sign-off's extraction and is timed on that extraction again
+(``make t4-top-route``).
+
 Speed grade
 -----------
 
@@ -2252,8 +2283,9 @@ placement, after the tree and in the final stage. This is a layout
 constraint only, and sign-off does not read it.
 
 ``make pin-budgets-t4`` measures the top's side of every pin on the final
-layout (slow corner, mode ``func``, the flow's extraction, the partition's
-slow view) against 356.0 ps, and gates the derivative's top:
+layout (slow corner, mode ``func``, the final database extracted as sign-off
+extracts it, the partition's slow view) against 356.0 ps, and gates the
+derivative's top:
 
 =========  ==========================  ==========================
 group      standard grade, worst (ps)  derivative, worst (ps)
@@ -2283,9 +2315,9 @@ launch clock came 33 ps later. On that layout the repair sized up one slew
 buffer of the hop and rerouted two nets (+24.2 ps after). On the layout
 with the input ports' own spacing rule (below) sign-off's extraction reads
 +15.3 ps of setup and +11.7 ps of hold before any repair, over the repair's
-margin of 10 ps, so no cell changed (run ``signoff-9``). The GDS, sign-off
-and the own checks read the repaired database. The other tops keep the
-final stage's database.
+margin of 10 ps, so no cell changed (run ``signoff-9``). The register
+block's metal change (Register block in metal) follows the repair, and the
+GDS, sign-off and the own checks read its database, extracted the same way.
 
 Input port nets across the middle channel
 .........................................

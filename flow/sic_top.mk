@@ -93,9 +93,9 @@ $(TOP_ABSTRACT): $(TOP_STAMPS)/abstract.md5
 # Register enables of 16 bits and more become clock gates, as in the partition.
 # The sources are synthesized as they stand (synth/, the reference that
 # sign-off and the equivalence checks compare the final netlist with), and
-# once more for the layout with the register block of release 1.4
-# (layout_synth/): the tops keep their release layouts and take the block's
-# mend of its clear reports after hresetn in metal (design review V7).
+# once more for the layout with the register block as it was before its
+# mend of the clear reports after hresetn (layout_synth/): the tops keep
+# their signed-off layouts and take that mend in metal (design review V7).
 # TOP_LAYOUT_PATCH takes the mend out of a copy of the sources.
 TOP_CLOCK_GATE := ICGx2_ASAP7_75t_L 16
 TOP_SYNTH_INPUTS = $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF)

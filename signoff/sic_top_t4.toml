@@ -9,7 +9,7 @@ patience = 3
 views = "build/sic_column_t4/views"
 abstract = "build/sic_top_t4/views/sic_column.lef"
 
-# The layout keeps release 1.4's register block and takes its mend in metal
+# The layout keeps the register block of signoff-9 and takes its later mend in metal
 # on the spares (10_metal); the reference is the mended sources as synthesis
 # maps them, so equivalence proves the metal change (flow/sic_top.mk).
 [files]

@@ -3,14 +3,14 @@ Register block's clear reports, in metal
 
 The register block ignores a status's clear report after ``hresetn`` only
 until the status that is in flight when the marked first image's handshake
-ends has ended (*KOLGUYEV-SIC design review*, case V7). Release 1.4's block
-ignored reports until an hclk edge with that handshake over and no status in
-flight, which a configuration transfer started at the same edge could put
-off past the report of a new clear.
+ends has ended (*KOLGUYEV-SIC design review*, case V7). Before, it ignored
+reports until an hclk edge with that handshake over and no status in flight,
+which a configuration transfer started at the same edge could put off past
+the report of a new clear.
 
-Every top keeps the layout of release 1.4's register block and takes the
-mend in metal on its spare cells, as the second ECO revision takes its
-change. ``layout.patch`` takes the mend out of a copy of the sources for
+Every top keeps the layout that was signed off with the block as it was
+before (runs ``signoff-8`` and ``signoff-9``) and takes the mend in metal on
+its spare cells, as the second ECO revision takes its change. ``layout.patch`` takes the mend out of a copy of the sources for
 the layout's synthesis (``layout_synth/``), and the sources' own synthesis
 (``synth/``) is the reference that sign-off and ``make top-metal-equiv``
 prove the final netlist against. ``flow/sic_top/clear_report.tcl`` makes the
