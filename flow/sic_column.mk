@@ -150,8 +150,14 @@ COLUMN_CELL_GDS := $(addprefix $(COLUMN_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.
 COLUMN_PYTHON := $(or $(PYTHON_EXE),python3)
 column-gds: $(COLUMN)/sic_column.gds
 
-# The SRAM has no layout in the kit, so its cell stays empty.
-$(COLUMN)/sic_column.gds: $(COLUMN)/8_route.odb $(COLUMN_FLOW)/gds.py
+# The SRAM has no layout in the kit, so its cell stays empty. The merge
+# writes a new file at every run, and a top's sign-off judges only a
+# partition GDS that the partition's own run judged, so the GDS is made
+# again only when the content of its inputs changes.
+$(COLUMN)/stamps/gds.sha: $(COLUMN)/8_route.odb FORCE
+	$(call content_stamp,$(COLUMN)/8_route.def $(COLUMN_FLOW)/gds.py $(COLUMN_LEFS) $(COLUMN_CELL_GDS))
+
+$(COLUMN)/sic_column.gds: $(COLUMN)/stamps/gds.sha
 	$(COLUMN_PYTHON) $(COLUMN_FLOW)/gds.py --def $(COLUMN)/8_route.def --lyt $(COLUMN_PLATFORM)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(COLUMN_LEFS)) $(addprefix --cells ,$(COLUMN_CELL_GDS)) --allow-empty '^fakeram' -o $@
 
