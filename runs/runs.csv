@@ -134,3 +134,9 @@ signoff-9,a2b67fd,three tops,signoff,,,,,,,,,"signoff run --record, one at a tim
 ci-signoff-9,e64f5a9,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, alone on the machine: 504 s, exit 0; five jobs side by side, all passing (tests 7:24, sources 8:24, standard 6:01, speed grade 4:41, derivative 7:12); 1093e29 passed in 1,014 s beside the derivative's sign-off run"
 signoff-9,bab66f4,"sic_column, sic_column_t4",mutants,,,,,,,,,"review draw --only mutants --seed 3 on the mended RTL: 24 of 30 (80%, bar 85%) on both partitions, control 16 of 20; the ten survivors of release 1.4's draw, two renumbered (26, 27)"
 signoff-9,5a5f076,every top,flat,,,,,,,,,"bound on crosstalk on the mended layouts (data coupling x0 early, x2 late; not an own check): slow setup -218.2 (standard), -173.5 (speed grade), -493.6 ps (derivative); fast hold +0.2, -1.3, -25.5 ps"
+signoff-10,8d2b864,sic_top,bench,,,,,,,,,"contract bench run clear_release (hresetn 2 to 8 core_clk cycles after a symbol's last receive beat at eight phases, CTRL = 2 first after the release, bs_sos 15 to 20 ns later): FAIL in 5 of 8 repetitions on the register block of c90d592^ (CTRL reads 2 until the next reset), PASS on the mended block on the base, the second ECO revision and T = 4"
+signoff-10,0ee10b3,every top,layout,,,,,,,,,"new layouts on the mended RTL, not kept: standard final +57.1/+12.4 ps, 31,261 cells, three more pin groups over; ECO revision repaired (10 added, 163 resized) and flat func_eco -12.1 ps on five rx_data inputs; speed grade +27.2/+12.1, flat +8.7, 33,489 cells, four more groups; derivative 35,617 cells (goal 34,000), flat -6.5 ps at dl_out[101]"
+signoff-10,0dcf5e3,sic_top,metal,34.1,,12.4,,0,,30978,,"signed-off layout of 1ac4ce8 rebuilt from the layout synthesis; register block's mend on 7 spares, 141.9 um of new nets; top-metal-equiv EQUIVALENT; ECO revision again needs no repair, both revisions 0.00% disturbed"
+signoff-10,0dcf5e3,sic_top_hs,metal,37.8,,11.1,,0,,30704,,"signed-off layout of bdbf4be (final stage +37.7/+11.1 as in signoff-9); 7 spares, 110.2 um of new nets; EQUIVALENT"
+signoff-10,0dcf5e3,sic_top_t4,metal,15.3,,11.7,,0,,33516,,"9_repair.def byte-identical to signoff-9's (md5 a2918bb8); 7 spares, 215.3 um of new nets; +15.3/+11.7 ps on sign-off's extraction; EQUIVALENT; a netlist with the OAI21 input moved to handshake_over ends INCONCLUSIVE (exit 2) and the target fails"
+ci-signoff-10,a142fff,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the speed grade's sign-off run: 651 s, exit 0"

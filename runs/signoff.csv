@@ -59,11 +59,11 @@ sic_top,exceptions,11
 sic_top,hold_slack_ns,0.011596
 sic_top,max_delays_ns,13.5173
 sic_top,period_ns,1.01725
-sic_top,power_mw,467.178
+sic_top,power_mw,467.179
 sic_top,setup_slack_ns,0.047288
-sic_top,synth_cells,14944
-sic_top,timed_endpoints,35541
-sic_top,wire_length_um,1.12392e+06
+sic_top,synth_cells,14889
+sic_top,timed_endpoints,35543
+sic_top,wire_length_um,1.12421e+06
 sic_top_eco,bench_activity_end_ns,50495
 sic_top_eco,bench_activity_start_ns,421
 sic_top_eco,bench_latency_cycles,10
@@ -77,11 +77,11 @@ sic_top_eco,exceptions,11
 sic_top_eco,hold_slack_ns,0.011596
 sic_top_eco,max_delays_ns,13.5173
 sic_top_eco,period_ns,1.01725
-sic_top_eco,power_mw,467.401
-sic_top_eco,setup_slack_ns,0.047299
-sic_top_eco,synth_cells,14944
-sic_top_eco,timed_endpoints,35541
-sic_top_eco,wire_length_um,1.13412e+06
+sic_top_eco,power_mw,467.402
+sic_top_eco,setup_slack_ns,0.047288
+sic_top_eco,synth_cells,14889
+sic_top_eco,timed_endpoints,35543
+sic_top_eco,wire_length_um,1.13441e+06
 sic_top_eco2,bench_activity_end_ns,50495
 sic_top_eco2,bench_activity_start_ns,421
 sic_top_eco2,bench_latency_cycles,10
@@ -112,11 +112,11 @@ sic_top_hs,exceptions,13
 sic_top_hs,hold_slack_ns,0.010496
 sic_top_hs,max_delays_ns,13.4042
 sic_top_hs,period_ns,0.90422
-sic_top_hs,power_mw,495.746
+sic_top_hs,power_mw,495.748
 sic_top_hs,setup_slack_ns,0.047034
-sic_top_hs,synth_cells,14945
-sic_top_hs,timed_endpoints,35541
-sic_top_hs,wire_length_um,1.12281e+06
+sic_top_hs,synth_cells,14981
+sic_top_hs,timed_endpoints,35543
+sic_top_hs,wire_length_um,1.12296e+06
 sic_top_t4,bench_activity_end_ns,67088
 sic_top_t4,bench_activity_start_ns,421
 sic_top_t4,bench_latency_cycles,10
@@ -129,8 +129,8 @@ sic_top_t4,exceptions,11
 sic_top_t4,hold_slack_ns,0.011701
 sic_top_t4,max_delays_ns,13.5173
 sic_top_t4,period_ns,1.01725
-sic_top_t4,power_mw,580.13
+sic_top_t4,power_mw,580.128
 sic_top_t4,setup_slack_ns,0.015498
-sic_top_t4,synth_cells,15007
-sic_top_t4,timed_endpoints,35669
-sic_top_t4,wire_length_um,1.51442e+06
+sic_top_t4,synth_cells,15071
+sic_top_t4,timed_endpoints,35671
+sic_top_t4,wire_length_um,1.51509e+06

@@ -10,12 +10,13 @@ the report of a new clear.
 
 Every top keeps the layout that was signed off with the block as it was
 before (runs ``signoff-8`` and ``signoff-9``) and takes the mend in metal on
-its spare cells, as the second ECO revision takes its change. ``layout.patch`` takes the mend out of a copy of the sources for
-the layout's synthesis (``layout_synth/``), and the sources' own synthesis
+its spare cells, as the second ECO revision takes its change.
+``layout.patch`` takes the mend out of a copy of the sources for the
+layout's synthesis (``layout_synth/``), and the sources' own synthesis
 (``synth/``) is the reference that sign-off and ``make top-metal-equiv``
-prove the final netlist against. ``flow/sic_top/clear_report.tcl`` makes the
-change on the routed database, and ``flow/sic_top.mk`` runs it as stage
-``10_metal``.
+prove the final netlist against. ``flow/sic_top/clear_report.tcl`` makes
+the change on the routed database, and ``flow/sic_top.mk`` runs it as
+stage ``10_metal``.
 
 The change takes one spare flop for the new register ``marked_done`` and six
 spare gates:
