@@ -1,5 +1,5 @@
 signoff-10: the register block's clear reports after hresetn, mended in metal on every top
-=========================================================================================
+==========================================================================================
 
 A clear written in the first cycle after ``hresetn`` could stay unreported
 for ever: ``CTRL.CLEAR`` then read 1 until the next reset, and no further
