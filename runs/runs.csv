@@ -140,3 +140,4 @@ signoff-10,0dcf5e3,sic_top,metal,34.1,,12.4,,0,,30978,,"signed-off layout of 1ac
 signoff-10,0dcf5e3,sic_top_hs,metal,37.8,,11.1,,0,,30704,,"signed-off layout of bdbf4be (final stage +37.7/+11.1 as in signoff-9); 7 spares, 110.2 um of new nets; EQUIVALENT"
 signoff-10,0dcf5e3,sic_top_t4,metal,15.3,,11.7,,0,,33516,,"9_repair.def byte-identical to signoff-9's (md5 a2918bb8); 7 spares, 215.3 um of new nets; +15.3/+11.7 ps on sign-off's extraction; EQUIVALENT; a netlist with the OAI21 input moved to handshake_over ends INCONCLUSIVE (exit 2) and the target fails"
 ci-signoff-10,a142fff,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the speed grade's sign-off run: 651 s, exit 0"
+signoff-10,0dcf5e3,every level,signoff,,,,,,,,,"signoff run --record on the three partitions and five tops, in the grades' checkouts, at most four side by side: all eight SIGNOFF PASS; first runs of sic_top and sic_top_hs failed levels alone (partition runs older than rtl/sic_regs.v, and a partition GDS merged again); sic_top_eco2 beside three tops killed for want of memory, then passed alone"

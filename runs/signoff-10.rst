@@ -160,7 +160,7 @@ configuration       checkout at  verdict
 ``sic_column_t4``   ``0dcf5e3``  ``SIGNOFF PASS sic_column_t4: 28 passed``, 2,518 s
 ``sic_top``         ``0dcf5e3``  ``SIGNOFF PASS sic_top: 29 passed``, 4,998 s
 ``sic_top_eco``     ``0dcf5e3``  ``SIGNOFF PASS sic_top_eco: 30 passed``, 4,079 s
-``sic_top_eco2``    ``0dcf5e3``  not finished in this session
+``sic_top_eco2``    ``0dcf5e3``  ``SIGNOFF PASS sic_top_eco2: 30 passed``, 1,612 s
 ``sic_top_hs``      ``0dcf5e3``  ``SIGNOFF PASS sic_top_hs: 29 passed``, 4,969 s
 ``sic_top_t4``      ``0dcf5e3``  ``SIGNOFF PASS sic_top_t4: 29 passed``, 5,660 s
 ==================  ===========  ===========================================================
@@ -173,6 +173,7 @@ configuration       placed cells  power (mW)  IR drop    setup (ps)   hold (ps) 
 ``sic_column_t4``         37,472        67.7      0.34%        +47.6        +7.5  28, 16
 ``sic_top``               30,978       467.2      1.16%        +47.3       +11.6  28, 20
 ``sic_top_eco``           30,978       467.4      1.16%        +47.3       +11.6  28, 20
+``sic_top_eco2``          30,978       467.4      1.16%        +47.3       +11.6  28, 20
 ``sic_top_hs``            30,704       495.7      1.23%        +47.0       +10.5  28, 20
 ``sic_top_t4``            33,516       580.1      1.30%        +15.5       +11.7  29, 20
 ==================  ============  ==========  =========  ===========  ==========  ==========
@@ -185,7 +186,7 @@ wire, power within 0.003 mW, and the standard top's mutants (27 of 30 in
 ``signoff-8``, before ``slot_restart``'s second part). The run of
 ``sic_top_eco2`` beside the three other tops was killed by the kernel for
 want of memory (its sign-off process at 10 GB), after 12 checks had
-passed; it was started again alone.
+passed, and passed when run again alone with 14 threads.
 
 Own checks
 ----------
@@ -229,8 +230,7 @@ the speed grade's sign-off run) passed in 651 s.
 Not run
 -------
 
-``sic_top_eco2`` is not signed off on its layout with the metal change
-(above). The release bars (``--release``) were not applied and the
+The release bars (``--release``) were not applied and the
 hand-off views were not built on these layouts, and the bound on crosstalk
 and the seed-3 review draws were not run again. CI ran on ``a142fff``;
 the later commits change the partition's GDS rule, which CI does not

@@ -95,11 +95,11 @@ sic_top_eco2,exceptions,11
 sic_top_eco2,hold_slack_ns,0.011596
 sic_top_eco2,max_delays_ns,13.5173
 sic_top_eco2,period_ns,1.01725
-sic_top_eco2,power_mw,467.406
-sic_top_eco2,setup_slack_ns,0.047299
-sic_top_eco2,synth_cells,14935
-sic_top_eco2,timed_endpoints,35557
-sic_top_eco2,wire_length_um,1.13516e+06
+sic_top_eco2,power_mw,467.407
+sic_top_eco2,setup_slack_ns,0.047288
+sic_top_eco2,synth_cells,14914
+sic_top_eco2,timed_endpoints,35559
+sic_top_eco2,wire_length_um,1.13544e+06
 sic_top_hs,bench_activity_end_ns,44895
 sic_top_hs,bench_activity_start_ns,380
 sic_top_hs,bench_latency_cycles,10
