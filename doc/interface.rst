@@ -176,8 +176,9 @@ none is open (before its first beat and after its last). A dropped basis beat
 counts as never sent, so the receive beats of its tone set ``BS_LATE``. A
 receive symbol that starts after the previous one's last beat with no
 ``bs_sos`` between has no basis, so its beats set ``BS_LATE`` and pass
-uncancelled. A receive symbol restarted by ``RX_MARKER`` keeps the basis of
-the one it cuts. Which of its beats pass uncancelled is free, and its beats
+uncancelled. A receive symbol restarted by ``RX_MARKER`` with no ``bs_sos``
+since the cut one's ``rx_sos`` keeps the cut one's basis; after a ``bs_sos``
+it takes that newer basis symbol. Which of its beats pass uncancelled is free, and its beats
 may also set ``BS_LATE`` where their lead holds.
 
 Registers
