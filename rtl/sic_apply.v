@@ -69,6 +69,7 @@ module sic_apply #(
   wire        start = engine_free && !behind && staged && slot_ready[next_slot]
                       && odd_ready && room;
 
+  wire        complete;
   wire        push;
 
   always @(posedge clk) begin
@@ -95,14 +96,28 @@ module sic_apply #(
         issue_tap <= issue_tap + 2'd1;
       end
 
-      if (start && !push)
+      if (start && !complete)
         in_flight <= in_flight + 2'd1;
-      else if (push && !start)
+      else if (complete && !start)
         in_flight <= in_flight - 2'd1;
     end
   end
 
   reg  [2:0]  issue_slot;
+
+  // The receive stream has passed the beat since it started: sticky along the
+  // beat's steps, from issue to the last accumulation. Such an estimate is
+  // never queued, so that a receive symbol restarted on the same basis cannot
+  // take it for its own beat of the same index.
+  reg         issue_passed;
+  wire        issue_passed_now = issue_passed || receive_next > issue_index;
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      issue_passed <= 1'b0;
+    else
+      issue_passed <= issue_passed_now;
+  end
 
   always @(posedge clk) begin
     if (start) begin
@@ -154,6 +169,9 @@ module sic_apply #(
   reg  [10:0] operand_index;
   reg  [10:0] partial_index;
   reg  [10:0] product_index;
+  reg         operand_passed;
+  reg         partial_passed;
+  reg         product_passed;
 
   always @(posedge clk) begin
     if (!rst_n || symbol_start) begin
@@ -180,6 +198,9 @@ module sic_apply #(
     product_first <= partial_first;
     product_last <= partial_last;
     product_index <= partial_index;
+    operand_passed <= issue_passed_now;
+    partial_passed <= operand_passed || receive_next > operand_index;
+    product_passed <= partial_passed || receive_next > partial_index;
   end
 
   // operand registers
@@ -256,7 +277,8 @@ module sic_apply #(
   // estimate E = A >>> 15 into the queue entry being filled
   wire estimate_write = product_valid && product_last;
 
-  assign push = estimate_write && product_antenna == 2'd3;
+  assign complete = estimate_write && product_antenna == 2'd3;
+  assign push = complete && !product_passed && !(receive_next > product_index);
 
   integer antenna_index;
   always @(posedge clk) begin

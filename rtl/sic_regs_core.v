@@ -66,12 +66,15 @@ module sic_regs_core (
     end
   end
 
-  // A clear waits here for the next snapshot
+  // A clear waits here for the next snapshot. The marked image follows a
+  // register-block reset, which forgot the clear, and never carries one.
+  wire marked_take = cfg_take & cfg_image[64];
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       cfg_clear <= 1'b0;
     end else begin
-      cfg_clear <= (cfg_clear & !snapshot_take) | (cfg_take & cfg_image[63]);
+      cfg_clear <= (cfg_clear & !snapshot_take & !marked_take) | (cfg_take & cfg_image[63]);
     end
   end
 
@@ -121,8 +124,7 @@ module sic_regs_core (
         symbols_done <= symbols_kept;
       end
       events <= ({8{!status_start}} & events) | {late, seq_events};
-      // the marked image follows a register-block reset, which forgot the clear
-      cleared <= ((cleared & !status_start) | (snapshot_take & cfg_clear)) & !(cfg_take & cfg_image[64]);
+      cleared <= ((cleared & !status_start) | (snapshot_take & cfg_clear)) & !marked_take;
       image_wanted <= image_wanted & !status_start;
     end
   end

@@ -65,6 +65,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
   reg [13:0] rx_count;
   reg [9:0]  rx_last_tone;
   reg [9:0]  rx_position;
+  reg        rx_current;
   reg [5:0]  gap_age;
 
   // Basis beat
@@ -98,6 +99,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
       rx_count <= 14'd0;
       rx_last_tone <= 10'd0;
       rx_position <= 10'd0;
+      rx_current <= 1'b0;
     end else begin
       if (bs_new) begin
         started_q <= 1'b1;
@@ -115,7 +117,21 @@ module sic_seq #(parameter NUM_TAPS = 3) (
       if (rx_tagged) begin
         rx_open <= !rx_end;
         rx_count <= rx_end ? 14'd0 : rx_index + 14'd1;
+      end
+
+      // The lead check measures a basis symbol against the receive symbol
+      // that starts after its bs_sos: from an accepted bs_sos the position is
+      // tone 0 until a receive symbol starts, and beats of a receive symbol
+      // that was open at the bs_sos leave it there.
+      if (rx_new) begin
+        rx_current <= 1'b1;
+      end else if (bs_new) begin
+        rx_current <= 1'b0;
+      end
+      if (rx_tagged & (rx_new | (rx_current & !bs_new))) begin
         rx_position <= rx_end ? 10'd0 : rx_index_tone;
+      end else if (bs_new) begin
+        rx_position <= 10'd0;
       end
     end
   end
@@ -135,7 +151,9 @@ module sic_seq #(parameter NUM_TAPS = 3) (
   // A slot is ready for tone t once all 16 beats of t are in and the last one
   // is 32 cycles old, and slots are emptied at each new symbol on either
   // stream. A dropped beat leaves the slot as it was, since the slot may still
-  // hold tone t - 8; its own tone then never completes there.
+  // hold tone t - 8; its own tone then never completes there. An accepted
+  // bs_sos also breaks every slot's chain, so that the later beats of a tone
+  // whose first beat was dropped never continue the previous symbol's tone.
   reg [9:0] slot_tone [0:7];
   reg [7:0] slot_intact;
   reg [7:0] slot_complete;
@@ -157,8 +175,13 @@ module sic_seq #(parameter NUM_TAPS = 3) (
           if (written) begin
             slot_intact[s] <= intact;
             slot_complete[s] <= intact & (bs_index[3:0] == 4'hf);
-          end else if (slots_empty) begin
-            slot_complete[s] <= 1'b0;
+          end else begin
+            if (slots_empty) begin
+              slot_complete[s] <= 1'b0;
+            end
+            if (bs_new) begin
+              slot_intact[s] <= 1'b0;
+            end
           end
 
           if (written) begin

@@ -110,6 +110,7 @@ module apply_antenna_check (
                        && u_design.issue_slot == u_changed.issue_slot
                        && u_design.issue_tap == u_changed.issue_tap
                        && u_design.in_flight == u_changed.in_flight
+                       && u_design.issue_passed == u_changed.issue_passed
                        && u_design.entry_valid == u_changed.entry_valid
                        && u_design.entry_index[0] == u_changed.entry_index[0]
                        && u_design.entry_index[1] == u_changed.entry_index[1]
@@ -124,6 +125,7 @@ module apply_antenna_check (
                        && u_design.operand_first == u_changed.operand_first
                        && u_design.operand_last == u_changed.operand_last
                        && u_design.operand_index == u_changed.operand_index
+                       && u_design.operand_passed == u_changed.operand_passed
                        && (!u_design.operand_valid
                            || (u_design.operand_antenna == u_changed.operand_antenna
                                && u_design.operand_c == u_changed.operand_c
@@ -133,6 +135,7 @@ module apply_antenna_check (
                        && u_design.partial_first == u_changed.partial_first
                        && u_design.partial_last == u_changed.partial_last
                        && u_design.partial_index == u_changed.partial_index
+                       && u_design.partial_passed == u_changed.partial_passed
                        && (!u_design.partial_valid
                            || (u_design.partial_antenna == u_changed.partial_antenna
                                && u_design.ii_high == u_changed.ii_high && u_design.ii_low == u_changed.ii_low
@@ -144,6 +147,7 @@ module apply_antenna_check (
                        && u_design.product_first == u_changed.product_first
                        && u_design.product_last == u_changed.product_last
                        && u_design.product_index == u_changed.product_index
+                       && u_design.product_passed == u_changed.product_passed
                        && (!u_design.product_valid
                            || (u_design.product_antenna == u_changed.product_antenna
                                && u_design.product_i == u_changed.product_i

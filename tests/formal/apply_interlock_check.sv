@@ -131,6 +131,10 @@ module apply_interlock_check (
       queue_started: assert (!head_live || head_index < u_apply.next_index);
       back_started: assert (!back_live || back_index < u_apply.next_index);
       stream_covered: assert ({1'b0, u_apply.next_index} <= {1'b0, receive_next} + {9'd0, ahead});
+      issue_passed: assert (!issue_live || !u_apply.issue_passed || receive_next > u_apply.issue_index);
+      operand_passed: assert (!u_apply.operand_valid || !u_apply.operand_passed || receive_next > u_apply.operand_index);
+      partial_passed: assert (!u_apply.partial_valid || !u_apply.partial_passed || receive_next > u_apply.partial_index);
+      product_passed: assert (!u_apply.product_valid || !u_apply.product_passed || receive_next > u_apply.product_index);
     end
   end
 
