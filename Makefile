@@ -65,7 +65,7 @@ signoff-eco2: signoff-eco eco2-src eco2-synth eco2-route eco2-gds
 own-checks: own-checks-base own-checks-eco own-checks-eco2
 
 own-checks-base: xcheck mutant-proof reset-window-proof column-scan-sim column-sram-clock column-equiv-routed check-floorplan-column-final \
-                 slvt-column top-metal-equiv top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown pin-budgets
+                 slvt-column top-equiv-routed top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown pin-budgets
 
 own-checks-eco: eco-share eco-equiv eco-scan-sim slvt-eco eco-flat-timing
 

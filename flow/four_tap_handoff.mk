@@ -19,10 +19,10 @@ $(HANDOFF)/t4/sic_column/sic_column.lef: $(T4_COLUMN_VIEWS)/sic_column_slow.lib
 	@mkdir -p $(@D)
 	cp $(T4_COLUMN_VIEWS)/sic_column.lef $@
 
-$(eval $(call handoff_level,t4,sic_top,$(BUILD)/sic_top_t4/10_metal.odb,$(BUILD)/sic_top_t4/sic_top.gds,constraints/sic_top.sdc,func shift,$(T4_COLUMN_VIEWS)/sic_column_slow.lib,$(T4_COLUMN_VIEWS)/sic_column_fast.lib))
+$(eval $(call handoff_level,t4,sic_top,$(BUILD)/sic_top_t4/9_repair.odb,$(BUILD)/sic_top_t4/sic_top.gds,constraints/sic_top.sdc,func shift,$(T4_COLUMN_VIEWS)/sic_column_slow.lib,$(T4_COLUMN_VIEWS)/sic_column_fast.lib))
 
 # handoff_top reads the partition views from COLUMN_VIEWS when it is called.
 T4_STANDARD_COLUMN_VIEWS := $(COLUMN_VIEWS)
 COLUMN_VIEWS := $(T4_COLUMN_VIEWS)
-$(eval $(call handoff_top,t4,$(BUILD)/sic_top_t4/10_metal.odb,sic_top,func))
+$(eval $(call handoff_top,t4,$(BUILD)/sic_top_t4/9_repair.odb,sic_top,func))
 COLUMN_VIEWS := $(T4_STANDARD_COLUMN_VIEWS)

@@ -2,8 +2,7 @@
 #
 # make t4-top-place        every stage up to the placed top
 # make t4-top-route        the top to its final database: the final stage (8_final),
-#                          repair on sign-off's extraction (9_repair), then the
-#                          register block's mend in metal on the spares (10_metal)
+#                          then repair on sign-off's extraction (9_repair)
 # make t4-top-gds          the top's GDS, merged with the partition's
 # make signoff-top-t4      sign-off of the top
 # make own-checks-top-t4   the own checks on the routed top, partition pin budgets too
@@ -27,13 +26,13 @@ T4_TOP_RTL = $(addprefix $(T4_SOURCE)/rtl/,sic_top.v sic_seq.v sic_bcast.v sic_m
 # The partition's GDS joins only the GDS stage's stamp, so that the layout
 # stages can run on its placed views before it is routed.
 T4_TOP_COLUMN_FILES = $(addprefix $(T4_TOP_VIEWS)/,sic_column.lef sic_column_slow.lib sic_column_fast.lib) $(T4_TOP_FILES)
-T4_TOP_FINAL = $(T4_TOP_BUILD)/10_metal
+T4_TOP_FINAL = $(T4_TOP_BUILD)/9_repair
 T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(T4_TOP_RTL)" \
 	TOP_COLUMN_VIEWS=$(T4_TOP_VIEWS) TOP_COLUMN_LEF=$(T4_TOP_VIEWS)/sic_column.lef \
 	TOP_COLUMN_LIB_SLOW=$(T4_TOP_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(T4_TOP_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(T4_COLUMN)/sic_column.gds TOP_COLUMN_FILES="$(T4_TOP_COLUMN_FILES)" \
 	TOP_FLAT_COLUMN_NETLIST=$(T4_COLUMN)/8_route.v TOP_FLAT_COLUMN_SPEF=$(T4_COLUMN)/8_route.spef \
-	GRADE_SESSION=flow/sic_top_t4/session.tcl TOP_METAL_INPUT=$(T4_TOP_BUILD)/9_repair \
+	GRADE_SESSION=flow/sic_top_t4/session.tcl \
 	TOP_FINAL=$(T4_TOP_FINAL) TOP_FINAL_SPEF=$(T4_TOP_FINAL)_rc.spef \
 	BREAKDOWN_COLUMN=$(T4_COLUMN)/8_route BREAKDOWN_TOP=$(T4_TOP_FINAL) REPORTS=$(BUILD)/reports_t4
 
@@ -55,9 +54,9 @@ t4-top-cts: t4-src $(T4_TOP_AFTER)
 
 # The final stage's extraction read the downlink hop's setup 37.9 ps better
 # than sign-off (the launch clock 33 ps early), so the routed top is
-# repaired on sign-off's extraction (9_repair), before the metal change.
+# repaired on sign-off's extraction (9_repair).
 t4-top-route: t4-src $(T4_TOP_AFTER)
-	$(T4_TOP_MAKE) top-route top-repair top-metal
+	$(T4_TOP_MAKE) top-route top-repair
 
 t4-top-gds: t4-top-route $(if $(T4_TOP_AFTER),$(T4_TOP_GDS_AFTER))
 	$(T4_TOP_MAKE) top-gds
@@ -78,7 +77,7 @@ t4-top-ci: t4-src
 # never starts a stage
 own-checks-top-t4: t4-top-route pin-budgets-t4
 	$(T4_TOP_MAKE) -o $(T4_TOP_FINAL).odb -o $(T4_COLUMN)/8_route.odb \
-	  top-metal-equiv top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
+	  top-equiv-routed top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 # Partition pins: no listed miss
 pin-budgets-t4:

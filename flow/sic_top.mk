@@ -5,11 +5,9 @@
 # make top-route           global and detailed route, fill, repair on the extracted
 #                          routes; the routed database, DEF, netlist and SPEF (8_final)
 # make top-repair          repair on sign-off's extraction after the final stage
-#                          (9_repair), for a top that sets TOP_METAL_INPUT to it
-# make top-final           the register block's mend in metal on the spares, the
-#                          final database (10_metal)
-# make top-metal           the same, timed on sign-off's extraction
-# make top-metal-equiv     the final netlist proved equal to the sources' synthesis
+#                          (9_repair), for a top whose TOP_FINAL names it
+# make top-final           the final database (TOP_FINAL)
+# make top-equiv-routed    the final netlist proved equal to the sources' synthesis
 # make top-gds             build/sic_top/sic_top.gds, merged with the partition's GDS
 # make check-channels      channels between the partitions, from the final DEF
 # make slvt-top            SLVT share of the top's cells
@@ -25,12 +23,13 @@
 TOP_BUILD ?= $(BUILD)/sic_top
 TOP_SDC ?= constraints/sic_top.sdc
 
-# Final database of the top, without extension: the metal change's (see
-# Metal change). The GDS, the own checks, the ECO revisions and the pictures
-# read it. TOP_FINAL_SPEF is the extraction that the flat timing reads: the
-# stage's own, or, where a top is repaired on sign-off's extraction, its
-# final database extracted that way.
-TOP_FINAL ?= $(TOP_BUILD)/10_metal
+# Final database of the top, without extension: the final stage's, or the
+# repair's on sign-off's extraction where a configuration sets it so. The
+# GDS, the own checks, the ECO revisions and the pictures read it.
+# TOP_FINAL_SPEF is the extraction that the flat timing reads: the stage's
+# own, or, where a top is repaired on sign-off's extraction, its final
+# database extracted that way.
+TOP_FINAL ?= $(TOP_BUILD)/8_final
 TOP_FINAL_SPEF ?= $(TOP_FINAL).spef
 
 # Partition views, written by the partition's flow: its abstract (LEF) and
@@ -44,14 +43,13 @@ TOP_COLUMN_FILES = $(TOP_COLUMN_LEF) $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LIB_FAS
 
 TOP_RTL ?= $(addprefix rtl/,sic_top.v sic_seq.v sic_bcast.v sic_merge.v sic_mon.v sic_regs.v sic_regs_core.v \
 	sic_dlpipe.v sic_rstgen.v sic_sync.v) $(wildcard rtl/sic_cdc_*.v)
-TOP_REFERENCE ?= $(TOP_BUILD)/synth/sic_top.v
-TOP_NETLIST ?= $(TOP_BUILD)/layout_synth/sic_top.v
+TOP_NETLIST ?= $(TOP_BUILD)/synth/sic_top.v
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-repair top-metal top-metal-equiv top-gds top-picture top-picture-routed top-early top-clean \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-repair top-equiv-routed top-gds top-picture top-picture-routed top-early top-clean \
 	top-stamps-force
 
-top-synth: $(TOP_NETLIST) $(TOP_REFERENCE)
+top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
@@ -60,7 +58,7 @@ top-route: $(TOP_BUILD)/8_final.odb
 top-final: $(TOP_FINAL).odb
 
 top-clean:
-	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/layout_synth $(TOP_BUILD)/layout_rtl $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/[0-9]_*
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/[0-9]_*
 
 # Content stamps
 # $(call top_stamp,NAME,FILES,SETTINGS) makes $(TOP_STAMPS)/NAME.md5, rewritten
@@ -91,36 +89,12 @@ $(TOP_ABSTRACT): $(TOP_STAMPS)/abstract.md5
 
 # Synthesis
 # Register enables of 16 bits and more become clock gates, as in the partition.
-# The sources are synthesized as they stand (synth/, the reference that
-# sign-off and the equivalence checks compare the final netlist with), and
-# once more for the layout with the register block as it was before its
-# mend of the clear reports after hresetn (layout_synth/): the tops keep
-# their signed-off layouts and take that mend in metal (design review V7).
-# TOP_LAYOUT_PATCH takes the mend out of a copy of the sources.
 TOP_CLOCK_GATE := ICGx2_ASAP7_75t_L 16
 TOP_SYNTH_INPUTS = $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl flow/lib/top_kit.tcl $(TOP_COLUMN_LIB_SLOW) $(TOP_COLUMN_LEF)
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SYNTH_INPUTS),$(TOP_CLOCK_GATE)))
-$(TOP_REFERENCE): export SYNTH_CLOCK_GATE = $(TOP_CLOCK_GATE)
-$(TOP_REFERENCE): $(TOP_STAMPS)/synth.md5
-	$(call synthesize,sic_top,$(TOP_RTL),$(TOP_SDC),$(dir $@),flow/lib/top_kit.tcl)
-
-TOP_LAYOUT_PATCH ?= eco/clear_report/layout.patch
-TOP_LAYOUT_SOURCE := $(TOP_BUILD)/layout_rtl
-TOP_LAYOUT_RTL = $(addprefix $(TOP_LAYOUT_SOURCE)/,$(notdir $(TOP_RTL)))
-$(eval $(call top_stamp,layout_rtl,$(TOP_RTL) $(TOP_LAYOUT_PATCH)))
-$(TOP_LAYOUT_SOURCE)/applied.txt: $(TOP_STAMPS)/layout_rtl.md5
-	rm -rf $(TOP_LAYOUT_SOURCE)
-	mkdir -p $(TOP_LAYOUT_SOURCE)
-	cp $(TOP_RTL) $(TOP_LAYOUT_SOURCE)/
-	patch -p2 -F 0 -s --no-backup-if-mismatch -d $(TOP_LAYOUT_SOURCE) -i $(CURDIR)/$(TOP_LAYOUT_PATCH)
-	echo $(TOP_LAYOUT_PATCH) > $@
-$(TOP_LAYOUT_RTL): $(TOP_LAYOUT_SOURCE)/applied.txt ;
-
-$(eval $(call top_stamp,layout_synth,$(TOP_LAYOUT_RTL) $(TOP_SYNTH_INPUTS),$(TOP_CLOCK_GATE)))
-$(TOP_STAMPS)/layout_synth.md5: $(TOP_LAYOUT_SOURCE)/applied.txt
 $(TOP_NETLIST): export SYNTH_CLOCK_GATE = $(TOP_CLOCK_GATE)
-$(TOP_NETLIST): $(TOP_STAMPS)/layout_synth.md5
-	$(call synthesize,sic_top,$(TOP_LAYOUT_RTL),$(TOP_SDC),$(dir $@),flow/lib/top_kit.tcl)
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
+	$(call synthesize,sic_top,$(TOP_RTL),$(TOP_SDC),$(dir $@),flow/lib/top_kit.tcl)
 
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS,MORE SETTINGS)
@@ -140,7 +114,7 @@ $(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow
 $(eval $(call top_stage,6_groute,flow/sic_top/groute.tcl,$(TOP_BUILD)/5_cts.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb,,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
-$(addprefix $(TOP_BUILD)/8_final.,def v): $(TOP_BUILD)/8_final.odb ;
+$(addprefix $(TOP_BUILD)/8_final.,def v spef): $(TOP_BUILD)/8_final.odb ;
 
 # Repair on sign-off's extraction
 # The final database is extracted again from its DEF by OpenROAD with the
@@ -190,44 +164,13 @@ $(TOP_REPAIR_REPORTS): $(TOP_BUILD)/reports/9_repair_rc_%.txt: $(TOP_BUILD)/9_re
 	  echo "REPAIR FAIL: slew or capacitance over its limit on sign-off's extraction, mode $*"; rm -f $@; exit 1; fi
 top-repair: $(TOP_REPAIR_REPORTS)
 
-# Metal change
-# The change of TOP_METAL_CHANGE is made on the spare cells of the routed
-# database (TOP_METAL_INPUT): the spares are rewired (10_1_metal), the opened
-# nets routed in detail (10_2_metal), and the final checks, netlist and
-# extraction written (10_metal), by the second ECO revision's stage scripts.
-# No cell is added, moved or resized. top-metal also extracts the result as
-# sign-off does and times it there, for a top that is repaired that way.
-TOP_METAL_CHANGE ?= flow/sic_top/clear_report.tcl
-TOP_METAL_INPUT ?= $(TOP_BUILD)/8_final
-TOP_METAL_SCRIPTS = flow/sic_top_eco/eco.tcl flow/sic_top_eco2/spares.tcl flow/sic_top/clock_report.tcl
-$(eval $(call top_stage,10_1_metal,flow/sic_top_eco2/patch.tcl,$(TOP_METAL_INPUT).odb,\
-	$(TOP_METAL_SCRIPTS) $(TOP_METAL_CHANGE),ECO_CHANGE=$(TOP_METAL_CHANGE) STAGE_CLOCK_TREE=1))
-$(eval $(call top_stage,10_2_metal,flow/sic_top_eco/route.tcl,$(TOP_BUILD)/10_1_metal.odb,$(TOP_METAL_SCRIPTS),STAGE_CLOCK_TREE=1))
-$(eval $(call top_stage,10_metal,flow/sic_top_eco/final.tcl,$(TOP_BUILD)/10_2_metal.odb,$(TOP_METAL_SCRIPTS),STAGE_CLOCK_TREE=1))
-$(addprefix $(TOP_BUILD)/10_metal.,def v spef): $(TOP_BUILD)/10_metal.odb ;
-
-$(eval $(call top_stamp,10_metal_rc,flow/sic_top/extract_rc.tcl flow/lib/asap7.tcl $(TOP_BUILD)/10_metal.def $(TOP_ABSTRACT)))
-$(TOP_BUILD)/10_metal_rc.spef: $(TOP_STAMPS)/10_metal_rc.md5 $(TOP_BUILD)/10_metal.odb
-	$(call extract_rc,$(TOP_BUILD)/10_metal.def,$@,$(TOP_BUILD)/logs/10_metal_rc.log)
-
-TOP_METAL_REPORTS = $(foreach mode,func shift,$(TOP_BUILD)/reports/10_metal_rc_$(mode).txt)
-$(TOP_METAL_REPORTS): $(TOP_BUILD)/reports/10_metal_rc_%.txt: $(TOP_BUILD)/10_metal_rc.spef flow/sic_top_eco/timing.tcl
-	FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_SDC=$(TOP_SDC) TIMING_MODE=$* \
-	TIMING_DB=$(TOP_BUILD)/10_metal.odb TIMING_SPEF=$< TIMING_REPORT=$(basename $@) \
-	$(call place_and_route,flow/sic_top_eco/timing.tcl,$(TOP_BUILD)/logs/10_metal_rc_$*.log)
-	@sed -n '3,8p' $@
-	@if grep -q VIOLATED $(basename $@)_electrical.txt; then head -12 $(basename $@)_electrical.txt; \
-	  echo "METAL FAIL: slew or capacitance over its limit on sign-off's extraction, mode $*"; rm -f $@; exit 1; fi
-top-metal: $(TOP_METAL_REPORTS)
-
-# The metal change proved: the final netlist against the sources' own
-# synthesis, with the spare flop that took marked_done named
-TOP_METAL_CHECKS := $(TOP_BUILD)/checks/metal_equiv
-top-metal-equiv: $(TOP_FINAL).odb $(TOP_REFERENCE)
-	@mkdir -p $(TOP_METAL_CHECKS)
-	$(call prove_equal,sic_top,$(TOP_RTL),$(TOP_FINAL).v,$(TOP_BUILD)/synth/hints,$(TOP_METAL_CHECKS),flow/lib/top_kit.tcl,core_clk hclk,$(TOP_BUILD)/reports/10_1_metal_registers.txt) \
-	  > $(TOP_METAL_CHECKS).log 2>&1 || { tail -3 $(TOP_METAL_CHECKS).log; exit 1; }
-	@tail -1 $(TOP_METAL_CHECKS).log | cut -c1-160
+# The final netlist proved equal to the sources' synthesis
+TOP_EQUIV_CHECKS := $(TOP_BUILD)/checks/equiv_routed
+top-equiv-routed: $(TOP_FINAL).odb $(TOP_NETLIST)
+	@mkdir -p $(TOP_EQUIV_CHECKS)
+	$(call prove_equal,sic_top,$(TOP_RTL),$(TOP_FINAL).v,$(TOP_BUILD)/synth/hints,$(TOP_EQUIV_CHECKS),flow/lib/top_kit.tcl,core_clk hclk) \
+	  > $(TOP_EQUIV_CHECKS).log 2>&1 || { tail -3 $(TOP_EQUIV_CHECKS).log; exit 1; }
+	@tail -1 $(TOP_EQUIV_CHECKS).log | cut -c1-160
 
 # GDS
 # The final DEF with the kit's cell layouts and the partition's own GDS,

@@ -84,11 +84,10 @@ eco2-share: $(ECO_BUILD)/9_eco.odb $(ECO2_BUILD)/10_eco2.odb
 	python3 scripts/eco_share.py --base $(ECO_BUILD)/9_eco.def --eco $(ECO2_BUILD)/10_eco2.def --max-pct 0 \
 	  --report $(ECO2_CHECKS)/eco_share.txt
 
-# The spare flops of both metal changes, the base's and the revision's, are named.
+# The spare flops of the revision's metal change are named.
 eco2-equiv: $(ECO2_NETLIST_FINAL) $(ECO2_NETLIST)
 	@mkdir -p $(ECO2_CHECKS)
-	cat $(TOP_BUILD)/reports/10_1_metal_registers.txt $(ECO2_REPORTS)/10_1_patch_registers.txt > $(ECO2_CHECKS)/registers.txt
-	$(call prove_equal,sic_top,$(ECO2_TOP_RTL),$(ECO2_NETLIST_FINAL),$(ECO2_BUILD)/synth/hints,$(ECO2_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(ECO2_CHECKS)/registers.txt) \
+	$(call prove_equal,sic_top,$(ECO2_TOP_RTL),$(ECO2_NETLIST_FINAL),$(ECO2_BUILD)/synth/hints,$(ECO2_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(ECO2_REPORTS)/10_1_patch_registers.txt) \
 	  > $(ECO2_CHECKS)/equiv.log 2>&1 || { tail -3 $(ECO2_CHECKS)/equiv.log; exit 1; }
 	@tail -1 $(ECO2_CHECKS)/equiv.log | cut -c1-160
 

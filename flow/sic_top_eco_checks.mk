@@ -23,7 +23,7 @@ eco-share: $(TOP_FINAL).odb $(ECO_DEF)
 # view. Both clocks are listed, so the control rule is off.
 eco-equiv: $(ECO_NETLIST)
 	@mkdir -p $(ECO_CHECKS)
-	$(call prove_equal,sic_top,$(TOP_RTL),$(ECO_NETLIST),$(TOP_BUILD)/synth/hints,$(ECO_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk,$(TOP_BUILD)/reports/10_1_metal_registers.txt) \
+	$(call prove_equal,sic_top,$(TOP_RTL),$(ECO_NETLIST),$(TOP_BUILD)/synth/hints,$(ECO_CHECKS)/equiv,flow/lib/top_kit.tcl,core_clk hclk) \
 	  > $(ECO_CHECKS)/equiv.log 2>&1 || { tail -3 $(ECO_CHECKS)/equiv.log; exit 1; }
 	@tail -1 $(ECO_CHECKS)/equiv.log | cut -c1-160
 

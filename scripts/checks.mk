@@ -2,7 +2,7 @@
 
 REPORTS ?= $(BUILD)/reports
 BREAKDOWN_COLUMN ?= $(BUILD)/sic_column/8_route
-BREAKDOWN_TOP ?= $(BUILD)/sic_top/10_metal
+BREAKDOWN_TOP ?= $(BUILD)/sic_top/8_final
 
 .PHONY: cell-breakdown check-floorplan-column-final
 
@@ -36,7 +36,7 @@ unit-paths-column unit-paths-top: unit-paths-%:
 
 # Top's side of every partition pin against its budget, slow corner, mode func
 # $(call check_pin_budgets,TOP FINAL STAGE,SDC,PARTITION SLOW VIEW,REPORT,LISTED MISSES[,SPEF])
-# The final stage is named by its path without extension (build/sic_top/10_metal),
+# The final stage is named by its path without extension (build/sic_top/8_final),
 # and its own extraction is read unless SPEF names another.
 # The layouts are read as built and never made from here.
 define check_pin_budgets
@@ -58,7 +58,7 @@ PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_colum
 	u_column0:bs u_column4:bs u_column6:rx
 
 pin-budgets:
-	$(call check_pin_budgets,$(BUILD)/sic_top/10_metal,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
+	$(call check_pin_budgets,$(BUILD)/sic_top/8_final,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
 
 pin-budgets-hs:
-	$(call check_pin_budgets,$(BUILD)/sic_top_hs/10_metal,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))
+	$(call check_pin_budgets,$(BUILD)/sic_top_hs/8_final,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))

@@ -11,7 +11,7 @@ abstract = "build/sic_top/views/sic_column.lef"
 
 [files]
 synth = "build/sic_top/synth/sic_top.v"
-def = "build/sic_top/10_metal.def"
+def = "build/sic_top/8_final.def"
 gds = "build/sic_top/sic_top.gds"
 
 [[mode]]

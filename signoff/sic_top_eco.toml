@@ -146,7 +146,7 @@ plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=
 # The base revision's routed top as make rebuilds it. Only the dl_out pins
 # may move, to the new pin order on the east edge.
 [frozen]
-start = "$build/sic_top/10_metal.def"
+start = "$build/sic_top/8_final.def"
 keep = ["clock_tree", "outline", "ports", "pins", "pin_order", "logic"]
 except = ["dl_out*"]
 reason = "the dl_out exit moves 40 um north on the east edge, bit order kept"

@@ -9,12 +9,9 @@ patience = 3
 views = "build/sic_column_t4/views"
 abstract = "build/sic_top_t4/views/sic_column.lef"
 
-# The layout keeps the register block of signoff-9 and takes its later mend in metal
-# on the spares (10_metal); the reference is the mended sources as synthesis
-# maps them, so equivalence proves the metal change (flow/sic_top.mk).
 [files]
 synth = "build/sic_top_t4/synth/sic_top.v"
-def = "build/sic_top_t4/10_metal.def"
+def = "build/sic_top_t4/9_repair.def"
 gds = "build/sic_top_t4/sic_top.gds"
 
 [[mode]]

@@ -8,15 +8,15 @@ reports until an hclk edge with that handshake over and no status in flight,
 which a configuration transfer started at the same edge could put off past
 the report of a new clear.
 
-Every top keeps the layout that was signed off with the block as it was
-before (runs ``signoff-8`` and ``signoff-9``) and takes the mend in metal on
-its spare cells, as the second ECO revision takes its change.
-``layout.patch`` takes the mend out of a copy of the sources for the
-layout's synthesis (``layout_synth/``), and the sources' own synthesis
-(``synth/``) is the reference that sign-off and ``make top-metal-equiv``
-prove the final netlist against. ``flow/sic_top/clear_report.tcl`` makes
-the change on the routed database, and ``flow/sic_top.mk`` runs it as
-stage ``10_metal``.
+The tops of release 1.4's layouts (runs ``signoff-8`` and ``signoff-9``)
+took the mend in metal on their spare cells, as the second ECO revision
+takes its change, and were signed off that way in ``signoff-10`` at commit
+``aecaff2``. The layouts after that are built from the mended sources, so
+the metal change is no longer part of the build: ``layout.patch`` (which
+took the mend out of a copy of the sources for the layout's synthesis) and
+``flow/sic_top/clear_report.tcl`` (the change on the routed database, stage
+``10_metal``) stay here as they ran at ``aecaff2``, whose ``flow/sic_top.mk``
+runs them.
 
 The change takes one spare flop for the new register ``marked_done`` and six
 spare gates:

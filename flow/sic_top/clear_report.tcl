@@ -1,4 +1,5 @@
 # The register block's clear reports after hresetn, mended on its spares
+# (stage 10_metal of commit aecaff2; no longer part of the build)
 #
 # Reports are ignored until the marked first image's handshake has ended
 # and, when a status is in flight then, until that status's handshake has
