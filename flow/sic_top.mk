@@ -128,6 +128,9 @@ $(addprefix $(TOP_BUILD)/8_final.,def v spef): $(TOP_BUILD)/8_final.odb ;
 # can leave hold paths within a picosecond of failing on this extraction.
 TOP_REPAIR_SETUP_MARGIN ?= 10
 TOP_REPAIR_HOLD_MARGIN ?= 5
+# A grade may have repair first take out hold padding that setup cannot
+# carry (trim_hold_cells in flow/sic_top_eco/eco.tcl).
+TOP_REPAIR_TRIM_HOLD ?= 0
 define extract_rc
 @mkdir -p $(TOP_BUILD)/logs
 FLOW_KIT=flow/lib/asap7.tcl TOOL_THREADS=$(TOOL_THREADS) TOP_COLUMN_LEF=$(TOP_ABSTRACT) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
@@ -139,7 +142,7 @@ $(TOP_BUILD)/8_final_rc.spef: $(TOP_STAMPS)/8_final_rc.md5 $(TOP_BUILD)/8_final.
 	$(call extract_rc,$(TOP_BUILD)/8_final.def,$@,$(TOP_BUILD)/logs/8_final_rc.log)
 
 TOP_REPAIR_SETTINGS = ECO_INPUT_SPEF=$(TOP_BUILD)/8_final_rc.spef ECO_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) STAGE_CLOCK_TREE=1
+	ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) ECO_TRIM_HOLD=$(TOP_REPAIR_TRIM_HOLD) STAGE_CLOCK_TREE=1
 $(eval $(call top_stamp,9_repair,flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl \
 	flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl flow/sic_top_eco/repair.tcl flow/sic_top_eco/eco.tcl \
 	$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final_rc.spef $(TOP_SDC) $(TOP_COLUMN_FILES),$(TOP_REPAIR_SETTINGS)))

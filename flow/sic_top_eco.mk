@@ -72,7 +72,12 @@ endef
 # and extraction
 $(eval $(call eco_stage,9_1_pins,flow/sic_top_eco/pins.tcl,$(TOP_FINAL).odb,$(ECO_PIN_FILE),ECO_PIN_FILE=$(ECO_PIN_FILE)))
 $(eval $(call eco_stage,9_2_route,flow/sic_top_eco/route.tcl,$(ECO_BUILD)/9_1_pins.odb))
-$(eval $(call eco_stage,9_3_repair,flow/sic_top_eco/repair.tcl,$(ECO_BUILD)/9_2_route.odb,$(ECO_BUILD)/9_2_route.spef))
+# Repair keeps 10 ps of setup and 5 ps of hold, and takes out hold padding
+# that setup cannot carry first: on the layout of the mended RTL the flat
+# timing read the rx_data paths behind hold cells 8 ps worse in func_eco
+# than this stage (-5.4 against +2.4 ps).
+ECO_REPAIR_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD=1
+$(eval $(call eco_stage,9_3_repair,flow/sic_top_eco/repair.tcl,$(ECO_BUILD)/9_2_route.odb,$(ECO_BUILD)/9_2_route.spef,$(ECO_REPAIR_SETTINGS)))
 $(eval $(call eco_stage,9_eco,flow/sic_top_eco/final.tcl,$(ECO_BUILD)/9_3_repair.odb,flow/sic_top/clock_report.tcl))
 $(ECO_BUILD)/9_2_route.spef: $(ECO_BUILD)/9_2_route.odb ;
 $(addprefix $(ECO_BUILD)/9_eco.,def v spef): $(ECO_BUILD)/9_eco.odb ;

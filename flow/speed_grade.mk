@@ -34,13 +34,20 @@ HS_TOP_COLUMN_FILES = $(addprefix $(HS_TOP_COLUMN_VIEWS)/,sic_column.lef sic_col
 	$(HS_COLUMN)/sic_column.gds $(HS_TOP_FILES)
 # The partition's views are exported by the top's rules, so each is given
 # on the command line, which the environment cannot override.
+# The grade's top is repaired on sign-off's extraction after its final stage
+# (9_repair), with hold padding that setup cannot carry taken out first: on
+# the layout of the mended RTL the final stage left rx_data and dl_in paths
+# behind up to four HB3 cells, with 71 ps of hold slack at the fast corner
+# and 11.4 ps short of setup at the slow one.
+HS_TOP_FINAL = $(HS_TOP)/9_repair
 HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_SDC=constraints/sic_top_hs.sdc \
 	TOP_COLUMN_VIEWS=$(HS_TOP_COLUMN_VIEWS) TOP_COLUMN_LEF=$(HS_TOP_COLUMN_VIEWS)/sic_column.lef \
 	TOP_COLUMN_LIB_SLOW=$(HS_TOP_COLUMN_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(HS_TOP_COLUMN_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(HS_COLUMN)/sic_column.gds \
 	TOP_COLUMN_FILES="$(HS_TOP_COLUMN_FILES)" TOP_FLAT_COLUMN_NETLIST=$(HS_COLUMN)/8_route.v \
 	TOP_FLAT_COLUMN_SPEF=$(HS_COLUMN)/8_route.spef GRADE_SESSION=flow/sic_top_hs/session.tcl \
-	BREAKDOWN_COLUMN=$(HS_COLUMN)/8_route BREAKDOWN_TOP=$(HS_TOP)/8_final REPORTS=$(BUILD)/reports_hs
+	TOP_FINAL=$(HS_TOP_FINAL) TOP_FINAL_SPEF=$(HS_TOP_FINAL)_rc.spef TOP_REPAIR_TRIM_HOLD=1 \
+	BREAKDOWN_COLUMN=$(HS_COLUMN)/8_route BREAKDOWN_TOP=$(HS_TOP_FINAL) REPORTS=$(BUILD)/reports_hs
 
 .PHONY: hs-top-coupled-timing hs-column-synth hs-column-placed hs-column-route hs-column-views hs-column-gds hs-column-ci \
 	hs-top-ci hs-top-synth hs-top-place hs-top-cts hs-top-route hs-top-gds \
@@ -71,7 +78,7 @@ hs-top-cts: hs-column-views
 	$(HS_TOP_MAKE) top-cts
 
 hs-top-route: hs-column-views
-	$(HS_TOP_MAKE) top-route top-final
+	$(HS_TOP_MAKE) top-route top-repair
 
 hs-top-gds: hs-column-gds hs-top-route
 	$(HS_TOP_MAKE) top-gds
@@ -96,17 +103,17 @@ own-checks-column-hs: hs-column-route
 	  --flow flow/sic_column --lef $(FLOW_HOME)/platforms/asap7/lef
 
 own-checks-top-hs: hs-top-route
-	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb -o $(HS_COLUMN)/8_route.odb \
+	$(HS_TOP_MAKE) -o $(HS_TOP_FINAL).odb -o $(HS_COLUMN)/8_route.odb \
 	  top-equiv-routed top-scan-sim check-channels slvt-top top-flat-timing cell-breakdown
 
 # Bound on crosstalk, as for the standard top
 hs-top-coupled-timing:
-	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb top-coupled-timing
+	$(HS_TOP_MAKE) -o $(HS_TOP_FINAL).odb top-coupled-timing
 
 # Worst setup path by unit of the grade's routed levels
 hs-unit-paths: hs-top-route
 	$(HS_COLUMN_MAKE) REPORTS=$(BUILD)/reports_hs -o $(HS_COLUMN)/8_route.odb unit-paths-column
-	$(HS_TOP_MAKE) -o $(HS_TOP)/8_final.odb unit-paths-top
+	$(HS_TOP_MAKE) -o $(HS_TOP_FINAL).odb unit-paths-top
 
 # Pins that the router's crosstalk cure would flag on the top's global
 # route, by class (the cure itself is off in the build)
@@ -125,7 +132,7 @@ hs-column-picture: hs-column-route
 	  openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_column/picture.tcl > $(HS_COLUMN)/logs/picture_routed.log 2>&1
 
 hs-top-picture: hs-top-route
-	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(HS_TOP)/8_final.def PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen FLOW_KIT=flow/lib/asap7.tcl PICTURE_DEF=$(HS_TOP_FINAL).def PICTURE_WIRES=1 \
 	TOP_COLUMN_LEF=$(HS_TOP)/views/sic_column.lef PICTURE_PNG=doc/images/sic_top_hs_routed.png \
 	openroad -no_splash -exit -threads $(TOOL_THREADS) flow/sic_top/picture.tcl > $(HS_TOP)/logs/picture_routed.log 2>&1
 
@@ -170,10 +177,10 @@ $(HANDOFF)/hs/sic_column/sic_column.lef: $(HS_TOP_COLUMN_VIEWS)/sic_column_slow.
 	@mkdir -p $(@D)
 	cp $(HS_TOP_COLUMN_VIEWS)/sic_column.lef $@
 
-$(eval $(call handoff_level,hs,sic_top,$(HS_TOP)/8_final.odb,$(HS_TOP)/sic_top.gds,constraints/sic_top_hs.sdc,func shift,$(HS_TOP_COLUMN_VIEWS)/sic_column_slow.lib,$(HS_TOP_COLUMN_VIEWS)/sic_column_fast.lib))
+$(eval $(call handoff_level,hs,sic_top,$(HS_TOP_FINAL).odb,$(HS_TOP)/sic_top.gds,constraints/sic_top_hs.sdc,func shift,$(HS_TOP_COLUMN_VIEWS)/sic_column_slow.lib,$(HS_TOP_COLUMN_VIEWS)/sic_column_fast.lib))
 
 # handoff_top reads the partition views from COLUMN_VIEWS when it is called.
 HS_STANDARD_COLUMN_VIEWS := $(COLUMN_VIEWS)
 COLUMN_VIEWS := $(HS_TOP_COLUMN_VIEWS)
-$(eval $(call handoff_top,hs,$(HS_TOP)/8_final.odb,sic_top_hs,func))
+$(eval $(call handoff_top,hs,$(HS_TOP_FINAL).odb,sic_top_hs,func))
 COLUMN_VIEWS := $(HS_STANDARD_COLUMN_VIEWS)

@@ -11,7 +11,7 @@ abstract = "build/sic_top_hs/views/sic_column.lef"
 
 [files]
 synth = "build/sic_top_hs/synth/sic_top.v"
-def = "build/sic_top_hs/8_final.def"
+def = "build/sic_top_hs/9_repair.def"
 gds = "build/sic_top_hs/sic_top.gds"
 
 [[mode]]

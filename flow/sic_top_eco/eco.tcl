@@ -45,3 +45,69 @@ proc clock_cells {} {
     }
     dict keys $cells
 }
+
+# Hold padding that setup cannot carry
+# Hold cells go in at the tree stage on estimated wires. On a routed
+# extraction some port paths keep more padding than their hold needs, while
+# the slow corner reads the same cells at about three times their fast
+# delay. For every endpoint under the setup margin at the slow corner, the
+# hold cells of its worst setup path are taken out one at a time, the
+# slowest first, while the fast corner's hold slack at the endpoint keeps
+# the hold margin after the cell's own fast delay. A cell is taken only if
+# its output drives that path alone. Returns the nets that the removals
+# joined, whose wires must be routed again.
+proc trim_hold_cells {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set joined {}
+    set removed 0
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_margin]
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        while {1} {
+            set setup [find_timing_paths -to $endpoint -path_delay max -corner slow]
+            if {[get_property $setup slack] >= $setup_margin} break
+            set hold [find_timing_paths -to $endpoint -path_delay min -corner fast]
+            set budget [expr {[get_property $hold slack] - $hold_margin}]
+            set fast [dict create]
+            set previous ""
+            foreach point [get_property $hold points] {
+                set arrival [get_property $point arrival]
+                if {$previous ne ""} {
+                    dict set fast [get_full_name [get_property $point pin]] [expr {$arrival - $previous}]
+                }
+                set previous $arrival
+            }
+            set best ""
+            set best_slow 0.0
+            set previous ""
+            foreach point [get_property $setup points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                set name [get_full_name $pin]
+                if {$previous ne "" && [regexp {^(.*)/Y$} $name -> cell]
+                    && [string match HB* [get_property [get_cells $cell] ref_name]]
+                    && [dict exists $fast $name] && [dict get $fast $name] <= $budget
+                    && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] == 1
+                    && $arrival - $previous > $best_slow} {
+                    set best $cell
+                    set best_slow [expr {$arrival - $previous}]
+                }
+                set previous $arrival
+            }
+            if {$best eq ""} break
+            set inst [$block findInst $best]
+            set nets [lmap iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
+            }]
+            remove_buffers $best
+            incr removed
+            foreach name $nets {
+                if {[$block findNet $name] ne "NULL"} { lappend joined $name }
+            }
+        }
+    }
+    puts "trim: $removed hold cells taken out, [llength [lsort -unique $joined]] nets joined"
+    return [lsort -unique $joined]
+}

@@ -15,6 +15,7 @@ set stem [file rootname $::env(STAGE_OUTPUT_DB)]
 # Only what fails is repaired, so that as few cells as possible change.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set trim_hold [expr {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)}]
 
 # Timing on the routed stage's extraction, or on the one that ECO_INPUT_SPEF
 # names
@@ -62,6 +63,8 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+set joined {}
+if {$trim_hold && $setup < $setup_margin} { set joined [trim_hold_cells $setup_margin $hold_margin] }
 if {$slews || $caps} { repair_design -slew_margin 0 -cap_margin 0 }
 if {[corner_slack slow max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp }
 if {[corner_slack fast min] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
@@ -105,6 +108,10 @@ foreach name [concat $added $resized $moved] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
+}
+foreach name $joined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
