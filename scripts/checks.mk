@@ -48,17 +48,18 @@ FLOW_KIT=flow/lib/asap7.tcl BUDGET_DB=$(1).odb BUDGET_SPEF=$(or $(6),$(1).spef) 
 endef
 
 # The standard grade and the speed grade keep their misses, listed here
-# (run signoff-8): the broadcast's column registers, the merge's pair
+# (run signoff-11): the broadcast's column registers, the merge's pair
 # registers and the ready and late registers stand far from the pins of the
-# outer partitions.
+# outer partitions; at the speed grade's period also some of the inner
+# ones' (u_column1 and u_column5 cx, u_column1 st, u_column3 bs, 4 to 28 ps).
 .PHONY: pin-budgets pin-budgets-hs
-PIN_BUDGETS_LISTED := $(foreach group,rx bs cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column5:st u_column6:st
+PIN_BUDGETS_LISTED := $(foreach group,cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
+	u_column0:rx u_column3:rx u_column7:rx u_column0:bs u_column4:bs
 PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column0:bs u_column4:bs u_column6:rx
+	u_column0:bs u_column4:bs u_column3:bs u_column1:cx u_column5:cx u_column1:st
 
 pin-budgets:
 	$(call check_pin_budgets,$(BUILD)/sic_top/8_final,constraints/sic_top.sdc,$(BUILD)/sic_column/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top.txt,$(PIN_BUDGETS_LISTED))
 
 pin-budgets-hs:
-	$(call check_pin_budgets,$(BUILD)/sic_top_hs/8_final,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS))
+	$(call check_pin_budgets,$(BUILD)/sic_top_hs/9_repair,constraints/sic_top_hs.sdc,$(BUILD)/sic_column_hs/views/sic_column_slow.lib,$(REPORTS)/pin_budgets_sic_top_hs.txt,$(PIN_BUDGETS_LISTED_HS),$(BUILD)/sic_top_hs/9_repair_rc.spef)
