@@ -964,6 +964,201 @@ module sic_contract_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // An estimate that completes after its beat has passed. Case passed_estimate plays three warm
+  // 6-tone symbols (MU 0x6000, ALPHA 1), then symbol 3 with tones 92 cycles apart and beats 2
+  // cycles apart, its basis 62 cycles ahead but for tone 3, whose basis is held back to end 2
+  // cycles before receive beat 56 (BS_LATE). Symbol 3 stops after beat 56, and 2 cycles later an
+  // rx_sos restarts the receive stream at the same pace as symbol 4, on the same basis and with
+  // no bs_sos.
+  //
+  // Only tone 3 of that basis is set, so each beat of tone 3 sees the warm coefficients of its own
+  // column and half, changed at most by the update of the same beat of symbol 3, and every other
+  // beat equals its receive beat whether it is cancelled or not. Case passed_estimate_cancelled
+  // holds the model with beats 48 to 56 of symbol 3 cancelled. Each of those beats must leave as
+  // its receive beat or as its own estimate, and the restarted symbol's beat of the same place is
+  // judged against the model that matches what symbol 3's beat did.
+
+  // Cancelled beats by their place in the stream, counted from the scoreboard's arming
+  bit           keep_cx = 0;
+  longint       cx_taken = 0;
+  logic [127:0] cx_by_place[longint];
+
+  always @(posedge core_clk)
+    if (scoreboard.armed && core_rst_n === 1'b1 && cx_valid === 1'b1) begin
+      if (keep_cx)
+        cx_by_place[cx_taken] = cx_data;
+      cx_taken++;
+    end
+
+  // Place in the stream of a planned receive beat, valid once the plan is sorted and before its
+  // first beat is driven
+  function automatic longint stream_place(int tag, int beat);
+    foreach (plan.rx[i])
+      if (plan.rx[i].tag == tag && plan.rx[i].beat == beat)
+        return scoreboard.pushed + i;
+    bench_error($sformatf("bench: beat %0d of tag %0d not in the plan", beat, tag));
+    return -1;
+  endfunction
+
+  function automatic bit kept_beat(longint place, string what, output logic [127:0] data);
+    data = 'x;
+    if (!cx_by_place.exists(place)) begin
+      bench_error($sformatf("%s: no cancelled beat kept", what));
+      return 0;
+    end
+    data = cx_by_place[place];
+    return 1;
+  endfunction
+
+  localparam int ESTIMATE_LEAD = 62;
+  localparam int ESTIMATE_TONE = 92;
+  localparam int ESTIMATE_LAST = 56;
+
+  task automatic test_passed_estimate();
+    sic_case source = load_case("passed_estimate");
+    sic_case cancelled = load_case("passed_estimate_cancelled");
+    longint cut_places[int];
+    longint restart_places[int];
+    longint basis_start;
+    longint last_cycle;
+    int cut_tag;
+    int restart_tag;
+    int cut_base;
+    int restart_base;
+    int passed = 0;
+    int own = 0;
+    int restarted_own = 0;
+    if (source == null || cancelled == null)
+      return;
+    play(source, 0, 2, 1);
+    check_flags(8'h00, 8'h00, "passed_estimate: symbols 0 to 2");
+
+    basis_start = start_after(0, MIN_GAP);
+    last_cycle = basis_start + ESTIMATE_LEAD + ESTIMATE_TONE * (ESTIMATE_LAST / 16) + 2 * (ESTIMATE_LAST % 16);
+    cut_tag = tag_counter;
+    tag_counter++;
+    restart_tag = tag_counter;
+    tag_counter++;
+    for (int j = 0; j < 16 * source.config_of[3].tones; j++) begin
+      int tone = j / 16;
+      longint basis_cycle = basis_start + ESTIMATE_TONE * tone + 2 * (j % 16);
+      if (tone == 3)
+        basis_cycle = last_cycle - 2 - 2 * (15 - j % 16);
+      add_beat(1, source, 3, j, basis_cycle, j == 0, CHECK_ANY, cut_tag);
+      if (j <= ESTIMATE_LAST)
+        add_beat(0, source, 3, j, basis_start + ESTIMATE_LEAD + ESTIMATE_TONE * tone + 2 * (j % 16), j == 0,
+                 (tone == 3) ? CHECK_ANY : CHECK_RECEIVE, cut_tag);
+    end
+    for (int j = 0; j < 16 * source.config_of[4].tones; j++)
+      add_beat(0, source, 4, j, last_cycle + 2 + ESTIMATE_TONE * (j / 16) + 2 * (j % 16), j == 0,
+               (j / 16 == 3) ? CHECK_ANY : CHECK_RECEIVE, restart_tag);
+    sort_plan();
+    for (int j = 48; j < 64; j++) begin
+      if (j <= ESTIMATE_LAST)
+        cut_places[j] = stream_place(cut_tag, j);
+      restart_places[j] = stream_place(restart_tag, j);
+    end
+    keep_cx = 1;
+    run_plan();
+    keep_cx = 0;
+
+    // Tone 3 of both symbols
+    cut_base = source.first_beat[3];
+    restart_base = source.first_beat[4];
+    for (int j = 48; j < 64; j++) begin
+      logic [127:0] restarted;
+      logic [127:0] expected = source.cx[restart_base + j];
+      string where = $sformatf("passed_estimate: restarted symbol %s", beat_place(j));
+      if (j <= ESTIMATE_LAST) begin
+        logic [127:0] cut;
+        if (!kept_beat(cut_places[j], $sformatf("passed_estimate: cut symbol %s", beat_place(j)), cut))
+          continue;
+        if (cut === source.rx[cut_base + j])
+          passed++;
+        else if (cut === cancelled.cx[cut_base + j]) begin
+          expected = cancelled.cx[restart_base + j];
+          own++;
+        end else
+          bench_error($sformatf("passed_estimate: cut symbol %s leaves as %h, its receive beat is %h and its own estimate gives %h",
+                                beat_place(j), cut, source.rx[cut_base + j], cancelled.cx[cut_base + j]));
+      end
+      if (!kept_beat(restart_places[j], where, restarted))
+        continue;
+      if (restarted === expected)
+        restarted_own++;
+      else if (restarted !== source.rx[restart_base + j])
+        bench_error($sformatf("%s leaves as %h, its receive beat is %h and its own estimate gives %h", where, restarted,
+                              source.rx[restart_base + j], expected));
+    end
+    bench_note($sformatf("passed_estimate: of beats 48 to %0d of the cut symbol %0d passed and %0d were cancelled",
+                         ESTIMATE_LAST, passed, own));
+    bench_note($sformatf("passed_estimate: %0d of the 16 beats of tone 3 of the restarted symbol were cancelled",
+                         restarted_own));
+    check_flags(8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_RX_MARKER) | 8'(1 << FLAG_RX_PACE), 8'(1 << FLAG_LATE),
+                "passed_estimate: receive stream restarted after a late basis");
+  endtask
+
+  // ------------------------------------------------------------------
+  // A whole basis symbol after a cut one. Case cut_basis plays two warm 12-tone symbols (MU
+  // 0x6000, ALPHA 1), then symbol 2 at full rate, its receive stream stopped after beat 159 (tone
+  // 9) and its basis after beat 175 (tone 10), so both stay open. The next bs_sos comes 40 cycles
+  // after receive beat 159 with all 192 basis beats of symbol 3 at full rate, and its rx_sos
+  // follows the last of them by 29 cycles, 40 cycles a tone and 2 cycles a beat.
+  //
+  // The accepted bs_sos puts the receive stream at tone 0, so basis tones 7 to 11 are more than 6
+  // tones ahead and are dropped (BS_AHEAD), and their receive beats pass uncancelled. Symbol 3's
+  // basis is zero in tones 0 to 6, so each of its beats equals its receive beat and updates no
+  // coefficient, whichever beats pass. Symbols 4 and 5 must therefore match the model going on
+  // from the coefficients that symbol 2's first 160 beats left. An update of tone 0 to 3 with the
+  // basis of tones 8 to 11 would spoil them.
+
+  localparam int CUT_LEAD          = 72;
+  localparam int CUT_RECEIVE_LAST  = 159;
+  localparam int CUT_BASIS_LAST    = 175;
+  localparam int CUT_NEXT_BS_SOS   = 40;
+  localparam int CUT_RECEIVE_AFTER = 29;
+  localparam int CUT_TONE          = 40;
+
+  task automatic test_cut_basis();
+    sic_case source = load_case("cut_basis");
+    int offsets[$];
+    longint start;
+    longint basis_start;
+    longint receive_start;
+    if (source == null)
+      return;
+    play(source, 0, 1, 1);
+    check_flags(8'h00, 8'h00, "cut_basis: symbols 0 and 1");
+
+    start = start_after(CUT_LEAD, MIN_GAP);
+    plan.add_symbol(source, 2, start, CUT_LEAD, 1, CHECK_EXACT, tag_counter, 1, 0, 0, CUT_RECEIVE_LAST);
+    plan.add_symbol(source, 2, start, CUT_LEAD, 1, CHECK_EXACT, tag_counter, 0, 1, 0, CUT_BASIS_LAST);
+    tag_counter++;
+    basis_start = plan.last_rx_cycle() + CUT_NEXT_BS_SOS;
+    plan.full_rate_offsets(source.config_of[3].tones, offsets);
+    receive_start = basis_start + offsets[offsets.size() - 1] + CUT_RECEIVE_AFTER;
+    foreach (offsets[j]) begin
+      add_beat(1, source, 3, j, basis_start + offsets[j], j == 0, CHECK_ANY, tag_counter);
+      add_beat(0, source, 3, j, receive_start + CUT_TONE * (j / 16) + 2 * (j % 16), j == 0, CHECK_RECEIVE,
+               tag_counter);
+    end
+    tag_counter++;
+    sort_plan();
+    run_plan();
+    check_flags(8'(1 << FLAG_BS_MARKER) | 8'(1 << FLAG_RX_MARKER) | 8'(1 << FLAG_BS_AHEAD) | 8'(1 << FLAG_BS_LATE) |
+                8'(1 << FLAG_LATE), 8'(1 << FLAG_GAP), "cut_basis: whole basis symbol after a cut one");
+
+    start = start_after(72, MIN_GAP);
+    for (int s = 4; s <= 5; s++) begin
+      plan.add_symbol(source, s, start, 72, 1, CHECK_EXACT, tag_counter);
+      tag_counter++;
+      start = plan.last_rx_cycle() + MIN_GAP + 72;
+    end
+    run_plan();
+    check_flags(8'h00, 8'h00, "cut_basis: symbols 4 and 5");
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -990,14 +1185,16 @@ module sic_contract_tb;
     end
 
     case (test_name)
-      "overtake":      test_overtake();
-      "update_gap":    test_update_gap();
-      "clear_restart": test_clear_restart();
-      "slot_restart":  test_slot_restart();
-      "ahead_drop":    test_ahead_drop();
-      "clear_reset":   test_clear_reset();
-      "clear_release": test_clear_release();
-      default:         bench_error($sformatf("unknown test '%s'", test_name));
+      "overtake":        test_overtake();
+      "update_gap":      test_update_gap();
+      "clear_restart":   test_clear_restart();
+      "slot_restart":    test_slot_restart();
+      "ahead_drop":      test_ahead_drop();
+      "clear_reset":     test_clear_reset();
+      "clear_release":   test_clear_release();
+      "passed_estimate": test_passed_estimate();
+      "cut_basis":       test_cut_basis();
+      default:           bench_error($sformatf("unknown test '%s'", test_name));
     endcase
 
     repeat (20) @(posedge core_clk);
