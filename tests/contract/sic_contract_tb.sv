@@ -1159,12 +1159,268 @@ module sic_contract_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A basis beat dropped for BS_AHEAD in a tone that the symbol before also had. Every symbol has
+  // 12 tones on a zero basis. The basis sends tones 0 to 6 and beat 112 at full rate while the
+  // receive stream is still at tone 0, so beat 112 (tone 7, half 0, column 0) is 7 tones ahead
+  // and dropped. The rest of tone 7 and the later basis tones follow receive tones 1 to 5 at 6
+  // tones ahead, 2 cycles a beat, and the receive tones come 40 cycles apart, 2 cycles a beat.
+  // ERROR must hold BS_AHEAD alone before receive tone 7, and its beats must then set BS_LATE.
+  //
+  // Then the same basis under a receive symbol cut by rx_sos after its tone 1, 8 cycles before
+  // beat 112, so the restarted stream is back at tone 0 when that beat comes. The restarted
+  // beats may set BS_LATE on their own, so ERROR is cleared in a pause before receive tone 7 and
+  // its beats must set BS_LATE again. A whole symbol goes before each form, so that tone 7 was
+  // complete in the symbol before.
+
+  localparam int CHAIN_TONES       = 12;
+  localparam int CHAIN_TONE_CYCLES = 40;
+  localparam int CHAIN_PAUSE       = 120;
+
+  task automatic late_chain_once(sic_case plain, bit restart, string what);
+    int full[$];
+    longint receive_tone[CHAIN_TONES];
+    longint start;
+    longint bs_start;
+    longint first_receive;
+    int basis_tag;
+    logic [31:0] value;
+
+    start = start_after(72, MIN_GAP);
+    plan.add_symbol(plain, 0, start, 72, 1, CHECK_RECEIVE, tag_counter);
+    tag_counter++;
+    run_plan();
+    check_flags(8'h00, 8'h00, {what, ": whole symbol before"});
+
+    // Basis
+    plan.full_rate_offsets(CHAIN_TONES, full);
+    bs_start = start_after(0, MIN_GAP);
+    first_receive = bs_start + full[15] + 38;
+    receive_tone[0] = first_receive;
+    receive_tone[1] = bs_start + full[112] + 84;
+    for (int t = 2; t < CHAIN_TONES; t++)
+      receive_tone[t] = receive_tone[t - 1] + CHAIN_TONE_CYCLES + ((t == 7 && restart) ? CHAIN_PAUSE : 0);
+    basis_tag = tag_counter;
+    for (int j = 0; j < 16 * CHAIN_TONES; j++) begin
+      longint cycle = (j <= 112) ? bs_start + full[j] : receive_tone[j / 16 - 6] + 2 + 2 * (j % 16);
+      add_beat(1, plain, 0, j, cycle, j == 0, CHECK_ANY, basis_tag);
+    end
+
+    // Receive stream, cut after its tone 1 in the second form
+    if (restart) begin
+      for (int j = 0; j < 32; j++)
+        add_beat(0, plain, 0, j, first_receive + CHAIN_TONE_CYCLES * (j / 16) + 2 * (j % 16), j == 0, CHECK_RECEIVE,
+                 tag_counter);
+      tag_counter++;
+      first_receive = bs_start + full[112] - 8;
+    end
+    for (int j = 0; j < 16 * CHAIN_TONES; j++) begin
+      longint cycle = (j < 16) ? first_receive + 2 * j : receive_tone[j / 16] + 2 * (j % 16);
+      add_beat(0, plain, 0, j, cycle, j == 0, CHECK_RECEIVE, tag_counter);
+    end
+    tag_counter++;
+    sort_plan();
+
+    if (!restart) begin
+      wait (core_cycle >= receive_tone[6] + 4);
+      reg_read(REG_ERROR, value);
+      bench_note($sformatf("%s: ERROR reads %h (%s) before receive tone 7", what, value, flag_names(value[7:0])));
+      if (value !== 32'(1 << FLAG_BS_AHEAD))
+        bench_error($sformatf("%s: ERROR reads %h (%s) before receive tone 7, expected %h (BS_AHEAD)", what, value,
+                              flag_names(value[7:0]), 32'(1 << FLAG_BS_AHEAD)));
+    end else begin
+      wait (core_cycle >= receive_tone[6] + 30 + 40);
+      check_flags(8'(1 << FLAG_RX_MARKER) | 8'(1 << FLAG_BS_AHEAD), 8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_LATE),
+                  {what, ": before receive tone 7"});
+      if (core_cycle + 4 > receive_tone[7])
+        bench_error($sformatf("%s: bench cleared ERROR at edge %0d, receive tone 7 at %0d", what, core_cycle,
+                              receive_tone[7]));
+    end
+    run_plan();
+    check_flags(8'(restart ? 0 : (1 << FLAG_BS_AHEAD)) | 8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_LATE), 8'h00,
+                {what, ": receive tone 7"});
+  endtask
+
+  task automatic test_late_chain();
+    sic_config_t target = RESET_CONFIG;
+    sic_case plain;
+    target.tones = CHAIN_TONES;
+    plain = plain_case(CHAIN_TONES, target);
+    write_config(target);
+    check_flags(8'h00, 8'h00, "late_chain: before the symbols");
+    late_chain_once(plain, 0, "late_chain");
+    late_chain_once(plain, 1, "late_chain, restarted");
+  endtask
+
+  // ------------------------------------------------------------------
+  // A clear that the core has copied but no bs_sos has taken when hresetn comes. Each repetition
+  // starts on warm coefficients with the configuration at its reset values, writes CTRL 2 and
+  // waits until the core holds the image, then asserts hresetn for 4 hclk cycles at a given phase
+  // against core_clk. CTRL is written 2 again in the first cycle after the release and read back
+  // to back, and a 1020-tone symbol takes its bs_sos a given number of core_clk cycles after that
+  // write, its first tone on a basis of the model and every other tone on a zero basis. TONES is
+  // written 16 during it, and a 16-tone symbol follows on warm coefficients.
+  //
+  // The clear from before the reset must be gone, so exactly one of the two symbols is cleared,
+  // which its first tone shows: the 1020-tone one, after which CTRL reads 0, or the 16-tone one,
+  // before which CTRL still reads 2. A write that ends 8 hclk plus 12 core_clk cycles or more
+  // before the bs_sos must go with that symbol.
+
+  localparam int COPIED_REPETITIONS = 7;
+  localparam int COPIED_PHASE[COPIED_REPETITIONS]  = '{21, 5, 11, 2, 17, 27, 13};
+  localparam int COPIED_BS_SOS[COPIED_REPETITIONS] = '{13, 9, 7, 16, 11, 13, 36};
+  localparam int COPIED_HOLD[COPIED_REPETITIONS]   = '{40, 12, 24, 32, 16, 20, 8};
+
+  task automatic clear_copied_once(int index, sic_case full, sic_case warm);
+    string what = $sformatf("clear_copied %0d", index);
+    int offsets[$];
+    int read_ids[$];
+    int write_id;
+    int full_tag;
+    int warm_tag;
+    longint reset_edge;
+    longint write_edge;
+    longint bs_edge;
+    longint rx_start;
+    realtime phase;
+    realtime lead;
+    realtime low = COPIED_PHASE[index] * core_period_seen / 32.0;
+    realtime high = (COPIED_PHASE[index] + 1) * core_period_seen / 32.0;
+    realtime in_symbol = 8 * hclk_period + 12 * core_period_seen;
+    bit found = 0;
+    bit took_clear;
+    string outcome[2] = '{"did not take", "took"};
+    ahb_result_t result;
+
+    // The clear that hresetn must cancel
+    write_config(RESET_CONFIG, 0);
+    reg_write(REG_CTRL, 32'd2);
+    wait_config_idle();
+
+    // hresetn at the phase, then the 1020-tone symbol
+    reset_edge = ahb.hcycle + COPIED_HOLD[index];
+    for (int tries = 0; tries < 400 && !found; tries++) begin
+      phase = hclk_edge_at(reset_edge) - core_edge_at(core_edge_after(hclk_edge_at(reset_edge)) - 1);
+      if (phase >= low && phase < high)
+        found = 1;
+      else
+        reset_edge++;
+    end
+    if (!found)
+      bench_error($sformatf("%s: bench found no hclk edge at a phase from %0.3f to %0.3f ns", what, low, high));
+    write_edge = reset_edge + AHB_RESET_MIN + 2;
+    bs_edge = core_edge_after(hclk_edge_at(write_edge)) + COPIED_BS_SOS[index] - 1;
+    lead = core_edge_at(bs_edge) - hclk_edge_at(write_edge);
+    bench_note($sformatf("%s: hresetn %0.3f ns after a core_clk edge; bs_sos %0.3f ns after the CTRL write", what,
+                         phase, lead));
+
+    plan.full_rate_offsets(16, offsets);
+    full_tag = tag_counter;
+    tag_counter++;
+    plan.add_symbol(full, 0, bs_edge - 1 + 72, 72, 1, CHECK_RECEIVE, full_tag);
+    set_first_tone_mode(full_tag, CHECK_EITHER);
+    sort_plan();
+    scoreboard.clear_tallies();
+
+    fork
+      ahb.reset_at(reset_edge, AHB_RESET_MIN);
+      begin
+        wait (hresetn === 1'b0);
+        @(negedge hclk);
+        write_id = ahb.enqueue(ahb.make_request(REG_CTRL, 1, 32'd2));
+        for (int i = 0; i < RELEASE_READS; i++)
+          read_ids.push_back(ahb.enqueue(ahb.make_request(REG_CTRL, 0)));
+      end
+    join
+    ahb.wait_result(write_id, result);
+    if (result.aborted || result.resp !== 1'b0 || result.edge_number != write_edge)
+      bench_error($sformatf("%s: CTRL write after hresetn not accepted in the first cycle (edge %0d, expected %0d)",
+                            what, result.edge_number, write_edge));
+
+    // First tone of the 1020-tone symbol, then CTRL against it
+    wait (core_cycle > bs_edge - 1 + 72 + offsets[15] + LATENCY_LIMIT + 2);
+    if (bs_sos_time < core_edge_at(bs_edge) - 0.002 || bs_sos_time > core_edge_at(bs_edge) + 0.002)
+      bench_error($sformatf("%s: bench took bs_sos at %0.3f ns, planned for %0.3f ns", what, bs_sos_time,
+                            core_edge_at(bs_edge)));
+    took_clear = (scoreboard.either_model == 16);
+    if (scoreboard.either_model != 16 && scoreboard.either_neither != 16)
+      bench_error($sformatf("%s: of the 1020-tone symbol's first tone %0d beats equal their receive beats and %0d differ, expected all 16 alike",
+                            what, scoreboard.either_model, scoreboard.either_neither));
+    bench_note($sformatf("%s: the 1020-tone symbol %s the clear", what, outcome[took_clear]));
+    if (!took_clear && lead >= in_symbol)
+      bench_error($sformatf("%s: the 1020-tone symbol did not take the clear written %0.3f ns before its bs_sos, bound %0.3f ns",
+                            what, lead, in_symbol));
+    judge_clear_reads(read_ids, bs_sos_time, took_clear, what);
+
+    reg_write(REG_TONES, 32'd16);
+    run_plan();
+    expect_register(REG_CTRL, took_clear ? 32'd0 : 32'd2, {what, ": CTRL after the 1020-tone symbol"});
+    check_flags(8'h00, 8'h00, {what, ": after the 1020-tone symbol"});
+
+    // The 16-tone symbol is cleared exactly when the 1020-tone one was not.
+    rx_start = start_after(72, MIN_GAP);
+    warm_tag = tag_counter;
+    tag_counter++;
+    plan.add_symbol(warm, 0, rx_start, 72, 1, CHECK_ANY, warm_tag);
+    set_first_tone_mode(warm_tag, CHECK_EITHER);
+    scoreboard.clear_tallies();
+    wait (core_cycle >= rx_start - 72 - 12);
+    read_ids.delete();
+    for (int i = 0; i < RELEASE_READS; i++)
+      read_ids.push_back(ahb.enqueue(ahb.make_request(REG_CTRL, 0)));
+    wait (core_cycle > rx_start + offsets[15] + LATENCY_LIMIT + 2);
+    if (took_clear) begin
+      foreach (read_ids[i]) begin
+        ahb.wait_result(read_ids[i], result);
+        if (result.aborted || result.resp !== 1'b0 || result.rdata !== 32'd0) begin
+          bench_error($sformatf("%s: CTRL reads %h around the 16-tone symbol's bs_sos, expected 00000000", what,
+                                result.rdata));
+          break;
+        end
+      end
+      if (scoreboard.either_neither != 16)
+        bench_error($sformatf("%s: %0d beats of the 16-tone symbol's first tone equal their receive beats, expected 0, since the 1020-tone symbol took the clear",
+                              what, scoreboard.either_model));
+    end else begin
+      judge_clear_reads(read_ids, bs_sos_time, 1, {what, ", 16-tone symbol"});
+      if (scoreboard.either_model != 16)
+        bench_error($sformatf("%s: %0d beats of the 16-tone symbol's first tone equal their receive beats, expected 16, since the 1020-tone symbol did not take the clear",
+                              what, scoreboard.either_model));
+    end
+    run_plan();
+    expect_register(REG_CTRL, 32'd0, {what, ": CTRL after the 16-tone symbol"});
+    check_flags(8'h00, 8'h00, {what, ": after the 16-tone symbol"});
+  endtask
+
+  task automatic test_clear_copied();
+    sic_case source = load_case("slot_idle");
+    sic_config_t target = RESET_CONFIG;
+    sic_case warm;
+    sic_case full;
+    int failed = 0;
+    if (source == null)
+      return;
+    target.tones = 16;
+    warm = warm_case(source, target);
+    full = full_case(source);
+    play(source, 0, 0, 1);
+    check_flags(8'h00, 8'h00, "clear_copied: symbol 0");
+
+    for (int i = 0; i < COPIED_REPETITIONS; i++) begin
+      int errors = error_count;
+      clear_copied_once(i, full, warm);
+      if (error_count != errors)
+        failed++;
+    end
+    bench_note($sformatf("clear_copied: %0d of %0d repetitions failed", failed, COPIED_REPETITIONS));
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("delay=%d", delay));
-    if (test_name == "clear_release")
+    if (test_name == "clear_release" || test_name == "clear_copied")
       watchdog_us = 400;
 
     // Power-up: the core reset from just after time 0 to 20 cycles after hresetn
@@ -1192,6 +1448,8 @@ module sic_contract_tb;
       "ahead_drop":      test_ahead_drop();
       "clear_reset":     test_clear_reset();
       "clear_release":   test_clear_release();
+      "clear_copied":    test_clear_copied();
+      "late_chain":      test_late_chain();
       "passed_estimate": test_passed_estimate();
       "cut_basis":       test_cut_basis();
       default:           bench_error($sformatf("unknown test '%s'", test_name));
