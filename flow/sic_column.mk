@@ -108,11 +108,17 @@ $(COLUMN)/7_groute.odb: $(COLUMN)/stamps/groute.sha
 	@cat $(COLUMN)/reports/groute_wns.txt $(COLUMN)/reports/groute_tns.txt $(COLUMN)/reports/groute_hold.txt
 
 # Detailed route, antennas, fill; final DEF and netlist
+# COLUMN_PAD_SLEW_MARGIN: slew margin (percent) of the repair after the
+# SRAM hold pads, 0 for none. The standard partition's sign-off read one
+# pad's input over the limit on the layout of the mended RTL; the speed
+# grade's and the derivative's partitions passed without it and set 0.
+COLUMN_PAD_SLEW_MARGIN ?= 5
 $(COLUMN)/stamps/route.sha: $(COLUMN)/7_groute.odb FORCE
-	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/route.tcl)
+	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/route.tcl \
+	  $(if $(filter-out 0,$(COLUMN_PAD_SLEW_MARGIN)),<(echo pad_slew_margin $(COLUMN_PAD_SLEW_MARGIN))))
 
 $(COLUMN)/8_route.odb: $(COLUMN)/stamps/route.sha
-	$(call column_stage,route,$(COLUMN)/7_groute.odb,$(COLUMN)/8_route,FLOW_CORNERS="SS FF")
+	$(call column_stage,route,$(COLUMN)/7_groute.odb,$(COLUMN)/8_route,FLOW_CORNERS="SS FF" FLOW_PAD_SLEW_MARGIN=$(COLUMN_PAD_SLEW_MARGIN))
 	@cat $(COLUMN)/reports/route_summary.txt $(COLUMN)/reports/route_setup_worst.txt $(COLUMN)/reports/route_tns.txt $(COLUMN)/reports/route_hold.txt
 
 # Views for the top: abstract and a timing view a corner, a session each

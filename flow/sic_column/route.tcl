@@ -72,6 +72,17 @@ global_route -start_incremental
 foreach {pin pad} $sram_short {
     insert_buffer -buffer_cell $pad -load_pins $pin -buffer_name sram_hold -net_name sram_hold
 }
+
+# Slews after the pads
+# A pad stands at its SRAM pin, so the long wire before it stays with the
+# old driver, and the pad's own input has the kit's slew limit. Sign-off's
+# extraction read one such input 1.6 ps over the limit (a NOR2x1 over
+# 116 um, run signoff-11) where the flow's read it within. Where
+# FLOW_PAD_SLEW_MARGIN is set (percent), slews are repaired with that much
+# in hand once the pads are in.
+if {[info exists ::env(FLOW_PAD_SLEW_MARGIN)] && $::env(FLOW_PAD_SLEW_MARGIN) > 0} {
+    repair_design -slew_margin $::env(FLOW_PAD_SLEW_MARGIN)
+}
 detailed_placement
 set congestion_report [file join $reports route_congestion.rpt]
 file delete -force $congestion_report
