@@ -47,7 +47,7 @@ $(T4_SOURCE)/applied.txt: $(T4)/stamps/src.sha
 T4_COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sic_column_t4.json"))["files"]))')
 T4_COLUMN_FILES := flow/lib/grade.tcl $(wildcard flow/sic_column_t4/*.tcl)
 T4_COLUMN_MAKE = $(MAKE) --no-print-directory COLUMN=$(T4_COLUMN) COLUMN_RTL="$(T4_COLUMN_RTL)" \
-	COLUMN_SESSION="$(COLUMN_SESSION) $(T4_COLUMN_FILES)" GRADE_SESSION=flow/sic_column_t4/session.tcl COLUMN_PAD_SLEW_MARGIN=0
+	COLUMN_SESSION="$(COLUMN_SESSION) $(T4_COLUMN_FILES)" GRADE_SESSION=flow/sic_column_t4/session.tcl COLUMN_PAD_DRIVE_SPAN=0
 
 t4-column-synth: t4-src
 	$(T4_COLUMN_MAKE) column-synth

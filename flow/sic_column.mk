@@ -108,17 +108,18 @@ $(COLUMN)/7_groute.odb: $(COLUMN)/stamps/groute.sha
 	@cat $(COLUMN)/reports/groute_wns.txt $(COLUMN)/reports/groute_tns.txt $(COLUMN)/reports/groute_hold.txt
 
 # Detailed route, antennas, fill; final DEF and netlist
-# COLUMN_PAD_SLEW_MARGIN: slew margin (percent) of the repair after the
-# SRAM hold pads, 0 for none. The standard partition's sign-off read one
-# pad's input over the limit on the layout of the mended RTL; the speed
-# grade's and the derivative's partitions passed without it and set 0.
-COLUMN_PAD_SLEW_MARGIN ?= 5
+# COLUMN_PAD_DRIVE_SPAN: an SRAM hold pad whose driver stands farther
+# away than this (um) gets a buffer halfway along, 0 for none. The
+# standard partition's sign-off read one pad's input over the slew limit
+# on the layout of the mended RTL; the speed grade's and the derivative's
+# partitions passed without it and set 0.
+COLUMN_PAD_DRIVE_SPAN ?= 60
 $(COLUMN)/stamps/route.sha: $(COLUMN)/7_groute.odb FORCE
 	$(call content_stamp,$< $(COLUMN_SESSION) $(COLUMN_FLOW)/route.tcl \
-	  $(if $(filter-out 0,$(COLUMN_PAD_SLEW_MARGIN)),<(echo pad_slew_margin $(COLUMN_PAD_SLEW_MARGIN))))
+	  $(if $(filter-out 0,$(COLUMN_PAD_DRIVE_SPAN)),<(echo pad_drive_span $(COLUMN_PAD_DRIVE_SPAN))))
 
 $(COLUMN)/8_route.odb: $(COLUMN)/stamps/route.sha
-	$(call column_stage,route,$(COLUMN)/7_groute.odb,$(COLUMN)/8_route,FLOW_CORNERS="SS FF" FLOW_PAD_SLEW_MARGIN=$(COLUMN_PAD_SLEW_MARGIN))
+	$(call column_stage,route,$(COLUMN)/7_groute.odb,$(COLUMN)/8_route,FLOW_CORNERS="SS FF" FLOW_PAD_DRIVE_SPAN=$(COLUMN_PAD_DRIVE_SPAN))
 	@cat $(COLUMN)/reports/route_summary.txt $(COLUMN)/reports/route_setup_worst.txt $(COLUMN)/reports/route_tns.txt $(COLUMN)/reports/route_hold.txt
 
 # Views for the top: abstract and a timing view a corner, a session each

@@ -25,7 +25,7 @@ HS_TOP_FILES := flow/lib/grade.tcl $(wildcard flow/sic_top_hs/*.tcl) constraints
 
 # Partition: every stamp also hashes the grade's own files.
 HS_COLUMN_MAKE = $(MAKE) --no-print-directory COLUMN=$(HS_COLUMN) COLUMN_SDC=constraints/sic_column_hs.sdc \
-	COLUMN_SESSION="$(COLUMN_SESSION) $(HS_COLUMN_FILES)" GRADE_SESSION=flow/sic_column_hs/session.tcl COLUMN_PAD_SLEW_MARGIN=0
+	COLUMN_SESSION="$(COLUMN_SESSION) $(HS_COLUMN_FILES)" GRADE_SESSION=flow/sic_column_hs/session.tcl COLUMN_PAD_DRIVE_SPAN=0
 
 # Top: the grade's partition views, GDS and flat netlist. The grade's own
 # files join the partition's in every stage's stamp, hashed and never made.

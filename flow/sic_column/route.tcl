@@ -69,19 +69,38 @@ foreach pin $sram_inputs {
     lappend sram_short $pin $pad
 }
 global_route -start_incremental
+set sram_pad_cells {}
 foreach {pin pad} $sram_short {
-    insert_buffer -buffer_cell $pad -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    lappend sram_pad_cells [insert_buffer -buffer_cell $pad -load_pins $pin -buffer_name sram_hold -net_name sram_hold]
 }
 
-# Slews after the pads
-# A pad stands at its SRAM pin, so the long wire before it stays with the
-# old driver, and the pad's own input has the kit's slew limit. Sign-off's
+# Long wires before the pads
+# A pad stands at its SRAM pin, so the wire before it stays with the old
+# driver, and the pad's own input has the kit's slew limit. Sign-off's
 # extraction read one such input 1.6 ps over the limit (a NOR2x1 over
-# 116 um, run signoff-11) where the flow's read it within. Where
-# FLOW_PAD_SLEW_MARGIN is set (percent), slews are repaired with that much
-# in hand once the pads are in.
-if {[info exists ::env(FLOW_PAD_SLEW_MARGIN)] && $::env(FLOW_PAD_SLEW_MARGIN) > 0} {
-    repair_design -slew_margin $::env(FLOW_PAD_SLEW_MARGIN)
+# 116 um, run signoff-11), where the flow's final extraction read 302.0 ps
+# and the estimate at this point 271.0 ps, too far below for a repair with
+# a margin to see it. Where FLOW_PAD_DRIVE_SPAN is set (um), a pad whose
+# driver stands farther away than that gets a buffer halfway along.
+if {[info exists ::env(FLOW_PAD_DRIVE_SPAN)] && $::env(FLOW_PAD_DRIVE_SPAN) > 0} {
+    set span [ord::microns_to_dbu $::env(FLOW_PAD_DRIVE_SPAN)]
+    set pad_drives 0
+    foreach cell $sram_pad_cells {
+        set inst [$block findInst [get_full_name $cell]]
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        lassign [$inst getLocation] px py
+        if {abs($dx - $px) + abs($dy - $py) <= $span} continue
+        set middle [list [ord::dbu_to_microns [expr {($dx + $px) / 2}]] [ord::dbu_to_microns [expr {($dy + $py) / 2}]]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $cell]/A] -location $middle \
+            -buffer_name pad_drive -net_name pad_drive
+        incr pad_drives
+    }
+    puts "SRAM pads with a buffer halfway from their driver: $pad_drives"
 }
 detailed_placement
 set congestion_report [file join $reports route_congestion.rpt]
