@@ -72,11 +72,13 @@ endef
 # and extraction
 $(eval $(call eco_stage,9_1_pins,flow/sic_top_eco/pins.tcl,$(TOP_FINAL).odb,$(ECO_PIN_FILE),ECO_PIN_FILE=$(ECO_PIN_FILE)))
 $(eval $(call eco_stage,9_2_route,flow/sic_top_eco/route.tcl,$(ECO_BUILD)/9_1_pins.odb))
-# Repair keeps 10 ps of setup and 5 ps of hold, and takes out hold padding
+# Repair keeps 20 ps of setup and 5 ps of hold, and takes out hold padding
 # that setup cannot carry first: on the layout of the mended RTL the flat
-# timing read the rx_data paths behind hold cells 8 ps worse in func_eco
-# than this stage (-5.4 against +2.4 ps).
-ECO_REPAIR_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD=1
+# timing read the rx_data paths behind hold cells up to 14 ps worse in
+# func_eco than the stages (ECO revision -5.4 against +2.4 ps before any
+# repair; with 10 ps kept, +2.9 against +10.7, and the second revision
+# -1.0 against +13.1).
+ECO_REPAIR_SETTINGS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD=1
 $(eval $(call eco_stage,9_3_repair,flow/sic_top_eco/repair.tcl,$(ECO_BUILD)/9_2_route.odb,$(ECO_BUILD)/9_2_route.spef,$(ECO_REPAIR_SETTINGS)))
 $(eval $(call eco_stage,9_eco,flow/sic_top_eco/final.tcl,$(ECO_BUILD)/9_3_repair.odb,flow/sic_top/clock_report.tcl))
 $(ECO_BUILD)/9_2_route.spef: $(ECO_BUILD)/9_2_route.odb ;
