@@ -800,9 +800,9 @@ Contract violations and hresetn
 These cases were found by driving the top at its pins against the interface
 and the specification, with the base revision of the standard grade; each
 one also failed on the second ECO revision and the four-tap derivative. The
-mends of V1 to V6 change the RTL of both levels and the derivative's patch,
-and every level was laid out again. V7 changes the register block alone,
-and every top takes it in metal on its spare cells.
+mends change the RTL of both levels, and with it both ECO revisions, the
+speed grade and the derivative's patch, and every level is laid out from
+the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +876,41 @@ and every top takes it in metal on its spare cells.
      - note
      - Clear reports are ignored only until the status that is in flight
        when the marked image's handshake ends has ended, whatever transfer
-       follows. Every top keeps its layout and takes the mend in metal on
-       its spare cells (stage ``10_metal``), proved equal to the mended
-       RTL; the partitions are unchanged.
+       follows.
      - Contract bench ``clear_release``.
+   * - V8
+     - A clear that reached the core before an ``hresetn`` and that no
+       ``bs_sos`` has taken yet is taken by the first symbol after the
+       marked image. Its report ends the clear written after the release,
+       whose image then comes, so ``CTRL.CLEAR`` reads 0 and a later symbol
+       is cleared again.
+     - note
+     - The core forgets a clear that waits for a symbol when it takes the
+       marked image, as it forgets a taken clear not yet reported.
+     - Contract bench ``clear_copied``.
+   * - V9
+     - A basis tone whose first beat is dropped (``BS_AHEAD``) continues the
+       previous symbol's chain of the same tone in its slot and completes,
+       so its receive beats never set ``BS_LATE``.
+     - note
+     - An accepted ``bs_sos`` breaks every slot's chain.
+     - Contract bench ``late_chain``.
+   * - V10
+     - An estimate whose beat the receive stream passed while it was being
+       computed is queued; after an ``rx_sos`` restart the restarted
+       symbol's beat of the same index takes it, partly computed from a
+       refilled write-buffer slot.
+     - note
+     - apply never queues an estimate whose beat the receive stream passed
+       during its computation.
+     - Contract bench ``passed_estimate``.
+   * - V11
+     - A basis symbol sent after a cut symbol is measured for ``BS_AHEAD``
+       against the cut receive symbol, so its tones 8 to 11 overwrite the
+       stage slots of its tones 0 to 3 before its own receive stream starts
+       and those beats update with another tone's basis.
+     - note
+     - From an accepted ``bs_sos`` the receive stream's tone is 0 until the
+       next receive symbol starts; beats of a receive symbol open at the
+       ``bs_sos`` leave it there.
+     - Contract bench ``cut_basis``.

@@ -171,8 +171,10 @@ pipeline's timing and is not specified beat for beat; the stream order and beat
 count always hold.
 
 The receive stream's tone, against which ``BS_AHEAD`` measures a basis beat,
-is that of the last receive beat taken in the open receive symbol, and 0 when
-none is open (before its first beat and after its last). A dropped basis beat
+is that of the last receive beat taken in the open receive symbol if that
+symbol started after the last ``bs_sos``, and 0 otherwise: before the receive
+symbol's first beat, after its last, and from a ``bs_sos`` that comes while a
+receive symbol is open until the next receive symbol starts. A dropped basis beat
 counts as never sent, so the receive beats of its tone set ``BS_LATE``. A
 receive symbol that starts after the previous one's last beat with no
 ``bs_sos`` between has no basis, so its beats set ``BS_LATE`` and pass
@@ -408,9 +410,9 @@ overlap in any way.
 
 A clear taken before an ``hresetn`` must not end a clear written after it.
 The first image after the release is marked (image bit 64) and never carries
-a clear, so a clear written before it starts goes with the next image. The
-core forgets a taken clear that it has not reported yet when it takes the
-marked image, so only a status that the core started before then can report
+a clear, so a clear written before it starts goes with the next image. When
+the core takes the marked image it forgets a clear that waits for a symbol
+and a taken clear that it has not reported yet, so only a status that the core started before then can report
 a clear from before the reset. The register block ignores clear reports
 until the marked image's handshake has ended and, when a status is in flight
 at that end, until that status's handshake has ended too. The image that
