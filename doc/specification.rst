@@ -218,11 +218,17 @@ its own tone, since the new symbol's tones 0 and 1, the only ones that can
 arrive within its 4T + 2 cycles, go to other slots. Within a symbol the lead rule keeps tone t + 8 out of tone t's
 slot until tone t's updates are done: the receive stream must reach tone
 t + 2 before tone t + 8 is accepted, at least 17 beats after the last beat of
-tone t.
+tone t. The receive stream's tone that the rule reads is that of the receive
+symbol that starts after the basis symbol's ``bs_sos``, and 0 until that
+symbol's first beat, so a basis symbol sent after a cut symbol keeps its
+first tones too.
 
 apply starts a beat once its basis is staged, its write-buffer slot holds the
 pair, the queue has room for it and, for an odd tone, the interlock allows it
-(see below). A beat that the receive stream has already passed is skipped. The
+(see below). A beat that the receive stream has already passed is skipped, and
+an estimate whose beat the receive stream passes while it is computed is never
+queued, so that a receive symbol restarted on the same basis cannot take it
+for its own beat of that index. The
 queue and the interlock keep apply at most two beats ahead of the receive
 stream, well inside the stage's 8 tones. A new basis symbol (``bs_sos``)
 empties the queue and restarts apply at beat 0. The snapshot taken with it
@@ -620,7 +626,16 @@ cells HB3xp67 and HB4xp67 (28 and 35 ps at the fast corner) next to the
 buffers. HB1 and HB2 stay barred, since repair chained them by the handful.
 Sign-off's extraction reads the SRAM write-data pins a few picoseconds
 worse than the flow, so the route stage puts an HB3 in front of any SRAM
-input with less than 18 ps of hold slack.
+input with less than 18 ps of hold slack. A pad stands at its SRAM pin, so
+the wire before it stays with the old driver, often the clear sweep's
+NOR2x1 some 100 um away, and the pad's input has the kit's slew limit. In
+the standard grade a pad whose driver stands more than 60 um away gets a
+BUFx4 halfway along (``COLUMN_PAD_DRIVE_SPAN``): on the layout of the
+mended RTL sign-off read one pad's input at 321.6 ps without it, where the
+flow's final extraction read 302.0 ps and its estimate at the pads 271.0
+ps. All 18 pads took one; the worst pad input reads 63.5 ps, and the SRAM
+inputs keep at least 18.3 ps of hold (run ``signoff-11``). The speed
+grade's and the derivative's partitions pass without it and keep it off.
 
 Synthesis leaves the test enable of the clock gates it infers tied low. The
 scan swap finds every clock gate by its cell and ties that pin to
@@ -1295,11 +1310,13 @@ before          the base layout on its own extraction, in ``func_eco``
                 nets and routes those nets again globally
 ``9_2_route``   routes the open nets in detail, checks antennas and the
                 supply grid, and extracts
-``9_3_repair``  times that extraction and repairs only what fails, by
-                sizing and then buffering, with the clock network kept out.
-                Every unchanged cell stands locked while new and resized
-                cells are legalized, and their nets are routed again. When
-                nothing fails, the layout passes on as it is.
+``9_3_repair``  times that extraction and repairs what comes within 20 ps
+                of setup or 5 ps of hold, first by taking out hold cells
+                that setup cannot carry, then by sizing and buffering, with
+                the clock network kept out. Every unchanged cell stands
+                locked while new and resized cells are legalized, and
+                their nets are routed again. When nothing comes that close,
+                the layout passes on as it is.
 ``9_eco``       final checks, database, DEF, netlist and SPEF
 after           ``9_eco`` timed like the base layout
 ==============  ==========================================================
@@ -1311,7 +1328,10 @@ partition's GDS as the base revision does.
 
 Routing first and repairing after is deliberate. Nothing fails on the base
 layout under the new budgets, and the cost of the moved pins is known only
-once their wires are routed.
+once their wires are routed. The margins cover the flat timing, which read
+the ``rx_data`` paths behind hold cells up to 14 ps worse than the stage
+on an earlier layout of the mended RTL; on the signed-off layout nothing
+comes within them and no cell changes (run ``signoff-11``).
 
 Limits
 ~~~~~~
@@ -1391,37 +1411,6 @@ detailed route of the open nets) and checks that no cell was added,
 removed, moved or resized. ``make eco2-equiv`` proves the ECO netlist equal
 to the patched RTL with the equivalence tool, and sign-off's frozen check
 compares the layout with the first ECO revision's.
-
-Register block in metal
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Every top keeps its layout of runs ``signoff-8`` and ``signoff-9`` and takes
-the register block's later mend of its clear reports after ``hresetn``
-(*KOLGUYEV-SIC design review*, case V7) on its spares, by the second ECO
-revision's stage scripts.
-Synthesis runs twice. The sources as they stand go to ``synth/``, the
-reference that sign-off and the equivalence checks compare the final netlist
-with. A copy with the mend taken out by ``eco/clear_report/layout.patch``
-goes to ``layout_synth/``, which the layout stages read, so each top's
-layout up to its final stage is the one that those runs signed off.
-Stage ``10_metal`` (``flow/sic_top/clear_report.tcl``) then makes the
-change on the routed database:
-
-* A spare flop on the hclk tree takes the new register ``marked_done``,
-  set once the marked first image's handshake has ended (marked image sent,
-  no request, no acknowledge) and cleared by ``hresetn``.
-* ``status_stale`` takes a new next state from an OAI21: 1 in reset, else
-  held until ``marked_done`` or that handshake's end coincides with no
-  status synchronized and none acknowledged. Its old next-state logic stays
-  in place with no load.
-
-The change takes one flop and six gates, with 110 to 216 um of new nets
-(run ``signoff-10``), and adds, moves and resizes no cell. ``make
-top-metal-equiv`` proves the final netlist equal to the reference with the
-spare flop named, and the ECO revisions, which start from ``10_metal``,
-name it in their own proofs too. The derivative's metal change follows its
-repair on sign-off's extraction and is timed on that extraction again
-(``make t4-top-route``).
 
 Speed grade
 -----------
@@ -1714,6 +1703,16 @@ top hold cells   Hold repair at the grade's top uses the two larger delay
                  ``cx_data`` output ports, whose pins read up to 324.1 ps of
                  slew at sign-off against the limit of 320 ps (run
                  ``signoff-8``).
+top repair       The grade's top ends with the repair on sign-off's
+                 extraction (``9_repair``), which first takes out hold
+                 cells that setup cannot carry (``trim_hold_cells``). On
+                 the layout of the mended RTL the final stage left
+                 ``rx_data`` and ``dl_in`` paths behind up to four HB3
+                 cells from the tree stage, with 71 ps of hold slack at the
+                 fast corner and 11.4 ps short of setup at the slow one;
+                 the final stage's own hold repair put back any cell taken
+                 out before it. The repair took out two cells: +14.9 /
+                 +11.5 ps on sign-off's extraction (run ``signoff-11``).
 ===============  ===========================================================
 
 The monitor's square (-55.4 ps on the standard layout) was the top's only
@@ -2315,9 +2314,8 @@ launch clock came 33 ps later. On that layout the repair sized up one slew
 buffer of the hop and rerouted two nets (+24.2 ps after). On the layout
 with the input ports' own spacing rule (below) sign-off's extraction reads
 +15.3 ps of setup and +11.7 ps of hold before any repair, over the repair's
-margin of 10 ps, so no cell changed (run ``signoff-9``). The register
-block's metal change (Register block in metal) follows the repair, and the
-GDS, sign-off and the own checks read its database, extracted the same way.
+margin of 10 ps, so no cell changed (run ``signoff-9``). The GDS, sign-off
+and the own checks read the repair's database, extracted the same way.
 
 Input port nets across the middle channel
 .........................................
@@ -2331,10 +2329,28 @@ the channel holds no rows, and sign-off read up to 504 ps of slew at
 their buffers (limit 320 ps). From global route on, the input ports' nets
 take a rule of their own at 0.256 um on M6 and M7 (eight times the least
 spacing), and the output ports' nets, which the spine's buffers drive,
-keep the port rule (0.064 um). Sign-off's extraction then reads at most
-282 ps at the input buffers and 302.8 ps on any pin. The port rule at
-0.128 and 0.192 um for all port nets left 7 and 1 pins over the limit, and
-0.192 um for the input nets alone 1 (run ``signoff-9``).
+keep the port rule (0.064 um). On the layout of release 1.4's mends
+sign-off's extraction then read at most 282 ps at the input buffers and
+302.8 ps on any pin; the port rule at 0.128 and 0.192 um for all port nets
+left 7 and 1 pins over the limit, and 0.192 um for the input nets alone 1
+(run ``signoff-9``).
+
+On the layout of the mended RTL of V8 to V11 the same rule left four input
+buffers over the limit (up to 350 ps): the router wove those nets between
+M7, M5 and M3 in short pieces with 30 to 50 um of M6 jogs. The input nets'
+rule now takes five times the least width on M7, the next step of its
+width table (0.160 um), at the wide wire's spacing of 0.072 um, which
+takes fewer tracks than 0.256 um apart at the least width, and the route
+stage routes again the nets of the few markers the router leaves (one
+wide net's non-rectangular turn). All but two input nets then read at most
+282 ps. Those two, which the router laid on M5 for 160 um as it did about
+half of them, read 307 and 334 ps behind 28 and 36 fF of coupling at the
+least spacing there (18.5 fF on a like net on M7), so ``ahb_haddr[3]``
+stays over the limit and the derivative's top is not signed off (run
+``signoff-11``). Holding the input nets to M4 and M5 gave up to 380 ps,
+holding the output nets there did not route, the same spacing on M5 for
+every input net left 138 markers, and routing the two nets again in the
+repair stage left 110 to 251 markers on the wide nets around them.
 
 Power and placed cells
 ......................

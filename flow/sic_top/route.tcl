@@ -13,13 +13,33 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+# Markers that the router leaves on a few nets are taken off by removing
+# those nets' wires and routing them again, at most twice: on the
+# derivative's top one wide input net kept a non-rectangular M7 shape
+# (Rect Only) where it turned.
+proc route_markers {report} {
+    if {![file exists $report]} { return {} }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] { lappend nets $name }
+    list [regexp -all {violation type} $text] [lsort -unique $nets]
+}
 file delete $reports/7_route_drc.rpt
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
-set markers 0
-if {[file exists $reports/7_route_drc.rpt]} {
-    set channel [open $reports/7_route_drc.rpt]
-    set markers [regexp -all {violation type} [read $channel]]
-    close $channel
+lassign [route_markers $reports/7_route_drc.rpt] markers marked
+if {$markers eq ""} { set markers 0 }
+for {set attempt 1} {$attempt <= 2 && $markers > 0 && [llength $marked] <= 20} {incr attempt} {
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "route: $markers markers on [llength $marked] nets; their wires taken off, routing again ($attempt)"
+    file delete $reports/7_route_drc.rpt
+    detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+    lassign [route_markers $reports/7_route_drc.rpt] markers marked
+    if {$markers eq ""} { set markers 0 }
 }
 
 # Antennas

@@ -61,8 +61,27 @@ set port_rule_pairs 1
 # 33.7 fF with 0.128 um for all port nets), and sign-off's extraction reads
 # at most 282 ps at the input buffers. The port rule at 0.128 and 0.192 um for all port nets left 7 and
 # 1 pins over the limit, 0.192 um for the input nets alone 1.
+#
+# On the layout of the mended RTL the same rule left the router weaving
+# these nets between M7, M5 and M3 in short pieces with 30 to 50 um of M6
+# jogs, 225 to 249 um of wire and some 5 kohm each, and sign-off's
+# extraction read up to 350 ps at four of their buffers. Held to M4 and M5
+# they read up to 380 ps; with the output ports' nets held there instead,
+# the detailed route did not converge. The input nets' rule now takes five
+# times the least width on M7, the next step of its width table (0.160 um),
+# at the wide wire's spacing of 0.072 um, which takes fewer tracks than
+# 0.256 um apart at the least width. All but two of them then read at most
+# 282 ps; those two, which the router laid on M5 for 160 um as it did about
+# half of them, read 307 and 334 ps (limit 320), behind 28 and 36 fF of
+# coupling at the least spacing there, against 18.5 fF on a like net on
+# M7. The same spacing on M5 for
+# every input net left the detailed route with 138 markers, and 2,429 once
+# their nets were routed again; routing the two nets again in the repair
+# stage, spaced or wide, left 110 to 251 markers on the wide nets around
+# them. The one net over the limit stays open.
 if {$::env(GRADE_STAGE) in {flow/sic_top/groute.tcl flow/sic_top/route.tcl flow/sic_top/final.tcl flow/sic_top_eco/repair.tcl}} {
-    set port_input_spacing 0.256
+    set port_input_spacing 0.072
+    set port_input_width 0.16
 }
 
 # Mesh
