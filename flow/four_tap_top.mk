@@ -27,7 +27,7 @@ T4_TOP_RTL = $(addprefix $(T4_SOURCE)/rtl/,sic_top.v sic_seq.v sic_bcast.v sic_m
 # stages can run on its placed views before it is routed.
 T4_TOP_COLUMN_FILES = $(addprefix $(T4_TOP_VIEWS)/,sic_column.lef sic_column_slow.lib sic_column_fast.lib) $(T4_TOP_FILES)
 T4_TOP_FINAL = $(T4_TOP_BUILD)/9_repair
-T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_RTL="$(T4_TOP_RTL)" \
+T4_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(T4_TOP_BUILD) TOP_TREE_SETUP_MARGIN= TOP_RTL="$(T4_TOP_RTL)" \
 	TOP_COLUMN_VIEWS=$(T4_TOP_VIEWS) TOP_COLUMN_LEF=$(T4_TOP_VIEWS)/sic_column.lef \
 	TOP_COLUMN_LIB_SLOW=$(T4_TOP_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(T4_TOP_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(T4_COLUMN)/sic_column.gds TOP_COLUMN_FILES="$(T4_TOP_COLUMN_FILES)" \

@@ -99,7 +99,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.md5
 # Layout stages
 # $(call top_stage,NAME,SCRIPT,INPUT DATABASE OR EMPTY,MORE INPUTS,MORE SETTINGS)
 define top_stage
-$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES)))
+$(eval $(call top_stamp,$(1),flow/sic_top/setup.tcl tools/pnr_hooks.tcl flow/lib/asap7.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/top_paths.tcl flow/lib/top_regions.tcl $(2) $(3) $(4) $(TOP_SDC) $(TOP_COLUMN_FILES),$(5)))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).md5 $(3)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_STAGE_ENV) $(if $(3),STAGE_INPUT_DB=$(3)) $(5) \
@@ -110,7 +110,14 @@ endef
 $(eval $(call top_stage,2_floorplan,flow/sic_top/floorplan.tcl,,$(TOP_NETLIST) $(TOP_ABSTRACT)))
 $(eval $(call top_stage,3_pdn,flow/sic_top/pdn.tcl,$(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call top_stage,4_place,flow/sic_top/place.tcl,$(TOP_BUILD)/3_pdn.odb,flow/lib/spares.tcl))
-$(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow/sic_top/clock_report.tcl))
+# Setup repair after the tree keeps TOP_TREE_SETUP_MARGIN ps in hand where
+# it is set (20 by default, or the grade session's). On the layout of the
+# mended RTL the standard top placed 34,124 of its own cells against its
+# goal of 34,000, 11,358 of them setup repair buffers at +42.8 ps; 5 ps, as
+# the derivative keeps, serves it.
+TOP_TREE_SETUP_MARGIN ?= 5
+$(eval $(call top_stage,5_cts,flow/sic_top/cts.tcl,$(TOP_BUILD)/4_place.odb,flow/sic_top/clock_report.tcl,\
+	$(if $(TOP_TREE_SETUP_MARGIN),TREE_SETUP_MARGIN=$(TOP_TREE_SETUP_MARGIN))))
 $(eval $(call top_stage,6_groute,flow/sic_top/groute.tcl,$(TOP_BUILD)/5_cts.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,7_route,flow/sic_top/route.tcl,$(TOP_BUILD)/6_groute.odb,,STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,8_final,flow/sic_top/final.tcl,$(TOP_BUILD)/7_route.odb,flow/sic_top/clock_report.tcl,STAGE_CLOCK_TREE=1))

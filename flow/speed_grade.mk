@@ -40,7 +40,7 @@ HS_TOP_COLUMN_FILES = $(addprefix $(HS_TOP_COLUMN_VIEWS)/,sic_column.lef sic_col
 # behind up to four HB3 cells, with 71 ps of hold slack at the fast corner
 # and 11.4 ps short of setup at the slow one.
 HS_TOP_FINAL = $(HS_TOP)/9_repair
-HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_SDC=constraints/sic_top_hs.sdc \
+HS_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(HS_TOP) TOP_TREE_SETUP_MARGIN= TOP_SDC=constraints/sic_top_hs.sdc \
 	TOP_COLUMN_VIEWS=$(HS_TOP_COLUMN_VIEWS) TOP_COLUMN_LEF=$(HS_TOP_COLUMN_VIEWS)/sic_column.lef \
 	TOP_COLUMN_LIB_SLOW=$(HS_TOP_COLUMN_VIEWS)/sic_column_slow.lib TOP_COLUMN_LIB_FAST=$(HS_TOP_COLUMN_VIEWS)/sic_column_fast.lib \
 	TOP_COLUMN_GDS=$(HS_COLUMN)/sic_column.gds \

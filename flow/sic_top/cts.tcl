@@ -17,6 +17,7 @@ set max_skew 30
 set max_slew 60
 set hold_margin 10
 set setup_margin 20
+if {[info exists ::env(TREE_SETUP_MARGIN)]} { set setup_margin $::env(TREE_SETUP_MARGIN) }
 if {[info exists tree_setup_margin]} { set setup_margin $tree_setup_margin }
 set tree_buffers [lmap size {4 8 12 16f} { expr {"BUFx${size}_ASAP7_75t_L"} }]
 
