@@ -297,12 +297,12 @@ def read_chain_file(path):
 
 
 def buffered(net, nets, by_pin, components):
-    """The net and every net behind buffers and inverters that it drives."""
+    """The net and every net behind buffers and inverters (clock inverters too) that it drives."""
     found = [net]
     for current in found:
         for owner, pin in nets.get(current, []):
             master = components.get(owner, {}).get("master", "")
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
                 out = by_pin.get((owner, "Y"))
                 if out and out not in found:
                     found.append(out)
