@@ -50,12 +50,12 @@ endef
 # The standard grade and the speed grade keep their misses, listed here
 # (run signoff-11): the broadcast's column registers, the merge's pair
 # registers and the ready and late registers stand far from the pins of the
-# outer partitions, and some of the inner ones' (standard: u_column1 bs and
-# u_column6 rx, 16 and 53 ps; speed grade: u_column1 and u_column5 cx,
-# u_column1 st, u_column3 bs, 4 to 28 ps).
+# outer partitions, and some of the inner ones' (standard: u_column6 rx,
+# 89 ps; speed grade: u_column1 and u_column5 cx, u_column1 st, u_column3
+# bs, 4 to 28 ps).
 .PHONY: pin-budgets pin-budgets-hs
 PIN_BUDGETS_LISTED := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
-	u_column0:bs u_column4:bs u_column7:bs u_column1:bs u_column6:rx
+	u_column0:bs u_column4:bs u_column7:bs u_column6:rx
 PIN_BUDGETS_LISTED_HS := $(foreach group,rx cfg cx st,u_column0:$(group) u_column3:$(group) u_column4:$(group) u_column7:$(group)) \
 	u_column0:bs u_column4:bs u_column3:bs u_column1:cx u_column5:cx u_column1:st
 
