@@ -2360,9 +2360,10 @@ Sign-off reads 580.1 mW for the block on the mended layouts against the
 goal of 610 mW, 38.3 mW of it the top's own cells, and a drop of 1.30%
 against 2% (run ``signoff-9``).
 
-The top places 33,516 of its own cells against the goal of 34,000 on the
-mended layout (run ``signoff-9``), and placed 33,042 at release 1.4 (run
-``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
+The top places 33,065 of its own cells against the goal of 34,000 on the
+layout of the RTL of V8 to V11 (run ``signoff-11``, not signed off), 33,516
+on the layout of release 1.4's mends (run ``signoff-9``), and placed 33,042
+at release 1.4 (run ``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
 missed the slew limit on the south-edge port nets that cross the middle
 channel, which carried no spacing rule because the stage script gives the
 rule its spacing as pairs that the router rejects, in the released tops as
