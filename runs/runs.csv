@@ -141,3 +141,11 @@ signoff-10,0dcf5e3,sic_top_hs,metal,37.8,,11.1,,0,,30704,,"signed-off layout of 
 signoff-10,0dcf5e3,sic_top_t4,metal,15.3,,11.7,,0,,33516,,"9_repair.def byte-identical to signoff-9's (md5 a2918bb8); 7 spares, 215.3 um of new nets; +15.3/+11.7 ps on sign-off's extraction; EQUIVALENT; a netlist with the OAI21 input moved to handshake_over ends INCONCLUSIVE (exit 2) and the target fails"
 ci-signoff-10,a142fff,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the speed grade's sign-off run: 651 s, exit 0"
 signoff-10,0dcf5e3,every level,signoff,,,,,,,,,"signoff run --record on the three partitions and five tops, in the grades' checkouts, at most four side by side: all eight SIGNOFF PASS; first runs of sic_top and sic_top_hs failed levels alone (partition runs older than rtl/sic_regs.v, and a partition GDS merged again); sic_top_eco2 beside three tops killed for want of memory, then passed alone"
+contract-bench-2,c9133e4,sic_top,bench,,,,,,,,,"contract bench runs clear_copied, late_chain, passed_estimate, cut_basis: FAIL on the three RTL files of 63db664 at base, eco2 and t4 (9/12, 2, 1, 513 errors), PASS on the mended RTL at base, eco2, t4 and the speed grade's period"
+signoff-11,d3799d0,sic_column,route,38.7,,10.1,,0,,35374,52.3,"buffer halfway before each of the 18 SRAM hold pads whose driver stands over 60 um away; the pad input that sign-off read at 321.6 ps reads 63.5 ps; SRAM inputs' hold +18.3 ps"
+signoff-11,ada640b,sic_top_hs,repair,14.9,,11.5,0,0,,32775,,"repair on sign-off's extraction with hold cells that setup cannot carry taken out first: final stage -11.4 ps (tool's extraction), +4.8 ps and one slew violator on sign-off's extraction before repair, two HB3 cells taken out"
+signoff-11,9899458,sic_top,final,46.3,,12.1,0,0,,33548,,"setup repair after the tree with 5 ps in hand (was 20: 34,124 placed cells, sign-off failed goals); 10,121 setup repair buffers; ECO revisions need no repair"
+signoff-11,95f2065,sic_top_t4,repair,15.4,,11.6,0,0,,33065,,"input port nets of the south middle channel at 0.160 um on M7, 0.072 um apart; one marker cleared by routing its net again; ahb_haddr[3] 334.2 ps and ahb_haddr[2] 307.2 ps of slew on M5 (limit 320): the repair stage's slew gate stops the build, not signed off"
+signoff-11,e87921c,sic_top_t4,repair,,,,,,,,,"trials, judged on sign-off's extraction after repair: 0.256 um on M6/M7 4 pins over (350.2 ps); input nets held to M4-M5 6 over (380.4 ps); outputs held to M4-M5 route not converging; nets widened or spaced in the repair stage 10 to 251 markers; 0.072 um on M5 as well 138 markers, 2,429 after a retry"
+signoff-11,49e3aac,every level,signoff,,,,,,,,,"signoff run --record, at most three side by side: SIGNOFF PASS sic_column (28), sic_column_hs (28), sic_column_t4 (28), sic_top_hs (29), sic_top (29), sic_top_eco (30), sic_top_eco2 (30); sic_top_t4 not run (repair stage slew gate); first sic_column failed electrical (pad input 321.6 ps), first sic_top and sic_top_eco failed goals (34,124 placed cells)"
+ci-signoff-11,2244d89,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside three sign-off runs: 37 min, exit 0"
