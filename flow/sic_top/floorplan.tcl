@@ -16,6 +16,8 @@ set region_density 0.5
 set port_region_density 0.15
 if {![info exists downlink_stage]} { set downlink_stage 0.3 }
 set eco_pin_gap 40.0
+if {![info exists south_pin_span]} { set south_pin_span 0 }
+if {![info exists south_pin_layers]} { set south_pin_layers {M5 M7} }
 if {![info exists pin_register_density]} { set pin_register_density 0 }
 if {![info exists shared_stage_density]} { set shared_stage_density 0 }
 
@@ -120,15 +122,17 @@ set_io_pin_constraint -pin_names $dl_out_ports -region right:$dl_out_bottom-$dl_
 set eco_top [expr {$dl_top + $eco_pin_gap}]
 
 # South edge: core_clk at the centre, below the middle channel of the south
-# row; AHB-Lite, hclk, resets and scan beside it within the channel.
+# row; AHB-Lite, hclk, resets and scan beside it within the channel, or
+# within south_pin_span where a grade sets it (the supply stage spreads
+# them there).
 set centre [expr {$die_width / 2}]
 set south_ports [get_ports {ahb_* hclk core_rst_n hresetn scan_* test_mode}]
-set south_half [expr {max([pin_span $south_ports], $channel) / 2}]
+set south_half [expr {max([pin_span $south_ports], $channel, $south_pin_span) / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
 set_io_pin_constraint -pin_names $south_ports \
     -region bottom:[expr {$centre - $south_half}]-[expr {$centre + $south_half}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:$dl_top-$eco_top
+place_pins -hor_layers {M4 M6} -ver_layers $south_pin_layers -exclude right:$dl_top-$eco_top
 
 # Scan flops
 # Every flop but the reset synchronizer's, which has an asynchronous clear

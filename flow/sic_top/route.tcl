@@ -14,9 +14,7 @@ check_placement -verbose
 
 # Detailed route
 # Markers that the router leaves on a few nets are taken off by removing
-# those nets' wires and routing them again, at most twice: on the
-# derivative's top one wide input net kept a non-rectangular M7 shape
-# (Rect Only) where it turned.
+# those nets' wires and routing them again, at most twice.
 proc route_markers {report} {
     if {![file exists $report]} { return {} }
     set channel [open $report]

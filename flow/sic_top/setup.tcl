@@ -222,21 +222,6 @@ proc hold_port_nets {span} {
         }
     }
     foreach net $nets { assign_ndr -ndr port_spacing -net [$net getName] }
-    # From the stage that sets port_input_spacing on, the nets of input
-    # ports take a rule of their own, that far apart on M6 and M7, and as
-    # wide as port_input_width on M7 where that is set.
-    if {[info exists ::port_input_spacing] && $::port_rule_pairs} {
-        if {[$block findNonDefaultRule port_input_spacing] eq "NULL"} {
-            set gap $::port_input_spacing
-            set wide [expr {[info exists ::port_input_width] ? $::port_input_width : $::port_net_width}]
-            create_ndr -name port_input_spacing -spacing [list M6 $gap M7 $gap] -width [list M6 $::port_net_width M7 $wide]
-        }
-        foreach net $nets {
-            if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT] >= 0} {
-                assign_ndr -ndr port_input_spacing -net [$net getName]
-            }
-        }
-    }
     return [llength $nets]
 }
 set long_net_span 300

@@ -47,42 +47,20 @@ set final_setup_after_slew 1
 # layers and values as pairs, which the router reads, at the usual width.
 set port_rule_pairs 1
 
-# The input ports' nets across the middle channel
-# The south row's middle channel carries some 125 port nets (11.232 um wide
-# on the mended partition's outline, 11.664 um before), more than M7 holds
-# at the port rule's spacing, and the router lays many of them on M5 and M3
-# for up to 158 um. Sign-off read up to 504 ps of slew at the input buffers
-# behind the AHB and scan input pins (limit 320 ps), whose wires only the
-# port's outside driver turns. From global route on, the input ports' nets
-# take a rule of their own at eight times the least spacing on M6 and M7
-# (0.256 um), and the output ports' nets, which the spine's buffers drive,
-# keep the port rule. Most input nets still run on M5 or M3 in the
-# channel, but with less capacitance (ahb_hwdata[11] 20.2 fF, against
-# 33.7 fF with 0.128 um for all port nets), and sign-off's extraction reads
-# at most 282 ps at the input buffers. The port rule at 0.128 and 0.192 um for all port nets left 7 and
-# 1 pins over the limit, 0.192 um for the input nets alone 1.
-#
-# On the layout of the mended RTL the same rule left the router weaving
-# these nets between M7, M5 and M3 in short pieces with 30 to 50 um of M6
-# jogs, 225 to 249 um of wire and some 5 kohm each, and sign-off's
-# extraction read up to 350 ps at four of their buffers. Held to M4 and M5
-# they read up to 380 ps; with the output ports' nets held there instead,
-# the detailed route did not converge. The input nets' rule now takes five
-# times the least width on M7, the next step of its width table (0.160 um),
-# at the wide wire's spacing of 0.072 um, which takes fewer tracks than
-# 0.256 um apart at the least width. All but two of them then read at most
-# 282 ps; those two, which the router laid on M5 for 160 um as it did about
-# half of them, read 307 and 334 ps (limit 320), behind 28 and 36 fF of
-# coupling at the least spacing there, against 18.5 fF on a like net on
-# M7. The same spacing on M5 for
-# every input net left the detailed route with 138 markers, and 2,429 once
-# their nets were routed again; routing the two nets again in the repair
-# stage, spaced or wide, left 110 to 251 markers on the wide nets around
-# them. The one net over the limit stays open.
-if {$::env(GRADE_STAGE) in {flow/sic_top/groute.tcl flow/sic_top/route.tcl flow/sic_top/final.tcl flow/sic_top_eco/repair.tcl}} {
-    set port_input_spacing 0.072
-    set port_input_width 0.16
-}
+# South pins
+# The south row's middle channel is 11.232 um wide and 188 um long, and
+# with the south pins below it their 135 nets filled it: the router laid
+# many on M5 and M3, and sign-off read up to 504 ps of slew at the input
+# buffers behind them (limit 320 ps), whose wires only the port's outside
+# driver turns. The pins are spread over 56 um of the south edge on M7
+# instead, clear of the mesh's straps, so that most nets run straight up on
+# M7 over the partitions beside the channel, which block M1 to M6 only.
+# They keep the port rule. Global route keeps a net whose rule asks for
+# more than two M7 tracks off M7 altogether, so any wider or more widely
+# spaced rule put these nets back into the channel (up to 442 ps). The
+# worst input buffer now reads 167 ps (run t4-pins-1).
+set south_pin_span 56.0
+set south_pin_layers M7
 
 # Mesh
 # At the usual offset a pair of the mesh's M7 straps runs down the middle of
