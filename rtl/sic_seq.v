@@ -150,10 +150,11 @@ module sic_seq #(parameter NUM_TAPS = 3) (
   // Basis tone slots, one for each tone[2:0], for the basis lead check.
   // A slot is ready for tone t once all 16 beats of t are in and the last one
   // is 32 cycles old, and slots are emptied at each new symbol on either
-  // stream. A dropped beat leaves the slot as it was, since the slot may still
-  // hold tone t - 8; its own tone then never completes there. An accepted
-  // bs_sos also breaks every slot's chain, so that the later beats of a tone
-  // whose first beat was dropped never continue the previous symbol's tone.
+  // stream. A dropped beat of tone t breaks the chain of a slot that holds t,
+  // so t never completes there, and leaves a slot that holds tone t - 8 as
+  // it was, since its receive beats may still need it. An accepted bs_sos
+  // also breaks every slot's chain, so that the later beats of a tone whose
+  // first beat was dropped never continue the previous symbol's tone.
   reg [9:0] slot_tone [0:7];
   reg [7:0] slot_intact;
   reg [7:0] slot_complete;
@@ -165,6 +166,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
     for (s = 0; s < 8; s = s + 1) begin : g_slot
       wire written = bs_forward & (bs_index[6:4] == s);
       wire intact = written & ((bs_index[3:0] == 4'h0) | (slot_intact[s] & (slot_tone[s] == bs_index_tone)));
+      wire dropped = bs_tagged & bs_ahead & (bs_index[6:4] == s) & (slot_tone[s] == bs_index_tone);
 
       always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -179,7 +181,7 @@ module sic_seq #(parameter NUM_TAPS = 3) (
             if (slots_empty) begin
               slot_complete[s] <= 1'b0;
             end
-            if (bs_new) begin
+            if (bs_new | dropped) begin
               slot_intact[s] <= 1'b0;
             end
           end
