@@ -160,5 +160,5 @@ files = ["$build/sic_top_eco2/src/tb/sic_tb_pkg.sv", "$build/sic_top_eco2/src/tb
          "$build/sic_top_eco2/src/tb/sic_downlink_checker.sv", "tests/contract/sic_contract_tb.sv"]
 inc = ["$build/sic_top_eco2/src/tb"]
 plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
-            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain",
+            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain", "+test=dropped_chain",
             "+test=passed_estimate", "+test=cut_basis"]

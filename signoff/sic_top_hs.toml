@@ -89,5 +89,5 @@ files = ["tb/sic_tb_pkg.sv", "tb/sic_ahb_master.sv", "tb/sic_ahb_checker.sv", "t
          "tb/sic_downlink_checker.sv", "tests/contract/sic_contract_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
-            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain",
+            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain", "+test=dropped_chain",
             "+test=passed_estimate", "+test=cut_basis"]

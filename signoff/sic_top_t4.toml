@@ -102,5 +102,5 @@ files = ["build/t4/src/tb/sic_tb_pkg.sv", "build/t4/src/tb/sic_ahb_master.sv", "
          "tests/contract/sic_contract_tb.sv"]
 inc = ["build/t4/src/tb"]
 plusargs = ["+test=overtake", "+test=update_gap", "+test=clear_restart", "+test=slot_restart", "+test=ahead_drop",
-            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain",
+            "+test=clear_reset", "+test=clear_release", "+test=clear_copied", "+test=late_chain", "+test=dropped_chain",
             "+test=passed_estimate", "+test=cut_basis"]

@@ -8,7 +8,7 @@
 
 CONTRACT_TOP     := sic_contract_tb
 CONTRACT_RUNS    := overtake update_gap clear_restart slot_restart ahead_drop clear_reset clear_release clear_copied \
-                    late_chain passed_estimate cut_basis
+                    late_chain dropped_chain passed_estimate cut_basis
 CONTRACT_THREADS ?= 3
 CONTRACT_PARTS   := sic_tb_pkg.sv sic_ahb_master.sv sic_ahb_checker.sv sic_cx_scoreboard.sv sic_downlink_checker.sv
 CONTRACT_CASES   := $(wildcard tests/contract/cases/*/* tests/contract/cases_t4/*/*)

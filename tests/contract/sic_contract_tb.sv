@@ -248,8 +248,9 @@ module sic_contract_tb;
     wait_config_idle();
   endtask
 
-  // ERROR must hold every required flag and nothing outside the allowed ones; it is cleared after.
-  task automatic check_flags(logic [7:0] required, logic [7:0] allowed, string what);
+  // ERROR must hold every required flag and nothing outside the allowed ones; the flags of clear
+  // are cleared after.
+  task automatic check_flags(logic [7:0] required, logic [7:0] allowed, string what, logic [7:0] clear = 8'hFF);
     logic [31:0] value;
     reg_read(REG_ERROR, value);
     bench_note($sformatf("%s: ERROR reads %h (%s)", what, value, flag_names(value[7:0])));
@@ -257,7 +258,7 @@ module sic_contract_tb;
       bench_error($sformatf("%s: flags %s missing", what, flag_names(required & ~value[7:0])));
     if ((value & ~{24'd0, required | allowed}) !== '0)
       bench_error($sformatf("%s: unexpected flags %s", what, flag_names(value[7:0] & ~(required | allowed))));
-    reg_write(REG_ERROR, 32'hFF);
+    reg_write(REG_ERROR, {24'd0, clear});
   endtask
 
   task automatic expect_register(logic [11:0] addr, logic [31:0] expected, string what);
@@ -1252,6 +1253,143 @@ module sic_contract_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A basis beat dropped for BS_AHEAD after earlier beats of its tone were taken in the same basis
+  // symbol. Each repetition plays symbols 0 and 1 of case cut_basis (TONES 12, MU 0x6000, ALPHA 1)
+  // from a clear, then a basis symbol whose tones 0 to 6 come at full rate while the receive
+  // symbol is at tone 0. Its receive tone 1 comes late, and the first beats of basis tone 7 follow
+  // it 6 tones ahead and are taken. An rx_sos then restarts the receive symbol on the same basis,
+  // which puts the receive stream back at tone 0, and the next beats of tone 7 come 3 cycles
+  // later, 7 tones ahead, and are dropped. The rest of tone 7 and the later tones follow the
+  // restarted stream 6 tones ahead, both streams 2 cycles a beat and the receive tones 40 cycles
+  // apart.
+  //
+  // The dropped beats count as never sent, so receive tone 7 must set BS_LATE, and its beats in
+  // the columns of the dropped beats must pass uncancelled. Elements 3 and 4 are taps of each
+  // other, so both halves of such a column need the dropped beat. The symbol carries the beats of
+  // symbol 1 with the basis zero but in tone 7 of those columns, so every other beat leaves as its
+  // receive beat, while a beat of those columns cancelled with the warm coefficients would not.
+  // The restarted beats may set BS_LATE and LATE on their own, so both are cleared in a pause
+  // before receive tone 7. The symbol changes no coefficient, and symbol 2 must match the model
+  // after it, up to the beat after which the model's symbol 2 was cut.
+
+  localparam int DROPPED_REPETITIONS = 6;
+  localparam int DROPPED_TAKEN[DROPPED_REPETITIONS] = '{1, 4, 4, 8, 8, 12};
+  localparam int DROPPED_COUNT[DROPPED_REPETITIONS] = '{1, 1, 3, 1, 3, 3};
+  localparam int DROPPED_TONE = 7;
+
+  function automatic sic_case dropped_case(sic_case source, bit columns[8]);
+    sic_case dropped = new("dropped");
+    int base = source.first_beat[1];
+    dropped.config_of.push_back(source.config_of[1]);
+    dropped.first_beat.push_back(0);
+    for (int j = 0; j < 16 * source.config_of[1].tones; j++) begin
+      bit kept = (j / 16 == DROPPED_TONE) && columns[j % 8];
+      dropped.rx.push_back(source.rx[base + j]);
+      dropped.cx.push_back(source.rx[base + j]);
+      dropped.bs.push_back(kept ? source.bs[base + j] : '0);
+    end
+    dropped.num_symbols = 1;
+    return dropped;
+  endfunction
+
+  task automatic dropped_chain_once(int index, sic_case source);
+    string what = $sformatf("dropped_chain %0d", index);
+    int first_dropped = 16 * DROPPED_TONE + DROPPED_TAKEN[index];
+    int first_late = first_dropped + DROPPED_COUNT[index];
+    logic [7:0] restart_flags = 8'(1 << FLAG_RX_MARKER) | 8'(1 << FLAG_BS_AHEAD);
+    logic [7:0] chain_flags = 8'(1 << FLAG_BS_LATE) | 8'(1 << FLAG_LATE);
+    bit columns[8];
+    string column_list = "";
+    sic_case dropped;
+    int full[$];
+    longint receive_tone[CHAIN_TONES];
+    longint start;
+    longint bs_start;
+    longint first_receive;
+    longint cut_tone;
+    longint restart;
+
+    foreach (columns[c])
+      columns[c] = 0;
+    for (int j = first_dropped; j < first_late; j++) begin
+      columns[j % 8] = 1;
+      column_list = {column_list, (column_list == "") ? "" : " ", $sformatf("%0d", j % 8)};
+    end
+    dropped = dropped_case(source, columns);
+    bench_note($sformatf("%s: basis beats %0d to %0d taken before the restart, %0d to %0d dropped after it (columns %s)",
+                         what, 16 * DROPPED_TONE, first_dropped - 1, first_dropped, first_late - 1, column_list));
+
+    play(source, 0, 1, 1);
+    check_flags(8'h00, 8'h00, {what, ": symbols 0 and 1"});
+
+    // Basis: tones 0 to 6 at full rate, the first beats of tone 7 after receive beat 16 of the cut
+    // symbol, the next ones after the restart, the rest 6 tones ahead of the restarted stream
+    plan.full_rate_offsets(CHAIN_TONES, full);
+    bs_start = start_after(0, MIN_GAP);
+    first_receive = bs_start + full[15] + 38;
+    cut_tone = bs_start + full[16 * DROPPED_TONE] + 84;
+    restart = cut_tone + 30 + CHAIN_TONE_CYCLES;
+    for (int t = 0; t < CHAIN_TONES; t++)
+      receive_tone[t] = restart + CHAIN_TONE_CYCLES * t + ((t >= DROPPED_TONE) ? CHAIN_PAUSE : 0);
+    for (int j = 0; j < 16 * CHAIN_TONES; j++) begin
+      longint cycle;
+      if (j < 16 * DROPPED_TONE)
+        cycle = bs_start + full[j];
+      else if (j < first_dropped)
+        cycle = cut_tone + 2 + 2 * (j - 16 * DROPPED_TONE);
+      else if (j < first_late)
+        cycle = restart + 3 + 2 * (j - first_dropped);
+      else if (j < 16 * (DROPPED_TONE + 1))
+        cycle = receive_tone[1] + 2 + 2 * (j - first_late);
+      else
+        cycle = receive_tone[j / 16 - MAX_AHEAD_TONES] + 2 + 2 * (j % 16);
+      add_beat(1, dropped, 0, j, cycle, j == 0, CHECK_ANY, tag_counter);
+    end
+
+    // Receive symbol cut after its tone 1, then restarted whole
+    for (int j = 0; j < 32; j++)
+      add_beat(0, dropped, 0, j, (j < 16) ? first_receive + 2 * j : cut_tone + 2 * (j - 16), j == 0, CHECK_RECEIVE,
+               tag_counter);
+    tag_counter++;
+    for (int j = 0; j < 16 * CHAIN_TONES; j++)
+      add_beat(0, dropped, 0, j, receive_tone[j / 16] + 2 * (j % 16), j == 0, CHECK_RECEIVE, tag_counter);
+    tag_counter++;
+    sort_plan();
+
+    wait (core_cycle >= receive_tone[DROPPED_TONE - 1] + 30 + 40);
+    check_flags(restart_flags, chain_flags, {what, ": before receive tone 7"}, chain_flags);
+    if (core_cycle + 4 > receive_tone[DROPPED_TONE])
+      bench_error($sformatf("%s: bench cleared ERROR at edge %0d, receive tone 7 at %0d", what, core_cycle,
+                            receive_tone[DROPPED_TONE]));
+    run_plan();
+    check_flags(restart_flags | chain_flags, 8'h00, {what, ": after the restarted symbol"});
+
+    // Symbol 2 on the coefficients that symbol 1 left
+    start = start_after(72, MIN_GAP);
+    plan.add_symbol(source, 2, start, 72, 1, CHECK_EXACT, tag_counter);
+    foreach (plan.rx[i])
+      if (plan.rx[i].tag == tag_counter && plan.rx[i].beat > CUT_RECEIVE_LAST)
+        plan.rx[i].mode = CHECK_ANY;
+    tag_counter++;
+    run_plan();
+    check_flags(8'h00, 8'h00, {what, ": symbol 2"});
+  endtask
+
+  task automatic test_dropped_chain();
+    sic_case source = load_case("cut_basis");
+    int failed = 0;
+    if (source == null)
+      return;
+    for (int i = 0; i < DROPPED_REPETITIONS; i++) begin
+      int errors = error_count;
+      dropped_chain_once(i, source);
+      if (error_count != errors)
+        failed++;
+    end
+    bench_note($sformatf("dropped_chain: %0d of %0d repetitions failed", failed, DROPPED_REPETITIONS));
+  endtask
+
+  // ------------------------------------------------------------------
   // A clear that the core has copied but no bs_sos has taken when hresetn comes. Each repetition
   // starts on warm coefficients with the configuration at its reset values, writes CTRL 2 and
   // waits until the core holds the image, then asserts hresetn for 4 hclk cycles at a given phase
@@ -1452,6 +1590,7 @@ module sic_contract_tb;
       "late_chain":      test_late_chain();
       "passed_estimate": test_passed_estimate();
       "cut_basis":       test_cut_basis();
+      "dropped_chain":   test_dropped_chain();
       default:           bench_error($sformatf("unknown test '%s'", test_name));
     endcase
 
