@@ -149,3 +149,4 @@ signoff-11,95f2065,sic_top_t4,repair,15.4,,11.6,0,0,,33065,,"input port nets of 
 signoff-11,e87921c,sic_top_t4,repair,,,,,,,,,"trials, judged on sign-off's extraction after repair: 0.256 um on M6/M7 4 pins over (350.2 ps); input nets held to M4-M5 6 over (380.4 ps); outputs held to M4-M5 route not converging; nets widened or spaced in the repair stage 10 to 251 markers; 0.072 um on M5 as well 138 markers, 2,429 after a retry"
 signoff-11,49e3aac,every level,signoff,,,,,,,,,"signoff run --record, at most three side by side: SIGNOFF PASS sic_column (28), sic_column_hs (28), sic_column_t4 (28), sic_top_hs (29), sic_top (29), sic_top_eco (30), sic_top_eco2 (30); sic_top_t4 not run (repair stage slew gate); first sic_column failed electrical (pad input 321.6 ps), first sic_top and sic_top_eco failed goals (34,124 placed cells)"
 ci-signoff-11,2244d89,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside three sign-off runs: 37 min, exit 0"
+contract-bench-3,e696041,sic_top,bench,,,,,,,,,"contract bench run dropped_chain (six repetitions: 1 to 12 beats of basis tone 7 taken, an rx_sos restart, 1 or 3 beats of tone 7 dropped for BS_AHEAD): FAIL on the RTL of dd15ec4 at base, eco2 and t4 and at 0.90422 ns (6 errors each, BS_LATE missing, ERROR 0xa8), PASS on the mended sequencer of 7e7269f at base, eco2, t4 and 0.90422 ns; the other eleven runs pass on both"
