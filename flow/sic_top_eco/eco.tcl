@@ -56,6 +56,17 @@ proc clock_cells {} {
 # the hold margin after the cell's own fast delay. A cell is taken only if
 # its output drives that path alone. Returns the nets that the removals
 # joined, whose wires must be routed again.
+# Worst of the paths to one endpoint
+# An endpoint that two clocks reach, such as a reset register after its
+# synchronizer, gives a path for each.
+proc worst_path {paths} {
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
+
 proc trim_hold_cells {setup_margin hold_margin} {
     set block [ord::get_db_block]
     set joined {}
@@ -65,9 +76,9 @@ proc trim_hold_cells {setup_margin hold_margin} {
     foreach path $paths {
         set endpoint [get_property $path endpoint]
         while {1} {
-            set setup [find_timing_paths -to $endpoint -path_delay max -corner slow]
+            set setup [worst_path [find_timing_paths -to $endpoint -path_delay max -corner slow]]
             if {[get_property $setup slack] >= $setup_margin} break
-            set hold [find_timing_paths -to $endpoint -path_delay min -corner fast]
+            set hold [worst_path [find_timing_paths -to $endpoint -path_delay min -corner fast]]
             set budget [expr {[get_property $hold slack] - $hold_margin}]
             set fast [dict create]
             set previous ""
