@@ -677,9 +677,10 @@ back to back, and the clear sweep unchanged in length.
        inputs over the 320 ps slew limit, worst 366.8 ps at the buffer of
        ``ahb_hwdata[26]``.
      - blocker
-     - The derivative's port nets get a wider wire (0.064 um) under the
-       rule of twice the spacing, and the final stage repairs slew with a
-       10% margin.
+     - The derivative's south pins are spread over 56 um of the south
+       edge on M7, clear of the mesh's straps, so that their nets run
+       straight up on M7 over the partitions beside the channel; they keep
+       the port rule, made as the router reads it (``port_rule_pairs``).
      - ``t4-top-2``. Sign-off of the top's final build still reads 23 pins
        over the limit at the slow corner, worst 367 ps, so the miss stays
        open (README). The wider wire did not lower the extracted
@@ -692,7 +693,14 @@ back to back, and the clear sweep unchanged in length.
        most 128 inputs, the tree aims at 48 ps at the register pins and
        hold repair uses the two larger delay cells; sign-off's electrical,
        timing and clock checks pass on that layout, and the clean
-       checkout's run ``t4-signoff-2`` signs the top off (README).
+       checkout's run ``t4-signoff-2`` signs the top off. On the mended RTL
+       of V8 to V11, with the pins still below the channel, wider and
+       spaced rules for the input nets left ``ahb_haddr[3]`` at 334.2 ps
+       (``signoff-11``): global route keeps a net whose rule asks for more
+       than two M7 tracks off M7. With the pins spread and the port rule
+       the worst input buffer reads 166.8 ps (``t4-pins-1``).
+       ``signoff-12`` signed that layout off, and ``signoff-13`` the
+       layout on the sequencer of V12 (README).
    * - F2
      - A = 2^14 + four products reaches 2^33 + 2^14 in its imaginary part at
        C = B = (-32768, -32768), which wraps a 34-bit sum. The verification
@@ -914,3 +922,12 @@ the mended RTL.
        next receive symbol starts; beats of a receive symbol open at the
        ``bs_sos`` leave it there.
      - Contract bench ``cut_basis``.
+   * - V12
+     - A basis beat dropped for ``BS_AHEAD`` after earlier beats of its tone
+       were taken leaves its slot's chain intact, for example after an
+       ``rx_sos`` restart with no ``bs_sos`` takes the receive tone back to
+       0. The later beats of the tone complete the slot, and its receive
+       beats never set ``BS_LATE``.
+     - note
+     - A dropped beat breaks the chain of a slot that holds its own tone.
+     - Contract bench ``dropped_chain``.

@@ -149,4 +149,8 @@ signoff-11,95f2065,sic_top_t4,repair,15.4,,11.6,0,0,,33065,,"input port nets of 
 signoff-11,e87921c,sic_top_t4,repair,,,,,,,,,"trials, judged on sign-off's extraction after repair: 0.256 um on M6/M7 4 pins over (350.2 ps); input nets held to M4-M5 6 over (380.4 ps); outputs held to M4-M5 route not converging; nets widened or spaced in the repair stage 10 to 251 markers; 0.072 um on M5 as well 138 markers, 2,429 after a retry"
 signoff-11,49e3aac,every level,signoff,,,,,,,,,"signoff run --record, at most three side by side: SIGNOFF PASS sic_column (28), sic_column_hs (28), sic_column_t4 (28), sic_top_hs (29), sic_top (29), sic_top_eco (30), sic_top_eco2 (30); sic_top_t4 not run (repair stage slew gate); first sic_column failed electrical (pad input 321.6 ps), first sic_top and sic_top_eco failed goals (34,124 placed cells)"
 ci-signoff-11,2244d89,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside three sign-off runs: 37 min, exit 0"
-contract-bench-3,e696041,sic_top,bench,,,,,,,,,"contract bench run dropped_chain (six repetitions: 1 to 12 beats of basis tone 7 taken, an rx_sos restart, 1 or 3 beats of tone 7 dropped for BS_AHEAD): FAIL on the RTL of dd15ec4 at base, eco2 and t4 and at 0.90422 ns (6 errors each, BS_LATE missing, ERROR 0xa8), PASS on the mended sequencer of 7e7269f at base, eco2, t4 and 0.90422 ns; the other eleven runs pass on both"
+contract-bench-3,e696041,sic_top,bench,,,,,,,,,"contract bench run dropped_chain (six repetitions: 1 to 12 beats of basis tone 7 taken, an rx_sos restart, 1 or 3 beats of tone 7 dropped for BS_AHEAD): FAIL on the RTL of dd15ec4 at base, eco2 and t4 and at 0.90422 ns (6 errors each, BS_LATE missing, ERROR 0xa8), PASS on the mended sequencer of 6b24f8e at base, eco2, t4 and 0.90422 ns; the other eleven runs pass on both"
+t4-pins-1,dd15ec4,sic_top_t4,repair,15.5,,12.0,0,0,,32985,,"south pins spread over 56 um of the south edge on M7, 0.320 um apart and clear of the M7 straps, port rule kept: worst input buffer 166.8 ps (ahb_hwrite) on sign-off's extraction, no repair needed; trials with the pins spread and wider or spaced rules for the input nets read up to 442.5 ps (0.256 um spacing) or left 52 to 196 markers; a second build gave byte-identical DEFs"
+signoff-12,dd15ec4,"sic_column_t4, sic_top_t4",signoff,16.1,,12.0,,0,,32985,,"signoff run --record in a clean checkout of dd15ec4: SIGNOFF PASS sic_column_t4 (28) and sic_top_t4 (29; first run failed levels alone, no partition run in that checkout); 581.6 mW, IR 1.30%, mutants 29 and 20; every own check passes; the other tops rebuilt at dd15ec4 byte-identical to signoff-11"
+handoff-12,dd15ec4,every level,handoff,,,,,,,,,"make handoff in a clean checkout of dd15ec4: the ten folders of the three revisions, the speed grade and the derivative in 18 minutes; every final DEF has the sha256 its sign-off run read, GDS content identical"
+ci-signoff-12,dd15ec4,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the derivative's partition sign-off run: 18 min 38 s, exit 0"
