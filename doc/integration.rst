@@ -48,12 +48,12 @@ standard grade's: the top's GDS, netlist and timing views are built with
 its own partition.
 
 The four-tap derivative is the base revision's function at T = 4, with 16
-SRAMs a partition, in outlines of its own (partition 297.648 x 187.920 um,
-top 1,239.408 x 426.060 um). Its pins, pin order, clocks, modes and port
-budgets are the base revision's, and its cells keep the names too, so its
-views must not be mixed with the other products' either. It is not yet
-released (release 1.4 is under way), and no hand-off views of it have
-been built from a clean checkout.
+SRAMs a partition, in outlines of its own (partition 298.080 x 187.920 um,
+top 1,239.840 x 426.060 um; 297.648 and 1,239.408 um wide at release 1.4).
+Its ports, clocks, modes and port budgets are the base revision's, and its
+cells keep the names too, so its views must not be mixed with the other
+products' either. Its south pins are spread over 56 um of the south edge
+on M7, so their positions must be taken from its own pin order file.
 
 Each folder has a ``MANIFEST.txt`` that lists every file with its sha256 and
 size, and the commit of the checkout that built the folder. The make targets
@@ -197,7 +197,7 @@ Power and IR drop
 
 Power is that of the testbench's full-rate workload at the typical corner,
 with every SRAM counted at 3 mW. The ECO revisions read 464.1 mW against
-the base's 463.9 mW, since they change no cell. The top's figure holds all eight
+the base's 463.9 mW in run ``signoff-4``, where they changed no cell. The top's figure holds all eight
 partitions, each at the power of the partition's own run. Release 1.1 clocks
 each SRAM only on the cycles that access it, which took a partition from
 85.7 mW to 54.1 mW. The SRAMs are clocked on most cycles only during the

@@ -723,6 +723,9 @@ south   ``core_clk`` at the centre; ``ahb_``, ``hclk``,     11.7
 ``dl_out`` sits low on the east edge so that the revision's pins, 40 um
 further north, stay as close as possible to the spine.
 
+The four-tap derivative spreads its south pins over 56 um on M7 instead
+(Four-tap derivative, South pins).
+
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
@@ -1330,8 +1333,10 @@ Routing first and repairing after is deliberate. Nothing fails on the base
 layout under the new budgets, and the cost of the moved pins is known only
 once their wires are routed. The margins cover the flat timing, which read
 the ``rx_data`` paths behind hold cells up to 14 ps worse than the stage
-on an earlier layout of the mended RTL; on the signed-off layout nothing
-comes within them and no cell changes (run ``signoff-11``).
+on an earlier layout of the mended RTL. On the layout of run
+``signoff-13`` those paths read -66.6 ps under the revision's budgets
+before repair, and the repair takes out 128 hold cells that setup cannot
+carry and adds, resizes or moves none (+46.1 ps after it).
 
 Limits
 ~~~~~~
@@ -1713,6 +1718,8 @@ top repair       The grade's top ends with the repair on sign-off's
                  the final stage's own hold repair put back any cell taken
                  out before it. The repair took out two cells: +14.9 /
                  +11.5 ps on sign-off's extraction (run ``signoff-11``).
+                 On the layout of run ``signoff-13`` it took out none and
+                 resized one slew buffer: +14.9 / +11.8 ps.
 ===============  ===========================================================
 
 The monitor's square (-55.4 ps on the standard layout) was the top's only
@@ -2312,58 +2319,54 @@ read the downlink's hop from stage 1 to stage 2 (``u_dlpipe.stage1[105]``,
 capacitance was 0.61 to 1.30 times the stage's net by net, and the hop's
 launch clock came 33 ps later. On that layout the repair sized up one slew
 buffer of the hop and rerouted two nets (+24.2 ps after). On the layout
-with the input ports' own spacing rule (below) sign-off's extraction reads
-+15.3 ps of setup and +11.7 ps of hold before any repair, over the repair's
-margin of 10 ps, so no cell changed (run ``signoff-9``). The GDS, sign-off
+with the south pins spread (below) sign-off's extraction read -11.4 ps of
+setup before repair on the layout of run ``signoff-13``; the repair resized
+16 cells, and the database reads +10.4 ps of setup and +10.3 ps of hold
+after it. The GDS, sign-off
 and the own checks read the repair's database, extracted the same way.
 
-Input port nets across the middle channel
-.........................................
+South pins
+..........
 
-The south row's middle channel carries some 125 port nets, the AHB and
-scan ports among them, and is 11.232 um wide on the mended partition's
-outline (11.664 um on the released one). M7 there does not hold them all
-at the port rule's spacing, and the router lays many on M5 and M3. The
-input ports' nets are turned by the port's outside driver alone, since
-the channel holds no rows, and sign-off read up to 504 ps of slew at
-their buffers (limit 320 ps). From global route on, the input ports' nets
-take a rule of their own at 0.256 um on M6 and M7 (eight times the least
-spacing), and the output ports' nets, which the spine's buffers drive,
-keep the port rule (0.064 um). On the layout of release 1.4's mends
-sign-off's extraction then read at most 282 ps at the input buffers and
-302.8 ps on any pin; the port rule at 0.128 and 0.192 um for all port nets
-left 7 and 1 pins over the limit, and 0.192 um for the input nets alone 1
-(run ``signoff-9``).
+The south row's middle channel is 11.232 um wide and 188 um long. Below
+it, two tracks apart on M5 and M7 as in the standard top, the 135 south
+pins' nets filled it, and the router laid many of them on M5 and M3 for up
+to 160 um. Their input nets are turned by the port's outside driver alone,
+since the channel holds no rows, and sign-off read up to 504 ps of slew at
+their buffers (limit 320 ps). The derivative therefore spreads the south
+pins (AHB-Lite, ``hclk``, resets and scan) over 56 um of the south edge on
+M7, centred on ``core_clk``, which stays on M5 at the centre
+(``south_pin_span``, ``south_pin_layers``). Pin placement chooses their
+order, and the supply stage then sets them 0.320 um apart (five tracks),
+clear of the mesh's M7 straps by 0.25 um. The partitions beside the
+channel block M1 to M6 only, so most south nets run straight up on M7 over
+them to the spine, and all keep the port rule.
 
-On the layout of the mended RTL of V8 to V11 the same rule left four input
-buffers over the limit (up to 350 ps): the router wove those nets between
-M7, M5 and M3 in short pieces with 30 to 50 um of M6 jogs. The input nets'
-rule now takes five times the least width on M7, the next step of its
-width table (0.160 um), at the wide wire's spacing of 0.072 um, which
-takes fewer tracks than 0.256 um apart at the least width, and the route
-stage routes again the nets of the few markers the router leaves (one
-wide net's non-rectangular turn). All but two input nets then read at most
-282 ps. Those two, which the router laid on M5 for 160 um as it did about
-half of them, read 307 and 334 ps behind 28 and 36 fF of coupling at the
-least spacing there (18.5 fF on a like net on M7), so ``ahb_haddr[3]``
-stays over the limit and the derivative's top is not signed off (run
-``signoff-11``). Holding the input nets to M4 and M5 gave up to 380 ps,
-holding the output nets there did not route, the same spacing on M5 for
-every input net left 138 markers, and routing the two nets again in the
-repair stage left 110 to 251 markers on the wide nets around them.
+A wider or more widely spaced rule for these nets does the opposite: global
+route keeps a net whose rule asks for more than two M7 tracks off M7
+altogether, and such nets go down into the channel's lower layers. With
+the spread pins and a rule of 0.256 um spacing, ``scan_in[11]`` ran 149 um
+up the channel on M3 and its buffer read 442.5 ps; with the port rule the
+worst input buffer read 166.8 ps (``ahb_hwrite``, 198 um of wire) on
+sign-off's extraction (run ``t4-pins-1``), and sign-off's slew check
+passes on the layout of run ``signoff-13``.
 
 Power and placed cells
 ......................
 
-The block's power is eight partitions of 67.7 mW and the top's own cells.
-Sign-off reads 580.1 mW for the block on the mended layouts against the
-goal of 610 mW, 38.3 mW of it the top's own cells, and a drop of 1.30%
-against 2% (run ``signoff-9``).
+The block's power is eight partitions of 67.8 mW and the top's own cells.
+Sign-off reads 579.8 mW for the block on the layout of the sequencer of
+V12 against the goal of 610 mW, and a drop of 1.30% against 2% (run
+``signoff-13``).
 
-The top places 33,065 of its own cells against the goal of 34,000 on the
-layout of the RTL of V8 to V11 (run ``signoff-11``, not signed off), 33,516
-on the layout of release 1.4's mends (run ``signoff-9``), and placed 33,042
-at release 1.4 (run ``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
+The top places 34,746 of its own cells on that layout, over the goal of
+34,000, so it is not signed off (run ``signoff-13``): against the same
+flow's layout of the RTL before V12's mend (32,985, run ``signoff-12``) it
+has 2,684 hold buffers where that had 1,549, and 11,452 setup repair
+buffers where that had 10,734, for a change of the sequencer's slot logic
+alone, and the cause was not found. The top placed 33,516 cells on the
+layout of release 1.4's mends (run ``signoff-9``) and 33,042 at release
+1.4 (run ``t4-signoff-2``). The first build placed 34,228 (run ``t4-top-2``) and
 missed the slew limit on the south-edge port nets that cross the middle
 channel, which carried no spacing rule because the stage script gives the
 rule its spacing as pairs that the router rejects, in the released tops as
