@@ -154,3 +154,10 @@ t4-pins-1,dd15ec4,sic_top_t4,repair,15.5,,12.0,0,0,,32985,,"south pins spread ov
 signoff-12,dd15ec4,"sic_column_t4, sic_top_t4",signoff,16.1,,12.0,,0,,32985,,"signoff run --record in a clean checkout of dd15ec4: SIGNOFF PASS sic_column_t4 (28) and sic_top_t4 (29; first run failed levels alone, no partition run in that checkout); 581.6 mW, IR 1.30%, mutants 29 and 20; every own check passes; the other tops rebuilt at dd15ec4 byte-identical to signoff-11"
 handoff-12,dd15ec4,every level,handoff,,,,,,,,,"make handoff in a clean checkout of dd15ec4: the ten folders of the three revisions, the speed grade and the derivative in 18 minutes; every final DEF has the sha256 its sign-off run read, GDS content identical"
 ci-signoff-12,dd15ec4,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the derivative's partition sign-off run: 18 min 38 s, exit 0"
+signoff-13,4032cef,sic_top,final,35.4,,11.8,0,0,,32028,,"layout of the sequencer of V12, final stage on the tool's extraction; 1,798 hold and 9,538 setup repair buffers; sign-off +45.1 / +11.7 ps"
+signoff-13,4032cef,sic_top_eco,repair,46.1,,11.9,0,0,,31900,,"dl_out pin order written again from the new base (dl_out[143] on M4); func_eco -66.6 ps before repair, 128 hold cells taken out, none added, resized or moved"
+signoff-13,4032cef,sic_top_eco2,metal,46.3,,11.9,,0,,31900,,"56 spare cells, 103 nets touched; no cell added, removed, resized or moved"
+signoff-13,4032cef,sic_top_hs,repair,14.9,,11.8,0,0,,32699,,"repair on sign-off's extraction: +7.1 ps before it, trim judged the worst of the two clocks' paths at u_rstgen.column_rst_q[0] (STA-2204 before 33fd091), no hold cell taken out, one slew buffer resized"
+signoff-13,4032cef,sic_top_t4,repair,10.4,,10.3,0,0,,34746,,"south pins spread on M7: -11.4 ps before the repair on sign-off's extraction, 16 cells resized; 34,746 placed cells (2,684 hold, 11,452 setup repair buffers) against 34,000; flat timing -1.4 ps at dl_in[79]"
+signoff-13,4032cef,every level,signoff,,,,,,,,,"signoff run --record in one clean checkout of 4032cef, at most four side by side: SIGNOFF PASS sic_column (28), sic_column_hs (28), sic_column_t4 (28), sic_top (29, second run; the first was killed for want of memory), sic_top_hs (29), sic_top_eco (30); sic_top_t4 FAIL on goals alone (34,746 placed cells, at most 34,000); sic_top_eco2 still in DRC when recorded, every check before it passed; own checks pass but the derivative's flat timing (-1.4 ps) and the two grades' pin-budget lists, written again"
+ci-signoff-13,51d0572,every level,ci,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside two sign-off runs and the own checks: 26 min 14 s, exit 0"

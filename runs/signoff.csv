@@ -51,37 +51,37 @@ sic_top,bench_activity_end_ns,50495
 sic_top,bench_activity_start_ns,421
 sic_top,bench_latency_cycles,10
 sic_top,bench_symbol_cycles,24488
-sic_top,cell_area_um2,5245.78
+sic_top,cell_area_um2,5018.04
 sic_top,core_area_um2,41134.3
 sic_top,die_area_um2,426685
 sic_top,excepted_endpoints,1548
 sic_top,exceptions,11
-sic_top,hold_slack_ns,0.011867
+sic_top,hold_slack_ns,0.011676
 sic_top,max_delays_ns,13.5173
 sic_top,period_ns,1.01725
-sic_top,power_mw,465.578
-sic_top,setup_slack_ns,0.053098
-sic_top,synth_cells,14933
+sic_top,power_mw,464.654
+sic_top,setup_slack_ns,0.045065
+sic_top,synth_cells,14970
 sic_top,timed_endpoints,35545
-sic_top,wire_length_um,1.13342e+06
+sic_top,wire_length_um,1.14633e+06
 sic_top_eco,bench_activity_end_ns,50495
 sic_top_eco,bench_activity_start_ns,421
 sic_top_eco,bench_latency_cycles,10
 sic_top_eco,bench_symbol_cycles,24488
-sic_top_eco,cell_area_um2,5245.78
+sic_top_eco,cell_area_um2,5004.98
 sic_top_eco,core_area_um2,41134.3
 sic_top_eco,die_area_um2,426685
 sic_top_eco,eco_disturbed_pct,0
 sic_top_eco,excepted_endpoints,1548
 sic_top_eco,exceptions,11
-sic_top_eco,hold_slack_ns,0.011867
+sic_top_eco,hold_slack_ns,0.011676
 sic_top_eco,max_delays_ns,13.5173
 sic_top_eco,period_ns,1.01725
-sic_top_eco,power_mw,465.789
-sic_top_eco,setup_slack_ns,0.05309
-sic_top_eco,synth_cells,14933
+sic_top_eco,power_mw,464.86
+sic_top_eco,setup_slack_ns,0.04625
+sic_top_eco,synth_cells,14970
 sic_top_eco,timed_endpoints,35545
-sic_top_eco,wire_length_um,1.14358e+06
+sic_top_eco,wire_length_um,1.15647e+06
 sic_top_eco2,bench_activity_end_ns,50495
 sic_top_eco2,bench_activity_start_ns,421
 sic_top_eco2,bench_latency_cycles,10
@@ -104,33 +104,33 @@ sic_top_hs,bench_activity_end_ns,44895
 sic_top_hs,bench_activity_start_ns,380
 sic_top_hs,bench_latency_cycles,10
 sic_top_hs,bench_symbol_cycles,24488
-sic_top_hs,cell_area_um2,5313.9
+sic_top_hs,cell_area_um2,5301.61
 sic_top_hs,core_area_um2,41117.9
 sic_top_hs,die_area_um2,426517
 sic_top_hs,excepted_endpoints,1629
 sic_top_hs,exceptions,13
-sic_top_hs,hold_slack_ns,0.011514
+sic_top_hs,hold_slack_ns,0.011784
 sic_top_hs,max_delays_ns,13.4042
 sic_top_hs,period_ns,0.90422
-sic_top_hs,power_mw,488.987
-sic_top_hs,setup_slack_ns,0.005282
-sic_top_hs,synth_cells,15101
+sic_top_hs,power_mw,490.046
+sic_top_hs,setup_slack_ns,0.018233
+sic_top_hs,synth_cells,15069
 sic_top_hs,timed_endpoints,35545
-sic_top_hs,wire_length_um,1.12121e+06
+sic_top_hs,wire_length_um,1.14337e+06
 sic_top_t4,bench_activity_end_ns,67088
 sic_top_t4,bench_activity_start_ns,421
 sic_top_t4,bench_latency_cycles,10
 sic_top_t4,bench_symbol_cycles,32648
-sic_top_t4,cell_area_um2,5289.86
+sic_top_t4,cell_area_um2,5294.46
 sic_top_t4,core_area_um2,46343.4
 sic_top_t4,die_area_um2,528246
 sic_top_t4,excepted_endpoints,1548
 sic_top_t4,exceptions,11
-sic_top_t4,hold_slack_ns,0.011701
+sic_top_t4,hold_slack_ns,0.011884
 sic_top_t4,max_delays_ns,13.5173
 sic_top_t4,period_ns,1.01725
-sic_top_t4,power_mw,580.128
-sic_top_t4,setup_slack_ns,0.015498
-sic_top_t4,synth_cells,15071
-sic_top_t4,timed_endpoints,35671
-sic_top_t4,wire_length_um,1.51509e+06
+sic_top_t4,power_mw,579.765
+sic_top_t4,setup_slack_ns,0.01218
+sic_top_t4,synth_cells,15010
+sic_top_t4,timed_endpoints,35673
+sic_top_t4,wire_length_um,1.51932e+06
