@@ -38,12 +38,12 @@ reads are those of ``signoff-11``), and the top's second run followed:
     SIGNOFF PASS sic_column_t4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sic_top_t4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-================  ========  ==========  =========  ======  =================  ===========
-configuration     cells     power       IR drop    setup   hold               mutants
-================  ========  ==========  =========  ======  =================  ===========
-``sic_column_t4`` 37,357    67.8 mW     0.32%      +57.2   +6.9 ps            28, 16
-``sic_top_t4``    32,985    581.6 mW    1.30%      +16.1   +12.0 ps           29, 20
-================  ========  ==========  =========  ======  =================  ===========
+=================  ========  ==========  =========  ======  =================  ===========
+configuration      cells     power       IR drop    setup   hold               mutants
+=================  ========  ==========  =========  ======  =================  ===========
+``sic_column_t4``  37,357    67.8 mW     0.32%      +57.2   +6.9 ps            28, 16
+``sic_top_t4``     32,985    581.6 mW    1.30%      +16.1   +12.0 ps           29, 20
+=================  ========  ==========  =========  ======  =================  ===========
 
 The top's run counts 15,032 synthesized cells and 1,506,027 um of wire.
 The first run's power (39.4 mW) and IR drop (0.60%) were read without the
