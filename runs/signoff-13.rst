@@ -14,9 +14,10 @@ and every own check below was made in that checkout.
 Layouts
 -------
 
-The partitions' RTL did not change: their DEFs are byte-identical to those
-of ``signoff-11``, and so are their sign-off figures. A second build of
-every level in another checkout gave byte-identical final DEFs.
+The partitions' RTL did not change, and their sign-off figures equal
+those of ``signoff-11`` (their DEFs were not compared with that run's,
+whose databases were not kept). A second build of every level in another
+checkout gave byte-identical final DEFs.
 
 ================  =====================================  ===================
 level             final stage (setup / hold, ps)         change
